@@ -1,0 +1,16 @@
+# Proustite-RXBF top level, functional mode
+
+set clk_period 6.666
+set axi_period 13.332
+set tck_period 50.0
+
+# Hold test_mode low, as it is in functional operation, so that the reset synchronizers and clock gates are timed as used.
+set_case_analysis 0 [get_ports test_mode]
+
+source [file join [file dirname [info script]] rxbf_top_common.sdc]
+
+# Scan enable
+# scan_en is static in functional operation and moves only while the clocks are stopped for test, so its paths are
+# bounded to one clk period instead of being timed against a clock, and have no hold check.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]

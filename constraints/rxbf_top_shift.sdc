@@ -1,0 +1,11 @@
+# Proustite-RXBF top level, scan shift mode
+
+set clk_period 40.0
+set axi_period 40.0
+set tck_period 40.0
+
+# Hold the test controls at their shift values, so that only the scan chains and the reset bypass are timed.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] rxbf_top_common.sdc]

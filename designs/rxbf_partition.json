@@ -1,0 +1,37 @@
+{
+  "top": "rxbf_partition",
+  "files": [
+    "rtl/rxbf_clock_gate.v",
+    "rtl/rxbf_sram_256x64.v",
+    "rtl/rxbf_chan_stage.v",
+    "rtl/rxbf_coef_load.v",
+    "rtl/rxbf_delay_accum.v",
+    "rtl/rxbf_echo_fifo.v",
+    "rtl/rxbf_tap_history.v",
+    "rtl/rxbf_lane.v",
+    "rtl/rxbf_cascade.v",
+    "rtl/rxbf_partition.v"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 6.666, "target_ns": 6.666}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "rxbf_tb",
+    "files": [
+      "rtl/rxbf_sync.v", "rtl/rxbf_reset_sync.v", "rtl/rxbf_sram_256x32.v", "rtl/rxbf_aligner.v", "rtl/rxbf_axi_slave.v",
+      "rtl/rxbf_jtag_tap.v", "rtl/rxbf_regs.v", "rtl/rxbf_sequencer.v", "rtl/rxbf_output_stage.v", "rtl/rxbf_top.v",
+      "tb/rxbf_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "instance": "dut.u_part0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": null, "sdc": ["constraints/rxbf_partition_func.sdc"]},
+  "goal": {"figure": "core_area_um2", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
