@@ -1,0 +1,5 @@
+# Partition timing at placement
+
+source [file join [file dirname [info script]] .. common setup.tcl]
+load_stage rxbf_partition place
+report_placed_timing rxbf_partition

@@ -1,0 +1,11 @@
+# Partition scan flops
+
+source [file join [file dirname [info script]] .. common setup.tcl]
+load_stage rxbf_partition floorplan
+
+# Swap flops before the grid
+# The tool's own scan replacement crashes on IHP once the grid is built.
+swap_scan_flops
+report_design_area
+
+save_stage scan

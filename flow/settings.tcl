@@ -1,0 +1,82 @@
+# Layout settings
+
+# Libraries
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set fifo_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set apod_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set delay_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set sram_height 118.78
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set timing_corner slow
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+
+# Floorplan: utilization and die
+set util_partition 0.62
+set util_top 0.64
+set die_aspect 3.0
+set die_area_max 7.0e6
+set top_area_estimate 1.0e6
+
+# Floorplan: grids (site 0.48 x 3.78, tracks 0.48 in x and 0.42 in y)
+set site_width 0.48
+set row_height 3.78
+
+# Floorplan: partition margins and keep-outs
+set partition_core_x 1.92
+set partition_core_y 3.78
+set sram_halo_pins 11.34
+set sram_halo_side 4.80
+set sram_back_gap 1.89
+set pin_edge_clearance 15.0
+set pin_min_tracks 2
+set lane_key lane
+set fifo_key fifo
+set band_a_cells {*chan_stage*}
+set band_b_cells {*cascade*}
+set column_cells {*delay_accum* *coef_load*}
+
+# Floorplan: top margins, channels and columns
+set top_core_x 7.68
+set top_core_y 7.56
+set channel_width 20.16
+set channel_width_max 30.0
+set column_min_width 40.32
+set west_column_cells {*align*}
+set east_column_cells {*output* *beam* *u_out*}
+set table_sram_gap 4.80
+set north_logic_min 22.68
+
+# Routing layers
+set partition_signal_layers Metal2-Metal5
+set top_signal_layers Metal2-TopMetal1
+set partition_pin_layer_we Metal3
+set partition_pin_layers_north {Metal2 Metal4}
+set top_pin_layer_we Metal3
+set top_pin_layers_north {Metal2 Metal4}
+
+# Grid
+set rail_width 0.44
+set tm1_pitch_target 75.6
+set partition_tm1_width 6.0
+set top_tm1_width 4.0
+set reserved_track_width 8.0
+set reserved_track_min_share 0.05
+set sram_m5_width 2.0
+set sram_m5_pitch 12.0
+set top_tm2_width 5.0
+set top_tm2_pitch 60.0
+set tap_length 10.0
+
+# Placement
+set util_placed_max 0.70
+set place_density_partition 0.70
+set place_density_top 0.70
+set hold_padding_sites 2
+set place_repair_timing 1
+set wns_target_placed -0.33
