@@ -25,7 +25,7 @@ Clocks and resets
      - Register bus clock, 75 MHz, from the same source as ``clk`` with rising edges aligned.
    * - ``axi_aresetn``
      - in
-     - Register bus reset, active low. Its assertion and release both act on ``axi_aclk`` edges. Minimum length 4 ``axi_aclk`` cycles.
+     - Register bus reset, active low. Its assertion clears the slave's outputs at once, and its request to the core on the next ``axi_aclk`` edges. Its release acts on ``axi_aclk`` edges. Minimum length 4 ``axi_aclk`` cycles.
    * - ``tck``
      - in
      - JTAG test clock, up to 20 MHz, asynchronous to both other clocks.
@@ -104,7 +104,9 @@ All ``s_axi_`` ports are timed on ``axi_aclk``, 6.7 ns each way. Address width i
 The slave handles one transaction at a time. A write is accepted when both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high:
 ``s_axi_awready`` and ``s_axi_wready`` then rise together for one cycle. A read is accepted by one cycle of ``s_axi_arready``.
 When a write and a read are both waiting while the slave is idle, the write is accepted first. The response stays valid until
-it is taken. No ready output is high while ``axi_aresetn`` is asserted or while the core is in reset.
+it is taken. The ready and valid outputs drop as soon as ``axi_aresetn`` is asserted. The ready outputs are also low from at
+most two ``axi_aclk`` cycles after ``rst_n`` falls until the core has left reset, and an access accepted in those two cycles is
+answered with SLVERR.
 
 Response codes: OKAY (0) for a mapped address, SLVERR (2) for an access that the slave had accepted when the core entered reset,
 DECERR (3) for an address outside the map. A write with DECERR changes nothing and a read with DECERR returns 0.
@@ -163,8 +165,10 @@ The REGACCESS register is shifted least significant bit first. On Update-DR it s
      - 0
 
 An Update-DR while an access is still busy is ignored. A TAP write writes all four bytes. A TAP access that meets a core reset
-returns response 2 and is not performed, also when it was started during that reset (see *Proustite-RXBF specification*,
-section *Resets*).
+returns response 2 and is performed at most once: not at all when it was started during that reset, and possibly already when
+the reset cut off its acknowledge (see *Proustite-RXBF specification*, section *Resets*). ``trst_n`` clears the captured result,
+so a capture right after it shows 0, OKAY and not busy. Reaching Test-Logic-Reset through ``tms`` does not affect an access in
+progress.
 
 Test and other pins
 -------------------
@@ -186,7 +190,7 @@ Test and other pins
      - Scan chains. Bits 0 to 15 are the partitions' chains, four each in beat order (bits 4k to 4k+3 for partition k). Bits 16 to 18 are the top's ``clk`` chains, bit 19 its ``axi_aclk`` chain and bit 20 its ``tck`` chain.
    * - ``irq``
      - out
-     - Interrupt, active high, on ``clk``: high while any enabled event is set.
+     - Interrupt, active high, on ``clk``: high while any enabled event is set, one cycle after the event.
 
 All of these ports sit on the north side. ``test_mode`` and ``scan_en`` must be static in functional operation.
 
@@ -213,7 +217,7 @@ AXI4-Lite and from the TAP reach the same registers.
      - LINE_CMD
      - WO
      - 0
-     - Bit 0 ARM: arm a line. Bit 1 ABORT: end the current line. Reads 0.
+     - Bit 0 ARM: arm a line. Bit 1 ABORT: end the current line. Reads 0. A write with byte strobe 0 low does nothing.
    * - 0x0008
      - STEP_LEN
      - RW
@@ -310,7 +314,7 @@ Requests that meet
    * - A write to STEP_LEN during a line
      - The running line keeps the value that it took at ARM; the next ARM takes the new one.
    * - ARM while a line is armed, filling or running
-     - Ignored, and ARM_IGNORED is set.
+     - Ignored, and ARM_IGNORED is set. After an ABORT in the filling or running state the line counts as active until its end frame is launched.
    * - ARM and ABORT in one write
      - ABORT acts on the current line and the ARM is ignored (ARM_IGNORED is set if a line was active).
    * - ABORT with no line active

@@ -263,6 +263,8 @@ unchanged, and stays when I grows by one. Idle frames read nothing and change no
 
 Flags:
 
+Both flags pulse for one cycle in P1 of the frame.
+
 - **Seed step.** In a zone frame, a channel whose (I − I\ :sub:`prev`) mod 256 is neither 0 nor 1 pulses its bit of
   ``status_step``. Its window then holds stale older taps for up to three output samples, as the rule above gives.
 - **Range.** In a run frame with code step or none, a channel whose addition carries out of bit 23 pulses its bit of
@@ -296,16 +298,20 @@ The sequencer's states are idle, armed, filling and running (STATUS line state 0
    the step 0 weights on the coefficient bus. The next frame launched after that carries fill, and the state moves to filling.
 3. **Filling.** The partitions fill every channel's window from the FIFO, one tap a frame, and keep it current. A trigger sample
    (beat 0 with ``adc_line_start`` high) at least two frames after the fill frame makes the next frame carry start: that frame
-   is output sample 0, at output position S\ :sub:`t`, and the state moves to running. A trigger sample earlier than that, or
-   one in the armed state, sets TRIGGER_EARLY and is ignored. A trigger sample in the idle or running state is ignored.
+   is output sample 0, at output position S\ :sub:`t`, and the state moves to running. A trigger sample earlier than that (on
+   the fill frame or the frame after it), or one in the armed state, sets TRIGGER_EARLY and is ignored. A trigger sample in the
+   idle or running state, on the start frame itself, or while an end frame is pending is ignored without an event.
 4. **Running.** Output sample m = k·L carries step for k = 1 to 31, or zone where k is a multiple of 4. The frame at m = 32·L
    carries end instead of an output, sets LINE_DONE, counts LINE_COUNT and returns to idle.
 
 ABORT in the armed state returns to idle. In the filling or running state it makes the next frame carry end, and returns to
-idle without LINE_DONE.
+idle without LINE_DONE when that frame is launched. The state changes when the frame that carries the code is launched: filling
+on the fill frame, running on the start frame, idle on the end frame.
 
-After each fill, start, zone or step frame the sequencer waits 20 cycles from launching it, then reads the coefficients for the
-next code from its tables and sends them: 32 delay beats when the next code is zone, then 16 weight beats. In the filling state
+After each frame that carries a code other than none, the sequencer waits 20 cycles from launching it, then reads the
+coefficients for the next code from its tables and sends them: 32 delay beats for channels 0 to 31 when the next code is zone,
+then 16 weight beats for channels 0, 4 and so on to 60. The load in the armed state also waits for the 20 cycles after the last
+code. In the filling state
 it sends nothing until the start has passed. The shortest step, 24 samples or 120 cycles, leaves time for both. So a shadow
 register is never written while a switch that reads it is still on its way through the partitions.
 
