@@ -25,7 +25,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "instance": "dut.u_part0",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=lines", "+test=switches", "+test=framing", "+test=reset_phase", "+test=registers", "+test=tap", "+test=resets", "+test=reset_sweep", "+test=arm_first", "+test=trigger", "+test=saturation"]
   },
   "spec": "doc/interface.rst",
   "model": null,

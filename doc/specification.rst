@@ -519,3 +519,103 @@ Clock gates sit behind the ``rxbf_clock_gate`` wrapper on sg13g2_slgcp_1, with `
 enables them too. They gate the coefficient shadow registers, the window of each channel, the lanes between lines, and the
 register file. Every SRAM sits behind a wrapper with its BIST inputs tied inactive and A_DLY tied to 1, and is clocked early
 against the registers around it.
+
+Size
+----
+
+``LANES`` is 4, the planned value and the only one that meets the throughput and latency goals. The first synthesis at the
+slow corner (synthesis run of 2026-12-23 on the RTL of commit 7c987c3, reports ``units.txt`` of each level) gives these
+figures. Cells are standard cells, buffers and ties included; the partition figures hold for each of the four copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+     - Cell area (um2)
+     - SRAM area (um2)
+   * - partition, whole
+     - 27,246
+     - 4,492
+     - 435,612
+     - 372,722 (4 SRAMs)
+   * - lanes 0 to 3, each
+     - 4,138 to 4,249
+     - 288 to 290
+     - 50,717 to 51,889
+     -
+   * - delay accumulators
+     - 4,486
+     - 765
+     - 72,661
+     -
+   * - tap window
+     - 2,470
+     - 896
+     - 58,045
+     -
+   * - coefficient decode
+     - 936
+     - 840
+     - 42,727
+     -
+   * - echo FIFOs, each
+     - 362 to 365
+     - 130
+     - 8,441 to 8,523
+     - 93,181
+   * - channel bus stage
+     - 230
+     - 230
+     - 11,267
+     -
+   * - cascade
+     - 576
+     - 85
+     - 8,827
+     -
+   * - top, own logic
+     - 5,219
+     - 1,618
+     - 111,540
+     - 285,338 (4 SRAMs)
+   * - sequencer
+     - 1,698
+     - 560
+     - 37,150
+     - 285,338
+   * - register file
+     - 1,565
+     - 307
+     - 27,142
+     -
+   * - input aligner
+     - 739
+     - 461
+     - 25,088
+     -
+   * - JTAG TAP
+     - 581
+     - 144
+     - 10,974
+     -
+   * - AXI4-Lite slave
+     - 366
+     - 92
+     - 6,835
+     -
+   * - output stage
+     - 178
+     - 50
+     - 3,561
+     -
+   * - whole block
+     - 114,203
+     - 19,586
+     - 1,853,988
+     - 1,776,226 (20 SRAMs)
+
+The partition comes within 3% of its 28,000-cell estimate. The top's own logic is about a quarter of its 20,000-cell estimate,
+because its units are small control blocks and the tables are SRAM. Nothing was added or removed to approach either estimate.
+The outline that follows from these areas is derived in *Proustite-RXBF floorplan*.
