@@ -181,7 +181,9 @@ Test and other pins
      - Description
    * - ``test_mode``
      - in
-     - 1 during scan test. Bypasses the reset synchronizers and enables every clock gate.
+     - 1 during scan test. Bypasses the reset synchronizers and enables every clock gate. After ``rst_n``, ``axi_aresetn`` or
+       ``trst_n`` is released, the core, the AXI4-Lite slave or the TAP first acts on the next edge of its clock with
+       ``test_mode`` at 1, and two edges later with ``test_mode`` at 0.
    * - ``scan_en``
      - in
      - Scan shift enable.

@@ -26,6 +26,7 @@ P_READ_COND = 0x18
 P_WRITE_LOST, P_READ_LOST = 0x19, 0x1A
 P_TAP_RESET, P_TAP_IR, P_TAP_DR, P_TAP_IDLE, P_TAP_DR_START, P_TAP_WAIT = 0x20, 0x21, 0x22, 0x23, 0x24, 0x25
 P_CORE_RESET, P_AXI_RESET, P_TAP_TRST, P_ALL_RESET, P_CORE_RESET_START = 0x30, 0x31, 0x32, 0x33, 0x34
+P_TEST_MODE = 0x35
 P_IRQ_CHECK, P_IRQ_EXPECT, P_IRQ_FREE = 0x40, 0x41, 0x42
 P_SWEEP_BEGIN, P_SWEEP_END = 0x50, 0x51
 
@@ -318,6 +319,8 @@ def op_cost(op, a, b):
         return 8 * a + 80
     if op in (P_CORE_RESET, P_CORE_RESET_START, P_AXI_RESET):
         return 2 * a + 20
+    if op == P_TEST_MODE:
+        return 4000
     if op in (P_WAIT, P_IRQ_CHECK):
         return a
     return 0
@@ -1221,6 +1224,12 @@ def case_reset_sweep():
         sc.ra_scan(m.REG_ID << 32, old, m.MASK32 | RA_BUSY | RA_RESP)
         sc.tap_idle(12)
         sc.write(addr, old)
+
+    # resets released with test_mode at 0 and at 1
+    sc.prog_op(P_TEST_MODE, 0, m.IDCODE_VALUE, m.REG_EVENTS, m.REG_STEP_LEN, 24 + rng.randrange(0x100))
+    sc.action("core_reset", 0, length=4)
+    sc.tap_ir = IR_IDCODE
+    sc.tap_last = None
     sc.release()
     sc.finish()
     return sc, None
