@@ -58,3 +58,11 @@ layout_run = $(PNR) -exit
 # Sign-off runs
 signoff_run = $(SIGNOFF) run -j $(THREADS)
 signoff_validate = $(SIGNOFF) validate
+
+# Equivalence of one level with its RTL: $(call equiv_command,LEVEL,NETLIST), where NETLIST is a Verilog netlist or
+# a layout database
+EQUIV_WALL ?= 3600
+equiv_command = SYNTH=$(SYNTH) PNR=$(PNR) EQUIV=$(EQUIV) THREADS=$(THREADS) EQUIV_WALL=$(EQUIV_WALL) tools/equiv.sh $(1) $(2)
+
+# Flat timing and clock skew across the hierarchy, one corner in each session: $(timing_run) SCRIPT
+timing_run = $(PNR) -exit
