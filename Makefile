@@ -5,9 +5,10 @@ include tools/flow.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth lint validate bench early floorplan place ci clean FORCE \
-        $(foreach level,partition top,synth-$(level) lint-$(level) bench-$(level) early-$(level) floorplan-$(level) place-$(level)) \
-        plan views-partition
+.PHONY: all synth lint validate bench early floorplan place cts route final gds images ci clean FORCE \
+        $(foreach level,partition top,synth-$(level) lint-$(level) bench-$(level) early-$(level) floorplan-$(level) \
+            place-$(level) cts-$(level) route-$(level) final-$(level) gds-$(level)) \
+        plan views-partition flow-gate check-floorplan
 
 # build/ is a link to a cache on the team's machines; a clean checkout gets a plain folder
 $(shell if [ -L build ] && [ ! -e build ]; then mkdir -p "$$(readlink -f build)"; elif [ ! -e build ]; then mkdir build; fi)
@@ -84,7 +85,7 @@ placed_def = $(LAYOUT_DIR)/$(design_$(1))/place.def
 early_input = $(or $(wildcard $(call placed_def,$(1))),$(SYNTH_DIR)/$(design_$(1))/$(design_$(1)).v)
 define signoff_level
 bench-$(1):
-	$$(signoff_run) signoff/$$(design_$(1)).toml --only lock,design,bench --out $$(SIGNOFF_DIR)/$$(design_$(1)).bench
+	$$(signoff_run) signoff/$$(design_$(1)).toml --only lock,design,bench,mutants --out $$(SIGNOFF_DIR)/$$(design_$(1)).bench
 
 early-$(1): synth-$(1)
 	$$(signoff_run) signoff/$$(design_$(1)).toml --early $$(call early_input,$(1)) --out $$(SIGNOFF_DIR)/$$(design_$(1)).early
@@ -97,7 +98,7 @@ early: $(foreach level,$(LEVELS),early-$(level))
 # Layout hooks: each stage is one run of a script under flow/, and reruns when the contents of its inputs change
 STAMPS ?= build/stamps
 layout_out = $(LAYOUT_DIR)/$(design_$(1))
-flow_common := $(wildcard flow/*.tcl flow/common/*.tcl)
+flow_common := $(filter-out flow/common/picture.tcl,$(wildcard flow/*.tcl flow/common/*.tcl))
 layout_script = $(or $(wildcard flow/$(1)/$(2).tcl),flow/$(1)/run.tcl)
 
 # $(call layout_rule,NAME,SCRIPT,ENV,INPUTS,OUTPUTS,LOG)
@@ -120,39 +121,145 @@ $(eval $(call layout_rule,plan,flow/top/plan.tcl,$(plan_env),$(SYNTH_DIR)/rxbf_p
 plan: $(STAMPS)/plan.done
 
 # Stages of each level, each from the one before; the top starts from the partition's views
-LAYOUT_STAGES := floorplan scan grid place
+LAYOUT_STAGES := floorplan scan grid place cts route final
 first_inputs_partition := $(STAMPS)/plan.done
 first_inputs_top := $(STAMPS)/plan.done $(STAMPS)/rxbf_partition.views.done
 define layout_level
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_rule,$(design_$(1)).$(stage),$(call layout_script,$(1),$(stage)),$(call layout_env,$(1)),$(SYNTH_DIR)/$(design_$(1))/$(design_$(1)).v constraints/$(design_$(1))_*.sdc $(if $(filter floorplan,$(stage)),$(first_inputs_$(1)),$(STAMPS)/$(design_$(1)).$(call stage_before,$(stage)).done),$(call layout_out,$(1))/$(stage).odb $(call layout_out,$(1))/$(stage).def,$(call layout_out,$(1))/$(stage).log)))
 floorplan-$(1): $(STAMPS)/$(design_$(1)).floorplan.done
 place-$(1): $(STAMPS)/$(design_$(1)).place.done
+cts-$(1): $(STAMPS)/$(design_$(1)).cts.done
+route-$(1): $(STAMPS)/$(design_$(1)).route.done
+final-$(1): $(STAMPS)/$(design_$(1)).final.done
 endef
 stage_before = $(before_$(1))
 before_scan := floorplan
 before_grid := scan
 before_place := grid
+before_cts := place
+before_route := cts
+before_final := route
 $(foreach level,$(LEVELS),$(eval $(call layout_level,$(level))))
 
-# Partition views: the abstract, then one timing view for each corner, each in a session of its own and from
-# constraints without port drivers
+# Partition views from the routed block: the abstract, then one timing view for each corner, each in a session of
+# its own and from constraints without port drivers
 VIEW_CORNERS := slow typ fast
-$(eval $(call layout_rule,rxbf_partition.abstract,flow/partition/abstract.tcl,$(call layout_env,partition),$(STAMPS)/rxbf_partition.place.done,$(call layout_out,partition)/rxbf_partition.lef,$(call layout_out,partition)/abstract.log))
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call layout_rule,rxbf_partition.view_$(corner),flow/partition/abstract.tcl,$(call layout_env,partition) CORNER=$(corner) RXBF_VIEW_SDC=1,$(STAMPS)/rxbf_partition.place.done constraints/rxbf_partition_*.sdc,$(call layout_out,partition)/rxbf_partition_$(corner).lib,$(call layout_out,partition)/view_$(corner).log)))
+$(eval $(call layout_rule,rxbf_partition.abstract,flow/partition/abstract.tcl,$(call layout_env,partition),$(STAMPS)/rxbf_partition.route.done,$(call layout_out,partition)/rxbf_partition.lef,$(call layout_out,partition)/abstract.log))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call layout_rule,rxbf_partition.view_$(corner),flow/partition/abstract.tcl,$(call layout_env,partition) CORNER=$(corner) RXBF_VIEW_SDC=1,$(STAMPS)/rxbf_partition.route.done constraints/rxbf_partition_*.sdc,$(call layout_out,partition)/rxbf_partition_$(corner).lib,$(call layout_out,partition)/view_$(corner).log)))
 $(STAMPS)/rxbf_partition.views.done: $(STAMPS)/rxbf_partition.abstract.done $(foreach corner,$(VIEW_CORNERS),$(STAMPS)/rxbf_partition.view_$(corner).done)
 	cat $^ > $@
 views-partition: $(STAMPS)/rxbf_partition.views.done
 
+# Open tools for the GDS and the pictures
+KLAYOUT ?= klayout
+OPENROAD ?= openroad
+MAGICK ?= magick
+
+# GDS of each level, merged from its final DEF, the kit's cells and SRAMs, and for the top the partition's GDS; and a
+# picture of each level, kept to a few hundred KB by a narrow image of 64 colours
+IMAGE_WIDTH := 800
+IMAGE_COLORS := 64
+gds_inputs_partition :=
+gds_inputs_top := $(LAYOUT_DIR)/rxbf_partition/final.gds $(LAYOUT_DIR)/rxbf_partition/rxbf_partition.lef
+define gds_level
+$$(call layout_out,$(1))/final.gds: $$(STAMPS)/$$(design_$(1)).final.done flow/common/merge_gds.py $$(gds_inputs_$(1))
+	@echo "gds-$(1): $$@, log in $$(call layout_out,$(1))/gds.log"
+	@$$(KLAYOUT) -zz -r flow/common/merge_gds.py -rd def=$$(call layout_out,$(1))/final.def -rd out=$$@ \
+	    -rd lefs="$$(TECH_LEF) $$(CELL_LEF) $$(foreach macro,$$(macros_$(1)),$$(call sram_lef,$$(macro))) $$(filter %.lef,$$(gds_inputs_$(1)))" \
+	    -rd gds="$$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $$(foreach macro,$$(macros_$(1)),$$(KIT)/sg13g2_sram/gds/$$(macro).gds) $$(filter %.gds,$$(gds_inputs_$(1)))" \
+	    -rd tech=$$(PLATFORM)/sg13g2.lyt > $$(call layout_out,$(1))/gds.log 2>&1 || { tail -n 30 $$(call layout_out,$(1))/gds.log; exit 1; }
+gds-$(1): $$(call layout_out,$(1))/final.gds
+
+doc/images/$$(design_$(1)).png: $$(STAMPS)/$$(design_$(1)).final.done flow/common/picture.tcl
+	@mkdir -p $$(@D)
+	@echo "image-$(1): $$@, log in $$(call layout_out,$(1))/picture.log"
+	@QT_QPA_PLATFORM=offscreen DEF=$$(call layout_out,$(1))/final.def PNG=$$(call layout_out,$(1))/picture.png \
+	    WIDTH=$$(IMAGE_WIDTH) $$(call layout_env,$(1)) $$(OPENROAD) -no_splash -exit flow/common/picture.tcl \
+	    > $$(call layout_out,$(1))/picture.log 2>&1 || { tail -n 30 $$(call layout_out,$(1))/picture.log; exit 1; }
+	@$$(MAGICK) $$(call layout_out,$(1))/picture.png -colors $$(IMAGE_COLORS) PNG8:$$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call gds_level,$(level))))
+
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
+cts: $(foreach level,$(LEVELS),cts-$(level))
+route: $(foreach level,$(LEVELS),route-$(level))
+final: $(foreach level,$(LEVELS),final-$(level))
+gds: $(foreach level,$(LEVELS),gds-$(level))
+images: $(foreach level,$(LEVELS),doc/images/$(design_$(level)).png)
+
+# Gate on the flow's reports and the floorplan check
+flow-gate:
+	tests/cases/flow_gate/expect_fail.sh
+	python3 scripts/flow_gate.py $(foreach level,$(LEVELS),$(call layout_out,$(level)))
+
+check-floorplan:
+	python3 scripts/check_floorplan.py
+	tests/cases/check_floorplan/expect_fail.sh
+
+.PHONY: signoff scan-shift xcheck equiv equiv-partition equiv-top flat-inputs flat-timing clock-skew check-flat-timing check-clock-skew
+
+# Equivalence of each level's last netlist with its RTL: the latest layout database, else the synthesized netlist
+last_netlist = $(or $(firstword $(wildcard $(foreach stage,final route cts place,$(LAYOUT_DIR)/$(design_$(1))/$(stage).odb))),$(SYNTH_DIR)/$(design_$(1))/$(design_$(1)).v)
+equiv-partition: synth-partition
+	$(call equiv_command,partition,$(call last_netlist,partition))
+equiv-top: synth-top
+	$(call equiv_command,top,$(call last_netlist,top))
+equiv: equiv-partition equiv-top
+
+# Flat timing and clock skew across the hierarchy, from each level's last layout stage
+FLAT_DIR := build/sta
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+flat-inputs:
+	@mkdir -p $(FLAT_DIR)
+	$(foreach level,$(LEVELS),LEVEL=$(design_$(level)) FLAT_DIR=$(FLAT_DIR) $(call layout_env,$(level)) \
+	    $(timing_run) scripts/flat_export.tcl > $(FLAT_DIR)/export_$(design_$(level)).log 2>&1 && \
+	    tail -n 1 $(FLAT_DIR)/export_$(design_$(level)).log &&) true
+flat-timing: flat-inputs
+	@failed=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	    log=$(FLAT_DIR)/flat_timing_$${mode}_$$corner.log; \
+	    MODE=$$mode CORNER=$$corner FLAT_DIR=$(FLAT_DIR) $(timing_run) scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
+	    grep -E '^(PASS|FAIL|flat)' $$log; \
+	done; done; exit $$failed
+clock-skew: flat-inputs
+	@failed=0; for corner in $(FLAT_CORNERS); do \
+	    log=$(FLAT_DIR)/clock_skew_$$corner.log; \
+	    CORNER=$$corner FLAT_DIR=$(FLAT_DIR) $(timing_run) scripts/clock_skew.tcl > $$log 2>&1 || failed=1; \
+	    grep -E '^(PASS|FAIL|clock skew)' $$log; \
+	done; exit $$failed
+check-flat-timing: flat-inputs
+	TIMING_RUN="$(timing_run)" tests/cases/flat_timing/expect_fail.sh
+check-clock-skew: flat-inputs
+	TIMING_RUN="$(timing_run)" tests/cases/clock_skew/expect_fail.sh
+
+# Scan shift through every chain of the routed netlists, and the four-state reset check of the RTL and netlists
+scan-shift:
+	STAGE=route PNR="$(PNR)" SIM="$(SIM)" THREADS=$(THREADS) tools/scan_shift.sh
+xcheck:
+	PNR="$(PNR)" SIM="$(SIM)" THREADS=$(THREADS) tools/xcheck.sh rtl gates
+
+# Every level to GDS, the whole sign-off run of each level (partition first, since the top needs its verdict), and the
+# project's own checks of what sign-off does not measure
+PROJECT_CHECKS := scan-shift xcheck flat-timing clock-skew check-flat-timing check-clock-skew check-floorplan
+signoff: gds
+	$(signoff_run) signoff/rxbf_partition.toml --out $(SIGNOFF_DIR)/rxbf_partition
+	$(signoff_run) signoff/rxbf_top.toml --out $(SIGNOFF_DIR)/rxbf_top
+	@failed=0; for check in $(PROJECT_CHECKS); do \
+	    echo "=== signoff: $$check"; $(MAKE) -k --no-print-directory $$check || { failed=1; echo "=== signoff: $$check failed"; }; \
+	done; exit $$failed
 
 # What CI runs: every step, then a count of those that passed
-CI_STEPS := lint synth validate bench early
+# The layout runs through detailed routing at both levels, and the gate then reads its reports. The thread count is
+# pinned, so that run times compare between runs.
+CI_THREADS := 8
+CI_STEPS := lint synth validate bench route flow-gate equiv scan-shift xcheck early check-floorplan
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	    echo "=== ci: $$step"; \
-	    if $(MAKE) -k --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== ci: $$step failed"; fi; \
+	    if $(MAKE) -k --no-print-directory THREADS=$(CI_THREADS) $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "=== ci: $$step failed"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -7,7 +7,7 @@ partitions, the four table SRAMs and its own logic. The channel bus and the runn
 edge and leave on its east edge at the same heights, so they cross each channel between partitions in straight wires.
 
 This guide gives the outline of both levels and how it follows from the synthesized areas, the placement of the macros
-and pins, the power grid, and the stages that build the layout.
+and pins, the power grid, the clock trees, the routing, and the stages that build the layout.
 
 Outline
 -------
@@ -23,25 +23,25 @@ utilization, and the top's own area (the die less the four partitions) is its ce
      - Partition
      - Top (own)
    * - Cells, as synthesized (um2)
-     - 436,447
+     - 435,746
      - 
    * - Cells, flops at scan size (um2)
-     - 501,417
-     - 130,247
+     - 500,949
+     - 135,044
    * - Cell count
-     - 27,542
-     - 5,087
+     - 27,246
+     - 5,219
    * - SRAMs (um2)
      - 372,722
      - 285,338
    * - Area at the starting utilization (um2)
-     - 1,409,901 (62%)
-     - 649,351 (64%)
+     - 1,409,146 (62%)
+     - 656,847 (64%)
 
-The die must be three times as wide as it is tall. At these areas it would be 6.29 mm2, that is 4343.6 um by 1447.9 um.
-Such a die cannot hold the four partitions in a row. With the least north strip (below) the partitions would be
-1275.1 um tall and 1105.7 um wide, and the row would need 4579.2 um of width. The die is therefore the smallest 3:1 die
-that holds the partitions at 62%, the least north strip and the least columns. You find its partition width from
+The die must be three times as wide as it is tall. At these areas it would be 6.29 mm2, that is 4345.1 um by 1448.4 um.
+Such a die cannot hold the four partitions in a row under the north strip and the columns that the top needs (below).
+The die is therefore the smallest 3:1 die that holds the partitions at 62%, the north strip and the columns. You find
+its partition width from
 
 .. math::
 
@@ -49,7 +49,7 @@ that holds the partitions at 62%, the least north strip and the least columns. Y
 
 where :math:`A_p` is the partition area, :math:`K` the width taken by the margins, columns and channels, and :math:`L`
 the height taken by the margins and the north strip. The partition width is then rounded so that a partition and its
-channel hold a whole number of power grid pitches (14 pitches of 78.24 um), and the heights are rounded to whole rows.
+channel hold a whole number of power grid pitches (15 pitches of 74.40 um), and the heights are rounded to whole rows.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -57,27 +57,32 @@ channel hold a whole number of power grid pitches (14 pitches of 78.24 um), and 
    * - Figure
      - Value
    * - Die
-     - 4468.32 x 1489.32 um, 6.655 mm2, aspect 3.000
+     - 4581.60 x 1527.12 um, 6.997 mm2, aspect 3.000
    * - Partition
-     - 1075.20 x 1311.66 um, 1.410 mm2, 62.0% utilization
+     - 1095.84 x 1288.98 um, 1.413 mm2, 61.9% utilization
    * - Top's own area
-     - 1.014 mm2, 41.0% utilization
+     - 1.347 mm2, 31.2% utilization
    * - Core margin of the top
      - 7.68 um west and east, 7.56 um north and south
    * - Channels between partitions
      - 20.16 um
    * - West and east columns
-     - 45.60 um and 46.08 um
+     - 61.44 um and 60.96 um
    * - North strip
-     - 162.54 um, of which 27.62 um is the logic band along the north edge
+     - 223.02 um, of which 88.10 um is the logic band along the north edge
 
-The outline fits within 7 mm2 with both levels at or under their starting utilization. The top, however, cannot reach
-64% at a 3:1 aspect, because its own area comes to 1.01 mm2 where its cells and SRAMs need only 0.65 mm2. Its targets
-were not relaxed, and the spare area is in the north strip and the columns.
+The outline fits within 7 mm2 (by 3,347 um2) with both levels at or under their starting utilization. The top, however,
+cannot reach 64% at a 3:1 aspect, because its own area comes to 1.35 mm2 where its cells and SRAMs need only 0.66 mm2.
+Its targets were not relaxed, and the spare area is in the north strip and the columns.
 
-The least north strip is the gap of 4.80 um above the partitions, a table SRAM (118.78 um), its pin keep-out of 11.34 um
-and a logic band of 22.68 um (six rows). The least column is 40.32 um. The input aligner needs 37.9 um of the west
-column at 64%, and the output stage 5.2 um of the east column.
+The north strip is the gap of 4.80 um above the partitions, a table SRAM (118.78 um), its pin keep-out of 11.34 um and a
+logic band of at least 83.16 um (22 rows). The least column is 60.48 um. Both are set by the top's routing, not by its
+cell area. The table SRAMs close Metal1 to Metal4 over most of the die's width, so the top's wires between its own logic,
+the table SRAMs and the partitions' north pins run east and west on Metal3 and Metal5 in the logic band, and on Metal5
+over the SRAMs. With a logic band of six rows the global router found 2.5 times more demand than tracks there. The input
+aligner in the west column takes the 230 bits of the ADC stream from pins spread over the edge and hands them to
+partition 0 inside band A, so its wires also run up and down the column, and a column of 40.80 um overflowed. The input
+aligner needs 37.9 um of the west column at 64%, and the output stage 5.2 um of the east column.
 
 Partition
 ---------
@@ -93,23 +98,23 @@ are cut around every SRAM, 4.80 um on its sides and 11.34 um on its pin side.
      - Orientation
      - Contents
    * - SRAM 0
-     - 1189.10 to 1307.88
+     - 1166.42 to 1285.20
      - R0, pins south
-     - 
+     - Metal5 over it, across the whole width, is left to the top
    * - Band A
-     - 774.03 to 1189.10
+     - 762.69 to 1166.42
      - 
      - Channel bus stage, lanes 0 and 1, FIFO control 0 and 1
    * - SRAM 1
-     - 655.25 to 774.03
+     - 643.91 to 762.69
      - MX, pins north
      - 
    * - SRAM 2
-     - 534.58 to 653.36
+     - 523.24 to 642.02
      - R0, pins south
      - Back to back with SRAM 1, 1.89 um apart
    * - Band B
-     - 122.56 to 534.58
+     - 122.56 to 523.24
      - 
      - Lanes 2 and 3, FIFO control 2 and 3, cascade
    * - SRAM 3
@@ -119,11 +124,14 @@ are cut around every SRAM, 4.80 um on its sides and 11.34 um on its pin side.
 
 The SRAMs lie from x = 1.92 um to 786.40 um. The column east of them, from x = 791.20 um to the east edge, holds the
 delay accumulators and the coefficient decode and joins the two bands. Metal5 over the SRAMs is blocked for signals and
-left to their power straps, so the channel bus and the running sum cross the partition inside the bands.
+left to their power straps, so the channel bus and the running sum cross the partition inside the bands. Over SRAM 0
+the block runs across the column too, which leaves a band of Metal5 over the whole width of every partition to the
+top's east-west wires. Metal2 and Metal4 are also blocked in the 1.92 um strip between the west edge and the SRAMs,
+because the global router sent wires between the bands along it.
 
 The placer keeps the lanes near their SRAMs without fences. Regions were tried first, but the placer closes a region to
 all other cells, so the unassigned logic found no room. After placement the stage reports how much of each group lies in
-its planned area (68.6% of band A's group, 94.6% of band B's and 82.8% of the column's).
+its planned area (69.0% of band A's group, 94.5% of band B's and 81.1% of the column's).
 
 .. list-table:: Partition pins
    :header-rows: 1
@@ -155,14 +163,16 @@ its planned area (68.6% of band A's group, 94.6% of band B's and 82.8% of the co
    * - All other ports
      - north
      - Metal2, Metal4
-     - East of the SRAM stack, from x = 806.20 um to 1060.20 um
+     - East of the SRAM stack, from x = 806.20 um to 1080.84 um
 
 Top
 ---
 
-The partitions sit on the south edge of the core, unturned. Above each one a table SRAM is placed at the west end of the
-partition, within the width of its SRAM stack, with its pins north towards the logic band. The partitions' north pins
-east of the stack therefore face open rows of the north strip.
+The partitions sit on the south edge of the core, unturned. Above each one a table SRAM is placed within the width of
+its SRAM stack, with its pins north towards the logic band. A delay bank is narrower than the stack and goes to the end
+of the stack away from the die's middle. The top's own logic gathers around the clk pin in the middle, and this leaves
+it 1,484 um of the north strip without an SRAM. The partitions' north pins east of the stack face open rows of the north
+strip.
 
 .. list-table:: Top macros
    :header-rows: 1
@@ -172,12 +182,12 @@ east of the stack therefore face open rows of the north strip.
      - y (um)
      - Orientation
    * - Partitions 0 to 3
-     - 53.28, 1148.64, 2244.00, 3339.36
+     - 69.12, 1185.12, 2301.12, 3417.12
      - 7.56
      - R0
    * - Apodization bank 0, delay bank 0, delay bank 1, apodization bank 1
-     - 55.20, 1150.56, 2245.92, 3341.28
-     - 1324.02
+     - 71.04, 1187.04, 2670.88, 3419.04
+     - 1301.34
      - MX
 
 The ``adc_*`` pins are on the west edge beside the input aligner, the ``beam_*`` pins on the east edge beside the output
@@ -190,6 +200,10 @@ Routing layers
 Signals in the partition use Metal2 to Metal5, and the partition's supply pins are on TopMetal1. Signals at the top use
 Metal2 to TopMetal1, and TopMetal2 carries only supply straps. Tracks on Metal1 to Metal5 are laid 0.48 um apart across
 the rows and 0.42 um along them, on the cells' pin grid, and not on the platform's tracks.
+
+The partition's abstract obstructs Metal1 to Metal5 over the whole block, but for the Metal5 band over SRAM 0, where it
+obstructs only the partition's own supply straps and vias. The top routes over the partitions on Metal5 in that band
+and on TopMetal1 between the straps.
 
 Power grid
 ----------
@@ -208,7 +222,7 @@ Power grid
      - Straps of 2.0 um at a 12.0 um pitch over each SRAM, crossing its Metal4 pins ``VDD!``, ``VDDARRAY!`` and ``VSS!``
    * - Partition
      - TopMetal1
-     - Straps of 6.0 um at a 78.24 um pitch, VDD centred at 1/8 and VSS at 5/8 of each pitch, which are the supply pins
+     - Straps of 6.0 um at a 74.40 um pitch, VDD centred at 1/8 and VSS at 5/8 of each pitch, which are the supply pins
    * - Top
      - Metal1
      - Rails of 0.44 um on the rows
@@ -217,18 +231,164 @@ Power grid
      - Straps of 2.0 um at a 12.0 um pitch over each table SRAM
    * - Top
      - TopMetal1
-     - Straps of 4.0 um at a 78.24 um pitch, VDD at 3/8 and VSS at 7/8 of each pitch from partition 0's west edge
+     - Straps of 4.0 um at a 74.40 um pitch, VDD at 3/8 and VSS at 7/8 of each pitch from partition 0's west edge
    * - Top
      - TopMetal2
      - East-west straps of 5.0 um at a 60.0 um pitch, joined to the partitions' pins and the top's TopMetal1 straps
 
-Each partition reserves a TopMetal1 track of 8.0 um for each rail at 3/8 and 7/8 of every pitch. The tracks take 10.4%
-(VDD) and 9.7% (VSS) of the partition width, and they are the same in every copy, because a partition and its channel
-span exactly 14 pitches. The top lays its own TopMetal1 straps in them. The partition's abstract obstructs TopMetal1 only
+Each partition reserves a TopMetal1 track of 8.0 um for each rail at 3/8 and 7/8 of every pitch. The tracks take 11.0%
+(VDD) and 10.2% (VSS) of the partition width, and they are the same in every copy, because a partition and its channel
+span exactly 15 pitches. The top lays its own TopMetal1 straps in them. The partition's abstract obstructs TopMetal1 only
 under the partition's own straps.
+
+The Metal1 rails join the TopMetal1 straps through via stacks of four cuts across. A stack as wide as the strap closes
+Metal2 and Metal4 under it, and left the global router two upright tracks in the gcells beneath each strap.
 
 The block is fed at six points a rail. Each feed is a 10 um pin on TopMetal2, on the northmost and the southmost strap of
 its net, at 1/6, 1/2 and 5/6 of the die width.
+
+Clock structure
+---------------
+
+Each level has one tree for each clock, built after placement from the clock's port. The tree is built with the SRAMs'
+clock pins taken off the net, and each SRAM is then hung on the tree net whose arrival lies nearest to a planned lead
+over the registers. The net is chosen among the ungated, upright nets within 300 um of the pin that drive fewer than
+eight loads, and the arrival is measured after each try. The constraints are then read again with the tree built, so
+that the port budgets count from the registers' mean arrival, and setup and hold are repaired at the slow and the fast
+corner together.
+
+.. list-table:: Tree settings
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - Sinks per leaf buffer
+     - 8
+     - The kit's fanout limit, which binds clock nets too
+   * - Distance between buffers
+     - 200 um
+     - Upper end of what served on this kit; 160 um made a tree 25 levels deep
+   * - Skew limit
+     - 0.15 ns
+     - Share of the skew budget left to the tree (below)
+   * - SRAM lead
+     - 0.5 ns at the slow corner, within 0.1 ns
+     - Derived below
+   * - Hold margin
+     - 0.1 ns
+     - Kept into the SRAM inputs after routing
+
+The SRAM lead follows from three figures. Its clock-to-output is 5.15 to 5.29 ns at the slow corner, 5.5 ns with the
+5% derate, which leaves the read path to the pin registers under 1 ns of the 6.666 ns period after the 0.2 ns of setup
+uncertainty. Its inputs need 0.85 to 1.05 ns of hold at the slow corner and 0.41 ns at the fast one, against a register
+that changes about 0.3 ns after its own clock. Its setup times are negative or under 0.9 ns, on paths of one register
+each, so the inputs lose nothing that they need when the SRAM is clocked early. A lead therefore helps both of the paths
+that bind, and it is taken as large as the skew budget allows. Of the 0.7 ns budget across the hierarchy, 0.15 ns is the
+tree's own limit and 0.05 ns is kept for routing, which leaves 0.5 ns. The lead is made of buffer delays, so it shrinks
+with the tree at the fast corner, to about 0.2 ns.
+
+The top's ``clk`` tree starts at the middle of the north edge and reaches the four partitions' ``clk`` pins, the top's
+own registers and the four table SRAMs. Each partition pin counts with the insertion delay that the partition's timing
+view gives (1.64 to 1.95 ns at the slow corner, by the slew at the pin), so the top's registers arrive with the
+partitions' registers. ``axi_aclk`` comes from the same source as ``clk``, and its registers exchange data with ``clk``
+registers that wait for the partitions, so its tree is delayed at its port. Delay cells (sg13g2_dlygate4sd3_1, 0.66 ns
+at the slow corner and 0.29 ns at the fast one, the same ratio as the buffers of the ``clk`` tree) go in one at a time,
+and a last buffer trims the gap, until the mean of its registers lies within 0.1 ns of the ``clk`` registers it
+exchanges data with. ``tck`` is asynchronous and has a tree of its own. A clock that the tree builder leaves on its port
+net would get a buffer there.
+
+.. list-table:: Clock arrivals after routing (ns, mean of early and late)
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Slow
+     - Fast
+     - Against the registers, slow / fast
+   * - Partition
+     - ``clk`` registers
+     - 1.532
+     - 0.663
+     - 
+   * - Partition
+     - SRAM clock pins
+     - 
+     - 
+     - 0.497 to 0.521 / 0.211 to 0.218 ahead
+   * - Top
+     - ``clk`` registers
+     - 4.628
+     - 1.986
+     - 
+   * - Top
+     - Partition registers (pin and view)
+     - 
+     - 
+     - within 0.061 / 0.027
+   * - Top
+     - Table SRAM clock pins
+     - 
+     - 
+     - 0.457 to 0.489 / 0.189 to 0.209 ahead
+   * - Top
+     - ``axi_aclk`` registers
+     - 4.538
+     - 1.955
+     - 0.057 / 0.059 before their 60 ``clk`` partners (at the clock tree stage)
+   * - Top
+     - ``tck`` registers
+     - 0.582
+     - 0.250
+     - 
+
+Routing
+-------
+
+Global routing keeps room on each layer for the detailed router. The partition keeps 65% of Metal2, 50% of Metal3 and
+15% of Metal4 and Metal5 free. The top keeps the same on Metal2 and 15% on Metal3 to TopMetal1, because its wires are
+long and few of its gcells hold many pins, while Metal3 and Metal5 carry all that runs east and west in the north strip.
+The placer reads the same reserves and makes room for the routes. A route stage stops before detailed routing if more
+than 100 gcells exceed their capacity or the slack at global routing is below -0.2 ns. Antennas are repaired with
+diodes and a margin of 30%, and the rows are filled with filler cells alone, because the kit's decap cells break rule
+M1.b. Timing and hold are repaired again on the extracted routes.
+
+The partition's abstract gives the antenna gate and diffusion areas behind each pin, so the top's antenna repair judges
+the nets across the partitions' edges.
+
+.. list-table:: Results after routing
+   :header-rows: 1
+
+   * - Level
+     - Setup WNS slow / fast (ns)
+     - Hold WNS slow / fast (ns)
+     - TNS (ns)
+     - Gcells over capacity at global routing
+     - Router DRC violations
+     - Cell area (um2)
+   * - Partition
+     - 0.407 / 1.934
+     - 0.343 / 0.133
+     - 0
+     - 12
+     - 0
+     - 557,373
+   * - Top
+     - 0.516 / 2.212
+     - 0.376 / 0.125
+     - 0
+     - 24
+     - 0
+     - 182,835
+
+The gcells over capacity exceed only the reserve, by one or two tracks each, and every one of them has free tracks.
+The partition's lie where the bands meet the column beside SRAMs 1 and 2, and the top's in the west column beside
+partition 0's band A and at the west end of delay bank 1. The sign-off command's slack, electrical
+and clock checks pass on the routed layouts of both levels, with a setup slack of 0.327 ns and a hold slack of 0.118 ns
+in the partition and 0.299 ns and 0.115 ns at the top. The top's figures rest on the partition's timing views. Flat, the
+register skew across both levels is 0.400 ns at the slow corner and 0.144 ns at the fast one, within the 0.7 ns budget,
+and setup misses by 0.124 ns at the slow corner on ``scan_en`` into partition 2, whose one-period bound each level
+takes in full.
 
 Stages
 ------
@@ -260,17 +420,49 @@ level's folder under ``build/layout``. Every stage sets its thread count from ``
    * - Timing
      - ``flow/LEVEL/report.tcl``
      - ``place_timing.rpt`` again from the saved placement
+   * - Clock tree
+     - ``flow/LEVEL/cts.tcl``
+     - ``cts``, with the trees, the SRAMs clocked early, and setup and hold repaired
+   * - Routing
+     - ``flow/LEVEL/route.tcl``
+     - ``route``, after global routing, antenna repair, detailed routing, repair on the extracted routes and fill
+   * - Final
+     - ``flow/LEVEL/final.tcl``
+     - ``final``, the netlist ``final.v`` and the parasitics ``final.spef``
    * - Views
      - ``flow/partition/abstract.tcl``
-     - ``rxbf_partition.lef``, and with ``CORNER`` set, ``rxbf_partition_CORNER.lib``
+     - ``rxbf_partition.lef``, and with ``CORNER`` set, ``rxbf_partition_CORNER.lib``, from the routed partition
+   * - GDS
+     - ``flow/common/merge_gds.py`` in KLayout
+     - ``final.gds``, from the final DEF and the kit's cell and SRAM layouts, and at the top the partition's GDS
+   * - Picture
+     - ``flow/common/picture.tcl`` in OpenROAD
+     - ``doc/images/LEVEL.png``
 
-The scan swap runs before the grid because the tool's own scan replacement crashes on IHP once the grid is built. The
-partition's abstract and timing views come from its placed, unrouted database for now, and the top places against them.
-Each timing view is written in a session of its own, from constraints without input drivers.
+The stages run with ``make place``, ``make cts``, ``make route``, ``make final``, ``make gds`` and ``make images``, each
+for both levels, or with ``-partition`` and ``-top`` for one. Each of the place, clock tree, routing and final stages
+also writes ``STAGE_checks.rpt``, one item a line (slack, TNS and failing endpoints at each corner, clock arrivals,
+unconstrained endpoints, constraints that match nothing, illegal macros, open supply pins, grid faults, and after routing
+unrouted nets, wiring faults, router violations and antennas), and ``STAGE_timing.rpt`` with the worst paths. The
+routing stage writes ``global_checks.rpt`` at global routing too. The scan chains are stitched right after the first
+global placement (``flow/common/scan_stitch.tcl``), and every port gets a buffer, so that each level drives its own
+ports and the top's repairs put no buffers on the partitions' nets.
 
-Timing is reported at the slow corner with the level's functional constraints, which carry the on-chip variation
-derates. Cells behind the SRAM outputs are padded by two sites on each side to leave room for hold buffers, since the
-SRAMs will be clocked early.
+The scan swap runs before the grid because the tool's own scan replacement crashes on IHP once the grid is built. Each
+timing view is written in a session of its own, from constraints without input drivers. The GDS keeps the pins on the
+kit's pin datatype, as its layer map gives them.
+
+Timing at placement is reported at the slow corner with the level's functional constraints, which carry the on-chip
+variation derates. From the clock tree on, the slow and the fast corner are loaded together. Cells behind the SRAM
+outputs are padded by two sites on each side to leave room near the pins for the hold buffers of the SRAM inputs.
+
+``scripts/flow_gate.py`` reads the last stage's checks of each level and ``signoff/pending``, prints each item as PASS or
+FAIL, and exits with 1 if any fails: a level that did not reach routing, an unconstrained endpoint, a constraint that
+matches nothing, an illegal macro, an open supply pin or grid fault, an unrouted net or wire fault, a router violation
+that ``signoff/pending`` does not list under ``LEVEL:flow:drc``, and negative slack that it does not list under
+``LEVEL:slack:SIDE/func/CORNER``. ``tests/cases/flow_gate/expect_fail.sh`` runs it on a bad report and passes only if it
+fails. ``make ci`` runs the whole flow through routing at 8 threads, then the gate, the early sign-off checks on the
+placed DEFs and the floorplan check.
 
 Checking the floorplan
 ----------------------
@@ -293,20 +485,16 @@ Results at placement
      - Worst slack (ns)
      - TNS (ns)
      - Worst path
-     - Placement time
    * - Partition
-     - 63.8%
-     - 0.629
+     - 64.1%
+     - 0.585
      - 0
-     - ``delay_accum.run_line[13]`` to ``cascade.slot_sum[26]``
-     - 6 s
+     - ``part_index[0]`` to ``fifo[0].echo_fifo.sram_address[7]``
    * - Top
-     - 43.5% of its own area
-     - 0.494
+     - 32.7% of its own area
+     - 0.404
      - 0
-     - ``u_sequencer.u_apod0.memory/A_DOUT[9]`` to ``u_sequencer.apod0_read[9]``
-     - 4 s
+     - ``u_sequencer.u_apod0.memory/A_DOUT[10]`` to ``u_sequencer.apod0_read[10]``
 
 Neither level breaks a slew, capacitance or fanout limit after placement. The whole flow, from the plan to the top's
-timing report, takes about 15 s on four threads. Routing, the clock tree and the drop on the grid have not been run on
-this floorplan yet.
+final stage, takes a few minutes at 8 threads. The drop on the grid has not been run on this floorplan yet.

@@ -46,11 +46,11 @@ set top_core_x 7.68
 set top_core_y 7.56
 set channel_width 20.16
 set channel_width_max 30.0
-set column_min_width 40.32
+set column_min_width 60.48
 set west_column_cells {*align*}
 set east_column_cells {*output* *beam* *u_out*}
 set table_sram_gap 4.80
-set north_logic_min 22.68
+set north_logic_min 83.16
 
 # Routing layers
 set partition_signal_layers Metal2-Metal5
@@ -72,6 +72,8 @@ set sram_m5_pitch 12.0
 set top_tm2_width 5.0
 set top_tm2_pitch 60.0
 set tap_length 10.0
+set rail_via_columns 4
+set top_band_sram 0
 
 # Placement
 set util_placed_max 0.70
@@ -80,3 +82,26 @@ set place_density_top 0.70
 set hold_padding_sites 2
 set place_repair_timing 1
 set wns_target_placed -0.33
+
+# Clock tree
+set repair_corners {slow fast}
+set cts_cluster_size 8
+set cts_buffer_distance 200
+set cts_max_skew 0.15
+set sram_clock_offset 0.5
+set sram_clock_window 0.1
+set sram_clock_reach 300
+set hold_margin 0.1
+set axi_clock_window 0.1
+set clock_delay_cell sg13g2_dlygate4sd3_1
+set clock_trim_cell sg13g2_buf_1
+
+# Routing
+set route_adjustments_partition {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_adjustments_top {Metal2 0.65 Metal3 0.15 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rules_file rcx_patterns.rules
+set route_overflow_limit 100
+set route_slack_floor -0.2

@@ -16,7 +16,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "rxbf_partition"
 lef = "build/layout/rxbf_partition/rxbf_partition.lef"
-gds = "build/layout/rxbf_partition/rxbf_partition.gds"
+gds = "build/layout/rxbf_partition/final.gds"
 lib = { slow = "build/layout/rxbf_partition/rxbf_partition_slow.lib", typical = "build/layout/rxbf_partition/rxbf_partition_typ.lib", fast = "build/layout/rxbf_partition/rxbf_partition_fast.lib" }
 
 [[mode]]

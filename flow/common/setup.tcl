@@ -11,36 +11,45 @@ proc env_or {name default} {
 
 set ::layout_dir [env_or LAYOUT_DIR build/layout]
 set ::out_dir [env_or OUT $::layout_dir]
+set ::common_dir [file dirname [file normalize [info script]]]
 file mkdir $::out_dir
 
 proc start_session {} {
     set_thread_count [env_or THREADS 4]
 }
 
-# Read the technology, cells and macros at one corner
-proc read_libraries {level {corner ""}} {
-    if {$corner eq ""} {
-        set corner $::timing_corner
+# Read the technology, cells and macros at one corner or several
+proc read_libraries {level {corners ""}} {
+    if {$corners eq ""} {
+        set corners $::timing_corner
+    }
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
     }
     set corner_tags {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
-    set sram_tag [dict get $corner_tags $corner]
-    set cell_tag [string map {m55C m40C} $sram_tag]
+    set masters [lsort -unique [list $::fifo_master $::apod_master $::delay_master]]
 
     read_lef $::platform_dir/lef/sg13g2_tech.lef
     read_lef $::platform_dir/lef/sg13g2_stdcell.lef
-    foreach master [lsort -unique [list $::fifo_master $::apod_master $::delay_master]] {
+    foreach master $masters {
         read_lef $::sram_dir/lef/$master.lef
     }
-    read_liberty $::platform_dir/lib/sg13g2_stdcell_${cell_tag}.lib
-    foreach master [lsort -unique [list $::fifo_master $::apod_master $::delay_master]] {
-        read_liberty $::sram_dir/lib/${master}_${sram_tag}.lib
+    set part_dir [env_or PARTITION_DIR $::layout_dir/rxbf_partition]
+    if {$level eq "rxbf_top"} {
+        read_lef $part_dir/rxbf_partition.lef
     }
 
-    # Read the partition's abstract and timing view
-    if {$level eq "rxbf_top"} {
-        set part_dir [env_or PARTITION_DIR $::layout_dir/rxbf_partition]
-        read_lef $part_dir/rxbf_partition.lef
-        read_liberty $part_dir/rxbf_partition_${corner}.lib
+    foreach corner $corners {
+        set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        set sram_tag [dict get $corner_tags $corner]
+        set cell_tag [string map {m55C m40C} $sram_tag]
+        read_liberty {*}$scene $::platform_dir/lib/sg13g2_stdcell_${cell_tag}.lib
+        foreach master $masters {
+            read_liberty {*}$scene $::sram_dir/lib/${master}_${sram_tag}.lib
+        }
+        if {$level eq "rxbf_top"} {
+            read_liberty {*}$scene $part_dir/rxbf_partition_${corner}.lib
+        }
     }
 }
 
@@ -49,16 +58,62 @@ proc read_constraints {} {
     if {$sdc eq ""} {
         error "SDC is not set"
     }
-    read_sdc $sdc
+    read_counted_sdc $sdc
     source $::platform_dir/setRC.tcl
     set_dont_use $::dont_use_cells
 }
 
-proc load_stage {level stage} {
+# Read constraints, counting the names that match nothing
+# Only lookups by name count, because one by -of_objects or with -quiet may
+# rightly find nothing.
+proc read_counted_sdc {sdc} {
+    set commands {get_ports get_pins get_cells get_nets get_clocks}
+    foreach command $commands {
+        rename ::$command ::counted_$command
+        proc ::$command {args} [string map [list COMMAND $command] {
+            set found [uplevel 1 [list ::counted_COMMAND {*}$args]]
+            if {![llength $found] && "-quiet" ni $args && "-of_objects" ni $args} {
+                lappend ::unmatched_constraints "COMMAND $args"
+            }
+            return $found
+        }]
+    }
+    set ::unmatched_constraints {}
+    set failed [catch {read_sdc $sdc} message options]
+    foreach command $commands {
+        rename ::$command {}
+        rename ::counted_$command ::$command
+    }
+    if {$failed} {
+        return -options $options $message
+    }
+    foreach lookup $::unmatched_constraints {
+        puts "constraints: $lookup matches nothing"
+    }
+}
+
+proc load_stage {level stage {corners ""}} {
     start_session
-    read_libraries $level
+    read_libraries $level $corners
     read_db $::out_dir/$stage.odb
     read_constraints
+    if {$stage in {cts route final}} {
+        time_with_tree [expr {$stage eq "cts" ? "placement" : "extracted"}]
+    }
+}
+
+# Time the clocks through the tree
+# The constraints are read again with the tree in place, so that the port
+# budgets count from the registers' mean clock arrival.
+proc time_with_tree {parasitics} {
+    set_propagated_clock [all_clocks]
+    switch $parasitics {
+        placement { estimate_parasitics -placement }
+        extracted { extract_parasitics -for_timing -ext_model_file $::platform_dir/$::rules_file }
+    }
+    set ::clock_tree_built 1
+    read_counted_sdc [env_or SDC ""]
+    set_propagated_clock [all_clocks]
 }
 
 proc save_stage {stage} {
@@ -282,9 +337,24 @@ proc place_paired_pins {west_names twin_map layer x_west x_east y_low y_high} {
     }
 }
 
+# Keep routing room on each layer
+# The placer reads the same reserve, so it spreads cells where the routes
+# would exceed it.
+proc set_layer_adjustments {adjustments} {
+    foreach {layer adjustment} $adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
+
 # Place, repair and legalize
 proc place_design {density} {
-    global_placement -timing_driven -density $density
+    global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.9 -density $density
+    stitch_scan_chains
+
+    # Buffer the ports
+    # A register or a long wire behind a port leaves its timing to the level
+    # above, whose repairs then put buffers wherever it has rows.
+    buffer_ports
     estimate_parasitics -placement
     repair_design
     detailed_placement
@@ -330,4 +400,445 @@ proc report_placed_timing {level} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
     report_failing_paths -max_count 50 -file $::out_dir/place_failing.json
     puts [exec head -4 $report]
+}
+
+# Stitch the scan chains by location
+# The chains are stitched once a first global placement stands. Until the
+# stitching script is there, SCD stays looped to Q and scan_out tied low.
+proc stitch_scan_chains {} {
+    set script [file join $::common_dir scan_stitch.tcl]
+    if {![file exists $script]} {
+        puts "scan stitch: $script is not there yet, the chains stay open"
+        return
+    }
+    uplevel #0 [list source $script]
+}
+
+# Measure a clock's rising edge at a pin, midway between early and late
+# It is empty where the pin carries the clock inverted or not at all.
+proc clock_rise_arrival {pin clock corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+    foreach line [split $text \n] {
+        if {[regexp "^\\($clock \\^\\) r (\\S+):(\\S+) f" $line -> early late] && $early ne "---"} {
+            return [expr {($early + $late) / 2.0}]
+        }
+    }
+    return ""
+}
+
+# Tell whether a clock net comes from the root through buffers and inverters alone
+proc ungated_clock_net {net root_name} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[$net getName] eq $root_name} {
+            return 1
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[$driver getInst] getMaster]
+        if {![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_inv_* [$master getName]]} {
+            return 0
+        }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+    return 0
+}
+
+# Hang macros' clock pins on the tree, ahead of the registers
+# Each pin goes on the tree net nearest to the wanted arrival, among the
+# ungated nets within reach that drive fewer than the fanout limit. The
+# arrival is measured after each try, and the closest try is kept.
+proc hang_clock_pins {insts pin_name clock offset window reach} {
+    set corner $::timing_corner
+    set mean [mean_clock_arrival $clock $corner]
+    set target [expr {$mean - $offset}]
+    set block [ord::get_db_block]
+    set root [[[$block findBTerm $clock] getNet] getName]
+    puts [format "clock pins: mean register arrival %.3f ns at %s, aim %.3f ns" $mean $corner $target]
+
+    foreach inst $insts {
+        set iterm [$inst findITerm $pin_name]
+        set box [$iterm getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set pin [get_pins "[$inst getName]/$pin_name"]
+
+        # Rank the tree nets within reach
+        set ranked {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] > $::cts_cluster_size} {
+                continue
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            set driver_box [$driver getBBox]
+            set distance [microns [expr {abs(([$driver_box xMin] + [$driver_box xMax]) / 2 - $pin_x) \
+                + abs(([$driver_box yMin] + [$driver_box yMax]) / 2 - $pin_y)}]]
+            if {$distance > $reach || ![ungated_clock_net $net $root]} {
+                continue
+            }
+            set arrival [clock_rise_arrival [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] \
+                $clock $corner]
+            if {$arrival eq ""} {
+                continue
+            }
+            lappend ranked [list [expr {abs($arrival - $target)}] [$net getName] $net]
+        }
+        if {![llength $ranked]} {
+            error "no tree net within $reach um of [$inst getName]/$pin_name"
+        }
+
+        # Try the nearest in time until one lands within the window
+        set best {}
+        foreach entry [lrange [lsort -real -index 0 [lsort -index 1 $ranked]] 0 9] {
+            set net [lindex $entry 2]
+            $iterm connect $net
+            estimate_parasitics -placement
+            set arrival [clock_rise_arrival $pin $clock $corner]
+            set miss [expr {abs($arrival - $target)}]
+            if {$best eq "" || $miss < [lindex $best 0]} {
+                set best [list $miss $net $arrival]
+            }
+            $iterm disconnect
+            if {$miss <= $window} {
+                break
+            }
+        }
+        lassign $best miss net arrival
+        $iterm connect $net
+        puts [format "clock pins: %s/%s on %s, %.3f ns, %.3f ns ahead of the registers" \
+            [$inst getName] $pin_name [$net getName] $arrival [expr {$mean - $arrival}]]
+    }
+    estimate_parasitics -placement
+}
+
+# Worst slack, total negative slack and failing endpoints at one corner
+proc corner_slack {delay corner} {
+    set worst ""
+    set total 0.0
+    set failing 0
+    foreach path [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack -group_path_count 100000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 0.0] {
+        set slack [get_property $path slack]
+        set total [expr {$total + $slack}]
+        incr failing
+    }
+    foreach path [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return [list [format %.3f $worst] [format %.3f $total] $failing]
+}
+
+# List endpoints without a setup check
+# The timer's own list also holds pins whose hold check alone is cut, such as
+# the scan enables under a bounded delay, and inputs that drive nothing yet
+# (scan_in before stitching). Neither counts here.
+proc unconstrained_endpoints {} {
+    with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
+    set found {}
+    foreach line [split $text \n] {
+        if {![regexp {^\s+(\S+)$} $line -> name]} {
+            continue
+        }
+        set port [get_ports -quiet $name]
+        if {[llength $port]} {
+            if {[get_property $port direction] eq "input"} {
+                continue
+            }
+            set endpoint $port
+        } else {
+            set endpoint [get_pins -quiet $name]
+        }
+        if {![llength $endpoint] || ![llength [find_timing_paths -to $endpoint -path_delay max]]} {
+            lappend found $name
+        }
+    }
+    foreach name [lrange $found 0 19] {
+        puts "unconstrained: $name"
+    }
+    return $found
+}
+
+# Count macros that are loose, off the grid, outside the core or overlapping
+proc illegal_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [um 0.005]
+    set macros {}
+    set illegal {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    foreach inst $macros {
+        set box [$inst getBBox]
+        lassign [$inst getLocation] x y
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER} || $x % $grid || $y % $grid
+            || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+            || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend illegal [$inst getName]
+            continue
+        }
+        foreach other $macros {
+            set other_box [$other getBBox]
+            if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+                && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                lappend illegal [$inst getName]
+                break
+            }
+        }
+    }
+    return $illegal
+}
+
+# Count supply pins of instances that no net reaches
+proc open_supply_pins {} {
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach mterm [[$inst getMaster] getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} {
+                continue
+            }
+            set iterm [$inst findITerm [$mterm getName]]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                lappend open "[$inst getName]/[$mterm getName]"
+            }
+        }
+    }
+    return $open
+}
+
+# Count signal nets with two or more pins and no wire
+proc unrouted_nets {} {
+    set open {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            continue
+        }
+        if {[$net getWire] eq "NULL"} {
+            lappend open [$net getName]
+        }
+    }
+    return $open
+}
+
+# Write the stage's timing and checks
+# STAGE_checks.rpt holds one item a line, name and value, for the gate in
+# CI; STAGE_timing.rpt holds the worst paths and the clock arrivals.
+proc write_stage_checks {level stage {more {}}} {
+    set items [dict create level $level stage $stage]
+    foreach scene [sta::scenes] {
+        set corner [$scene name]
+        lassign [corner_slack max $corner] worst total failing
+        dict set items setup_slack/$corner $worst
+        dict set items setup_tns/$corner $total
+        dict set items setup_failing/$corner $failing
+        lassign [corner_slack min $corner] worst total failing
+        dict set items hold_slack/$corner $worst
+        dict set items hold_tns/$corner $total
+        dict set items hold_failing/$corner $failing
+    }
+
+    # Report hold into the macros
+    set macro_inputs {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macro_inputs {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+        }
+    }
+    foreach scene [sta::scenes] {
+        set corner [$scene name]
+        set worst ""
+        if {[llength $macro_inputs]} {
+            foreach path [find_timing_paths -path_delay min -scenes $corner -to $macro_inputs -group_path_count 1] {
+                set slack [get_property $path slack]
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                }
+            }
+        }
+        if {$worst ne ""} {
+            dict set items macro_hold_slack/$corner [format %.3f $worst]
+        }
+    }
+
+    # Report the registers' mean clock arrivals
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        foreach scene [sta::scenes] {
+            set corner [$scene name]
+            dict set items clock_mean/$name/$corner [format %.3f [mean_clock_arrival $name $corner]]
+        }
+    }
+
+    # Report the macros' clock arrivals against the registers' mean
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach pin_name {A_CLK clk} {
+            set iterm [$inst findITerm $pin_name]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set pin [get_pins "[$inst getName]/$pin_name"]
+            set master_name [[$inst getMaster] getName]
+            set part_dir [env_or PARTITION_DIR $::layout_dir/rxbf_partition]
+            foreach scene [sta::scenes] {
+                set corner [$scene name]
+                set arrival [clock_rise_arrival $pin clk $corner]
+                if {$arrival ne "" && $master_name eq "rxbf_partition"} {
+                    set arrival [expr {$arrival + [block_clock_insertion $part_dir/rxbf_partition_$corner.lib \
+                        [get_property $pin slew_max_rise]]}]
+                }
+                if {$arrival ne ""} {
+                    set ahead [expr {[dict get $items clock_mean/clk/$corner] - $arrival}]
+                    dict set items macro_clock_ahead/[string map {\\ ""} [$inst getName]]/$corner [format %.3f $ahead]
+                }
+            }
+        }
+    }
+
+    # Check constraints, placement and supplies
+    dict set items unconstrained_endpoints [llength [unconstrained_endpoints]]
+    dict set items unmatched_constraints [llength $::unmatched_constraints]
+    dict set items illegal_macros [llength [illegal_macros]]
+    dict set items open_supply_pins [llength [open_supply_pins]]
+    set placement_faults 0
+    if {[catch {check_placement} message]} {
+        puts "check_placement: $message"
+        set placement_faults 1
+    }
+    dict set items placement_faults $placement_faults
+    foreach net_name {VDD VSS} {
+        set faults 0
+        if {[catch {check_power_grid -net $net_name} message]} {
+            puts "check_power_grid $net_name: $message"
+            set faults 1
+        }
+        dict set items grid_faults/$net_name $faults
+    }
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] && ![string match *fill* [$master getName]]} {
+            set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        }
+    }
+    dict set items cell_area [format %.0f $area]
+    dict set items cell_count [llength [[ord::get_db_block] getInsts]]
+    set items [dict merge $items $more]
+
+    set file [open $::out_dir/${stage}_checks.rpt w]
+    dict for {name value} $items {
+        puts $file [format "%-32s %s" $name $value]
+    }
+    close $file
+    puts [exec cat $::out_dir/${stage}_checks.rpt]
+
+    # Report the worst paths at each corner
+    set report $::out_dir/${stage}_timing.rpt
+    set file [open $report w]
+    puts $file "$level after $stage"
+    close $file
+    foreach scene [sta::scenes] {
+        set corner [$scene name]
+        report_checks -path_delay max -scenes $corner -group_path_count 3 -format end >> $report
+        report_checks -path_delay min -scenes $corner -group_path_count 3 -format end >> $report
+        report_checks -path_delay max -scenes $corner -fields {fanout capacitance slew} >> $report
+        report_checks -path_delay min -scenes $corner -fields {fanout capacitance slew} >> $report
+    }
+    report_clock_latency >> $report
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+    report_failing_paths -max_count 50 -file $::out_dir/${stage}_failing.json
+    return $items
+}
+
+# Count the last global route's overflow from its congestion report
+proc global_route_overflow {report} {
+    set edges 0
+    set tracks 0
+    if {[file exists $report]} {
+        set file [open $report]
+        foreach {all capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} [read $file]] {
+            if {$usage > $capacity} {
+                incr edges
+                incr tracks [expr {$usage - $capacity}]
+            }
+        }
+        close $file
+    }
+    return [dict create overflow_gcells $edges overflow_tracks $tracks]
+}
+
+# Count violations in a router's report
+proc report_violations {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set file [open $report]
+    set count [llength [regexp -all -inline -line {^violation type} [read $file]]]
+    close $file
+    return $count
+}
+
+# Check a routed block
+proc routed_checks {drc_report} {
+    set unrouted [unrouted_nets]
+    foreach name [lrange $unrouted 0 19] {
+        puts "unrouted: $name"
+    }
+    return [dict create \
+        drc_violations [report_violations $drc_report] \
+        unrouted_nets [llength $unrouted] \
+        wiring_faults [check_wiring] \
+        antenna_violations [check_antennas -report_file $::out_dir/route_antennas.rpt]]
+}
+
+# Read the clock insertion delay inside a hardened block from its timing view
+# It is the view's latest clock tree path at the given slew.
+proc block_clock_insertion {lib_file slew} {
+    set file [open $lib_file]
+    set text [read $file]
+    close $file
+    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text \
+              -> template values]} {
+        error "no clock tree path in $lib_file"
+    }
+    set start [string first "lu_table_template($template)" $text]
+    regexp -start $start {index_1\("([^"]+)"\)} $text -> index
+    set index [split $index ,]
+    set values [split $values ,]
+    for {set k 1} {$k < [llength $index]} {incr k} {
+        if {$slew <= [lindex $index $k] || $k == [llength $index] - 1} {
+            set x0 [lindex $index [expr {$k - 1}]]
+            set x1 [lindex $index $k]
+            set y0 [lindex $values [expr {$k - 1}]]
+            set y1 [lindex $values $k]
+            return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+        }
+    }
+}
+
+# Stop before detailed routing where the global route is far off
+proc judge_global_route {checks} {
+    set worst [expr {min([dict get $checks setup_slack/slow], [dict get $checks hold_slack/fast])}]
+    set overflow [dict get $checks overflow_gcells]
+    if {$overflow > $::route_overflow_limit || $worst < $::route_slack_floor} {
+        error "global route: $overflow gcells over capacity, worst slack $worst ns; stopping before detailed routing"
+    }
 }

@@ -22,7 +22,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $partition_tm1_width -pitch $plan_tm1_pitch \
     -offset $strap_offset -spacing [expr {$plan_tm1_pitch / 2.0 - $partition_tm1_width}] -starts_with POWER
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Join each rail to the straps by a narrow stack
+# A stack as wide as the strap closes Metal2 and Metal4 under it, which left
+# the global router two upright tracks in the gcells beneath the straps.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 
 # Cross the SRAMs' supply pins on Metal5
 define_pdn_grid -name sram -macro -cells $fifo_master -voltage_domains CORE -grid_over_boundary -halo 0
@@ -34,11 +38,29 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 pdngen
 
 # Block Metal5 signals over the SRAMs
+# Over SRAM 0 the block spans the whole width. That band is left to the
+# top, whose wires run east and west over the partitions there, because the
+# top's north strip is mostly table SRAMs and cannot carry them alone.
 set block [ord::get_db_block]
 set metal5 [[ord::get_db_tech] findLayer Metal5]
+set band_sram [lindex [find_macros $fifo_master] $top_band_sram]
 foreach inst [find_macros $fifo_master] {
     set box [$inst getBBox]
-    odb::dbObstruction_create $block $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    if {$inst eq $band_sram} {
+        odb::dbObstruction_create $block $metal5 0 [$box yMin] [um $plan_part_w] [$box yMax]
+    } else {
+        odb::dbObstruction_create $block $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+}
+
+# Block upright signals between the west edge and the SRAMs
+# The strip holds four tracks a layer, and the global router sent nets
+# between the bands along it and overfilled it.
+foreach inst [find_macros $fifo_master] {
+    set box [$inst getBBox]
+    foreach layer {Metal2 Metal4} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] 0 [$box yMin] [$box xMin] [$box yMax]
+    }
 }
 
 save_stage grid

@@ -3,9 +3,11 @@
 source [file join [file dirname [info script]] .. common setup.tcl]
 load_stage rxbf_partition grid
 set_routing_layers -signal $partition_signal_layers
+set_layer_adjustments $route_adjustments_partition
 
 # Pad cells behind the FIFOs for hold buffers
-# The SRAMs will be clocked early, so their outputs will need hold buffers.
+# The cells that take the read data sit at the SRAM pins, where the hold
+# buffers of the SRAM inputs must also find room.
 set fifos [get_cells -filter "ref_name == $fifo_master"]
 set fifo_nets [get_nets -of_objects [get_pins -of_objects $fifos -filter "direction == output"]]
 set fifo_loads [get_cells -of_objects [get_pins -of_objects $fifo_nets -filter "direction == input"]]

@@ -31,15 +31,24 @@ foreach inst $partitions x $plan_part_x {
 }
 
 # Place the table SRAMs over the stacks, pins north
+# A table narrower than the stack goes to the end of the stack away from the
+# die's middle, so that the top's own logic around the clk pin gets an open
+# stretch of the north strip and its wires east and west do not all pass over
+# an SRAM, where only Metal5 is free.
 set apod [find_macros $apod_master]
 set delay [find_macros $delay_master]
 if {[llength $apod] != 2 || [llength $delay] != 2} {
     error "expected 2 $apod_master and 2 $delay_master, found [llength $apod] and [llength $delay]"
 }
 set tables [list [lindex $apod 0] [lindex $delay 0] [lindex $delay 1] [lindex $apod 1]]
+set stack_w [microns [[[ord::get_db] findMaster $fifo_master] getWidth]]
 foreach inst $tables x $plan_part_x {
-    place_fixed $inst [expr {$x + $plan_sram_x}] $plan_table_y MX
-    puts "placed [$inst getName] at [expr {$x + $plan_sram_x}] $plan_table_y MX"
+    set table_x [expr {$x + $plan_sram_x}]
+    if {$x + $plan_part_w / 2.0 > $plan_die_w / 2.0} {
+        set table_x [expr {$table_x + $stack_w - [microns [[$inst getMaster] getWidth]]}]
+    }
+    place_fixed $inst $table_x $plan_table_y MX
+    puts "placed [$inst getName] at $table_x $plan_table_y MX"
 }
 
 # Cut rows around the macros

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] .. common setup.tcl]
 load_stage rxbf_top grid
 set_routing_layers -signal $top_signal_layers
+set_layer_adjustments $route_adjustments_top
 
 # Pad cells behind the table SRAMs for hold buffers
 set tables [get_cells -filter "ref_name == $apod_master || ref_name == $delay_master"]

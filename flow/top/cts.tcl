@@ -1,0 +1,98 @@
+# Top clock trees
+
+source [file join [file dirname [info script]] .. common setup.tcl]
+load_stage rxbf_top place $repair_corners
+set_routing_layers -signal $top_signal_layers
+set block [ord::get_db_block]
+
+# Take the table SRAMs off the clock before the trees
+set tables [lsort -unique [concat [find_macros $apod_master] [find_macros $delay_master]]]
+foreach inst $tables {
+    [$inst findITerm A_CLK] disconnect
+}
+
+# Build the trees of clk, axi_aclk and tck
+# The partitions' clk pins count with the insertion delay of their timing
+# view, so the top's own registers meet the partitions' registers.
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance \
+    -max_skew $cts_max_skew
+report_cts
+
+# Give every clock a tree
+# The tree builder may leave a clock of a few registers on its port net.
+foreach clock {clk axi_aclk tck} {
+    set net [[$block findBTerm $clock] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "BLOCK"
+            && ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]
+            && ![string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} {
+            insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -buffer_name ${clock}_root \
+                -net_name ${clock}_root
+            puts "clock trees: $clock drove [[$iterm getInst] getName] from its port, now buffered"
+            break
+        }
+    }
+}
+
+# Time the ports against the trees
+time_with_tree placement
+
+# Delay the axi_aclk tree to the clk registers it exchanges data with
+# Both clocks come from one source with their edges aligned, while the clk
+# registers wait for the partitions' insertion delay. Delay cells go in at the
+# axi_aclk port until the late clock's mean arrives within the window.
+set exchange {}
+foreach path [concat [find_timing_paths -from [get_clocks axi_aclk] -to [get_clocks clk] -group_path_count 10000 \
+                         -endpoint_path_count 1 -unique_paths_to_endpoint] \
+                  [find_timing_paths -from [get_clocks clk] -to [get_clocks axi_aclk] -group_path_count 10000 \
+                       -endpoint_path_count 1 -unique_paths_to_endpoint]] {
+    foreach point [list [get_property $path startpoint] [get_property $path endpoint]] {
+        set cell [get_cells -of_objects $point]
+        set clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock"]
+        if {[llength $clock_pin] && [clock_rise_arrival $clock_pin clk $timing_corner] ne ""} {
+            lappend exchange [get_full_name $clock_pin]
+        }
+    }
+}
+set exchange [lsort -unique $exchange]
+proc exchange_mean {pins corner} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [clock_rise_arrival [get_pins $pin] clk $corner]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+set axi_port_net [[$block findBTerm axi_aclk] getNet]
+for {set count 0} {$count < 40} {incr count} {
+    set gap [expr {[exchange_mean $exchange $timing_corner] - [mean_clock_arrival axi_aclk $timing_corner]}]
+    if {$gap < $axi_clock_window} {
+        break
+    }
+    set cell [expr {$gap > 0.8 ? $clock_delay_cell : $clock_trim_cell}]
+    insert_buffer -buffer_cell $cell -net [get_nets [$axi_port_net getName]] -buffer_name axi_aclk_delay \
+        -net_name axi_aclk_delay
+    estimate_parasitics -placement
+}
+foreach scene [sta::scenes] {
+    set corner [$scene name]
+    puts [format "clock trees: axi_aclk %.3f ns, its %d clk registers %.3f ns at %s, after %d delay cells" \
+        [mean_clock_arrival axi_aclk $corner] [llength $exchange] [exchange_mean $exchange $corner] $corner $count]
+}
+
+# Clock the table SRAMs early
+hang_clock_pins $tables A_CLK clk $sram_clock_offset $sram_clock_window $sram_clock_reach
+
+# Repair setup, then hold with a margin for the SRAM inputs
+detailed_placement
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+save_stage cts
+
+# Report timing and the clock arrivals
+estimate_parasitics -placement
+write_stage_checks rxbf_top cts

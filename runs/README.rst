@@ -1,0 +1,140 @@
+Layout runs
+===========
+
+Each run is named by its date, level, stage and the commit that it ran on, with the flow's changes of that day on top.
+The figures are those of the last stage reached: setup WNS and TNS at the slow corner, hold WNS at the fast corner,
+gcells over the global router's reserve, router DRC violations and cell area without fillers. A record follows each run
+that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow (gcells)
+     - DRC
+     - Area (um2)
+     - Record
+   * - 2026-12-23-partition-cts-c024ccd
+     - clock tree
+     - 0.475
+     - 0
+     - 0.100
+     - 
+     - 
+     - 546,557
+     - `Partition clock tree, first builds <2026-12-23-partition-cts-c024ccd.rst>`_
+   * - 2026-12-23-partition-route-c024ccd
+     - routing
+     - 0.513
+     - 0
+     - 0.027
+     - 60
+     - 0
+     - 546,746
+     - `Partition routing, reserve overflow <2026-12-23-partition-route-c024ccd.rst>`_
+   * - 2026-12-23-top-cts-c024ccd
+     - clock tree
+     - 0.606
+     - 0
+     - 0.101
+     - 
+     - 
+     - 
+     - `Top clock trees, axi_aclk against clk <2026-12-23-top-cts-c024ccd.rst>`_
+   * - 2026-12-23-top-route-c024ccd
+     - global routing, stopped
+     - -0.202
+     - 
+     - 0.084
+     - 6,652
+     - 
+     - 
+     - `Top routing, partition nets through the north strip <2026-12-23-top-route-c024ccd.rst>`_
+   * - 2026-12-23-top-route-north-c024ccd
+     - global routing, stopped
+     - -0.559
+     - 
+     - 0.039
+     - 8,451
+     - 
+     - 
+     - `Top routing, capacity of the north strip <2026-12-23-top-route-north-1a7ff2c.rst>`_
+   * - 2026-12-23-top-route-band-c024ccd
+     - global routing, stopped
+     - -6.066
+     - 
+     - 0.077
+     - 2,379
+     - 
+     - 
+     - same
+   * - 2026-12-23-top-route-tables-1a7ff2c
+     - global routing, stopped
+     - -0.327
+     - 
+     - 0.105
+     - 2,570
+     - 
+     - 
+     - same
+   * - 2026-12-23-top-route-strip-1a7ff2c
+     - global routing, stopped
+     - 0.545
+     - 
+     - 0.104
+     - 453
+     - 
+     - 
+     - same
+   * - 2026-12-23-top-route-pins-1a7ff2c
+     - global routing, stopped
+     - 0.102
+     - 
+     - 0.062
+     - 1,182
+     - 
+     - 
+     - same
+   * - 2026-12-23-top-route-columns-1a7ff2c
+     - global routing, stopped
+     - 0.609
+     - 
+     - 0.102
+     - 371
+     - 
+     - 
+     - same
+   * - 2026-12-23-top-route-density-24886e5
+     - global routing, stopped
+     - 0.233
+     - 
+     - 0.089
+     - 921
+     - 
+     - 
+     - same
+   * - 2026-12-23-both-route-84311e2, partition
+     - routing
+     - 0.407
+     - 0
+     - 0.133
+     - 12
+     - 0
+     - 557,373
+     - `Both levels through routing <2026-12-23-both-route-84311e2.rst>`_
+   * - 2026-12-23-both-route-84311e2, top
+     - routing
+     - 0.516
+     - 0
+     - 0.125
+     - 24
+     - 0
+     - 182,835
+     - same
+
+The stopped runs ended at the global route's judge, which stops a stage before detailed routing when more than 100
+gcells exceed their capacity or the slack is below -0.2 ns. Their WNS and hold are those of the global routes.
