@@ -18,6 +18,24 @@ that decided something.
      - DRC
      - Area (um2)
      - Record
+   * - 2026-12-23-first-synthesis-7c987c3, partition
+     - placement
+     - 0.629
+     - 0
+     -
+     -
+     -
+     - 501,417
+     - `First synthesis and placement <2026-12-23-first-synthesis-7c987c3.rst>`_
+   * - 2026-12-23-first-synthesis-7c987c3, top
+     - placement
+     - 0.494
+     - 0
+     -
+     -
+     -
+     - 130,247
+     - same
    * - 2026-12-23-partition-cts-c024ccd
      - clock tree
      - 0.475
