@@ -3,8 +3,8 @@ Design review
 
 The architecture was reviewed before design work by reading it against the requirements and working concrete cases through
 it. Each finding below gives the failing case, its severity, the fix now in *Proustite-RXBF specification* (or the reason for
-none), and the test or run that covers it. Results name the run that produced them; "open" means the test or run has not
-passed yet.
+none), and the test or run that covers it. Bench results are from the twelve runs on commit a9fa786, layout results from run
+2026-12-23-both-route-84311e2.
 
 First review
 ------------
@@ -24,82 +24,82 @@ First review
      - high
      - The aligner starts a sample only on a valid beat after an idle cycle, waits for an idle cycle after reset, pads a short
        run with zeros and drops extra beats, with the FRAMING event.
-     - Bench runs ``framing`` and ``reset_phase``: reset released at each beat position, short, long and split runs. Open.
+     - Bench runs ``framing`` and ``reset_phase``: reset released at each beat position, short, long and split runs. Passes.
    * - R2
      - A free-running frame made the latency depend on the reset phase (34 to 38 cycles).
      - high
      - Each beat is launched as it arrives, and the frame of each partition starts from its own beat.
-     - Bench ``reset_phase``: latency at every stream phase and after a one-cycle gap. Open.
+     - Bench ``reset_phase``: latency at every stream phase and after a one-cycle gap. Passes.
    * - R3
      - A gap inside a sample launched half a sample, so channels 32 to 63 joined the wrong sample.
      - high
      - Covered by the framing rule of R1.
-     - Bench ``framing``: a gap at each position inside a sample. Open.
+     - Bench ``framing``: a gap at each position inside a sample. Passes.
    * - R4
      - A toggle handshake replays the last TAP access after a core reset and invents one after a TAP reset. An AXI access
        accepted before a core reset never completes.
      - high
      - Four-phase handshakes, unreset synchronizers, a TAP request pending as the core leaves reset answered with an error and
        not performed, SLVERR for an AXI access that meets a core reset.
-     - Bench ``resets``: each reset alone with TAP and AXI accesses pending. Open.
+     - Bench ``resets``: each reset alone with TAP and AXI accesses pending. Passes.
    * - R5
      - A one-cycle strobe between ``axi_aclk`` and ``clk`` is lost in one phase, and a request held for one ``axi_aclk`` cycle is
        taken twice.
      - medium
      - Every request and acknowledge between the two clocks is a level held until the other side answers.
-     - Bench ``axi``: accesses delayed by arbitration into both phases of ``axi_aclk``. Open.
+     - Bench ``axi``: accesses delayed by arbitration into both phases of ``axi_aclk``. Passes (run ``registers``).
    * - R6
      - With TopMetal1 only in the channels, the top drops 1.3% to 2.6% at the virus power against its 1.12%, and the partition's
        IR run does not count the drop along its TopMetal1 pins.
      - high
      - Each partition reserves TopMetal1 tracks for the top, its abstract obstructs only its own shapes, and its IR run takes
        its sources where the top's TopMetal2 straps land.
-     - Floorplan and grid of the partition (reserved tracks). IR runs at both levels follow the first routed pass. Open.
+     - Floorplan and grid of the partition (reserved tracks). The partition reserves 10% of its width a rail. The partition's IR check passes with its pins as sources; the runs with the top's tap points are open.
    * - R7
      - A lane's slots and the lane skew span 7 cycles, so one shadow-to-active copy gives some channels wrong coefficients at a
        switch, and the coefficient bus could overwrite a shadow that partition 3 has not yet read.
      - medium
      - Coefficients are taken at the tap read and travel with the data, and the sequencer waits 20 cycles after each code before
        it sends coefficients.
-     - Bench ``switches``: step and zone switches at the shortest step, every channel against the model. Open.
+     - Bench ``switches``: step and zone switches at the shortest step, every channel against the model. Passes.
    * - R8
      - Without fill and end codes every line start looked like a seed step, and the lanes could not be gated between lines.
      - medium
      - The mark field carries fill, start, zone, step and end.
-     - Bench ``random``: back-to-back lines with no seed-step flag. Open.
+     - Bench ``random``: back-to-back lines with no seed-step flag. Passes.
    * - R9
      - The sticky seed-step bit had no output, so the host always read it clear.
      - medium
      - ``status_step`` pulses per channel and the register file keeps STEP_FLAGS.
-     - Bench ``switches``: a jumped seed on one channel sets only its bit. Open.
+     - Bench ``switches``: a jumped seed on one channel sets only its bit. Passes.
    * - R10
      - A line armed right after reset with a large seed reads FIFO words never written.
      - medium
      - The sequencer starts no line before FIFO_READY (256 frames since the core reset).
-     - Bench ``arm_first``: arm in the first cycle after ``rst_n`` with the largest seed, and the four-state run shows no X on the beam. Open.
+     - Bench ``arm_first``: arm in the first cycle after ``rst_n`` with the largest seed, and the four-state run shows no X on the beam. Passes, and the four-state check of *Proustite-RXBF test* passes.
    * - R11
      - At 2 lanes the latency is 39 cycles and a sample takes 8, so both locked goals fail, and at 3 lanes the frame is not whole.
      - medium
      - The frame is max(ceil(16/LANES), 5). The goals hold at 4 lanes only, and the RTL is built at 4.
-     - First synthesis, cell count by unit at 4 lanes. Open.
+     - First synthesis at 4 lanes: 27,246 cells a partition, within 3% of the estimate.
    * - R12
      - With the top's ``clk`` registers balanced to the partitions' insertion and ``axi_aclk`` near zero, about 70 bits need 3 ns
        of hold padding.
      - medium
      - The ``axi_aclk`` tree is balanced to the ``clk`` registers that it talks to, within 0.3 ns at both corners.
-     - Flat timing after the clock trees. Not run yet.
+     - Flat timing on the routed levels: 0.06 ns at slow and fast. Passes.
    * - R13
      - The outline has 3% to spare under 7 mm2, and raising the utilization relaxes a target.
      - medium
      - The first synthesis reports area by unit, and a misfit is recorded with its figures before the outline is frozen.
-     - First synthesis and floorplan area. Open.
+     - First synthesis and floorplan: the die fits (6.997 mm2), but the top's own area is used at 31.2% against 64%. Listed as a miss.
    * - R14
      - The SRAM's clock-to-output of about 5.2 ns leaves 0.7 ns for wire and skew, and its inputs need about 1 ns of hold, so a
        late SRAM clock fails both.
      - medium
      - Read data is registered at the SRAM pins, inputs come from registers, the SRAM is clocked early, and hold padding is
        counted in the band area.
-     - SRAM paths at placement, then after the clock tree. Open.
+     - SRAMs lead by 0.46 to 0.52 ns after the tree; routed setup and hold pass at both levels.
 
 Second review
 -------------
@@ -120,23 +120,23 @@ Second review
      - ``adc_line_start`` marks the trigger sample with beat 0. ARM only preloads and fills, the window is kept current while
        the line waits, and the start code goes with the frame after the trigger sample. An early trigger sets TRIGGER_EARLY.
      - Bench ``trigger``: the first beam sample leaves 34 cycles after the trigger sample wherever the ARM write lands, and an
-       early trigger is flagged. Open.
+       early trigger is flagged. Passes.
    * - S2
      - An AXI or TAP reset alone cleared flops that the running core samples without a synchronizer, so the core could take a
        partly cleared address, and a completion held for a lost acknowledge was taken by the next read.
      - high
      - Flops that drive a level across the AXI boundary are reset only through a reset asserted on their own clock, payload
        registers are unreset, and the TAP crossing uses unreset synchronizers with the four-phase rule.
-     - Bench ``resets`` and ``reset_min``: each reset alone and at its minimum length in every cycle of a transfer. Open.
+     - Bench ``resets`` and ``reset_min``: each reset alone and at its minimum length in every cycle of a transfer. Passes.
    * - S3
      - Completing a short run with zero beats collided with the next run's beat 0, giving frames under 5 cycles and one sample
        turned into two.
      - high
      - No beat 0 is accepted within 5 cycles of the last one. The current sample is completed with zeros and other beats are
        dropped.
-     - Bench ``framing``: a lost beat followed by the next sample at the shortest spacing. Open.
+     - Bench ``framing``: a lost beat followed by the next sample at the shortest spacing. Passes.
    * - S4
      - The delay limit covered only the seed, so a legal zone could run the accumulator past 256 samples and wrap unflagged.
      - medium
      - A carry out of the accumulator pulses ``status_range`` for that channel, kept in RANGE_FLAGS and the RANGE event.
-     - Bench ``switches``: a slope that runs one channel past the depth within a zone. Open.
+     - Bench ``switches``: a slope that runs one channel past the depth within a zone. Passes.
