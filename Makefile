@@ -236,8 +236,8 @@ check-clock-skew: flat-inputs
 # Scan shift through every chain of the routed netlists, and the four-state reset check of the RTL and netlists
 scan-shift:
 	STAGE=route PNR="$(PNR)" SIM="$(SIM)" THREADS=$(THREADS) tools/scan_shift.sh
-xcheck:
-	PNR="$(PNR)" SIM="$(SIM)" THREADS=$(THREADS) tools/xcheck.sh rtl gates
+xcheck: scan-shift
+	STAGE=route PNR="$(PNR)" SIM="$(SIM)" THREADS=$(THREADS) tools/xcheck.sh rtl gates
 
 # Every level to GDS, the whole sign-off run of each level (partition first, since the top needs its verdict), and the
 # project's own checks of what sign-off does not measure
