@@ -1,0 +1,218 @@
+#!/usr/bin/env bash
+# Scan shift power of the layouts
+
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+PNR=${PNR:-laypnr}
+SIM=${SIM:-poppy}
+THREADS=${THREADS:-4}
+PDK_ROOT=${PDK_ROOT:-/opt/pdk}
+export PDK_ROOT FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+layout=${LAYOUT_DIR:-build/layout}
+partition_stage=${PARTITION_STAGE:-route}
+top_stage=${TOP_STAGE:-route}
+out=${POWER_DIR:-build/power/shift}
+period_ns=40
+first_edge_ns=20
+keep_vcd=${KEEP_VCD:-0}
+
+steps=("$@")
+if [ ${#steps[@]} -eq 0 ]; then
+    steps=(partition top)
+fi
+
+seconds_since() {
+    awk -v a="$1" -v b="$(date +%s.%N)" 'BEGIN { printf "%.1f", b - a }'
+}
+
+# Write one level's stitched netlist from its layout: netlist LEVEL STAGE
+netlist() {
+    local level=$1 stage=$2
+    local dir=$out/$level
+    mkdir -p "$dir"
+    for input in "$layout/$level/$stage.odb" "$layout/$level/scan_chains.rpt"; do
+        if [ ! -f "$input" ]; then
+            echo "netlist $level: $input is missing"
+            exit 1
+        fi
+    done
+    if [ -f "$dir/stitched.v" ] && [ "$dir/stitched.v" -nt "$layout/$level/$stage.odb" ] \
+        && [ "$(cat "$dir/stage" 2>/dev/null)" = "$stage" ]; then
+        echo "netlist $level: up to date in $dir"
+        return
+    fi
+    cp "$layout/$level/$stage.odb" "$dir/$stage.odb"
+    cp "$layout/$level/scan_chains.rpt" "$dir/scan_chains.rpt"
+    echo "netlist $level: from $layout/$level/$stage.odb, log in $dir/netlist.log"
+    if ! env LEVEL="$level" SCAN_SOURCE=flow STAGE="$stage" OUT="$dir" LAYOUT_DIR="$layout" \
+        PARTITION_DIR="$layout/rxbf_partition" THREADS="$THREADS" SDC="constraints/${level}_func.sdc" \
+        "$PNR" -exit tests/scan/scan_netlist.tcl > "$dir/netlist.log" 2>&1; then
+        tail -n 20 "$dir/netlist.log"
+        echo "netlist $level: FAIL"
+        exit 1
+    fi
+    rm -f "$dir/$stage.odb"
+    echo "$stage" > "$dir/stage"
+}
+
+# List the netlists, the kit's models, the shift bench and the dump: file_list FILE DEFINES NETLISTS...
+file_list() {
+    local file=$1 defines=$2
+    shift 2
+    {
+        echo "-nospecify"
+        echo "+define+FUNCTIONAL"
+        for define in $defines; do
+            echo "+define+$define"
+        done
+        echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+        echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+        echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+        echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
+        echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
+        printf '%s\n' "$@"
+        echo "tests/scan/scan_shift_tb.sv"
+        echo "scripts/power_dump.sv"
+    } > "$file"
+}
+
+# Shift the patterns and dump one window: dump_window DIR FILE_LIST PATTERNS FROM_NS TO_NS
+dump_window() {
+    local dir=$1 list=$2 patterns=$3 from_ns=$4 to_ns=$5
+    if ! "$SIM" sim -f "$list" --top scan_shift_tb --top power_dump --threads "$THREADS" "+patterns=$patterns" \
+        "+vcd=$dir/shift.vcd" "+vcd_from_ns=$from_ns" "+vcd_to_ns=$to_ns" > "$dir/shift.log" 2>&1; then
+        grep -m 5 -iE 'error|fatal' "$dir/shift.log" | sed 's/^/    /' || true
+        echo "shift: simulation failed, log in $dir/shift.log"
+        return 1
+    fi
+    grep -q "^power dump: .* to " "$dir/shift.log" || { echo "shift: no window dumped in $dir"; return 1; }
+}
+
+# Report power of one layout from the window's activity: power_run DIR LEVEL STAGE SCOPE
+power_run() {
+    local dir=$1 level=$2 stage=$3 scope=$4
+    mkdir -p "$dir"
+    if ! env LEVEL="$level" STAGE="$stage" LAYOUT_DIR="$layout" PARTITION_DIR="$layout/rxbf_partition" \
+        VCD="$(dirname "$dir")/shift.vcd" SCOPE="$scope" SDC="constraints/${level}_shift.sdc" OUT="$dir" \
+        THREADS="$THREADS" "$PNR" -exit scripts/shift_power.tcl > "$dir/power.log" 2>&1; then
+        grep -m 5 -E 'Error|ERROR' "$dir/power.log" | sed 's/^/    /' || true
+        echo "power $level: FAIL, log in $dir/power.log"
+        return 1
+    fi
+}
+
+# Shift one level and report each window: shift_level LEVEL
+shift_level() {
+    local level=$1
+    local dir=$out/$level
+    local list=$dir/shift.f
+    local patterns=$dir/patterns.txt
+    netlist rxbf_partition "$partition_stage"
+    if [ "$level" = rxbf_top ]; then
+        netlist rxbf_top "$top_stage"
+        python3 tests/scan/patterns.py --partition "$out/rxbf_partition/scan_chains.rpt" \
+            --top "$dir/scan_chains.rpt" --out "$patterns"
+        file_list "$list" "SCAN_TOP DUMP_SCOPE=scan_shift_tb.dut DUMP_PARTITIONS" \
+            "$out/rxbf_partition/stitched.v" "$dir/stitched.v"
+    else
+        python3 tests/scan/patterns.py --partition "$dir/scan_chains.rpt" --out "$patterns"
+        file_list "$list" "DUMP_SCOPE=scan_shift_tb.dut" "$dir/stitched.v"
+    fi
+    python3 scripts/wtm.py "$patterns" > "$dir/wtm.txt"
+
+    # One window for each vector of the longest chain, and one for the flush behind them
+    local length vectors
+    length=$(awk '$1 == "chain" && $3 > max { max = $3 } END { print max }' "$patterns")
+    vectors=$(awk '$1 == "chain" { if (count > most) most = count; count = 0 } $1 == "vector" { count++ }
+                   END { if (count > most) most = count; print most }' "$patterns")
+    local window
+    for ((window = 0; window <= vectors; window++)); do
+        local window_dir=$dir/window$window
+        mkdir -p "$window_dir"
+        local from_ns=$(( first_edge_ns - period_ns / 4 + window * length * period_ns ))
+        local to_ns=$(( from_ns + length * period_ns ))
+        local start
+        start=$(date +%s.%N)
+        dump_window "$window_dir" "$list" "$patterns" "$from_ns" "$to_ns" || return 1
+        echo "shift $level: window $window, cycles $((window * length)) to $(((window + 1) * length)), dumped in $(seconds_since "$start") s"
+        if [ "$level" = rxbf_top ]; then
+            power_run "$window_dir/rxbf_top" rxbf_top "$top_stage" scan_shift_tb/dut || return 1
+            local part
+            for part in 0 1 2 3; do
+                power_run "$window_dir/u_part$part" rxbf_partition "$partition_stage" "scan_shift_tb/dut/u_part$part" \
+                    || return 1
+            done
+        else
+            power_run "$window_dir/rxbf_partition" rxbf_partition "$partition_stage" scan_shift_tb/dut || return 1
+        fi
+        [ "$keep_vcd" = 1 ] || rm -f "$window_dir/shift.vcd"
+        echo "shift $level: window $window reported in $(seconds_since "$start") s"
+    done
+    python3 scripts/power_summary.py "$dir" | tee "$dir/summary.txt"
+}
+
+# Run the testbench's workload on the top's netlist around the partitions' RTL, and report the top's own power
+workload_top() {
+    local dir=build/power/workload/rxbf_top
+    mkdir -p "$dir"
+    netlist rxbf_top "$top_stage"
+    {
+        echo "-nospecify"
+        echo "+define+FUNCTIONAL"
+        echo "+define+DUMP_SCOPE=rxbf_tb.dut"
+        echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+        echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+        python3 -c 'import json; print("\n".join(json.load(open("designs/rxbf_partition.json"))["files"]))'
+        echo "tb/models/sg13g2_slgcp_1.v"
+        echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+        echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
+        echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
+        echo "$out/rxbf_top/stitched.v"
+        echo "tb/rxbf_tb.sv"
+        echo "scripts/power_dump.sv"
+    } > "$dir/workload.f"
+    local start
+    start=$(date +%s.%N)
+    # The window reaches past the bench's end, so the dump covers the whole run and closes at its $finish.
+    if ! "$SIM" sim -f "$dir/workload.f" --top rxbf_tb --top power_dump --threads "$THREADS" +test=workload \
+        +period_ns=6.666 "+vcd=$dir/workload.vcd" +vcd_from_ns=0 +vcd_to_ns=10000000 > "$dir/workload.log" 2>&1 \
+        || ! grep -q '^BENCH PASS' "$dir/workload.log"; then
+        tail -n 5 "$dir/workload.log"
+        echo "workload rxbf_top: FAIL, log in $dir/workload.log"
+        return 1
+    fi
+    echo "workload rxbf_top: $(grep -m 1 '^workload:' "$dir/workload.log"), $(seconds_since "$start") s"
+    mkdir -p "$dir/power"
+    if ! env LEVEL=rxbf_top STAGE="$top_stage" LAYOUT_DIR="$layout" PARTITION_DIR="$layout/rxbf_partition" \
+        VCD="$dir/workload.vcd" SCOPE=rxbf_tb/dut SDC=constraints/rxbf_top_func.sdc OUT="$dir/power" \
+        THREADS="$THREADS" "$PNR" -exit scripts/shift_power.tcl > "$dir/power.log" 2>&1; then
+        grep -m 5 -E 'Error|ERROR' "$dir/power.log" | sed 's/^/    /' || true
+        echo "workload rxbf_top: power FAIL, log in $dir/power.log"
+        return 1
+    fi
+    [ "$keep_vcd" = 1 ] || rm -f "$dir/workload.vcd"
+    python3 - "$dir/power" <<'SUMMARY'
+import json, sys
+folder = sys.argv[1]
+total = json.load(open(f"{folder}/power.json"))["Total"]["total"]
+blocks = sum(float(line.split("\t")[4]) for line in open(f"{folder}/instances.tsv") if "\trxbf_partition\t" in line)
+print(f"workload rxbf_top: {total * 1e3:.3f} mW in the report, {(total - blocks) * 1e3:.3f} mW without the partitions")
+SUMMARY
+}
+
+failed=0
+for step in "${steps[@]}"; do
+    case $step in
+        partition) shift_level rxbf_partition || failed=$((failed + 1)) ;;
+        top) shift_level rxbf_top || failed=$((failed + 1)) ;;
+        workload) workload_top || failed=$((failed + 1)) ;;
+        *)
+            echo "shift_power: unknown step $step (partition, top or workload)"
+            exit 2
+            ;;
+    esac
+done
+echo "shift_power: $((${#steps[@]} - failed)) passed, $failed failed"
+[ $failed -eq 0 ]
