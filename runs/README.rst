@@ -153,6 +153,15 @@ that decided something.
      - 0
      - 182,835
      - same
+   * - 2026-12-23-partition-signoff-e678fce
+     - sign-off, 28 checks passed, record failed
+     - 0.327
+     - 0
+     - 0.118
+     -
+     - 0
+     - 557,370
+     - `Partition sign-off <2026-12-23-partition-signoff-e678fce.rst>`_
 
 The stopped runs ended at the global route's judge, which stops a stage before detailed routing when more than 100
 gcells exceed their capacity or the slack is below -0.2 ns. Their WNS and hold are those of the global routes.
