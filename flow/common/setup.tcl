@@ -495,7 +495,8 @@ proc hang_clock_pins {insts pin_name clock offset window reach} {
             error "no tree net within $reach um of [$inst getName]/$pin_name"
         }
 
-        # Try the nearest in time until one lands within the window
+        # Try the nearest in time and keep the closest. Routing moved leads by up to 0.06 ns from this estimate, so
+        # landing anywhere in the window is not enough: stop early only within a fifth of it.
         set best {}
         foreach entry [lrange [lsort -real -index 0 [lsort -index 1 $ranked]] 0 9] {
             set net [lindex $entry 2]
@@ -507,14 +508,36 @@ proc hang_clock_pins {insts pin_name clock offset window reach} {
                 set best [list $miss $net $arrival]
             }
             $iterm disconnect
-            if {$miss <= $window} {
+            if {$miss <= $window / 5.0} {
                 break
             }
         }
         lassign $best miss net arrival
         $iterm connect $net
-        puts [format "clock pins: %s/%s on %s, %.3f ns, %.3f ns ahead of the registers" \
-            [$inst getName] $pin_name [$net getName] $arrival [expr {$mean - $arrival}]]
+
+        # A pin still early by more than a fifth of the window gets a trim buffer beside it, kept only if it lands
+        # closer; there may be no tree net at the wanted arrival within reach
+        set how "on [$net getName]"
+        if {$target - $arrival > $window / 5.0} {
+            set trim [insert_buffer -buffer_cell $::clock_trim_cell -load_pins [list $pin] \
+                -location [list [microns $pin_x] [microns $pin_y]] -buffer_name sram_clock_trim \
+                -net_name sram_clock_trim]
+            estimate_parasitics -placement
+            set trimmed [clock_rise_arrival $pin $clock $corner]
+            set trim_name [get_full_name $trim]
+            if {$trim_name eq ""} {
+                error "clock pins: no name for the trim buffer of [$inst getName]/$pin_name"
+            }
+            if {abs($trimmed - $target) < $miss} {
+                set arrival $trimmed
+                set how "on [$net getName] through $trim_name"
+            } else {
+                remove_buffers $trim_name
+                estimate_parasitics -placement
+            }
+        }
+        puts [format "clock pins: %s/%s %s, %.3f ns, %.3f ns ahead of the registers" \
+            [$inst getName] $pin_name $how $arrival [expr {$mean - $arrival}]]
     }
     estimate_parasitics -placement
 }
