@@ -85,7 +85,7 @@ placed_def = $(LAYOUT_DIR)/$(design_$(1))/place.def
 early_input = $(or $(wildcard $(call placed_def,$(1))),$(SYNTH_DIR)/$(design_$(1))/$(design_$(1)).v)
 define signoff_level
 bench-$(1):
-	$$(signoff_run) signoff/$$(design_$(1)).toml --only lock,design,bench,mutants --out $$(SIGNOFF_DIR)/$$(design_$(1)).bench
+	$$(signoff_run) signoff/$$(design_$(1)).toml --only lock,design,bench,coverage,mutants --out $$(SIGNOFF_DIR)/$$(design_$(1)).bench
 
 early-$(1): synth-$(1)
 	$$(signoff_run) signoff/$$(design_$(1)).toml --early $$(call early_input,$(1)) --out $$(SIGNOFF_DIR)/$$(design_$(1)).early
