@@ -347,14 +347,73 @@ proc set_layer_adjustments {adjustments} {
 }
 
 # Place, repair and legalize
-proc place_design {density} {
+proc place_design {density {options {}}} {
+    set split_ties [expr {"split_ties" in $options}]
     global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.9 -density $density
     stitch_scan_chains
+
+    # Give each tied pin its own tie cell beside it
+    # Otherwise one tie cell can feed registers far apart through a chain of
+    # repair buffers, whose slew the repairs leave alone on a constant net.
+    if {$split_ties} {
+        # The timing-driven placement may already have buffered a tie net: take
+        # those buffers out first, so that each register gets its own tie cell
+        set tie_buffers {}
+        set nets {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                        lappend nets [$iterm getNet]
+                    }
+                }
+            }
+        }
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                    lappend tie_buffers [$inst getName]
+                    lappend nets [[$inst findITerm X] getNet]
+                }
+            }
+        }
+        if {[llength $tie_buffers]} {
+            remove_buffers {*}$tie_buffers
+        }
+        puts "tie nets: [llength $tie_buffers] buffers taken out"
+        foreach port {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO} {
+            repair_tie_fanout $port -separation 1.0
+        }
+    }
 
     # Buffer the ports
     # A register or a long wire behind a port leaves its timing to the level
     # above, whose repairs then put buffers wherever it has rows.
     buffer_ports
+    if {"keep_port_buffers" in $options} {
+        # Keep each port's buffer through the repairs, which otherwise take out
+        # the one on a port whose path is short of setup (adc_valid at the top)
+        set kept {}
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            set net [$bterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                    lappend kept [$inst getName]
+                }
+            }
+        }
+        if {[llength $kept]} {
+            set_dont_touch [get_cells $kept]
+        }
+        puts "port buffers: [llength $kept] kept through the repairs"
+    }
     estimate_parasitics -placement
     repair_design
     detailed_placement

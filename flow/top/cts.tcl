@@ -63,6 +63,39 @@ proc exchange_mean {pins corner} {
     return [expr {$total / [llength $pins]}]
 }
 set axi_port_net [[$block findBTerm axi_aclk] getNet]
+
+# The delay cells take every load of the port net, so first share those loads
+# among buffers within the fanout limit (the port once drove 12 tree buffers,
+# which a single delay cell then drove against a limit of 8)
+set port_loads {}
+foreach iterm [$axi_port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        set box [$iterm getBBox]
+        lappend port_loads [list [$box xMin] [$box yMin] [get_full_name [get_pins -of_objects \
+            [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]]]
+    }
+}
+if {[llength $port_loads] > $cts_cluster_size} {
+    set port_loads [lsort -integer -index 0 $port_loads]
+    set groups [expr {int(ceil([llength $port_loads] / double($cts_cluster_size)))}]
+    set size [expr {int(ceil([llength $port_loads] / double($groups)))}]
+    for {set first 0} {$first < [llength $port_loads]} {incr first $size} {
+        set group [lrange $port_loads $first [expr {$first + $size - 1}]]
+        set x 0
+        set y 0
+        set pins {}
+        foreach load $group {
+            incr x [lindex $load 0]
+            incr y [lindex $load 1]
+            lappend pins [lindex $load 2]
+        }
+        insert_buffer -buffer_cell $clock_trim_cell -load_pins [get_pins $pins] \
+            -location [list [microns [expr {$x / [llength $group]}]] [microns [expr {$y / [llength $group]}]]] \
+            -buffer_name axi_aclk_share -net_name axi_aclk_share
+    }
+    estimate_parasitics -placement
+    puts "clock trees: the axi_aclk port's [llength $port_loads] loads shared among $groups buffers"
+}
 for {set count 0} {$count < 40} {incr count} {
     set gap [expr {[exchange_mean $exchange $timing_corner] - [mean_clock_arrival axi_aclk $timing_corner]}]
     if {$gap < $axi_clock_window} {

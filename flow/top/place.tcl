@@ -12,7 +12,10 @@ set table_loads [get_cells -of_objects [get_pins -of_objects $table_nets -filter
 set_placement_padding -instances $table_loads -left $hold_padding_sites -right $hold_padding_sites
 puts "hold room beside [llength $table_loads] cells behind the table SRAMs"
 
-place_design $place_density_top
+# Split the tie nets: one tie cell once fed the apod0 and delay0 read registers
+# through a chain of single-strength buffers, at a slew of 3.27 ns at the slow
+# corner against the 2.51 ns limit. Keep the port buffers too.
+place_design $place_density_top {split_ties keep_port_buffers}
 
 save_stage place
 
