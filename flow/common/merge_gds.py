@@ -41,5 +41,8 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         layout.delete_cell_rec(cell.cell_index())
 
-layout.write(out)
+# Write no time stamps, so that the same layout gives the same file
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out, options)
 print("merge: wrote %s, %d cells" % (out, layout.cells()))
