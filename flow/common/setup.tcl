@@ -601,6 +601,64 @@ proc hang_clock_pins {insts pin_name clock offset window reach} {
     estimate_parasitics -placement
 }
 
+# Delay the axi_aclk tree to the clk registers it exchanges data with
+# Both clocks come from one source with their edges aligned, while the clk
+# registers wait for the partitions' insertion delay. Delay cells go in at the
+# axi_aclk port until its mean arrives within a quarter of the window of the
+# middle of those registers: each axi_aclk register meets the earliest and the
+# latest of them, so the tree aims between the two rather than at their mean.
+# The clock-tree stage runs it on placement parasitics. Run again on the global
+# routes, it added three cells and left the axi_aclk tree 0.36 ns late on one
+# pair after extraction, against 0.30 ns early without it, so it is not used
+# there: the pairs spread about 0.55 ns, which no single delay centres within
+# 0.3 ns.
+proc exchange_registers {} {
+    set exchange {}
+    foreach path [concat [find_timing_paths -from [get_clocks axi_aclk] -to [get_clocks clk] -group_path_count 10000 \
+                             -endpoint_path_count 1 -unique_paths_to_endpoint] \
+                      [find_timing_paths -from [get_clocks clk] -to [get_clocks axi_aclk] -group_path_count 10000 \
+                           -endpoint_path_count 1 -unique_paths_to_endpoint]] {
+        foreach point [list [get_property $path startpoint] [get_property $path endpoint]] {
+            set cell [get_cells -of_objects $point]
+            set clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock"]
+            if {[llength $clock_pin] && [clock_rise_arrival $clock_pin clk $::timing_corner] ne ""} {
+                lappend exchange [get_full_name $clock_pin]
+            }
+        }
+    }
+    return [lsort -unique $exchange]
+}
+
+proc exchange_middle {pins corner} {
+    set arrivals {}
+    foreach pin $pins {
+        lappend arrivals [clock_rise_arrival [get_pins $pin] clk $corner]
+    }
+    set arrivals [lsort -real $arrivals]
+    return [expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2.0}]
+}
+
+proc balance_axi_clock {parasitics} {
+    set exchange [exchange_registers]
+    set axi_port_net [[[ord::get_db_block] findBTerm axi_aclk] getNet]
+    for {set count 0} {$count < 40} {incr count} {
+        set gap [expr {[exchange_middle $exchange $::timing_corner] - [mean_clock_arrival axi_aclk $::timing_corner]}]
+        if {$gap < $::axi_clock_window / 4.0} {
+            break
+        }
+        set cell [expr {$gap > 0.8 ? $::clock_delay_cell : $::clock_trim_cell}]
+        insert_buffer -buffer_cell $cell -net [get_nets [$axi_port_net getName]] -buffer_name axi_aclk_delay \
+            -net_name axi_aclk_delay
+        estimate_parasitics -$parasitics
+    }
+    foreach scene [sta::scenes] {
+        set corner [$scene name]
+        puts [format "clock trees: axi_aclk %.3f ns, the middle of its %d clk registers %.3f ns at %s, after %d delay cells (%s)" \
+            [mean_clock_arrival axi_aclk $corner] [llength $exchange] [exchange_middle $exchange $corner] $corner $count \
+            $parasitics]
+    }
+}
+
 # Worst slack, total negative slack and failing endpoints at one corner
 proc corner_slack {delay corner} {
     set worst ""

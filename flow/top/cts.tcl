@@ -38,30 +38,6 @@ foreach clock {clk axi_aclk tck} {
 time_with_tree placement
 
 # Delay the axi_aclk tree to the clk registers it exchanges data with
-# Both clocks come from one source with their edges aligned, while the clk
-# registers wait for the partitions' insertion delay. Delay cells go in at the
-# axi_aclk port until the late clock's mean arrives within the window.
-set exchange {}
-foreach path [concat [find_timing_paths -from [get_clocks axi_aclk] -to [get_clocks clk] -group_path_count 10000 \
-                         -endpoint_path_count 1 -unique_paths_to_endpoint] \
-                  [find_timing_paths -from [get_clocks clk] -to [get_clocks axi_aclk] -group_path_count 10000 \
-                       -endpoint_path_count 1 -unique_paths_to_endpoint]] {
-    foreach point [list [get_property $path startpoint] [get_property $path endpoint]] {
-        set cell [get_cells -of_objects $point]
-        set clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock"]
-        if {[llength $clock_pin] && [clock_rise_arrival $clock_pin clk $timing_corner] ne ""} {
-            lappend exchange [get_full_name $clock_pin]
-        }
-    }
-}
-set exchange [lsort -unique $exchange]
-proc exchange_mean {pins corner} {
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [clock_rise_arrival [get_pins $pin] clk $corner]}]
-    }
-    return [expr {$total / [llength $pins]}]
-}
 set axi_port_net [[$block findBTerm axi_aclk] getNet]
 
 # The delay cells take every load of the port net, so first share those loads
@@ -96,21 +72,7 @@ if {[llength $port_loads] > $cts_cluster_size} {
     estimate_parasitics -placement
     puts "clock trees: the axi_aclk port's [llength $port_loads] loads shared among $groups buffers"
 }
-for {set count 0} {$count < 40} {incr count} {
-    set gap [expr {[exchange_mean $exchange $timing_corner] - [mean_clock_arrival axi_aclk $timing_corner]}]
-    if {$gap < $axi_clock_window} {
-        break
-    }
-    set cell [expr {$gap > 0.8 ? $clock_delay_cell : $clock_trim_cell}]
-    insert_buffer -buffer_cell $cell -net [get_nets [$axi_port_net getName]] -buffer_name axi_aclk_delay \
-        -net_name axi_aclk_delay
-    estimate_parasitics -placement
-}
-foreach scene [sta::scenes] {
-    set corner [$scene name]
-    puts [format "clock trees: axi_aclk %.3f ns, its %d clk registers %.3f ns at %s, after %d delay cells" \
-        [mean_clock_arrival axi_aclk $corner] [llength $exchange] [exchange_mean $exchange $corner] $corner $count]
-}
+balance_axi_clock placement
 
 # Clock the table SRAMs early
 hang_clock_pins $tables A_CLK clk $sram_clock_offset $sram_clock_window $sram_clock_reach
