@@ -96,6 +96,11 @@ set axi_clock_window 0.1
 set clock_delay_cell sg13g2_dlygate4sd3_1
 set clock_trim_cell sg13g2_buf_1
 
+# Slew to which the top's repairs work, below the library's 2.5 ns: the flags
+# logic behind the partitions' status outputs ran at 1.4 ns slews over long
+# wires, where the flow's timer and the sign-off's parted by 0.4 ns
+set top_repair_slew 1.0
+
 # Routing
 set route_adjustments_partition {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route_adjustments_top {Metal2 0.65 Metal3 0.15 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] .. common setup.tcl]
 load_stage rxbf_top grid
+set_max_transition $top_repair_slew [current_design]
 set_routing_layers -signal $top_signal_layers
 set_layer_adjustments $route_adjustments_top
 
