@@ -87,7 +87,8 @@ All ``s_axi_`` ports are timed on ``axi_aclk``, 6.7 ns each way. Address width i
      - Description
    * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[15:0]``, ``s_axi_awprot[2:0]``
      - in, out, in, in
-     - Write address channel. ``awprot`` is ignored.
+     - Write address channel. ``awprot`` and ``awaddr[1:0]`` are ignored: every register is a 32-bit word,
+       addressed by bits 15 to 2.
    * - ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``
      - in, out, in, in
      - Write data channel. Byte lanes whose strobe is low are not written.
@@ -96,7 +97,7 @@ All ``s_axi_`` ports are timed on ``axi_aclk``, 6.7 ns each way. Address width i
      - Write response.
    * - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[15:0]``, ``s_axi_arprot[2:0]``
      - in, out, in, in
-     - Read address channel. ``arprot`` is ignored.
+     - Read address channel. ``arprot`` and ``araddr[1:0]`` are ignored, as on the write side.
    * - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``
      - out, in, out, out
      - Read data channel.

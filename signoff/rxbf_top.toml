@@ -1,6 +1,8 @@
 include = "signoff/rxbf_top.limits.toml"
 design = "designs/rxbf_top.json"
 related_clocks = [["clk", "axi_aclk"]]
+# The top holds four partitions and is read flat by the decks: allow each tool three times its usual time
+patience = 3
 
 [files]
 synth = "build/synth/rxbf_top/rxbf_top.v"
@@ -27,6 +29,11 @@ sdc = ["constraints/rxbf_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/rxbf_top_shift.sdc"]
 
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]
+reason = "AXI4-Lite ports that the interface keeps but the slave ignores: every register is a 32-bit word addressed by bits 15 to 2, and protection is not used"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -42,7 +49,7 @@ reason = "each reset asserts asynchronously and is released through a reset sync
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "trst_n"]
+from = ["rst_n", "trst_n", "axi_aresetn"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, and the tester holds the resets still while it shifts"
 
