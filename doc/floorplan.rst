@@ -383,12 +383,12 @@ the nets across the partitions' edges.
 
 The gcells over capacity exceed only the reserve, by one or two tracks each, and every one of them has free tracks.
 The partition's lie where the bands meet the column beside SRAMs 1 and 2, and the top's in the west column beside
-partition 0's band A and at the west end of delay bank 1. The sign-off command's slack, electrical
-and clock checks pass on the routed layouts of both levels, with a setup slack of 0.327 ns and a hold slack of 0.118 ns
-in the partition and 0.299 ns and 0.115 ns at the top. The top's figures rest on the partition's timing views. Flat, the
-register skew across both levels is 0.400 ns at the slow corner and 0.144 ns at the fast one, within the 0.7 ns budget,
-and setup misses by 0.124 ns at the slow corner on ``scan_en`` into partition 2, whose one-period bound each level
-takes in full.
+partition 0's band A and at the west end of delay bank 1. In run 2026-12-23-both-route-7c9e3ff the whole sign-off
+run of the partition gives a setup slack of 0.256 ns and a hold slack of 0.105 ns. Flat, the register skew across both
+levels is 0.455 ns at the slow corner and 0.143 ns at the fast one, within the 0.7 ns budget, and setup and hold pass
+in both modes at both corners, now that each partition bounds ``scan_en`` to half a period from its pin. The top puts
+an antenna diode beside each partition input that its own cells drive (583 in all), gives every tied pin its own tie
+cell, and repairs its wires to a slew of 1 ns.
 
 Stages
 ------

@@ -354,6 +354,9 @@ in the DEFs of both levels and writes them as a ``[power]`` table and as a list 
 
 The partition's drop hardly depends on the choice, because its TopMetal1 straps drop little between crossings: the
 sign-off gave 1.329 mV fed over the whole pins and 1.336 mV fed at the crossings, from the same database.
+The partition's sign-off configuration now takes the crossings as its ``[power] sources``, pasted from the table that
+the script writes; on the layout of commit b37bb14 its whole run gives 1.351 mV (0.113%) at the workload. The top's
+whole run on the layout of commit 7c9e3ff gives 9.067 mV (0.756%), fed at its six taps a rail.
 
 Drop maps
 ---------

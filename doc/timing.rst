@@ -52,10 +52,12 @@ Exceptions
      - Mode
      - Level
      - Reason
-   * - ``scan_en`` bounded to one ``clk`` period, no hold check
+   * - ``scan_en`` bounded to one ``clk`` period from the top's port, and to half of it from each partition's pin,
+       no hold check
      - ``func``
      - both
-     - ``scan_en`` is static in functional operation and moves only while the clocks are stopped for test.
+     - ``scan_en`` is static in functional operation and moves only while the clocks are stopped for test. The
+       partition's half leaves the other half to the top's tree; flat timing judges the whole.
    * - ``rst_n`` bounded to one ``clk`` period and ``trst_n`` to one ``tck`` period, no hold check
      - both
      - top
@@ -215,9 +217,8 @@ Run them with ``make check-flat-timing`` and ``make check-clock-skew``.
 Latest results
 --------------
 
-The figures below come from the run of 2026-12-23 09:46 on the partition's routed database (09:29, extracted
-parasitics) and the top's clock tree database (09:29, parasitics estimated from the placement). The top is not routed
-yet, so every figure is a placement estimate.
+The figures below come from run 2026-12-23-both-route-7c9e3ff: the final databases of both levels, with parasitics
+extracted from the routed wires, built by the flow of commit 7c9e3ff.
 
 .. list-table:: Flat timing (ns)
    :header-rows: 1
@@ -231,46 +232,44 @@ yet, so every figure is a placement estimate.
      - Worst out of a copy, setup / hold
      - ``clk`` to ``axi_aclk``
    * - func, slow
-     - 0.028
+     - 0.303
      - 0
-     - 0.154
+     - 0.322
      - 0
-     - 0.028 / 0.637
-     - 1.004 / 0.536
-     - 0.110
+     - 0.520 / 0.423
+     - 1.302 / 0.755
+     - 0.120
    * - func, fast
-     - 2.364
+     - 2.633
      - 0
-     - 0.096
+     - 0.120
      - 0
-     - 2.729 / 0.227
-     - 3.137 / 0.147
-     - -0.095
+     - 2.659 / 0.148
+     - 2.746 / 0.300
+     - -0.030
    * - shift, slow
-     - 8.587
+     - 8.121
      - 0
-     - 0.154
+     - 0.322
      - 0
-     - 34.496 / 0.637
-     - 34.338 / 0.536
-     - 0.110
+     - 34.627 / 0.423
+     - 34.636 / 0.756
+     - -0.108
    * - shift, fast
-     - 9.281
+     - 9.131
      - 0
-     - 0.035
+     - 0.120
      - 0
-     - 36.063 / 0.227
-     - 36.471 / 0.147
-     - -0.095
+     - 35.993 / 0.148
+     - 36.080 / 0.300
+     - -0.030
 
-Every item passes. The worst setup path in ``func`` at the slow corner is the bounded ``scan_en`` path into partition
-0, from the top's port to ``u_part0/chan_stage.chan_out_data[206]`` (0.028 ns to spare). Neither level sees this path
-whole, because each one spends most of the period on its own share of the ``scan_en`` tree. Two earlier databases of
-the same day failed it, by 0.999 ns and by 0.198 ns, and in the second the partition's share was a chain of 16 small
-buffers and inverters. The worst hold path at the slow corner
-is ``adc_valid`` into the aligner, and in ``shift`` at the fast corner it is ``axi_aresetn`` into the AXI slave
-(0.035 ns). The mean arrival of the 93 ``clk`` registers that exchange data with ``axi_aclk`` is 2.913 ns at the slow
-corner, against 2.859 ns for the 90 ``axi_aclk`` registers.
+Every item passes. The worst setup path at the slow corner lies inside a partition (0.303 ns, as the partition's own
+final report gives). The worst path into a copy in ``func`` is the bounded ``scan_en`` path into partition 0, from the
+top's port to ``u_part0/fifo[2].echo_fifo.write_word[40]`` (0.520 ns to spare). Neither level sees this path whole:
+each partition bounds its own half of the period, from its pin to its flops, and the top bounds the whole from its
+port, against a timing view whose setup at the pin already has the partition's clock insertion taken off. The run on
+commit e678fce let each level take the whole period and missed by 0.124 ns into partition 2.
 
 .. list-table:: Clock skew (ns)
    :header-rows: 1
@@ -281,20 +280,22 @@ corner, against 2.859 ns for the 90 ``axi_aclk`` registers.
      - Partition copies, mean
      - SRAM lead
    * - slow
-     - 0.345
-     - 2.909
-     - 2.834 to 2.849
-     - 0.434 to 0.522
+     - 0.455
+     - 3.545
+     - 3.362 to 3.505
+     - 0.340 to 0.537
    * - fast
-     - 0.119
-     - 1.301
-     - 1.256 to 1.302
-     - 0.183 to 0.241
+     - 0.143
+     - 1.559
+     - 1.490 to 1.562
+     - 0.188 to 0.216
 
-At the slow corner the earliest register is ``u_part1/cascade.west_sum[15]`` (2.752 ns) and the latest is
-``u_sequencer.apod1_read[36]`` (3.097 ns). At that corner the partitions' registers arrive about 0.07 ns before the
-top's, which fits the top's tree being balanced to the latest clock path of the partition's timing view rather than to
-its mean.
+At the slow corner the earliest register is ``u_part3/fifo[3].echo_fifo.newest_tap[27]`` (3.313 ns) and the latest is
+``u_sequencer.delay0_read[10]`` (3.767 ns). The ``axi_aclk`` tree took nine delay cells at its port, and ends 0.030 ns
+after the middle of the 60 ``clk`` registers that it exchanges data with, by the clock-tree stage's estimate. On the
+databases of the commits between b37bb14 and 24540c0 the worst ``clk`` to ``axi_aclk`` pair reached -0.389 and then
+-0.301 ns, and an SRAM lead 0.656 ns; the top's tree has changed with each of those flow changes, and no single one of
+these figures is stable from run to run. Both bad-input cases failed as expected on the databases of commit b37bb14:
+the cut parasitics left 127,771 loaded drivers without wires, and the slowed clock wire into ``u_part2`` raised the
+register skew to 0.896 ns. Neither check has run at a typical corner.
 
-Both bad-input cases failed as expected. The cut parasitics left 127,587 loaded drivers without wires, and the slowed
-clock wire raised the register skew to 2.131 ns. Neither check has run on a routed top, nor on a typical corner.

@@ -162,6 +162,60 @@ that decided something.
      - 0
      - 557,370
      - `Partition sign-off <2026-12-23-partition-signoff-e678fce.rst>`_
+   * - 2026-12-23-both-route-b37bb14, partition
+     - routing
+     - 0.303
+     - 0
+     - 0.119
+     - 13
+     - 0
+     - 554,780
+     - `Split scan_en budget and trimmed SRAM clocks <2026-12-23-both-route-b37bb14.rst>`_
+   * - 2026-12-23-both-route-b37bb14, top
+     - routing
+     - 0.429
+     - 0
+     - 0.101
+     - 19
+     - 0
+     - 177,129
+     - same
+   * - 2026-12-23-partition-signoff-b37bb14
+     - sign-off, SIGNOFF PASS
+     - 0.256
+     - 0
+     - 0.105
+     -
+     - 0
+     - 554,780
+     - `Partition sign-off, layout of b37bb14 <2026-12-23-partition-signoff-b37bb14.rst>`_
+   * - 2026-12-23-top-route-diodes (uncommitted flow, diodes at every partition input)
+     - global routing, stopped
+     -
+     -
+     -
+     - 19,930
+     -
+     - 192,247
+     - `Top sign-off <2026-12-23-top-signoff-7c9e3ff.rst>`_ and the comment in the top's routing stage
+   * - 2026-12-23-both-route-7c9e3ff, top (partition as in b37bb14)
+     - routing
+     - 0.667
+     - 0
+     - 0.121
+     - 13
+     - 0
+     - 192,283
+     - `Top sign-off <2026-12-23-top-signoff-7c9e3ff.rst>`_
+   * - 2026-12-23-top-signoff-7c9e3ff
+     - sign-off, SIGNOFF PASS
+     - 0.570
+     - 0
+     - 0.117
+     -
+     - 0
+     - 192,283
+     - same
 
 The stopped runs ended at the global route's judge, which stops a stage before detailed routing when more than 100
 gcells exceed their capacity or the slack is below -0.2 ns. Their WNS and hold are those of the global routes.
