@@ -659,6 +659,64 @@ proc balance_axi_clock {parasitics} {
     }
 }
 
+# Repair after the clock tree, then save and report the stage
+proc finish_cts {level} {
+    estimate_parasitics -placement
+    repair_design
+    repair_timing -setup
+    repair_timing -hold -hold_margin $::hold_margin
+    detailed_placement
+    check_placement
+
+    save_stage cts
+
+    # Report timing and the clock arrivals
+    estimate_parasitics -placement
+    write_stage_checks $level cts
+}
+
+# Route a level: global routes with the level's adjustments, repairs on them,
+# antennas, detailed routes, repairs on the extracted routes, fill; then save
+# and report the stage
+proc route_level {level adjustments} {
+    set report $::out_dir/route_congestion.rpt
+    set drc_report $::out_dir/route_drc.rpt
+    set_layer_adjustments $adjustments
+    global_route -allow_congestion -congestion_report_file $report
+
+    # Repair timing on the global routes
+    estimate_parasitics -global_routing
+    repair_design
+    repair_timing -setup
+    repair_timing -hold -hold_margin $::hold_margin
+    detailed_placement
+    global_route -allow_congestion -congestion_report_file $report
+    estimate_parasitics -global_routing
+    judge_global_route [write_stage_checks $level global [global_route_overflow $report]]
+
+    # Repair antennas
+    repair_antennas $::antenna_cell -ratio_margin $::antenna_margin
+
+    # Route in detail
+    detailed_route -output_drc $drc_report -verbose 1
+
+    # Repair timing on the extracted routes
+    # Extraction reads hold at the SRAM inputs about 0.03 ns below the global
+    # routes' estimate, so the margin is restored here.
+    repair_routed_timing -hold_margin $::hold_margin -extract_args [list -ext_model_file $::platform_dir/$::rules_file] \
+        -route_args [list -output_drc $drc_report]
+
+    # Fill the rows
+    filler_placement $::fill_cells
+    global_connect
+
+    save_stage route
+
+    # Report the routed block
+    time_with_tree extracted
+    write_stage_checks $level route [routed_checks $drc_report]
+}
+
 # Worst slack, total negative slack and failing endpoints at one corner
 proc corner_slack {delay corner} {
     set worst ""

@@ -24,15 +24,4 @@ time_with_tree placement
 hang_clock_pins $fifos A_CLK clk $sram_clock_offset $sram_clock_window $sram_clock_reach
 
 # Repair setup, then hold with a margin for the SRAM inputs
-estimate_parasitics -placement
-repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement
-
-save_stage cts
-
-# Report timing and the clock arrivals
-estimate_parasitics -placement
-write_stage_checks rxbf_partition cts
+finish_cts rxbf_partition

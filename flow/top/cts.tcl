@@ -80,15 +80,4 @@ hang_clock_pins $tables A_CLK clk $sram_clock_offset $sram_clock_window $sram_cl
 
 # Repair setup, then hold with a margin for the SRAM inputs
 detailed_placement
-estimate_parasitics -placement
-repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement
-
-save_stage cts
-
-# Report timing and the clock arrivals
-estimate_parasitics -placement
-write_stage_checks rxbf_top cts
+finish_cts rxbf_top
