@@ -4,13 +4,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-PNR=${PNR:-laypnr}
-SIM=${SIM:-poppy}
-THREADS=${THREADS:-4}
-PDK_ROOT=${PDK_ROOT:-/opt/pdk}
-export PDK_ROOT FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-layout=${LAYOUT_DIR:-build/layout}
+source tools/gate_env.sh
 
 # Take the flow's stitched layout (flow), stitch a placed copy again (place), or place a copy of the grid and
 # stitch it (grid)

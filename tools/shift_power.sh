@@ -4,13 +4,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-PNR=${PNR:-laypnr}
-SIM=${SIM:-poppy}
-THREADS=${THREADS:-4}
-PDK_ROOT=${PDK_ROOT:-/opt/pdk}
-export PDK_ROOT FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-layout=${LAYOUT_DIR:-build/layout}
+source tools/gate_env.sh
 partition_stage=${PARTITION_STAGE:-route}
 top_stage=${TOP_STAGE:-route}
 out=${POWER_DIR:-build/power/shift}
