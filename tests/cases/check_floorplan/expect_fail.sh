@@ -1,3 +1,7 @@
 #!/bin/sh
-# Bad floorplan check
-! python3 "$(dirname "$0")/../../../scripts/check_floorplan.py" --partition "$(dirname "$0")/bad_partition.def"
+# Bad floorplan check, on the DEF that bad_partition.sh writes
+here="$(dirname "$0")"
+mkdir -p "$here/../../../build/cases"
+def="$here/../../../build/cases/bad_partition.def"
+sh "$here/bad_partition.sh" > "$def" || exit 2
+! python3 "$here/../../../scripts/check_floorplan.py" --partition "$def"

@@ -1,3 +1,7 @@
+#!/bin/sh
+# Writes the bad partition DEF of the fail tests to standard output: a hand-written floorplan that breaks each
+# floorplan rule, far too small a layout to route
+cat <<'EOF'
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -37,3 +41,4 @@ SPECIALNETS 1 ;
       NEW TopMetal1 6000 + SHAPE STRIPE ( 36720 3560 ) ( 36720 1228720 ) ;
 END SPECIALNETS
 END DESIGN
+EOF

@@ -1,13 +1,0 @@
-VERSION 5.8 ;
-DIVIDERCHAR "/" ;
-BUSBITCHARS "[]" ;
-DESIGN rxbf_top ;
-UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 4581600 1527120 ) ;
-SPECIALNETS 2 ;
-    - VDD ( * VDD ) + USE POWER
-      + ROUTED Metal1 440 + SHAPE FOLLOWPIN ( 7680 11340 ) ( 4573920 11340 ) ;
-    - VSS ( * VSS ) + USE GROUND
-      + ROUTED Metal1 440 + SHAPE FOLLOWPIN ( 7680 7560 ) ( 4573920 7560 ) ;
-END SPECIALNETS
-END DESIGN
