@@ -468,11 +468,12 @@ Checking the floorplan
 ----------------------
 
 ``scripts/check_floorplan.py`` reads the placed DEF of each level and the layout settings, prints each item as PASS or FAIL
-with its figure, and exits with 1 if any item fails. It checks the utilization of each level (the top's over its own
-area), the keep-outs, the pin sides and heights, the orientation of every SRAM and partition, the routing layers and
+with its figure, and exits with 1 if any item fails that ``signoff/pending`` does not name (such an item is still
+printed as FAIL, with the pending row). It checks the utilization of each level (the top's over its own area, which
+fails below its starting 64% and is pending as ``top_utilization``), the keep-outs, the pin sides and heights, the orientation of every SRAM and partition, the routing layers and
 supply pins, the reserved tracks, the channel widths, the die aspect and the die area. With no arguments it checks
-``build/layout``. ``tests/cases/check_floorplan/expect_fail.sh`` runs it on a small broken partition and passes only if
-the check fails.
+``build/layout``. ``tests/cases/check_floorplan/expect_fail.sh`` runs it on a small broken partition, written at test
+time by ``bad_partition.sh``, and passes only if the check fails.
 
 Results at placement
 --------------------

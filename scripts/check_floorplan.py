@@ -105,14 +105,29 @@ class Def:
 
 
 class Checker:
-    def __init__(self):
+    def __init__(self, pending=()):
         self.failed = 0
+        self.pending = set(pending)
 
-    def item(self, name, passed, figure):
-        print("%s  %-52s %s" % ("PASS" if passed else "FAIL", name, figure))
+    def item(self, name, passed, figure, pending_key=None):
+        """A failed item counts unless the pending list names it; it is still printed as FAIL."""
+        listed = not passed and pending_key in self.pending
+        print("%s  %-52s %s%s" % ("PASS" if passed else "FAIL", name, figure,
+                                  ", pending as %s" % pending_key if listed else ""))
         sys.stdout.flush()
-        if not passed:
+        if not passed and not listed:
             self.failed += 1
+
+
+def read_pending(path):
+    keys = []
+    if os.path.exists(path):
+        with open(path) as handle:
+            for line in handle:
+                fields = line.split()
+                if fields and not fields[0].startswith("#"):
+                    keys.append(fields[0])
+    return keys
 
 
 def box_of(component, sizes):
@@ -299,9 +314,9 @@ def check_top(check, design, sizes, settings, partition):
     target = settings["util_top"]
     started = design.unplaced > len(design.components) / 2
     limit = (target + 0.01) if started else settings["util_placed_max"]
-    check.item("top utilization over its own area", utilization <= limit,
-               "%.1f%% of %.3f mm2 (target %.0f%%%s)" % (100 * utilization, own / 1e6, 100 * target,
-                                                    "" if utilization >= target - 0.01 else ", below: outline set by the aspect"))
+    check.item("top utilization over its own area", target - 0.01 <= utilization <= limit,
+               "%.1f%% of %.3f mm2 (target %.0f%%, at most %.0f%%)" % (100 * utilization, own / 1e6, 100 * target,
+                                                                     100 * limit), "top_utilization")
     orients = {c[4] for c in parts}
     check.item("partitions unturned", orients == {"N"}, " ".join(c[4] for c in parts))
     channels = [boxes[k + 1][0] - boxes[k][2] for k in range(3)]
@@ -385,6 +400,8 @@ def main():
     parser.add_argument("--top", help="top DEF", default=None)
     parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "settings.tcl"))
     parser.add_argument("--lef", action="append", default=[], help="further LEF files")
+    parser.add_argument("--pending", default=os.path.join(ROOT, "signoff", "pending"),
+                        help="pending list, whose rows keep a failed item from counting")
     args = parser.parse_args()
     if not args.partition and not args.top:
         args.partition = os.path.join(layout, "rxbf_partition", "place.def")
@@ -400,7 +417,7 @@ def main():
         lefs.append(os.path.join(pdk_root, "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef", master + ".lef"))
     sizes = read_lef_sizes(lefs + args.lef)
 
-    check = Checker()
+    check = Checker(read_pending(args.pending))
     partition = None
     if args.partition:
         print("partition: %s" % args.partition)
