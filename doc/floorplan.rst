@@ -76,13 +76,81 @@ cannot reach 64% at a 3:1 aspect, because its own area comes to 1.35 mm2 where i
 Its targets were not relaxed, and the spare area is in the north strip and the columns.
 
 The north strip is the gap of 4.80 um above the partitions, a table SRAM (118.78 um), its pin keep-out of 11.34 um and a
-logic band of at least 83.16 um (22 rows). The least column is 60.48 um. Both are set by the top's routing, not by its
-cell area. The table SRAMs close Metal1 to Metal4 over most of the die's width, so the top's wires between its own logic,
-the table SRAMs and the partitions' north pins run east and west on Metal3 and Metal5 in the logic band, and on Metal5
-over the SRAMs. With a logic band of six rows the global router found 2.5 times more demand than tracks there. The input
-aligner in the west column takes the 230 bits of the ADC stream from pins spread over the edge and hands them to
-partition 0 inside band A, so its wires also run up and down the column, and a column of 40.80 um overflowed. The input
-aligner needs 37.9 um of the west column at 64%, and the output stage 5.2 um of the east column.
+logic band of at least 83.16 um (22 rows). The plan's least column is 60.48 um. Both are set by the top's routing, not
+by its cell area. The table SRAMs close Metal1 to Metal4 over most of the die's width, so the top's wires between its
+own logic, the table SRAMs and the partitions' north pins run east and west on Metal3 and Metal5 in the logic band, and
+on Metal5 over the SRAMs. With a logic band of six rows the global router found 2.5 times more demand than tracks there.
+The input aligner in the west column takes the 230 bits of the ADC stream from pins spread over the edge and hands them
+to partition 0 inside band A, so its wires also run up and down the column, and a column of 40.80 um overflowed. The
+input aligner needs 37.9 um of the west column at 64%, and the output stage 5.2 um of the east column.
+
+Smallest outline
+~~~~~~~~~~~~~~~~
+
+The top's own cells do not set the die. Its width and height each have a least value that follows from the partition
+row, the margins, the columns and the north strip alone, and you find them as follows.
+
+The width holds the four partitions, three channels, the two least columns and the west and east margins. A partition
+and its channel must span a whole number of grid pitches, so that the reserved TopMetal1 tracks repeat in every copy.
+With the partition's pitch of 74.40 um, 15 pitches give a channel of 1116.00 - 1095.84 = 20.16 um, and 16 pitches would
+need 94.56 um, which is over the 30 um allowed. The channel is therefore 20.16 um, and the least width is
+4 x 1095.84 + 3 x 20.16 + 2 x 60.48 + 2 x 7.68 = 4580.16 um, a whole number of sites (9,542).
+
+The height holds the partition, the north strip and the north and south margins. The least north strip is
+4.80 + 118.78 + 11.34 + 83.16 = 218.08 um, so the die needs 1288.98 + 218.08 + 2 x 7.56 = 1522.18 um, or 402.69 rows.
+Rounded up to 403 rows it is 1523.34 um. The north strip then comes to 219.24 um, and its logic band of 84.32 um holds
+22 whole rows.
+
+The ratio of the two least sizes is 4580.16 / 1523.34 = 3.0067, which lies inside the specification's window of 2.97 to
+3.03. Any other die in the window is wider or taller, so the smallest outline is 4580.16 x 1523.34 um. The exact 3:1
+fit that the flow uses needs a height of 4580.16 / 3 = 1526.72 um at the least width, which is not a whole row. It
+therefore takes 404 rows (1527.12 um) and widens the die to 4581.60 um, and the extra 1.44 um goes into the columns.
+
+The top's own area is the die less four partitions of 1,412,516 um2. Its cells are counted as in the plan, as
+synthesized and with every flop at the size of its scan twin, and with the table SRAMs (285,338 um2). At the plan's
+estimate of 20,000 cells, each cell is taken at the synthesized mean of 25.88 um2 at scan size. The figures are from
+the synthesis and plan stage of run ``2026-12-23-top-outline-trial-1685676``.
+
+.. list-table:: Exact fit and smallest outline
+   :header-rows: 1
+
+   * - Figure
+     - Exact 3:1 fit (used)
+     - Smallest outline
+   * - Die (um)
+     - 4581.60 x 1527.12, aspect 3.0002
+     - 4580.16 x 1523.34, aspect 3.0067
+   * - Die area (um2)
+     - 6,996,653
+     - 6,977,141
+   * - Top's own area (um2)
+     - 1,346,590
+     - 1,327,078
+   * - West and east columns (um)
+     - 61.44 and 60.96
+     - 60.48 and 60.48
+   * - North strip and logic band (um)
+     - 223.02 and 88.10 (23 rows)
+     - 219.24 and 84.32 (22 rows)
+   * - Top's utilization at 5,219 cells as synthesized (111,540 um2)
+     - 29.5%
+     - 29.9%
+   * - Top's utilization at 5,219 cells, flops at scan size (135,044 um2)
+     - 31.2%
+     - 31.7%
+   * - Top's utilization at 20,000 cells, flops at scan size (517,509 um2)
+     - 59.6%
+     - 60.5%
+
+The smallest outline saves 19,512 um2 (0.28%) and raises the top's utilization by half a point. Even at 20,000 cells
+the top would stay under its starting 64%, because the die is set by the partition row and the north strip's wires.
+
+Run ``2026-12-23-top-outline-trial-1685676`` took the smallest outline through global routing. Global routing left 220
+gcells over capacity (13 with the exact fit), against the stage's limit of 100. Of these, 177 are upright in the west
+column between y = 1,051 um and 1,267 um, where the aligner's wires run up and down beside partition 0's band A and SRAM
+0. The other 43 lie in the north strip at the west end of delay bank 1 (x = 2,520 um to 2,772 um), which has one row
+less. The west column therefore needs the 61.44 um that it has in the signed-off layout, and the flow keeps the exact
+fit. The setting ``die_fit`` in the floorplan settings selects the fit (``exact`` or ``least``).
 
 Partition
 ---------

@@ -108,11 +108,23 @@ set part_h [expr {[snap_up [expr {$ap / $part_w - 2 * $partition_core_y}] $row_h
 set die_w [expr {2 * $top_core_x + $west_w + 4 * $part_w + 3 * $channel_width + $east_w}]
 set die_w [snap $die_w $site_width]
 set east_w [expr {$die_w - 2 * $top_core_x - $west_w - 4 * $part_w - 3 * $channel_width}]
-set die_h [snap_down [expr {$die_w / $die_aspect}] $row_height]
-if {$die_h - 2 * $top_core_y - $part_h < $north_min} {
+if {$die_fit eq "least"} {
+    # Keep the least rows and sites, and leave the exact 3:1 only as far as the
+    # aspect window allows. The exact fit can cost a row and the width with it.
     set die_h [snap_up [expr {$part_h + 2 * $top_core_y + $north_min}] $row_height]
+    set die_w [expr {max($die_w, [snap_up [expr {$die_aspect_min * $die_h}] $site_width])}]
+    while {$die_w / $die_h > $die_aspect_max} {
+        set die_h [expr {$die_h + $row_height}]
+    }
+} elseif {$die_fit eq "exact"} {
+    set die_h [snap_down [expr {$die_w / $die_aspect}] $row_height]
+    if {$die_h - 2 * $top_core_y - $part_h < $north_min} {
+        set die_h [snap_up [expr {$part_h + 2 * $top_core_y + $north_min}] $row_height]
+    }
+    set die_w [snap_up [expr {$die_aspect * $die_h}] $site_width]
+} else {
+    error "die fit $die_fit is neither exact nor least"
 }
-set die_w [snap_up [expr {$die_aspect * $die_h}] $site_width]
 set extra_w [expr {$die_w - 2 * $top_core_x - $west_w - 4 * $part_w - 3 * $channel_width - $east_w}]
 while {$extra_w < 0} {
     set die_h [expr {$die_h + $row_height}]
@@ -151,7 +163,9 @@ set part_area [expr {$part_w * $part_h}]
 set top_own_area [expr {$die_area - 4 * $part_area}]
 set util_partition_got [expr {($cp + $mp) / $part_area}]
 set util_top_got [expr {$have_top ? ($ct + $mt) / $top_own_area : $util_top}]
-set fits [expr {$die_area <= $die_area_max && $north_logic_h >= $north_logic_min - 0.01}]
+set die_aspect_got [expr {$die_w / $die_h}]
+set fits [expr {$die_area <= $die_area_max && $north_logic_h >= $north_logic_min - 0.01
+                && $die_aspect_got >= $die_aspect_min && $die_aspect_got <= $die_aspect_max}]
 
 set report [open $layout_dir/plan.rpt w]
 foreach {label value} [list \
@@ -174,7 +188,8 @@ foreach {label value} [list \
     "logic bands A and B, um" "[expr {[lindex $band_a 1] - [lindex $band_a 0]}] and [expr {[lindex $band_b 1] - [lindex $band_b 0]}]" \
     "die width x height, um" "$die_w x $die_h" \
     "die area, um2" [format %.0f $die_area] \
-    "die aspect" [format %.4f [expr {$die_w / $die_h}]] \
+    "die aspect" [format %.4f $die_aspect_got] \
+    "die fit" $die_fit \
     "top own area, um2" [format %.0f $top_own_area] \
     "top utilization" [format %.3f $util_top_got] \
     "west and east columns, um" "$west_w and $east_w" \
@@ -189,7 +204,7 @@ foreach {label value} [list \
 close $report
 puts [exec cat $layout_dir/plan.rpt]
 if {!$fits} {
-    puts "plan: the outline does not fit: die [format %.0f $die_area] um2 against [format %.0f $die_area_max], north logic band [format %.2f $north_logic_h] um against $north_logic_min"
+    puts "plan: the outline does not fit: die [format %.0f $die_area] um2 against [format %.0f $die_area_max], aspect [format %.4f $die_aspect_got] against $die_aspect_min to $die_aspect_max, north logic band [format %.2f $north_logic_h] um against $north_logic_min"
 }
 
 # Write the plan
