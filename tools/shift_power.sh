@@ -8,13 +8,15 @@ source tools/gate_env.sh
 partition_stage=${PARTITION_STAGE:-route}
 top_stage=${TOP_STAGE:-route}
 out=${POWER_DIR:-build/power/shift}
+signoff=${SIGNOFF_DIR:-build/signoff}
+layouts=${LAYOUTS:-the layouts in $layout}
 period_ns=40
 first_edge_ns=20
 keep_vcd=${KEEP_VCD:-0}
 
 steps=("$@")
 if [ ${#steps[@]} -eq 0 ]; then
-    steps=(partition top)
+    steps=(partition top tables)
 fi
 
 seconds_since() {
@@ -32,11 +34,15 @@ netlist() {
             exit 1
         fi
     done
-    if [ -f "$dir/stitched.v" ] && [ "$dir/stitched.v" -nt "$layout/$level/$stage.odb" ] \
-        && [ "$(cat "$dir/stage" 2>/dev/null)" = "$stage" ]; then
+    # Reuse the netlist only if it was written from these very files, since another layout folder's copy can be
+    # older than the netlist
+    local source
+    source=$(stat -L -c '%n %s %Y' "$layout/$level/$stage.odb" "$layout/$level/scan_chains.rpt")
+    if [ -f "$dir/stitched.v" ] && [ "$(cat "$dir/source" 2>/dev/null)" = "$source" ]; then
         echo "netlist $level: up to date in $dir"
         return
     fi
+    rm -f "$dir/source"
     cp "$layout/$level/$stage.odb" "$dir/$stage.odb"
     cp "$layout/$level/scan_chains.rpt" "$dir/scan_chains.rpt"
     echo "netlist $level: from $layout/$level/$stage.odb, log in $dir/netlist.log"
@@ -48,7 +54,7 @@ netlist() {
         exit 1
     fi
     rm -f "$dir/$stage.odb"
-    echo "$stage" > "$dir/stage"
+    echo "$source" > "$dir/source"
 }
 
 # List the netlists, the kit's models, the shift bench and the dump: file_list FILE DEFINES NETLISTS...
@@ -122,6 +128,7 @@ shift_level() {
     vectors=$(awk '$1 == "chain" { if (count > most) most = count; count = 0 } $1 == "vector" { count++ }
                    END { if (count > most) most = count; print most }' "$patterns")
     local window
+    rm -rf "$dir"/window[0-9]* "$dir/summary.txt"
     for ((window = 0; window <= vectors; window++)); do
         local window_dir=$dir/window$window
         mkdir -p "$window_dir"
@@ -144,12 +151,17 @@ shift_level() {
         [ "$keep_vcd" = 1 ] || rm -f "$window_dir/shift.vcd"
         echo "shift $level: window $window reported in $(seconds_since "$start") s"
     done
-    python3 scripts/power_summary.py "$dir" | tee "$dir/summary.txt"
+    if ! python3 scripts/power_summary.py "$dir" > "$dir/summary.txt"; then
+        rm -f "$dir/summary.txt"
+        return 1
+    fi
+    cat "$dir/summary.txt"
 }
 
 # Run the testbench's workload on the top's netlist around the partitions' RTL, and report the top's own power
 workload_top() {
-    local dir=build/power/workload/rxbf_top
+    local dir
+    dir=$(dirname "$out")/workload/rxbf_top
     mkdir -p "$dir"
     netlist rxbf_top "$top_stage"
     {
@@ -196,14 +208,29 @@ print(f"workload rxbf_top: {total * 1e3:.3f} mW in the report, {(total - blocks)
 SUMMARY
 }
 
+# Write both levels' tables against the sign-off's workload
+tables() {
+    local level
+    for level in rxbf_partition rxbf_top; do
+        if [ ! -f "$out/$level/summary.txt" ]; then
+            echo "tables: $out/$level has no finished run"
+            return 1
+        fi
+    done
+    rm -f "$out/tables.rst"
+    python3 scripts/power_summary.py "$out/rxbf_partition" "$out/rxbf_top" --signoff "$signoff" \
+        --rst "$out/tables.rst" --layouts "$layouts" | tee "$out/tables.txt"
+}
+
 failed=0
 for step in "${steps[@]}"; do
     case $step in
         partition) shift_level rxbf_partition || failed=$((failed + 1)) ;;
         top) shift_level rxbf_top || failed=$((failed + 1)) ;;
         workload) workload_top || failed=$((failed + 1)) ;;
+        tables) tables || failed=$((failed + 1)) ;;
         *)
-            echo "shift_power: unknown step $step (partition, top or workload)"
+            echo "shift_power: unknown step $step (partition, top, tables or workload)"
             exit 2
             ;;
     esac
