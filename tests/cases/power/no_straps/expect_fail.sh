@@ -1,8 +1,9 @@
 #!/bin/sh
 # Feed points of a top whose DEF has no TopMetal2 straps: a hand-written DEF with one Metal1 rail a net
 cd "$(dirname "$0")/../../../.." || exit 2
-mkdir -p build/cases
-cat > build/cases/no_straps_top.def <<'DEF'
+case_dir=${CASE_DIR:-build/cases}
+mkdir -p "$case_dir"
+cat > "$case_dir/no_straps_top.def" <<'DEF'
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -17,4 +18,4 @@ SPECIALNETS 2 ;
 END SPECIALNETS
 END DESIGN
 DEF
-! python3 scripts/power_sources.py build/cases/no_straps_top.def
+python3 scripts/power_sources.py "$case_dir/no_straps_top.def" 2>&1 | grep 'no level TopMetal2 straps on VDD'
