@@ -233,6 +233,35 @@ check-flat-timing: flat-inputs
 check-clock-skew: flat-inputs
 	TIMING_RUN="$(timing_run)" tests/cases/clock_skew/expect_fail.sh
 
+# Timer correlation: the flow's endpoint slacks on each final layout against the sign-off's reports of it
+.PHONY: timer-correlation check-timer-correlation
+CORRELATION_DIR ?= build/correlation
+CORRELATION_SIGNOFF ?= $(SIGNOFF_DIR)
+timer-correlation:
+	@mkdir -p $(CORRELATION_DIR)
+	@failed=0; for level in $(foreach level,$(LEVELS),$(design_$(level))); do for mode in $(FLAT_MODES); do \
+	    log=$(CORRELATION_DIR)/$${level}_$$mode.log; \
+	    if ! LEVEL=$$level MODE=$$mode LAYOUT_DIR=$(LAYOUT_DIR) OUT=$(CORRELATION_DIR) THREADS=$(THREADS) \
+	        PARTITION_DIR=$(LAYOUT_DIR)/rxbf_partition $(timing_run) scripts/timer_correlation.tcl > $$log 2>&1; then \
+	        failed=1; echo "FAIL  timer correlation $$level $$mode: the flow's timer stopped, log in $$log"; continue; \
+	    fi; \
+	    for corner in $(FLAT_CORNERS); do \
+	        python3 scripts/timer_correlation.py --level $$level --mode $$mode --corner $$corner \
+	            --flow $(CORRELATION_DIR)/$${level}_$${mode}_flow.tsv --signoff $(CORRELATION_SIGNOFF)/$$level \
+	            --def $(LAYOUT_DIR)/$$level/final.def --out $(CORRELATION_DIR)/$${level}_$${mode}_$$corner.txt \
+	            || failed=1; \
+	    done; \
+	done; done; exit $$failed
+check-timer-correlation:
+	CORRELATION_DIR=$(CORRELATION_DIR) CORRELATION_SIGNOFF=$(CORRELATION_SIGNOFF) LAYOUT_DIR=$(LAYOUT_DIR) \
+	    CASE_DIR=$(CORRELATION_DIR)/cases tests/cases/timer_correlation/expect_fail.sh
+
+# Clock tree gate of the top, seen to fail on a placed top with the table SRAMs clocked far ahead
+.PHONY: check-cts-gate
+CTS_GATE_DIR ?= build/cases/cts_gate
+check-cts-gate: $(STAMPS)/rxbf_top.place.done
+	$(call layout_env,top) LAYOUT_RUN="$(layout_run)" CASE_DIR=$(CTS_GATE_DIR) tests/cases/cts_gate/expect_fail.sh
+
 # Scan shift through every chain of the routed netlists, and the four-state reset check of the RTL and netlists
 scan-shift:
 	STAGE=route PNR="$(PNR)" SIM="$(SIM)" THREADS=$(THREADS) tools/scan_shift.sh

@@ -20,6 +20,9 @@ set scan_twins {
 set util_partition 0.62
 set util_top 0.64
 set die_aspect 3.0
+set die_aspect_min 2.97
+set die_aspect_max 3.03
+set die_fit exact
 set die_area_max 7.0e6
 set top_area_estimate 1.0e6
 
@@ -69,10 +72,11 @@ set reserved_track_width 8.0
 set reserved_track_min_share 0.05
 set sram_m5_width 2.0
 set sram_m5_pitch 12.0
-set top_tm2_width 5.0
+set top_tm2_width 10.0
 set top_tm2_pitch 60.0
 set tap_length 10.0
-set rail_via_columns 4
+set rail_via_columns_partition 8
+set rail_via_columns_top 4
 set top_band_sram 0
 
 # Placement
@@ -82,6 +86,8 @@ set place_density_top 0.70
 set hold_padding_sites 2
 set place_repair_timing 1
 set wns_target_placed -0.33
+set spread_end_width 60.0
+set spread_end_density 50
 
 # Clock tree
 set repair_corners {slow fast}
@@ -89,6 +95,9 @@ set cts_cluster_size 8
 set cts_buffer_distance 200
 set cts_max_skew 0.15
 set sram_clock_offset 0.5
+# The top's SRAMs lead their own registers, whose clock the repairs after the
+# hanging delayed by up to 0.08 ns more, and routing moved them by up to 0.12 ns
+set top_sram_clock_offset 0.40
 set sram_clock_window 0.1
 set sram_clock_reach 300
 set hold_margin 0.1
@@ -110,3 +119,7 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rules_file rcx_patterns.rules
 set route_overflow_limit 100
 set route_slack_floor -0.2
+
+# Extraction: capacitance of each corner on the nominal rules, as the sign-off
+# makes its max and min RC
+set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}

@@ -20,6 +20,7 @@ ROUTED_COUNTS = [
     ("unrouted_nets", "no unrouted net"),
     ("wiring_faults", "no open or dangling wire"),
 ]
+WINDOW_LEVELS = ["rxbf_top"]
 
 
 def read_checks(path):
@@ -76,6 +77,24 @@ class Gate:
             self.failed += 1
 
 
+# Judge the clock windows of the clock tree stage, held as value:low:high
+# No later stage measures them again, so they are read from the cts report
+# whatever stage was reached.
+def judge_windows(gate, design, checks):
+    windows = sorted(key for key in (checks or {}) if key.startswith("window/"))
+    if design in WINDOW_LEVELS and not windows:
+        gate.item("%s clock windows reported" % design, False,
+                  "none in the cts report" if checks is not None else "no cts report")
+    for key in windows:
+        name = "%s %s" % (design, key[len("window/"):])
+        try:
+            value, low, high = (float(field) for field in checks[key].split(":"))
+        except ValueError:
+            gate.item(name, False, "unreadable: %s" % checks[key])
+            continue
+        gate.item(name, low <= value <= high, "%.3f ns, window %.2f to %.2f ns" % (value, low, high))
+
+
 def judge_level(gate, folder, keys):
     reports = stage_reports(folder)
     design = os.path.basename(os.path.normpath(folder))
@@ -98,6 +117,8 @@ def judge_level(gate, folder, keys):
         listed = pending(keys, "%s:flow:drc" % design)
         gate.item("%s no router DRC violation" % design, value == "0" or (value is not None and listed),
                   "%s%s" % (value if value is not None else "missing", ", pending" if listed and value != "0" else ""))
+
+    judge_windows(gate, design, reports.get("cts"))
 
     # Judge slack at every corner, unless the pending list holds it
     corners = sorted({key.split("/", 1)[1] for key in checks if key.startswith("setup_slack/")})

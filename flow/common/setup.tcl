@@ -26,10 +26,17 @@ proc read_libraries {level {corners ""}} {
     if {[llength $corners] > 1} {
         define_corners {*}$corners
     }
+    set ::timing_corners $corners
     set corner_tags {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
     set masters [lsort -unique [list $::fifo_master $::apod_master $::delay_master]]
 
     read_lef $::platform_dir/lef/sg13g2_tech.lef
+    set ::via_resistance {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] eq "CUT"} {
+            dict set ::via_resistance [$layer getName] [$layer getResistance]
+        }
+    }
     read_lef $::platform_dir/lef/sg13g2_stdcell.lef
     foreach master $masters {
         read_lef $::sram_dir/lef/$master.lef
@@ -60,6 +67,14 @@ proc read_constraints {} {
     }
     read_counted_sdc $sdc
     source $::platform_dir/setRC.tcl
+
+    # Put back the LEF's via resistances
+    # setRC.tcl sets most cuts to a tenth of them for the estimates, in the
+    # database, where the extraction reads them too: routes up to TopMetal1
+    # then came out with a third of the sign-off's resistance.
+    dict for {layer ohms} $::via_resistance {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
     set_dont_use $::dont_use_cells
 }
 
@@ -109,11 +124,47 @@ proc time_with_tree {parasitics} {
     set_propagated_clock [all_clocks]
     switch $parasitics {
         placement { estimate_parasitics -placement }
-        extracted { extract_parasitics -for_timing -ext_model_file $::platform_dir/$::rules_file }
+        extracted { extract_corner_parasitics }
     }
     set ::clock_tree_built 1
     read_counted_sdc [env_or SDC ""]
     set_propagated_clock [all_clocks]
+}
+
+# Extract the routed metal, then time each corner on its own copy
+# The rules are nominal only. Each corner's copy has its capacitance scaled by
+# the corner's factor, as the sign-off makes its max and min RC; write_spef
+# still writes the nominal extraction.
+proc extract_corner_parasitics {} {
+    extract_parasitics -for_timing -ext_model_file $::platform_dir/$::rules_file
+    close [file tempfile nominal rxbf_nominal.spef]
+    write_spef $nominal
+    foreach corner $::timing_corners {
+        set factor [dict get $::corner_capacitance $corner]
+        set out [file tempfile scaled rxbf_$corner.spef]
+        set in [open $nominal]
+        set found 0
+        while {[gets $in line] >= 0} {
+            if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+                puts $out "*C_UNIT [expr {$value * $factor}] $unit"
+                set found 1
+                break
+            }
+            puts $out $line
+        }
+        fcopy $in $out
+        close $in
+        close $out
+        if {!$found} {
+            file delete $nominal $scaled
+            error "no C_UNIT line in the extracted parasitics"
+        }
+        set scene [expr {[llength $::timing_corners] > 1 ? [list -corner $corner] : {}}]
+        read_spef {*}$scene $scaled
+        file delete $scaled
+        puts "parasitics: $corner, capacitance times $factor"
+    }
+    file delete $nominal
 }
 
 proc save_stage {stage} {
@@ -511,16 +562,30 @@ proc ungated_clock_net {net root_name} {
 # Hang macros' clock pins on the tree, ahead of the registers
 # Each pin goes on the tree net nearest to the wanted arrival, among the
 # ungated nets within reach that drive fewer than the fanout limit. The
-# arrival is measured after each try, and the closest try is kept.
-proc hang_clock_pins {insts pin_name clock offset window reach} {
+# arrival is measured after each try, and the closest try is kept. Where
+# references names a macro's own register clock pins, its lead counts from
+# their mean arrival, else from the mean of all registers.
+proc hang_clock_pins {insts pin_name clock offset window reach {references {}}} {
     set corner $::timing_corner
-    set mean [mean_clock_arrival $clock $corner]
-    set target [expr {$mean - $offset}]
+    set level_mean [mean_clock_arrival $clock $corner]
     set block [ord::get_db_block]
     set root [[[$block findBTerm $clock] getNet] getName]
-    puts [format "clock pins: mean register arrival %.3f ns at %s, aim %.3f ns" $mean $corner $target]
+    puts [format "clock pins: mean register arrival %.3f ns at %s" $level_mean $corner]
 
     foreach inst $insts {
+        set mean $level_mean
+        if {[dict exists $references [$inst getName]]} {
+            set arrivals {}
+            foreach reference [dict get $references [$inst getName]] {
+                set arrival [clock_rise_arrival [get_pins $reference] $clock $corner]
+                if {$arrival eq ""} {
+                    error "clock pins: no $clock arrival at $reference"
+                }
+                lappend arrivals $arrival
+            }
+            set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        }
+        set target [expr {$mean - $offset}]
         set iterm [$inst findITerm $pin_name]
         set box [$iterm getBBox]
         set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -614,10 +679,12 @@ proc hang_clock_pins {insts pin_name clock offset window reach} {
 # 0.3 ns.
 proc exchange_registers {} {
     set exchange {}
-    foreach path [concat [find_timing_paths -from [get_clocks axi_aclk] -to [get_clocks clk] -group_path_count 10000 \
-                             -endpoint_path_count 1 -unique_paths_to_endpoint] \
-                      [find_timing_paths -from [get_clocks clk] -to [get_clocks axi_aclk] -group_path_count 10000 \
-                           -endpoint_path_count 1 -unique_paths_to_endpoint]] {
+    # Take every path to each endpoint, or a register that launches only
+    # second-worst paths is left out of the middle
+    foreach path [concat [find_timing_paths -from [get_clocks axi_aclk] -to [get_clocks clk] -group_path_count 100000 \
+                             -endpoint_path_count 1000 -unique_paths_to_endpoint] \
+                      [find_timing_paths -from [get_clocks clk] -to [get_clocks axi_aclk] -group_path_count 100000 \
+                           -endpoint_path_count 1000 -unique_paths_to_endpoint]] {
         foreach point [list [get_property $path startpoint] [get_property $path endpoint]] {
             set cell [get_cells -of_objects $point]
             set clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock"]
@@ -639,6 +706,7 @@ proc exchange_middle {pins corner} {
 }
 
 proc balance_axi_clock {parasitics} {
+    estimate_parasitics -$parasitics
     set exchange [exchange_registers]
     set axi_port_net [[[ord::get_db_block] findBTerm axi_aclk] getNet]
     for {set count 0} {$count < 40} {incr count} {
@@ -678,11 +746,14 @@ proc finish_cts {level} {
 # Route a level: global routes with the level's adjustments, repairs on them,
 # antennas, detailed routes, repairs on the extracted routes, fill; then save
 # and report the stage
-proc route_level {level adjustments} {
+proc route_level {level adjustments {on_global_routes ""}} {
     set report $::out_dir/route_congestion.rpt
     set drc_report $::out_dir/route_drc.rpt
     set_layer_adjustments $adjustments
     global_route -allow_congestion -congestion_report_file $report
+    if {$on_global_routes ne ""} {
+        uplevel #0 $on_global_routes
+    }
 
     # Repair timing on the global routes
     estimate_parasitics -global_routing

@@ -26,7 +26,7 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $partition_tm1_width -pitch $p
 # Join each rail to the straps by a narrow stack
 # A stack as wide as the strap closes Metal2 and Metal4 under it, which left
 # the global router two upright tracks in the gcells beneath the straps.
-add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns_partition
 
 # Cross the SRAMs' supply pins on Metal5
 define_pdn_grid -name sram -macro -cells $fifo_master -voltage_domains CORE -grid_over_boundary -halo 0

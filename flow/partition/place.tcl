@@ -14,6 +14,19 @@ set fifo_loads [get_cells -of_objects [get_pins -of_objects $fifo_nets -filter "
 set_placement_padding -instances $fifo_loads -left $hold_padding_sites -right $hold_padding_sites
 puts "hold room beside [llength $fifo_loads] cells behind the FIFOs"
 
+# Thin out both ends of band A
+# The channel bus registers and port buffers gather at the west and east
+# edges, where the rails run about 45 um to their first strap of one net,
+# and these were the partition's worst drop. Partial blockages keep the rows
+# there half empty.
+load_plan
+set block [ord::get_db_block]
+foreach {x0 x1} [list $partition_core_x $spread_end_width \
+                     [expr {$plan_part_w - $spread_end_width}] [expr {$plan_part_w - $partition_core_x}]] {
+    set spread [odb::dbBlockage_create $block [um $x0] [um [lindex $plan_band_a 0]] [um $x1] [um [lindex $plan_band_a 1]]]
+    $spread setMaxDensity $spread_end_density
+}
+
 place_design $place_density_partition
 
 save_stage place

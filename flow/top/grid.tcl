@@ -28,7 +28,7 @@ add_pdn_stripe -grid core -layer TopMetal2 -width $top_tm2_width -pitch $top_tm2
 # Join each rail to the straps by a narrow stack
 # A stack as wide as the strap closes Metal2 and Metal4 under it, which left
 # the global router two upright tracks in the gcells beneath the straps.
-add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns_top
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Cross the table SRAMs' supply pins on Metal5
