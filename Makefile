@@ -256,6 +256,20 @@ check-timer-correlation:
 	CORRELATION_DIR=$(CORRELATION_DIR) CORRELATION_SIGNOFF=$(CORRELATION_SIGNOFF) LAYOUT_DIR=$(LAYOUT_DIR) \
 	    CASE_DIR=$(CORRELATION_DIR)/cases tests/cases/timer_correlation/expect_fail.sh
 
+# Static drop across the hierarchy from both sign-off runs, and its bad input
+.PHONY: hierarchy-drop check-hierarchy-drop
+hierarchy-drop:
+	python3 scripts/hierarchy_drop.py --partition $(SIGNOFF_DIR)/rxbf_partition --top $(SIGNOFF_DIR)/rxbf_top
+check-hierarchy-drop:
+	CASE_DIR=build/cases tests/cases/hierarchy_drop/expect_fail.sh
+
+# Power scripts, each seen to fail on its bad input
+.PHONY: check-power
+check-power:
+	@for case in tests/cases/power/*/expect_fail.sh; do \
+	    echo "=== $$case"; CASE_DIR=build/cases sh $$case || exit 1; \
+	done
+
 # Clock tree gate of the top, seen to fail on a placed top with the table SRAMs clocked far ahead
 .PHONY: check-cts-gate
 CTS_GATE_DIR ?= build/cases/cts_gate
@@ -270,7 +284,8 @@ xcheck: scan-shift
 
 # Every level to GDS, the whole sign-off run of each level (partition first, since the top needs its verdict), and the
 # project's own checks of what sign-off does not measure
-PROJECT_CHECKS := scan-shift xcheck flat-timing clock-skew check-flat-timing check-clock-skew check-floorplan
+PROJECT_CHECKS := scan-shift xcheck flat-timing clock-skew check-flat-timing check-clock-skew check-floorplan check-cts-gate \
+    check-power timer-correlation check-timer-correlation hierarchy-drop check-hierarchy-drop
 signoff: gds
 	$(signoff_run) signoff/rxbf_partition.toml --out $(SIGNOFF_DIR)/rxbf_partition
 	$(signoff_run) signoff/rxbf_top.toml --out $(SIGNOFF_DIR)/rxbf_top
@@ -282,7 +297,8 @@ signoff: gds
 # The layout runs through detailed routing at both levels, and the gate then reads its reports. The thread count is
 # pinned, so that run times compare between runs.
 CI_THREADS := 8
-CI_STEPS := lint synth validate bench route flow-gate equiv scan-shift xcheck early check-floorplan
+CI_STEPS := lint synth validate bench route flow-gate check-cts-gate equiv scan-shift xcheck early check-floorplan \
+    check-power check-hierarchy-drop
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -17,10 +17,12 @@ if [ $status -eq 0 ]; then
     exit 1
 fi
 
-# Check that every table SRAM failed, not only one that the stage misses anyway
+# Check that every table SRAM hung beyond the window failed, and at least one
+# Where no tree net lies early enough within reach, an SRAM stays nearer its usual lead.
+early=$(awk '/^clock pins: .*\/A_CLK on .* ns ahead/ { if ($(NF-5) > 0.55) count++ } END { print count + 0 }' "$out/cts.log")
 failed=$(grep -c '^FAIL  .* clock lead at slow ' "$out/cts.log")
-if [ "$failed" -ne 4 ]; then
-    echo "cts gate: $failed of the 4 table SRAMs failed their lead at slow"
+if [ "$early" -eq 0 ] || [ "$failed" -ne "$early" ]; then
+    echo "cts gate: $failed table SRAMs failed their lead at slow, $early were hung beyond the window"
     exit 1
 fi
 
