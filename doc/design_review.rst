@@ -4,7 +4,7 @@ Design review
 The architecture was reviewed before design work by reading it against the requirements and working concrete cases through
 it. Each finding below gives the failing case, its severity, the fix now in *Proustite-RXBF specification* (or the reason for
 none), and the test or run that covers it. Bench results are from the twelve runs on commit a9fa786, layout results from run
-2026-12-23-both-route-7c9e3ff and the sign-off runs recorded with it.
+2026-12-23-both-route-365a25d and the sign-off runs recorded with it.
 
 First review
 ------------
@@ -54,7 +54,7 @@ First review
      - high
      - Each partition reserves TopMetal1 tracks for the top, its abstract obstructs only its own shapes, and its IR run takes
        its sources where the top's TopMetal2 straps land.
-     - Floorplan and grid of the partition (reserved tracks). The partition reserves 10% of its width a rail. The partition's sign-off drop check, fed at the 330 and 315 points where the top's TopMetal2 straps land, passes at 1.351 mV (0.113%) at the workload; the top's, fed at its six taps a rail, passes too (run of the top's whole sign-off).
+     - Floorplan and grid of the partition (reserved tracks). The partition reserves 10% of its width a rail. The partition's sign-off drop check, fed at the 330 and 315 points where the top's TopMetal2 straps land, passes at 0.672 mV (0.056%) at the workload; the top's, fed at its six taps a rail, at 6.10 mV (0.508%), and the two together at 0.705% at 1.25 times (runs of both levels' whole sign-off).
    * - R7
      - A lane's slots and the lane skew span 7 cycles, so one shadow-to-active copy gives some channels wrong coefficients at a
        switch, and the coefficient bus could overwrite a shadow that partition 3 has not yet read.
@@ -87,7 +87,7 @@ First review
        of hold padding.
      - medium
      - The ``axi_aclk`` tree is balanced to the ``clk`` registers that it talks to, within 0.3 ns at both corners.
-     - Flat timing on the routed levels of run 2026-12-23-both-route-7c9e3ff: worst pair 0.120 ns at slow, 0.030 ns at fast. Passes. Earlier databases of the same day reached -0.389 and -0.301 ns before the balance aimed at the middle of the exchange registers.
+     - Flat timing on the routed levels of run 2026-12-23-both-route-365a25d: worst pair -0.197 ns at slow, 0.033 ns at fast. Passes. Earlier databases of the same day reached -0.389 and -0.301 ns before the balance aimed at the middle of the exchange registers, and -0.297 ns before the route stage balanced the tree again on the global routes.
    * - R13
      - The outline has 3% to spare under 7 mm2, and raising the utilization relaxes a target.
      - medium
@@ -99,7 +99,7 @@ First review
      - medium
      - Read data is registered at the SRAM pins, inputs come from registers, the SRAM is clocked early, and hold padding is
        counted in the band area.
-     - SRAMs lead by 0.34 to 0.54 ns after routing (run 2026-12-23-both-route-7c9e3ff, slow corner); routed setup and hold pass at both levels in sign-off and flat.
+     - SRAMs lead by 0.38 to 0.56 ns after routing (run 2026-12-23-both-route-365a25d, slow corner); routed setup and hold pass at both levels in sign-off and flat.
 
 Second review
 -------------

@@ -302,15 +302,23 @@ Power grid
      - Straps of 4.0 um at a 74.40 um pitch, VDD at 3/8 and VSS at 7/8 of each pitch from partition 0's west edge
    * - Top
      - TopMetal2
-     - East-west straps of 5.0 um at a 60.0 um pitch, joined to the partitions' pins and the top's TopMetal1 straps
+     - East-west straps of 10.0 um at a 60.0 um pitch, joined to the partitions' pins and the top's TopMetal1 straps
 
 Each partition reserves a TopMetal1 track of 8.0 um for each rail at 3/8 and 7/8 of every pitch. The tracks take 11.0%
 (VDD) and 10.2% (VSS) of the partition width, and they are the same in every copy, because a partition and its channel
 span exactly 15 pitches. The top lays its own TopMetal1 straps in them. The partition's abstract obstructs TopMetal1 only
 under the partition's own straps.
 
-The Metal1 rails join the TopMetal1 straps through via stacks of four cuts across. A stack as wide as the strap closes
-Metal2 and Metal4 under it, and left the global router two upright tracks in the gcells beneath each strap.
+The Metal1 rails join the TopMetal1 straps through via stacks, eight cuts across in the partition (3.1 um of the 6 um
+strap) and four in the top. A stack as wide as the strap closes Metal2 and Metal4 under it, and left the global router
+two upright tracks in the gcells beneath each strap. In the partition the stacks carried most of the drop, and eight
+cuts halve their resistance. At the top, six-micron TopMetal1 straps with eight-cut stacks raised global-route overflow
+from 5 to 30 gcells and cost 0.39 ns of setup slack at the route stage, so the top keeps four cuts and 4 um straps and
+takes its relief from TopMetal2, which carries no signals (*Proustite-RXBF power*, section *Hot spots and fixes*).
+
+The rows at both ends of band A are kept half empty by partial placement blockages 60 um wide (a maximum density of
+50%). There the channel bus registers and port buffers gather, and the rails run about 45 um to their first strap of
+one net.
 
 The block is fed at six points a rail. Each feed is a 10 um pin on TopMetal2, on the northmost and the southmost strap of
 its net, at 1/6, 1/2 and 5/6 of the die width.
@@ -362,11 +370,12 @@ view gives (1.64 to 1.95 ns at the slow corner, by the slew at the pin), so the 
 partitions' registers. ``axi_aclk`` comes from the same source as ``clk``, and its registers exchange data with ``clk``
 registers that wait for the partitions, so its tree is delayed at its port. Delay cells (sg13g2_dlygate4sd3_1, 0.66 ns
 at the slow corner and 0.29 ns at the fast one, the same ratio as the buffers of the ``clk`` tree) go in one at a time,
-and a last buffer trims the gap, until the mean of its registers lies within 0.1 ns of the ``clk`` registers it
-exchanges data with. ``tck`` is asynchronous and has a tree of its own. A clock that the tree builder leaves on its port
+and a last buffer trims the gap, until the mean of its registers lies within 0.025 ns of the middle of the ``clk``
+registers it exchanges data with. The route stage repeats this on the global routes, because the routed ``clk`` tree
+comes out slower than its placement estimate. ``tck`` is asynchronous and has a tree of its own. A clock that the tree builder leaves on its port
 net would get a buffer there.
 
-.. list-table:: Clock arrivals after routing (ns, mean of early and late)
+.. list-table:: Clock arrivals after routing, run 2026-12-23-both-route-365a25d (ns, mean of early and late)
    :header-rows: 1
 
    * - Level
@@ -376,38 +385,38 @@ net would get a buffer there.
      - Against the registers, slow / fast
    * - Partition
      - ``clk`` registers
-     - 1.532
-     - 0.663
+     - 1.652
+     - 0.683
      - 
    * - Partition
      - SRAM clock pins
      - 
      - 
-     - 0.497 to 0.521 / 0.211 to 0.218 ahead
+     - 0.483 to 0.560 / 0.199 to 0.217 ahead
    * - Top
      - ``clk`` registers
-     - 4.628
-     - 1.986
+     - 4.309
+     - 1.851
      - 
    * - Top
      - Partition registers (pin and view)
      - 
      - 
-     - within 0.061 / 0.027
+     - within 0.139 / 0.056
    * - Top
      - Table SRAM clock pins
      - 
      - 
-     - 0.457 to 0.489 / 0.189 to 0.209 ahead
+     - 0.377 to 0.497 / 0.159 to 0.229 ahead
    * - Top
      - ``axi_aclk`` registers
-     - 4.538
-     - 1.955
-     - 0.057 / 0.059 before their 60 ``clk`` partners (at the clock tree stage)
+     - 4.436
+     - 1.888
+     - balanced to the middle of their 93 ``clk`` partners at the clock tree stage and again on the global routes
    * - Top
      - ``tck`` registers
-     - 0.582
-     - 0.250
+     - 0.555
+     - 0.245
      - 
 
 Routing
@@ -424,7 +433,7 @@ M1.b. Timing and hold are repaired again on the extracted routes.
 The partition's abstract gives the antenna gate and diffusion areas behind each pin, so the top's antenna repair judges
 the nets across the partitions' edges.
 
-.. list-table:: Results after routing
+.. list-table:: Results after routing, run 2026-12-23-both-route-365a25d (the flow's own reports)
    :header-rows: 1
 
    * - Level
@@ -435,28 +444,28 @@ the nets across the partitions' edges.
      - Router DRC violations
      - Cell area (um2)
    * - Partition
-     - 0.407 / 1.934
-     - 0.343 / 0.133
+     - 0.249 / 1.931
+     - 0.308 / 0.103
      - 0
-     - 12
+     - 20
      - 0
-     - 557,373
+     - 556,832
    * - Top
-     - 0.516 / 2.212
-     - 0.376 / 0.125
+     - 0.563 / 2.359
+     - 0.328 / 0.131
      - 0
-     - 24
+     - 15
      - 0
-     - 182,835
+     - 194,065
 
-The gcells over capacity exceed only the reserve, by one or two tracks each, and every one of them has free tracks.
-The partition's lie where the bands meet the column beside SRAMs 1 and 2, and the top's in the west column beside
-partition 0's band A and at the west end of delay bank 1. In run 2026-12-23-both-route-7c9e3ff the whole sign-off
-run of the partition gives a setup slack of 0.256 ns and a hold slack of 0.105 ns. Flat, the register skew across both
-levels is 0.455 ns at the slow corner and 0.143 ns at the fast one, within the 0.7 ns budget, and setup and hold pass
-in both modes at both corners, now that each partition bounds ``scan_en`` to half a period from its pin. The top puts
-an antenna diode beside each partition input that its own cells drive (583 in all), gives every tied pin its own tie
-cell, and repairs its wires to a slew of 1 ns.
+On run 2026-12-23-both-route-7c9e3ff, the gcells over capacity exceeded only the reserve, by one or two tracks each, and
+every one of them had free tracks (not read again on the final run). The partition's lay where the bands meet the column
+beside SRAMs 1 and 2, and the top's in the west column beside partition 0's band A and at the west end of delay bank 1.
+In run 2026-12-23-both-route-365a25d the whole sign-off run of the partition gives a setup slack of 0.342 ns and a hold
+slack of 0.103 ns. Flat, the register skew across both levels is 0.516 ns at the slow corner and 0.207 ns at the fast
+one, within the 0.7 ns budget, and setup and hold pass in both modes at both corners, now that each partition bounds
+``scan_en`` to half a period from its pin. The top puts an antenna diode beside each partition input that its own cells
+drive (583 in all), gives every tied pin its own tie cell, and repairs its wires to a slew of 1 ns.
 
 Stages
 ------

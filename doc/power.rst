@@ -8,7 +8,7 @@ the four partitions, and each partition spreads it over its own grid (*Proustite
 
 The static drop is signed off at 1.25 times the greater of two powers: the power of the testbench's workload, which is
 the design's power virus, and the power of shifting the scan chains. This guide defines both, gives their figures for
-each level, ranks them, and shows where the drop is worst, before and after the grid fixes that are proposed for it.
+each level, ranks them, and shows where the drop was worst and how the grid and the placement clear it.
 
 Drop limits
 -----------
@@ -45,37 +45,24 @@ The workload is the testbench's ``+test=workload`` run: about 35,600 cycles of `
 tables written over AXI4-Lite, then lines of samples from all 64 channels and 2,048 beam samples checked. The sign-off's
 power check runs it on the final netlist of the level with extracted parasitics at the typical corner and averages over
 the whole run. The partition is measured as ``dut.u_part0``, and at the top each of the four partitions counts with that
-figure.
+figure. Glitches are not counted, since the activity comes from a run without cell delays.
 
-.. list-table:: Workload power, from ``signoff run signoff/LEVEL.toml --only power,ir --out build/signoff/LEVEL.power``
+.. list-table:: Workload power, from the sign-off runs 2026-12-23-partition-signoff-365a25d and 2026-12-23-top-signoff-365a25d
    :header-rows: 1
 
-   * - Figure (mW)
-     - Partition
-     - Top
-   * - Total
-     - 38.91
-     - 172.81
-   * - Clock
-     - 6.37
-     - 5.97
-   * - Sequential
-     - 17.32
-     - 9.33
-   * - Combinational
-     - 5.80
-     - 1.21
-   * - Macros
-     - 9.42 (four echo FIFO SRAMs)
-     - 156.30 (four partitions and four table SRAMs)
-   * - Leakage
-     - 0.008
-     - 0.003
+   * - Level
+     - Total (mW)
+     - Of which
+   * - Partition
+     - 38.84
+     - 38.84 mW for ``dut.u_part0``, the four echo FIFO SRAMs included
+   * - Top
+     - 172.50
+     - four partitions at 38.84 mW each, and 17.13 mW for the top's own logic and table SRAMs
 
-The top's own logic and table SRAMs take 17.18 mW of its total. As a cross-check, ``tools/shift_power.sh workload``
-runs the same test on the top's routed netlist around the partitions' RTL and reports the top's own power in the
-layout tool: 14.03 mW, 18% less than the sign-off's figure. Glitches are not counted, since the activity comes from
-a run without cell delays.
+The signed-off layouts of commit 7c9e3ff gave 38.96 mW and 172.57 mW. As a cross-check on those layouts,
+``tools/shift_power.sh workload`` ran the same test on the top's routed netlist around the partitions' RTL and reported
+the top's own power in the layout tool as 13.62 mW, 19% less than the sign-off's 16.75 mW for the same part.
 
 Shift power
 -----------
@@ -86,29 +73,28 @@ shifts on every edge (*Proustite-RXBF test*, section *Shift mode*). The patterns
 run of zeros then ones, an alternating vector and a second pseudo-random vector, shifted back to back and followed by
 zeros until the last vector has come out.
 
-``tools/shift_power.sh`` writes the stitched netlist of each level from its layout, shifts the patterns through every
-chain at once in ``tests/scan/scan_shift_tb.sv``, and dumps one VCD for each vector of the longest chain (1,123 cycles)
-and one for the flush behind them. ``scripts/power_dump.sv`` does the dumping beside the bench. Each window is then
-reported by ``scripts/shift_power.tcl`` in the layout tool, with the level's shift-mode constraints, the typical corner
-and extracted parasitics. At the top, the top's own netlist and each of the four partitions are reported from the same
-VCD, and the partitions' Liberty power is replaced by their own reports. ``scripts/power_summary.py`` adds the runs of
-each window and ranks the windows.
+``tools/shift_power.sh`` writes the stitched netlist of each level from its routed layout, shifts the patterns through
+every chain at once in ``tests/scan/scan_shift_tb.sv``, and dumps one VCD for each vector of the longest chain (1,123
+cycles) and one for the flush behind them. ``scripts/power_dump.sv`` does the dumping beside the bench. Each window is
+then reported by ``scripts/shift_power.tcl`` in the layout tool, with the level's shift-mode constraints, the typical
+corner and extracted parasitics. At the top, the top's own netlist and each of the four partitions are reported from the
+same VCD, and the partitions' Liberty power is replaced by their own reports. ``scripts/power_summary.py`` adds the
+runs of each window, ranks the windows and writes the tables below against the sign-off's workload:
 
 .. code-block:: sh
 
-   tools/shift_power.sh partition
-   tools/shift_power.sh top
+   LAYOUT_DIR=build/layout POWER_DIR=build/power/shift SIGNOFF_DIR=build/signoff \
+       LAYOUTS="the final layouts of commit 365a25d" THREADS=4 tools/shift_power.sh
 
-Both take the routed layouts (``PARTITION_STAGE`` and ``TOP_STAGE``, ``route`` unless set) and write under
-``build/power/shift/LEVEL/``. The partition's run takes about 4 minutes and the top's about 30.
+The partition's run takes about 4 minutes and the top's about 45 at 4 threads.
 
 The weighted transition metric (WTM) of *Reduction of Testing Power with Pulsed Scan Flip-flop for Scan Based Testing*,
 section V, weights each transition of a vector by the number of flops it passes while the vector is loaded. Its
 normalized form is the WTM over its largest value, and for a vector loaded into quiet flops it equals twice the share of
-flops that toggle in a cycle (*Proustite-RXBF test*, section *Weighted transition metric*). The table gives the WTM of the
-vector that the partition chains load in each window, and the measured share of flop outputs that toggle in a cycle.
+flops that toggle in a cycle (*Proustite-RXBF test*, section *Weighted transition metric*). The tables give the WTM of
+the vector that the partition chains load in each window, and the measured share of flop outputs that toggle in a cycle.
 
-.. list-table:: Partition shift power by window
+.. list-table:: Partition shift power by window, the final layouts of commit 365a25d
    :header-rows: 1
 
    * - Window
@@ -124,71 +110,71 @@ vector that the partition chains load in each window, and the measured share of 
      - pseudo-random
      - 0.498
      - 0.249
-     - 2.29
-     - 4.46
-     - 1.44
-     - 0.51
-     - 8.70
+     - 2.31
+     - 4.48
+     - 1.46
+     - 0.62
+     - 8.87
    * - 1
      - zeros
      - 0
      - 0.251
-     - 2.29
-     - 4.56
-     - 1.60
-     - 2.01
-     - 10.40
+     - 2.31
+     - 4.52
+     - 1.57
+     - 1.91
+     - 10.30
    * - 2
      - ones
      - 0
      - 0.001
-     - 2.28
+     - 2.31
      - 2.38
      - 0.01
-     - 1.21
-     - 5.89
+     - 1.45
+     - 6.15
    * - 3
      - zeros then ones
      - 0.001
      - 0.001
-     - 2.28
+     - 2.31
      - 2.37
      - 0.02
-     - 3.93
-     - 8.61
+     - 3.86
+     - 8.55
    * - 4
      - alternating
      - 1.000
      - 0.500
-     - 2.29
-     - 6.67
-     - 2.60
-     - 3.60
+     - 2.31
+     - 6.69
+     - 2.57
+     - 3.59
      - 15.20
    * - 5
      - pseudo-random
      - 0.509
      - 0.755
-     - 2.29
-     - 8.78
-     - 3.89
-     - 3.01
+     - 2.31
+     - 8.75
+     - 3.96
+     - 2.99
      - 18.00
    * - 6
      - flush (zeros)
      - 0
      - 0.251
-     - 2.29
-     - 4.56
-     - 1.58
-     - 1.87
-     - 10.30
+     - 2.31
+     - 4.53
+     - 1.55
+     - 1.83
+     - 10.20
 
 At the top, the windows follow the partition chains, which are the longest. The top's own chains (460, 92 and 146
 flops) load all six vectors within the first 2,760 cycles and shift zeros after that, so the top's own power is largest
 in windows 0 to 2.
 
-.. list-table:: Top shift power by window
+.. list-table:: Top shift power by window, the final layouts of commit 365a25d
    :header-rows: 1
 
    * - Window
@@ -201,54 +187,54 @@ in windows 0 to 2.
    * - 0
      - pseudo-random
      - 0.506
-     - 0.250
-     - 35.62
-     - 4.45
-     - 40.07
+     - 0.249
+     - 36.30
+     - 4.68
+     - 40.98
    * - 1
      - zeros
      - 0
      - 0.243
-     - 42.20
-     - 5.76
-     - 47.96
+     - 41.60
+     - 5.78
+     - 47.38
    * - 2
      - ones
      - 0
      - 0.033
-     - 23.94
-     - 6.70
-     - 30.64
+     - 25.00
+     - 6.72
+     - 31.72
    * - 3
      - zeros then ones
      - 0.001
      - 0.001
-     - 34.44
-     - 2.11
-     - 36.55
+     - 34.21
+     - 2.12
+     - 36.33
    * - 4
      - alternating
      - 1.000
      - 0.459
      - 61.40
-     - 2.28
-     - 63.68
+     - 2.40
+     - 63.80
    * - 5
      - pseudo-random
      - 0.507
      - 0.691
-     - 73.00
-     - 2.49
-     - 75.49
+     - 73.20
+     - 2.61
+     - 75.81
    * - 6
      - flush (zeros)
      - 0
      - 0.230
-     - 41.80
-     - 2.26
-     - 44.06
+     - 41.20
+     - 2.29
+     - 43.49
 
-.. list-table:: Shift power against workload power
+.. list-table:: Shift power against workload power, the final layouts of commit 365a25d
    :header-rows: 1
 
    * - Level
@@ -257,19 +243,19 @@ in windows 0 to 2.
      - Shift, worst window (mW)
      - Worst shift over workload
    * - Partition
-     - 38.91
-     - 11.01
+     - 38.84
+     - 11.04
      - 18.00 (window 5)
      - 0.463
    * - Top
-     - 172.81
-     - 48.35
-     - 75.49 (window 5)
-     - 0.437
+     - 172.50
+     - 48.50
+     - 75.81 (window 5)
+     - 0.439
 
 The worst window of 1,123 cycles (44.9 us) is long enough to count as a static load, so it is the shift figure that is
-compared with the workload. It is less than half of the workload at both levels, and the drop is signed off at 1.25 times
-the workload power.
+compared with the workload. At both levels the workload is the greater, by more than twice, so the drop is signed off at
+1.25 times the workload power. The signed-off layouts of commit 7c9e3ff gave 0.460 and 0.435 in the last column.
 
 Ranking
 -------
@@ -278,10 +264,12 @@ The WTM counts only the transitions that a vector brings in. The shift test stre
 window also carries the transitions of the vector that leaves the chains. The alternating vector has the largest WTM,
 but the window after it is the worst, because the pseudo-random vector enters while the alternating one leaves and
 three flops in four toggle. In the same way the zeros window costs more than the first pseudo-random one, because it
-unloads it. The flop activity that was measured ranks the windows as their power does, but for two windows within 1%
-of each other. The SRAMs add to that, since their enables follow whatever the chains happen to hold.
+unloads it. Ranked by WTM the windows go 4, 5, 0, 3, and then 1, 2 and 6 alike, while their power goes 5, 4, 1, 6, 0,
+3, 2: 13 of the 18 pairs that the WTM tells apart are in the order of their power. The measured flop activity ranks 20
+of the 21 pairs of the partition as their power does (windows 1 and 6, within 1% of each other, swap), and 18 of 21 at
+the top. The SRAMs add to that, since their enables follow whatever the chains happen to hold.
 
-.. list-table:: Partition runs ranked by power
+.. list-table:: Partition runs ranked by power, the final layouts of commit 365a25d
    :header-rows: 1
 
    * - Rank
@@ -293,48 +281,48 @@ of each other. The SRAMs add to that, since their enables follow whatever the ch
      - Workload (150 MHz)
      -
      - 10.6
-     - 38.91
+     - 38.84
    * - 2
      - Shift window 5, pseudo-random after alternating
      - 0.509
      - 18.9
      - 18.00
    * - 3
-     - Shift window 4, alternating
+     - Shift window 4, alternating after zeros then ones
      - 1.000
      - 12.5
      - 15.20
    * - 4
-     - Shift window 1, zeros
-     - 0
-     - 6.3
-     - 10.40
-   * - 5
-     - Shift window 6, flush
+     - Shift window 1, zeros after pseudo-random
      - 0
      - 6.3
      - 10.30
+   * - 5
+     - Shift window 6, flush after pseudo-random
+     - 0
+     - 6.3
+     - 10.20
    * - 6
      - Shift window 0, pseudo-random
      - 0.498
      - 6.2
-     - 8.70
+     - 8.87
    * - 7
-     - Shift window 3, zeros then ones
+     - Shift window 3, zeros then ones after ones
      - 0.001
      - 0.03
-     - 8.61
+     - 8.55
    * - 8
-     - Shift window 2, ones
+     - Shift window 2, ones after zeros
      - 0
      - 0.02
-     - 5.89
+     - 6.15
 
 By flop activity the two worst shift windows exceed the workload, yet their power is less than half of it. The clock
 tree and the flops' clock pins, which run six times slower in shift, take most of the power, and the workload keeps the
 echo FIFO SRAMs busy. The WTM is therefore a fair ranking of shift patterns against each other, but it does not tell
 whether a shift exceeds the workload. The workload's flop activity is taken from the sign-off's own activity of every
-``Q`` pin (``build/signoff/rxbf_partition.power/activity/activity.tcl``).
+``Q`` pin (``activity/activity.tcl`` in the partition's sign-off run).
 
 Feed points
 -----------
@@ -352,11 +340,9 @@ in the DEFs of both levels and writes them as a ``[power]`` table and as a list 
    python3 scripts/power_sources.py build/layout/rxbf_top/final.def \
        --points build/power/top_sources.txt --toml build/power/top_sources.toml
 
-The partition's drop hardly depends on the choice, because its TopMetal1 straps drop little between crossings: the
-sign-off gave 1.329 mV fed over the whole pins and 1.336 mV fed at the crossings, from the same database.
-The partition's sign-off configuration now takes the crossings as its ``[power] sources``, pasted from the table that
-the script writes; on the layout of commit b37bb14 its whole run gives 1.351 mV (0.113%) at the workload. The top's
-whole run on the layout of commit 7c9e3ff gives 9.067 mV (0.756%), fed at its six taps a rail.
+The partition's sign-off configuration takes the crossings as its ``[power] sources``, pasted from the table that the
+script writes. Widening the top's TopMetal2 straps from 5 to 10 um left the crossings' centres where they were, and the
+script wrote the same 645 points for the final layouts.
 
 Drop maps
 ---------
@@ -365,159 +351,249 @@ Drop maps
 instance with its power from a power table times ``SCALE`` (1.25 unless set), solves both rails, and writes
 ``NET.voltage.csv``, the 40 worst tiles of 20 um in ``NET.hotspots.txt``, the worst drop in ``ir.txt`` and a map of each
 rail in ``NET.png``. ``ZOOM`` names regions to draw closer, as ``NAME X0 Y0 X1 Y1`` in um. At the top, ``BLOCK_MW`` gives
-each partition instance its own run's power. The power tables are those of the sign-off's power check:
+each partition instance its own run's power. The power tables are those of each layout's own sign-off run:
 
 .. code-block:: sh
 
    QT_QPA_PLATFORM=offscreen LEVEL=rxbf_partition DEF=build/layout/rxbf_partition/final.def \
-       SOURCES=build/power/partition_sources.txt POWER=build/signoff/rxbf_partition.power/power/instances.tsv \
-       OUT=build/power/ir/partition_before IMAGE_WIDTH=480 ZOOM="band_a 0 740 240 900 band_b 140 430 380 560" \
+       SOURCES=build/power/partition_sources.txt POWER=build/signoff/rxbf_partition/power/instances.tsv \
+       OUT=build/power/ir/partition_after IMAGE_WIDTH=480 ZOOM="band_a 0 740 240 900 band_b 140 430 380 560" \
        openroad -no_splash -exit scripts/ir_map.tcl
    QT_QPA_PLATFORM=offscreen LEVEL=rxbf_top DEF=build/layout/rxbf_top/final.def \
-       SOURCES=build/power/top_sources.txt POWER=build/signoff/rxbf_top.power/power/instances.tsv BLOCK_MW=38.908 \
-       OUT=build/power/ir/top_before IMAGE_WIDTH=640 openroad -no_splash -exit scripts/ir_map.tcl
+       SOURCES=build/power/top_sources.txt POWER=build/signoff/rxbf_top/power/instances.tsv BLOCK_MW=38.844 \
+       OUT=build/power/ir/top_after IMAGE_WIDTH=640 openroad -no_splash -exit scripts/ir_map.tcl
 
 Each run takes under a minute. Note that the session reads no Liberty. With Liberty loaded, the solver adds a power of
 its own to every cell on top of the power that is set, which gave the partition 2.8 mV of drop with every cell set to
-0 W. The maps in this guide were reduced to 64 colours with ``convert IN -colors 64 PNG8:OUT``.
-
-.. list-table:: Drop by rail
-   :header-rows: 1
-
-   * - Level
-     - Rail
-     - Sign-off, at the workload's power
-     - Map, at 1.25 times the workload's power
-     - Limit at 1.25 times
-   * - Partition
-     - ``VDD``
-     - 1.10 mV
-     - 1.371 mV (0.114%)
-     - 7.2 mV (0.6%)
-   * - Partition
-     - ``VSS``
-     - 1.33 mV (0.111%)
-     - 1.670 mV (0.139%)
-     - 7.2 mV (0.6%)
-   * - Top
-     - ``VDD``
-     - 8.34 mV (0.695%)
-     - 10.34 mV (0.862%)
-     - 16.8 mV (1.4%)
-   * - Top
-     - ``VSS``
-     - 8.30 mV
-     - 10.25 mV (0.854%)
-     - 16.8 mV (1.4%)
-
-The sign-off figures are those of ``build/signoff/LEVEL.power``, where the partition is fed over its whole pins until
-its configuration names the crossings. The sign-off reports the worse rail as ``ir_drop_pct`` (0.111% of 0.48% for the partition, 0.695% of 1.12% for the top).
-The partition's maps are the sign-off times 1.25 when both are fed at the crossings. The top's agree with it to within
-1%, where the sign-off feeds over the 10 um tap pins and the map over 6 um squares. At 1.25 times the workload, the top
-drops up to 8.5 mV to the partitions' pins, so the worst cell of a partition sees about 10.2 mV in all, 0.85% of the
-supply against the 2% budget.
+0 W. The maps in this guide were reduced to 64 colours with ``magick IN -colors 64 PNG8:OUT``. The workload is the
+greater power at both levels, so every map is at 1.25 times the workload. Static drop is linear in the load, so each map
+equals its sign-off run's drop times 1.25. The maps agree with the sign-off times 1.25 to within 1% (the top's feeds are
+6 um squares in the map and the 10 um tap pins in the sign-off).
 
 Hot spots and fixes
 -------------------
 
-In the partition, the drop is worst on the rows next to the SRAM pin edges: along SRAM 1 at the south edge of band A
-and along SRAM 2 and SRAM 3 at the two edges of band B. The worst spot is the west end of band A (x < 60 um,
-y = 774 to 800 um). There the channel bus stage registers and their leaf clock buffers sit at 280 uW per 40 um tile,
-6.4 times the partition's mean, and the ``VSS`` rails run 44.6 um from the west edge to the first ``VSS`` TopMetal1
-strap with no other way out. Every rail reaches its TopMetal1 strap through a stack of four cuts a via layer, about
-21 ohm from Metal1 to TopMetal1, and that stack carries most of the drop everywhere in the bands. Only 4 of the 1,035
-clock buffers lie in the hot region (x < 80 um, y = 770 to 810 um), so spreading the clock buffers alone would change
-little.
+On the signed-off layouts of commit 7c9e3ff (rebuilt by the flow of commit 1685676, whose sign-off runs gave the same
+figures), the partition dropped most at the west end of band A, where the channel bus registers and their port buffers
+sit densely, and the ``VSS`` rails run 44.6 um from the west edge to their
+first TopMetal1 strap. Everywhere in the bands the stack of four cuts a via layer from a Metal1 rail to TopMetal1, about
+21 ohm, carried most of the drop. The east end of band A is the mirror case for ``VDD``, whose last strap lies 45 um
+from the east edge, and it became the worst spot once the west end was mended. The top dropped most in the west column,
+where the input aligner lies about 700 um from the nearest tap, and along the north strip. The current reaches both
+along the TopMetal2 straps.
 
-At the top, the drop is worst in the west column, where the input aligner sits 700 um from the nearest tap (x = 763.6 um),
-and along the north strip. The current reaches it along the 5 um TopMetal2 straps.
+The fixes are built into the flow's stages:
 
-The fixes below are for the flow's grid and placement settings. Their effect was estimated with
-``scripts/ir_trial.py``, which applies a fix to a copy of the DEF (more cuts in named vias, wider stripes, cells of a box
-moved east) for a map alone. Such a copy is never placed, routed or timed.
-
-.. list-table:: Proposed fixes and their estimated effect, at 1.25 times the workload
+.. list-table::
    :header-rows: 1
 
    * - Level
      - Fix
-     - ``VDD`` worst (mV)
-     - ``VSS`` worst (mV)
+     - Stage and setting
+     - Taken
    * - Partition
-     - None (final layout)
-     - 1.371
-     - 1.670
+     - Eight cuts a via layer in the Metal1 to TopMetal1 stacks, 3.1 um of the 6 um strap
+     - Grid, ``rail_via_columns_partition``
+     - yes
    * - Partition
-     - Eight cuts a via layer in the Metal1 to TopMetal1 stacks (``rail_via_columns`` 4 to 8), which take 3.1 um of the
-       6 um strap
-     - 0.793
-     - 1.130
-   * - Partition
-     - The same, and the cells of band A within 58 um of the west edge spread over twice that width
-     - 0.691
-     - 0.837
+     - Rows at both ends of band A, 60 um wide, kept at half density by partial placement blockages
+     - Placement, ``spread_end_width`` and ``spread_end_density``
+     - yes
    * - Top
-     - None (final layout)
-     - 10.34
-     - 10.25
+     - TopMetal2 straps of 10 um at the same 60 um pitch, which carry no signals
+     - Grid, ``top_tm2_width``
+     - yes
    * - Top
-     - TopMetal2 straps of 10 um at the same 60 um pitch, and the top's TopMetal1 straps of 6 um in the 8 um reserved
-       tracks
-     - 7.76
-     - 7.59
+     - TopMetal1 straps of 6 um in the 8 um reserved tracks, and eight-cut rail stacks
+     - Grid
+     - no: global-route overflow rose from 5 to 30 gcells and setup slack at the route stage fell from 0.606 to
+       0.220 ns, so both went back to 4 um and four cuts
+   * - Partition
+     - Metal5 straps over the bands
+     - none
+     - no, see below
+   * - Both
+     - Spreading of leaf clock buffers along the SRAM pin edges
+     - none
+     - no, see below
 
-The trials were made with these commands, and mapped as above with the copy as ``DEF``:
+Metal5 straps would join the rails through their own stacks and carry the current sideways to the TopMetal1 straps.
+The channel bus crosses band A and the running sum band B on Metal3 and Metal5, so a strap takes tracks that these
+wires use. ``scripts/metal5_tracks.py`` counts the Metal5 tracks in each band that no signal wire uses across the whole
+width, and those free within 120 um of the west edge:
 
-.. code-block:: sh
+.. list-table:: Free Metal5 tracks, from ``scripts/metal5_tracks.py`` on the final DEFs
+   :header-rows: 1
 
-   python3 scripts/ir_trial.py build/layout/rxbf_partition/final.def build/power/trial/partition_after.def \
-       --via-columns 'via[1-4]_[2-5]_6000_440_1_4_410_410' 8 --spread 1.92 60 774 1166 2
-   python3 scripts/ir_trial.py build/layout/rxbf_top/final.def build/power/trial/top_after.def \
-       --stripe-width TopMetal2 5 10 --stripe-width TopMetal1 4 6
+   * - Band
+     - Tracks
+     - Free across the width, before and after
+     - Free in the west 120 um, before and after
+     - Metal5 length used, before and after
+   * - A
+     - 962
+     - 48, 55
+     - 588, 722
+     - 29.9%, 27.1%
+   * - B
+     - 954
+     - 117, 126
+     - 812, 785
+     - 15.7%, 15.4%
 
-Spreading the west end of band A can be done with a partial placement blockage of 50% over x < 60 um between
-y = 774 um and 1166 um, or with padding on the channel bus stage registers. Both levels pass with room to spare, so the
-fixes are worth taking only where they cost no routing or timing. The wider via stacks close more of Metal2 and Metal4
-under each strap, which the flow narrowed for the router, and the spread moves the channel bus registers away from
-their pins. The flow must show that slack and clock skew hold after either change.
+A strap of 2 um takes about six tracks, and only 55 tracks of band A are free across the whole width, so straps over
+the width would push the channel bus off its tracks. The west strip, where the worst spot was, has room. The grid
+generator does not join stripes that run parallel to the rails, though, and a core grid with Metal5 stripes stopped
+with PDN-0179 on a trial. With the cuts and the spreading the partition's drop is a tenth of its share, so the straps
+were not built.
+
+``scripts/clock_tiles.tcl`` counts the leaf clock buffers (those that drive register or SRAM clock pins) and the clock
+gates in tiles of 40 um along each SRAM's pin edge, in a strip 40 um deep. They do not pile up there: the partition has
+0.81 of them a tile on average and 3 at most before, 2 at most after, against 0.72 a tile over its whole area, and the
+top 0.58 and 0.55 on average, 2 at most. Spreading them would change little, so no clock tree setting was added for
+it.
+
+.. list-table:: Before and after, 1.25 times the workload for the maps
+   :header-rows: 1
+
+   * - Figure
+     - Before (commit 7c9e3ff)
+     - After (commit 365a25d)
+   * - Partition drop, sign-off at the workload, ``VDD`` / ``VSS`` (mV)
+     - 0.976 / 1.350
+     - 0.580 / 0.672
+   * - Partition drop, map at 1.25 times, ``VDD`` / ``VSS`` (mV)
+     - 1.220 / 1.688
+     - 0.725 / 0.841
+   * - Top drop, sign-off at the workload, ``VDD`` / ``VSS`` (mV)
+     - 8.11 / 9.07
+     - 5.95 / 6.10
+   * - Top drop, map at 1.25 times, ``VDD`` / ``VSS`` (mV)
+     - 10.05 / 11.21
+     - 7.44 / 7.62
+   * - Partition setup, ``func`` slow / fast, sign-off (ns)
+     - 0.256 / 1.878
+     - 0.342 / 1.937
+   * - Partition setup, ``shift`` slow / fast (ns)
+     - 33.590 / 35.212
+     - 33.677 / 35.271
+   * - Partition hold, both modes, slow / fast (ns)
+     - 0.378 / 0.105
+     - 0.306 / 0.103
+   * - Top setup, ``func`` slow / fast (ns)
+     - 0.570 / 2.591
+     - 0.579 / 2.405
+   * - Top setup, ``shift`` slow / fast (ns)
+     - 8.107 / 9.149
+     - 8.449 / 9.255
+   * - Top hold, both modes, slow / fast (ns)
+     - 0.335 / 0.117
+     - 0.354 / 0.127
+   * - Flat setup / hold, worst of both modes and corners (ns)
+     - 0.152 / 0.091
+     - 0.203 / 0.089
+   * - Core register skew, flat, slow / fast (ns)
+     - 0.505 / 0.231
+     - 0.516 / 0.207
+   * - SRAM leads, flat, slow (ns)
+     - 0.317 to 0.548
+     - 0.378 to 0.560
+   * - Worst ``clk`` to ``axi_aclk`` pair, flat, slow / fast (ns)
+     - -0.174 / 0.158
+     - -0.197 / 0.033
+   * - Global-route overflow, partition / top (gcells)
+     - 13 / 13
+     - 20 / 15
+   * - Router violations, partition / top
+     - 0 / 0
+     - 0 / 0
+   * - Wire length, partition / top (um)
+     - 1,760,049 / 1,435,762
+     - 1,764,753 / 1,446,651
+
+The flat figures of both columns come from this commit's flat scripts, which scale the extracted capacitance to each
+corner as the sign-off does (*Proustite-RXBF timing*, section *Timer correlation*), so the before column differs from
+the figures recorded with the signed-off layouts (0.303 ns setup, 0.120 ns hold). The sign-off runs of the before
+column are 2026-12-23-partition-signoff-b37bb14 and 2026-12-23-top-signoff-7c9e3ff, repeated on the rebuilt layouts
+with the same figures. No fix cost timing, skew beyond its limit, or router violations. The partition's global-route
+overflow rose by 7 gcells, far below the stage's limit of 100.
 
 .. figure:: images/ir_partition_before.png
 
-   Partition, ``VSS`` drop at 1.25 times the workload, final layout (worst 1.670 mV).
+   Partition, ``VSS`` drop at 1.25 times the workload, before (worst 1.688 mV).
 
 .. figure:: images/ir_partition_after.png
 
-   Partition, ``VSS`` drop with eight cuts a via layer and the west end of band A spread (estimate, worst 0.837 mV).
+   Partition, ``VSS`` drop at 1.25 times the workload, after (worst 0.841 mV).
 
 .. figure:: images/ir_band_a_before.png
 
-   West end of band A along SRAM 1's pins, x = 0 to 240 um, y = 740 to 900 um, final layout.
+   West end of band A along SRAM 1's pins, x = 0 to 240 um, y = 740 to 900 um, ``VSS``, before.
 
 .. figure:: images/ir_band_a_after.png
 
-   The same region with both partition fixes (estimate).
+   The same region after. The rows within 60 um of the edge hold half as many cells.
 
 .. figure:: images/ir_band_b_before.png
 
-   Band B along SRAM 2's pins, x = 140 to 380 um, y = 430 to 560 um, final layout.
+   Band B along SRAM 2's pins, x = 140 to 380 um, y = 430 to 560 um, ``VSS``, before.
 
 .. figure:: images/ir_band_b_after.png
 
-   The same region with both partition fixes (estimate).
+   The same region after.
 
 .. figure:: images/ir_top_before.png
 
-   Top, ``VDD`` drop at 1.25 times the workload, final layout (worst 10.34 mV). The partitions are drawn as blocks.
+   Top, ``VSS`` drop at 1.25 times the workload, before (worst 11.21 mV). The partitions are drawn as blocks.
 
 .. figure:: images/ir_top_after.png
 
-   Top, ``VDD`` drop with TopMetal2 straps of 10 um and TopMetal1 straps of 6 um (estimate, worst 7.76 mV).
+   Top, ``VSS`` drop at 1.25 times the workload, after (worst 7.62 mV).
+
+Each map has its own colour scale, from zero to its worst drop.
+
+Drop across the hierarchy
+-------------------------
+
+A partition cell sees the top's drop to its partition plus the partition's own. ``scripts/hierarchy_drop.py`` reads both
+levels' sign-off runs and adds the top's worst drop to the partition's worst, which bounds any cell of any partition,
+and judges the sum at 1.25 times against 2% a rail (``make hierarchy-drop``). It also gives the top's drop at the node
+where its solver joins each partition.
+
+.. list-table:: Drop across the hierarchy, sign-off runs 2026-12-23-partition-signoff-365a25d and 2026-12-23-top-signoff-365a25d (mV)
+   :header-rows: 1
+
+   * - Rail
+     - Top, at the workload
+     - Partition, at the workload
+     - Sum at the workload
+     - Sum at 1.25 times
+     - Limit at 1.25 times
+   * - ``VDD``
+     - 5.95
+     - 0.58
+     - 6.53
+     - 8.16 (0.680%)
+     - 24 (2%)
+   * - ``VSS``
+     - 6.10
+     - 0.67
+     - 6.77
+     - 8.47 (0.705%)
+     - 24 (2%)
+
+At the nodes of the partitions the top drops 4.40 mV (``VDD``) and 4.44 mV (``VSS``) at the workload, so a partition
+cell sees at most 6.23 and 6.39 mV at 1.25 times. Because static drop is linear in the load, the figures at 1.25 times
+are exact for the same model. That model has its own limits: the power is the typical corner's and leaves out glitches,
+and at the top each partition is one load of its own run's power, which the top's solver joins at one node. The
+signed-off layouts of commit 7c9e3ff gave 0.946% and 1.085% at 1.25 times.
 
 Checks that must fail
 ---------------------
 
 Each script refuses a bad input with a non-zero exit. ``tests/cases/power/`` holds one bad input for each, with a
-one-line script that passes only when the check fails:
+short script that passes only when the check fails with its message (``make check-power``), and
+``tests/cases/hierarchy_drop/`` does the same for the hierarchy (``make check-hierarchy-drop``):
 
 .. list-table::
    :header-rows: 1
@@ -537,6 +613,12 @@ one-line script that passes only when the check fails:
    * - ``no_straps``
      - A top DEF without TopMetal2 straps
      - ``power_sources: no level TopMetal2 straps on VDD``
+   * - ``no_flop_activity``
+     - A sign-off activity file without one flop output
+     - ``power_summary: .../activity.tcl: no activity for 1 of 2 flop outputs``
+   * - ``hierarchy_drop``
+     - A top run that drops 21 mV on ``VSS``
+     - ``FAIL  VSS: top's worst 21.000 mV ...``
 
 ``shift_power.tcl`` also stops when the VCD leaves any flop output of the level without activity, and ``ir_map.tcl``
 when the power table names instances that the layout lacks, with more than 0.1% of the power.
@@ -546,8 +628,8 @@ What is not covered
 
 - The drop is static. Dynamic drop, decoupling and the supply's own resistance outside the taps are not analysed.
 - Current density is not judged. The sign-off writes each segment's current in ``ir/NET.current.csv``.
-- The after maps are estimates on copies of the DEF. No fix has been applied by the flow, so their slack, skew and
-  routing are unknown.
 - Shift power is taken without cell delays, so glitches are not counted, as in the workload. The capture cycle is not
-  simulated.
+  simulated. The shift runs use the routed stage's netlist, and the sign-off's workload the final stage's, which adds
+  only fill.
 - Only the typical corner is analysed.
+- The Metal5 straps over the bands were not built, and no clock tree setting spreads clock buffers (see above).

@@ -260,8 +260,8 @@ and divides by the number of vectors times m(m − 1)/2. The total does the same
 loading are counted, not those of the response shifted out at the same time.
 
 ``scripts/wtm.py`` reads the pattern files of the shift test and prints the figures for each chain, for each kind of
-vector and in total. The figures below come from ``python3 scripts/wtm.py build/dft/flow/place/rxbf_top/patterns.txt``,
-which holds all 21 chains of the top.
+vector and in total. The figures below come from ``python3 scripts/wtm.py build/power/shift/rxbf_top/patterns.txt``,
+which the shift power run of the final layouts of commit 365a25d wrote, and which holds all 21 chains of the top.
 
 .. list-table:: WTM of the shift patterns
    :header-rows: 1

@@ -162,6 +162,96 @@ whole tree is faster and the lead shrinks with it, so only a lead at or below 0 
 counted as leaves, because the registers behind them are. Each arrival is the mean of the early and the late arrival,
 so the derates do not count as skew.
 
+Clock windows
+~~~~~~~~~~~~~
+
+The top's clock tree stage clocks the four table SRAMs early and delays the ``axi_aclk`` tree, and then checks the
+result at the slow and the fast corner as the stage times it (placement parasitics, propagated clocks). Routing,
+extraction and the later repairs still move every one of these figures, so the stage holds each one inside a window
+that is narrower than the flat limit, and stops (make stops with it) when one leaves its window. The stage prints one
+PASS or FAIL line for each item and adds it to ``cts_checks.rpt`` as ``window/NAME VALUE:LOW:HIGH``, and
+``scripts/flow_gate.py`` judges those lines whatever the last stage reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Aim of the clock tree stage
+     - Window at the clock tree stage
+     - Flat limit
+   * - Lead of each table SRAM over the mean of the top's 1,380 ``clk`` registers
+     - 0.40 ns at slow, within 0.1 ns
+     - 0.20 to 0.55 ns at slow, 0.10 to 0.55 ns at fast
+     - above 0 and at most 0.6 ns
+   * - Lead of each partition SRAM over its own copy's registers
+     - 0.5 ns at slow, within 0.1 ns
+     - not gated, listed as ``macro_clock_ahead`` in the partition's check report
+     - above 0 and at most 0.6 ns
+   * - ``clk`` to ``axi_aclk``, worst register pair
+     - ``axi_aclk`` mean within 0.025 ns of the middle of its 93 ``clk`` registers at slow, at the tree stage and
+       again on the global routes
+     - -0.20 to 0.20 ns
+     - -0.3 to 0.3 ns
+   * - Core register skew
+     - each tree built to a skew of 0.15 ns
+     - 0.30 ns over the top's ``clk`` registers
+     - 0.7 ns over every register, flat
+
+The windows leave room for what later stages moved. On the signed-off layouts of run 2026-12-23-both-route-7c9e3ff the
+table SRAM leads fell by up to 0.161 ns at slow from the tree stage to the final layout, and rose by at most 0.012 ns,
+so the lower edge lies 0.20 ns above zero and the upper 0.05 ns below the limit. The skew window of 0.30 ns leaves
+0.40 ns for routing and for the partition copies, which added up to 0.366 ns and 0.043 ns there.
+
+Two changes of this flow moved the figures after the tree stage more than that run showed. The extraction now takes
+the technology LEF's via resistances and each corner's capacitance (see *Timer correlation*), and on it the routed
+``clk`` tree came out 0.35 ns later at slow than its placement estimate, while the ``axi_aclk`` delay cells moved by
+0.1 ns. The route stage therefore balances ``axi_aclk`` again on the global routes, with the same aim, before the
+repairs there, and three delay cells went in. The clock tree stage's pair window still catches a tree that is
+balanced wrongly, but it no longer bounds the final pairs, which the flat check judges. The SRAM hanging also moved to
+the mean of the top's own registers, the set that the flat check uses, and its aim came down from 0.5 to 0.40 ns
+because the repairs after the hanging added up to 0.08 ns and routing up to 0.12 ns.
+
+.. list-table:: Clock figures of the flow of this commit at the tree stage and flat on the final layout (ns)
+   :header-rows: 1
+
+   * - Figure
+     - Tree stage, slow
+     - Tree stage, fast
+     - Final, flat, slow
+     - Final, flat, fast
+   * - Table SRAM leads
+     - 0.401 to 0.466
+     - 0.156 to 0.220
+     - 0.378 to 0.498
+     - 0.159 to 0.229
+   * - Worst ``clk`` to ``axi_aclk`` pair
+     - -0.055
+     - -0.049
+     - -0.197
+     - 0.033
+   * - Register skew
+     - 0.158 (top only)
+     - 0.105 (top only)
+     - 0.516
+     - 0.207
+
+``make check-cts-gate`` runs the stage on the placed top with ``SRAM_CLOCK_OFFSET=1.5``, which replaces the planned
+offset for that run. It passes only if the stage fails, all four table SRAMs fail their lead at slow, and the flow gate
+reads the failures from the report.
+
+Timer correlation
+~~~~~~~~~~~~~~~~~
+
+The flow extracts routed blocks with the technology LEF's via resistances, and times each corner with the rules'
+capacitance scaled as the sign-off does (1.12 at slow, 0.88 at fast). The platform's RC settings put most cuts at a
+tenth of the LEF's resistance for the estimates, and the extraction read them from the same database, so routes up to
+TopMetal1 came out with a third of the sign-off's resistance. The flat timing scales its copies of the extracted
+parasitics by the same factors. ``make timer-correlation`` compares the flow's slack on the 20 worst setup and the 20
+worst hold endpoints of each level, mode and corner with the sign-off's reports of the same layouts, and fails beyond
+2% of the clock period (0.133 ns for ``clk``). On output ports whose delay counts from a reference register, the flow
+reads about a tenth of that register's clock latency worse than the sign-off, and these ports lie outside 2% but not
+among the worst 20.
+
 Running the checks
 ------------------
 
@@ -217,8 +307,8 @@ Run them with ``make check-flat-timing`` and ``make check-clock-skew``.
 Latest results
 --------------
 
-The figures below come from run 2026-12-23-both-route-7c9e3ff: the final databases of both levels, with parasitics
-extracted from the routed wires, built by the flow of commit 7c9e3ff.
+The figures below come from run 2026-12-23-both-route-365a25d: the final databases of both levels, with parasitics
+extracted from the routed wires and scaled to each corner, built by the flow of commit 365a25d.
 
 .. list-table:: Flat timing (ns)
    :header-rows: 1
@@ -232,44 +322,43 @@ extracted from the routed wires, built by the flow of commit 7c9e3ff.
      - Worst out of a copy, setup / hold
      - ``clk`` to ``axi_aclk``
    * - func, slow
-     - 0.303
+     - 0.203
      - 0
-     - 0.322
+     - 0.201
      - 0
-     - 0.520 / 0.423
-     - 1.302 / 0.755
-     - 0.120
+     - 0.928 / 0.479
+     - 1.124 / 0.943
+     - -0.197
    * - func, fast
-     - 2.633
+     - 2.446
      - 0
-     - 0.120
+     - 0.089
      - 0
-     - 2.659 / 0.148
-     - 2.746 / 0.300
-     - -0.030
+     - 2.735 / 0.146
+     - 2.819 / 0.283
+     - 0.033
    * - shift, slow
-     - 8.121
+     - 8.436
      - 0
-     - 0.322
+     - 0.201
      - 0
-     - 34.627 / 0.423
-     - 34.636 / 0.756
-     - -0.108
+     - 34.812 / 0.479
+     - 34.458 / 0.943
+     - -0.197
    * - shift, fast
-     - 9.131
+     - 9.250
      - 0
-     - 0.120
+     - 0.089
      - 0
-     - 35.993 / 0.148
-     - 36.080 / 0.300
-     - -0.030
+     - 36.069 / 0.146
+     - 36.154 / 0.283
+     - 0.033
 
-Every item passes. The worst setup path at the slow corner lies inside a partition (0.303 ns, as the partition's own
-final report gives). The worst path into a copy in ``func`` is the bounded ``scan_en`` path into partition 0, from the
-top's port to ``u_part0/fifo[2].echo_fifo.write_word[40]`` (0.520 ns to spare). Neither level sees this path whole:
-each partition bounds its own half of the period, from its pin to its flops, and the top bounds the whole from its
-port, against a timing view whose setup at the pin already has the partition's clock insertion taken off. The run on
-commit e678fce let each level take the whole period and missed by 0.124 ns into partition 2.
+Every item passes. The worst setup path at the slow corner lies inside a partition. The flat timing reads it 0.14 ns
+worse than the partition's sign-off (0.342 ns), because its extraction reads more capacitance on small nets than the
+sign-off's (*Timer correlation*). The ``scan_en`` path into each copy is bounded in two halves: each partition bounds
+its own half of the period, from its pin to its flops, and the top bounds the whole from its port, against a timing
+view whose setup at the pin already has the partition's clock insertion taken off.
 
 .. list-table:: Clock skew (ns)
    :header-rows: 1
@@ -280,22 +369,23 @@ commit e678fce let each level take the whole period and missed by 0.124 ns into 
      - Partition copies, mean
      - SRAM lead
    * - slow
-     - 0.455
-     - 3.545
-     - 3.362 to 3.505
-     - 0.340 to 0.537
+     - 0.516
+     - 4.310
+     - 4.091 to 4.212
+     - 0.378 to 0.560
    * - fast
-     - 0.143
-     - 1.559
-     - 1.490 to 1.562
-     - 0.188 to 0.216
+     - 0.207
+     - 1.851
+     - 1.757 to 1.812
+     - 0.159 to 0.229
 
-At the slow corner the earliest register is ``u_part3/fifo[3].echo_fifo.newest_tap[27]`` (3.313 ns) and the latest is
-``u_sequencer.delay0_read[10]`` (3.767 ns). The ``axi_aclk`` tree took nine delay cells at its port, and ends 0.030 ns
-after the middle of the 60 ``clk`` registers that it exchanges data with, by the clock-tree stage's estimate. On the
-databases of the commits between b37bb14 and 24540c0 the worst ``clk`` to ``axi_aclk`` pair reached -0.389 and then
--0.301 ns, and an SRAM lead 0.656 ns; the top's tree has changed with each of those flow changes, and no single one of
-these figures is stable from run to run. Both bad-input cases failed as expected on the databases of commit b37bb14:
-the cut parasitics left 127,771 loaded drivers without wires, and the slowed clock wire into ``u_part2`` raised the
-register skew to 0.896 ns. Neither check has run at a typical corner.
+At the slow corner the earliest register is ``u_part1/coef_load.weight[3].quad[34]`` (4.022 ns) and the latest is
+``u_aligner.chan_mark[2]`` (4.538 ns). The ``axi_aclk`` tree took 14 delay cells at its port in the clock tree stage
+and three more on the global routes. Both bad-input cases failed as expected (``make check-flat-timing
+check-clock-skew``). Neither check has run at a typical corner.
 
+The top's ``clk`` tree is 0.77 ns longer than on the layouts of commit 7c9e3ff (mean 4.310 against 3.545 ns at slow).
+At the clock tree stage, before any extraction, it was already 0.54 ns longer (4.06 against 3.52 ns), and the ``tck``
+tree, whose registers did not change, 0.08 ns longer. The builder chose another tree on the new placement, and why it
+came out that much longer was not traced. The corner capacitance and via resistance that the extraction now takes add
+the rest. The latency itself is not a target, and the hold slack and the pairs leave room for it.

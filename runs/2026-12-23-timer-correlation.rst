@@ -217,6 +217,24 @@ the change's. The top's repairs also see the partition's new timing views.
 The partition ended with 263 fewer fanout buffers, and the top with 205 fewer hold buffers. The flow's final slack now lies
 within 0.1 ns of the sign-off's at both levels, where before it read the partition 0.05 ns and the top 0.10 ns too well.
 
+Final layouts
+-------------
+
+On the final layouts of commit 365a25d, against their own whole sign-off runs (2026-12-23-partition-signoff-365a25d and
+2026-12-23-top-signoff-365a25d), ``make timer-correlation`` passed every level, mode and corner:
+
+.. code-block:: text
+
+   PASS  timer correlation rxbf_partition func slow: setup worst 0.110 mean 0.081 bias -0.081 ns, hold worst 0.012 mean 0.003 bias +0.002 ns
+   PASS  timer correlation rxbf_partition func fast: setup worst 0.012 mean 0.006 bias -0.006 ns, hold worst 0.003 mean 0.001 bias +0.000 ns
+   PASS  timer correlation rxbf_top func slow: setup worst 0.052 mean 0.011 bias -0.010 ns, hold worst 0.074 mean 0.042 bias -0.033 ns
+   PASS  timer correlation rxbf_top func fast: setup worst 0.045 mean 0.030 bias -0.030 ns, hold worst 0.004 mean 0.002 bias +0.002 ns
+   PASS  timer correlation rxbf_top shift slow: setup worst 0.042 mean 0.023 bias -0.023 ns, hold worst 0.074 mean 0.042 bias -0.033 ns
+   PASS  timer correlation rxbf_top shift fast: setup worst 0.020 mean 0.007 bias -0.007 ns, hold worst 0.004 mean 0.002 bias +0.002 ns
+
+The partition's shift mode gave the same figures as its functional mode. The flat timing now scales its copies of the
+extracted parasitics to each corner as well (*Proustite-RXBF timing*, section *Timer correlation*).
+
 Not checked
 -----------
 
@@ -229,5 +247,4 @@ The flow therefore reads these ports about a tenth of the reference's clock late
 partition's outputs at slow and up to 0.37 ns on the top's ``beam_*`` and ``scan_out*`` at slow, in setup and hold
 alike. At fast, the two-corner session picks a reference register whose clock arrives 0.024 ns before that of the one
 the sign-off picks, and the top's input paths read that much too well. Neither of these comes from a setting. The typical corner, flat timing across
-the hierarchy (its own extraction has the LEF's via resistance now, but no corner factors) and the estimates before
-routing were not compared. The top's baseline sign-off run failed only its ``record`` check.
+the hierarchy and the estimates before routing were not compared with the sign-off. The top's baseline sign-off run failed only its ``record`` check.

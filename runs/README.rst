@@ -216,6 +216,78 @@ that decided something.
      - 0
      - 192,283
      - same
+   * - 2026-12-23-top-outline-trial-1685676 (smallest outline)
+     - global routing, stopped
+     - 0.560
+     - 0
+     - 0.104
+     - 220
+     -
+     -
+     - `Top outline, smallest die in the aspect window <2026-12-23-top-outline-trial.rst>`_
+   * - 2026-12-23-timer-correlation (commit 1685676 with the new extraction), partition
+     - routing
+     - 0.152
+     - 0
+     - 0.114
+     - 16
+     - 0
+     - 552,822
+     - `Timer correlation with sign-off <2026-12-23-timer-correlation.rst>`_
+   * - 2026-12-23-timer-correlation, top
+     - routing
+     - 0.509
+     - 0
+     - 0.115
+     - 4
+     - 0
+     - 187,141
+     - same
+   * - 2026-12-23-top-route-wide-tm1 (uncommitted flow, 6 um TopMetal1 and eight-cut stacks at the top)
+     - routing
+     - 0.220
+     - 0
+     - 0.111
+     - 30
+     - 0
+     -
+     - `Drop fixes, timer correlation and clock balance <2026-12-23-both-route-365a25d.rst>`_
+   * - 2026-12-23-both-route-365a25d, partition
+     - routing
+     - 0.249
+     - 0
+     - 0.103
+     - 20
+     - 0
+     - 556,832
+     - same
+   * - 2026-12-23-both-route-365a25d, top
+     - routing
+     - 0.563
+     - 0
+     - 0.131
+     - 15
+     - 0
+     - 194,065
+     - same
+   * - 2026-12-23-partition-signoff-365a25d
+     - sign-off, SIGNOFF PASS
+     - 0.342
+     - 0
+     - 0.103
+     -
+     - 0
+     - 556,832
+     - `Sign-off of both levels, layouts of 365a25d <2026-12-23-signoff-365a25d.rst>`_
+   * - 2026-12-23-top-signoff-365a25d
+     - sign-off, SIGNOFF PASS
+     - 0.579
+     - 0
+     - 0.127
+     -
+     - 0
+     - 194,065
+     - same
 
 The stopped runs ended at the global route's judge, which stops a stage before detailed routing when more than 100
 gcells exceed their capacity or the slack is below -0.2 ns. Their WNS and hold are those of the global routes.
