@@ -27,5 +27,5 @@ and GDS were checked to be the same files after each rebuild, so this verdict st
    SIGNOFF PASS rxbf_partition: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
 
 The drop at the workload's 38.96 mW is 1.351 mV (0.113% of 1.2 V) on the worse rail. The ``rtl`` check notes that
-476 of 14,895 compare points rest on 20,000 random cycles rather than a proof; eqcheck's proof of the same netlist
+476 of 14,895 compare points rest on 20,000 random cycles rather than a proof; the equivalence checker's proof of the same netlist
 (``make equiv``) passes. The three surviving mutants are those explained in *Proustite-RXBF verification*.
