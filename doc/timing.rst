@@ -301,8 +301,16 @@ The bad-input cases run each check on a broken input and pass only if the expect
    * - ``tests/cases/clock_skew/expect_fail.sh``
      - The top's clock wire to ``u_part2`` with 2000 times its resistance
      - ``FAIL  register skew``
+   * - ``tests/cases/cts_gate/expect_fail.sh``
+     - The top's clock tree stage with the table SRAMs hung 1.5 ns ahead
+     - ``FAIL  ... clock lead at slow`` for each SRAM hung beyond the window
+   * - ``tests/cases/timer_correlation/expect_fail.sh``
+     - A sign-off endpoint table with one slack changed, one line spoiled, cut short or missing, and a run of another DEF
+     - ``FAIL  timer correlation ...`` for each
 
-Run them with ``make check-flat-timing`` and ``make check-clock-skew``.
+Run them with ``make check-flat-timing``, ``make check-clock-skew``, ``make check-cts-gate`` and
+``make check-timer-correlation``. The flat scripts scale the extracted capacitance to the session's corner (1.12 at
+slow, 0.88 at fast), as the sign-off does.
 
 Latest results
 --------------
