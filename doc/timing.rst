@@ -207,7 +207,7 @@ the technology LEF's via resistances and each corner's capacitance (see *Timer c
 ``clk`` tree came out 0.35 ns later at slow than its placement estimate, while the ``axi_aclk`` delay cells moved by
 0.1 ns. The route stage therefore balances ``axi_aclk`` again on the global routes, with the same aim, before the
 repairs there, and three delay cells went in. The clock tree stage's pair window still catches a tree that is
-balanced wrongly, but it no longer bounds the final pairs, which the flat check judges. The SRAM hanging also moved to
+balanced wrongly, but it no longer bounds the final pairs, which the route stage and the flat check judge. The SRAM hanging also moved to
 the mean of the top's own registers, the set that the flat check uses, and its aim came down from 0.5 to 0.40 ns
 because the repairs after the hanging added up to 0.08 ns and routing up to 0.12 ns.
 
@@ -234,6 +234,12 @@ because the repairs after the hanging added up to 0.08 ns and routing up to 0.12
      - 0.105 (top only)
      - 0.516
      - 0.207
+
+The route stage measures the same items again on the extracted routes and stops when one leaves its flat limit (a
+lead above 0 and at most 0.6 ns, a pair within 0.3 ns, the top's own register skew within 0.7 ns), so that a flow change
+that breaks them stops the layout where CI runs it, not only the flat checks of ``make signoff``. On run
+2026-12-23-both-route-365a25d the route stage gave the same leads and pairs as the flat checks, and 0.503 ns of skew
+over the top's own registers at slow. The flow gate reads these lines as ``rxbf_top route ...``.
 
 ``make check-cts-gate`` runs the stage on the placed top with ``SRAM_CLOCK_OFFSET=1.5``, which replaces the planned
 offset for that run. It passes only if the stage fails, all four table SRAMs fail their lead at slow, and the flow gate

@@ -77,16 +77,16 @@ class Gate:
             self.failed += 1
 
 
-# Judge the clock windows of the clock tree stage, held as value:low:high
-# No later stage measures them again, so they are read from the cts report
-# whatever stage was reached.
-def judge_windows(gate, design, checks):
+# Judge the clock windows of a stage, held as value:low:high
+# The clock tree stage's are read from its own report whatever stage was
+# reached, and the route stage's where it has run.
+def judge_windows(gate, design, checks, stage="cts", required=True):
     windows = sorted(key for key in (checks or {}) if key.startswith("window/"))
-    if design in WINDOW_LEVELS and not windows:
-        gate.item("%s clock windows reported" % design, False,
-                  "none in the cts report" if checks is not None else "no cts report")
+    if design in WINDOW_LEVELS and not windows and (required or checks is not None):
+        gate.item("%s clock windows reported at %s" % (design, stage), False,
+                  "none in the %s report" % stage if checks is not None else "no %s report" % stage)
     for key in windows:
-        name = "%s %s" % (design, key[len("window/"):])
+        name = "%s %s%s" % (design, "" if stage == "cts" else stage + " ", key[len("window/"):])
         try:
             value, low, high = (float(field) for field in checks[key].split(":"))
         except ValueError:
@@ -119,6 +119,7 @@ def judge_level(gate, folder, keys):
                   "%s%s" % (value if value is not None else "missing", ", pending" if listed and value != "0" else ""))
 
     judge_windows(gate, design, reports.get("cts"))
+    judge_windows(gate, design, reports.get("route"), "route", required=False)
 
     # Judge slack at every corner, unless the pending list holds it
     corners = sorted({key.split("/", 1)[1] for key in checks if key.startswith("setup_slack/")})
