@@ -202,14 +202,14 @@ table SRAM leads fell by up to 0.161 ns at slow from the tree stage to the final
 so the lower edge lies 0.20 ns above zero and the upper 0.05 ns below the limit. The skew window of 0.30 ns leaves
 0.40 ns for routing and for the partition copies, which added up to 0.366 ns and 0.043 ns there.
 
-Two changes of this flow moved the figures after the tree stage more than that run showed. The extraction now takes
-the technology LEF's via resistances and each corner's capacitance (see *Timer correlation*), and on it the routed
-``clk`` tree came out 0.35 ns later at slow than its placement estimate, while the ``axi_aclk`` delay cells moved by
-0.1 ns. The route stage therefore balances ``axi_aclk`` again on the global routes, with the same aim, before the
-repairs there, and three delay cells went in. The clock tree stage's pair window still catches a tree that is
-balanced wrongly, but it no longer bounds the final pairs, which the route stage and the flat check judge. The SRAM hanging also moved to
-the mean of the top's own registers, the set that the flat check uses, and its aim came down from 0.5 to 0.40 ns
-because the repairs after the hanging added up to 0.08 ns and routing up to 0.12 ns.
+Two changes of this flow moved the figures after the tree stage more than that run showed. The extraction now takes the
+technology LEF's via resistances and each corner's capacitance (see *Timer correlation*), and on it the routed ``clk``
+tree came out 0.35 ns later at slow than its placement estimate, while the ``axi_aclk`` delay cells moved by 0.1 ns. The
+route stage therefore balances ``axi_aclk`` again on the global routes, with the same aim, before the repairs there, and
+three delay cells went in. The clock tree stage's pair window still catches a tree that is balanced wrongly, but it no
+longer bounds the final pairs, which the route stage and the flat check judge. The SRAM hanging also moved to the mean
+of the top's own registers, the set that the flat check uses, and its aim came down from 0.5 to 0.40 ns because the
+repairs after the hanging added up to 0.08 ns and routing up to 0.12 ns.
 
 .. list-table:: Clock figures of the flow of this commit at the tree stage and flat on the final layout (ns)
    :header-rows: 1
