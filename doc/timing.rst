@@ -398,8 +398,11 @@ At the slow corner the earliest register is ``u_part1/coef_load.weight[3].quad[3
 and three more on the global routes. Both bad-input cases failed as expected (``make check-flat-timing
 check-clock-skew``). Neither check has run at a typical corner.
 
-The top's ``clk`` tree is 0.77 ns longer than on the layouts of commit 7c9e3ff (mean 4.310 against 3.545 ns at slow).
-At the clock tree stage, before any extraction, it was already 0.54 ns longer (4.06 against 3.52 ns), and the ``tck``
-tree, whose registers did not change, 0.08 ns longer. The builder chose another tree on the new placement, and why it
-came out that much longer was not traced. The corner capacitance and via resistance that the extraction now takes add
-the rest. The latency itself is not a target, and the hold slack and the pairs leave room for it.
+The top's ``clk`` tree is 0.77 ns longer than on the layouts of commit 7c9e3ff (mean 4.310 against 3.545 ns at slow). At
+the clock tree stage, before any extraction, it was already 0.54 ns longer (4.06 against 3.52 ns), and the ``tck`` tree,
+whose registers did not change, 0.08 ns longer. A trial of the tree stage alone traced most of it to the partition's new
+timing view, whose ``clk`` pin capacitance fell from 32 to 11 fF and whose insertion delay rose by 0.05 ns. On the old
+placement the new view alone made the builder's tree 1.1 ns longer (latency 2.96 to 4.65 ns against 1.84 to 3.55 ns),
+and the new placement with the old view 0.2 ns longer. Why the builder answers the view so strongly was not traced
+further. The corner capacitance and via resistance that the extraction now takes add the rest. The latency itself is not
+a target, and the hold slack and the pairs leave room for it.

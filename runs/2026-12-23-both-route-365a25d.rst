@@ -82,6 +82,7 @@ Not checked
 -----------
 
 Metal5 straps over the bands and a spreading of clock buffers were not built (*Proustite-RXBF power* gives the reasons
-and the counts). Why the top's ``clk`` tree came out 0.54 ns longer at the tree stage than before was not traced. The
-clock windows gate bounds the SRAM leads and the skew at the tree stage, but not the final pairs, which the route
-stage balances again.
+and the counts). The top's ``clk`` tree came out 0.54 ns longer at the tree stage than before, mostly through the
+partition's new timing view (*Proustite-RXBF timing*, section *Latest results*), and why the tree builder answers the
+view so strongly was not traced. The clock windows gate bounds the SRAM leads and the skew at the tree stage, but not
+the final pairs, which the route stage balances again and now judges at the flat limits.
