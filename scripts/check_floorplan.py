@@ -6,6 +6,8 @@ import os
 import re
 import sys
 
+from pending_list import read_pending
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 MACROS = set()
 
@@ -117,17 +119,6 @@ class Checker:
         sys.stdout.flush()
         if not passed and not listed:
             self.failed += 1
-
-
-def read_pending(path):
-    keys = []
-    if os.path.exists(path):
-        with open(path) as handle:
-            for line in handle:
-                fields = line.split()
-                if fields and not fields[0].startswith("#"):
-                    keys.append(fields[0])
-    return keys
 
 
 def box_of(component, sizes):

@@ -1,39 +1,28 @@
 # Clock buffers along the SRAM pin edges
 
-source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] .. flow common setup.tcl]
 
-proc setting {name {default ""}} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    if {$default eq ""} {
+set level [env_or LEVEL rxbf_partition]
+set def_file [env_or DEF ""]
+set tile [env_or TILE 40.0]
+set depth [env_or DEPTH 40.0]
+set out [env_or REPORT ""]
+foreach {name value} [list DEF $def_file REPORT $out] {
+    if {$value eq ""} {
         error "$name is not set"
     }
-    return $default
 }
-
-set level [setting LEVEL rxbf_partition]
-set def_file [setting DEF]
-set tile [setting TILE 40.0]
-set depth [setting DEPTH 40.0]
-set out [setting OUT]
 if {![file readable $def_file]} {
     error "$def_file cannot be read"
 }
 
 # Read the layout
-set masters [lsort -unique [list $fifo_master $apod_master $delay_master]]
-read_lef $platform_dir/lef/sg13g2_tech.lef
-read_lef $platform_dir/lef/sg13g2_stdcell.lef
-foreach master $masters {
-    read_lef $sram_dir/lef/$master.lef
-}
-if {$level eq "rxbf_top"} {
-    read_lef [setting PARTITION_DIR build/layout/rxbf_partition]/rxbf_partition.lef
-}
+start_session
+read_libraries $level
 read_def $def_file
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set masters [lsort -unique [list $fifo_master $apod_master $delay_master]]
 
 # Sort the clock cells
 # A leaf buffer drives at least one register or SRAM clock pin; a clock gate

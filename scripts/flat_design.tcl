@@ -43,29 +43,6 @@ proc read_source {design} {
     return $source
 }
 
-# Write a copy of a SPEF file with its capacitance unit scaled
-proc scaled_spef {file factor} {
-    set copy [file join $::flat_dir [file tail [file dirname $file]]_[format %.2f $factor].spef]
-    set in [open $file]
-    set out [open $copy w]
-    set found 0
-    while {[gets $in line] >= 0} {
-        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
-            puts $out "*C_UNIT [expr {$value * $factor}] $unit"
-            set found 1
-            break
-        }
-        puts $out $line
-    }
-    fcopy $in $out
-    close $in
-    close $out
-    if {!$found} {
-        error "$file has no C_UNIT line"
-    }
-    return $copy
-}
-
 # Read one corner's libraries, both levels' netlists and parasitics, and the top's constraints of a mode
 proc read_flat_design {corner mode} {
     set corner_tags {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
@@ -119,8 +96,11 @@ proc read_flat_design {corner mode} {
     # Scale the capacitance to the corner, as the sign-off makes its max and min RC from the nominal rules
     set factor [dict get $::corner_capacitance $corner]
     flat_input "parasitics at $corner" {
-        set partition_spef [scaled_spef $partition_spef $factor]
-        set top_spef [scaled_spef $top_spef $factor]
+        foreach level {partition top} {
+            set scaled [file join $::flat_dir ${level}_[format %.2f $factor].spef]
+            write_scaled_spef [set ${level}_spef] $scaled $factor
+            set ${level}_spef $scaled
+        }
     }
     puts "      parasitics: capacitance times $factor at $corner"
     foreach copy $copies {

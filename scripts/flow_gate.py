@@ -6,6 +6,8 @@ import fnmatch
 import os
 import sys
 
+from pending_list import read_pending
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 STAGES = ["place", "cts", "global", "route"]
 COUNTS = [
@@ -31,17 +33,6 @@ def read_checks(path):
             if len(fields) == 2:
                 items[fields[0]] = fields[1]
     return items
-
-
-def read_pending(path):
-    keys = []
-    if os.path.exists(path):
-        with open(path) as handle:
-            for line in handle:
-                fields = line.split()
-                if fields and not fields[0].startswith("#"):
-                    keys.append(fields[0])
-    return keys
 
 
 def pending(keys, key):

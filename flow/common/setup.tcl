@@ -141,23 +141,10 @@ proc extract_corner_parasitics {} {
     write_spef $nominal
     foreach corner $::timing_corners {
         set factor [dict get $::corner_capacitance $corner]
-        set out [file tempfile scaled rxbf_$corner.spef]
-        set in [open $nominal]
-        set found 0
-        while {[gets $in line] >= 0} {
-            if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
-                puts $out "*C_UNIT [expr {$value * $factor}] $unit"
-                set found 1
-                break
-            }
-            puts $out $line
-        }
-        fcopy $in $out
-        close $in
-        close $out
-        if {!$found} {
+        close [file tempfile scaled rxbf_$corner.spef]
+        if {[catch {write_scaled_spef $nominal $scaled $factor} message]} {
             file delete $nominal $scaled
-            error "no C_UNIT line in the extracted parasitics"
+            error $message
         }
         set scene [expr {[llength $::timing_corners] > 1 ? [list -corner $corner] : {}}]
         read_spef {*}$scene $scaled
@@ -165,6 +152,27 @@ proc extract_corner_parasitics {} {
         puts "parasitics: $corner, capacitance times $factor"
     }
     file delete $nominal
+}
+
+# Copy a SPEF file with its capacitance unit scaled
+proc write_scaled_spef {in_file out_file factor} {
+    set in [open $in_file]
+    set out [open $out_file w]
+    set found 0
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+            puts $out "*C_UNIT [expr {$value * $factor}] $unit"
+            set found 1
+            break
+        }
+        puts $out $line
+    }
+    fcopy $in $out
+    close $in
+    close $out
+    if {!$found} {
+        error "$in_file has no C_UNIT line"
+    }
 }
 
 proc save_stage {stage} {
