@@ -367,7 +367,7 @@ Each run takes under a minute. Note that the session reads no Liberty. With Libe
 its own to every cell on top of the power that is set, which gave the partition 2.8 mV of drop with every cell set to
 0 W. The maps in this guide were reduced to 64 colours with ``magick IN -colors 64 PNG8:OUT``. The workload is the
 greater power at both levels, so every map is at 1.25 times the workload. Static drop is linear in the load, so each map
-equals its sign-off run's drop times 1.25. The maps agree with the sign-off times 1.25 to within 1% (the top's feeds are
+equals its sign-off run's drop times 1.25. The maps agree with the sign-off times 1.25 to within 1.2% (the top's feeds are
 6 um squares in the map and the 10 um tap pins in the sign-off).
 
 Hot spots and fixes
