@@ -288,6 +288,15 @@ that decided something.
      - 0
      - 194,065
      - same
+   * - 2026-12-23-make-signoff-0f6aed2 (clean clone, ``make signoff``)
+     - sign-off, SIGNOFF PASS at both levels, every project check passed
+     - 0.342 / 0.579
+     - 0
+     - 0.103 / 0.127
+     -
+     - 0
+     - 556,832 / 194,065
+     - `Whole sign-off from a clean checkout <2026-12-23-make-signoff-0f6aed2.rst>`_
 
 The stopped runs ended at the global route's judge, which stops a stage before detailed routing when more than 100
 gcells exceed their capacity or the slack is below -0.2 ns. Their WNS and hold are those of the global routes.
