@@ -316,9 +316,11 @@ cuts halve their resistance. At the top, six-micron TopMetal1 straps with eight-
 from 5 to 30 gcells and cost 0.39 ns of setup slack at the route stage, so the top keeps four cuts and 4 um straps and
 takes its relief from TopMetal2, which carries no signals (*Proustite-RXBF power*, section *Hot spots and fixes*).
 
-The rows at both ends of band A are kept half empty by partial placement blockages 60 um wide (a maximum density of
-50%). There the channel bus registers and port buffers gather, and the rails run about 45 um to their first strap of
-one net.
+The rows at both ends of band A lie under placement blockages 60 um wide with a maximum density of 50%. There the
+channel bus registers and port buffers gather, and the rails run about 45 um to their first strap of one net. The
+placement left those rows empty all the same (1 cell of 469 at the west end and none of 754 at the east end stayed), so
+the blockages act as keep-outs of 48,500 um2 in all, 3.4% of the partition's area, and the placed utilization of the
+rest rose to 64.0%.
 
 The block is fed at six points a rail. Each feed is a 10 um pin on TopMetal2, on the northmost and the southmost strap of
 its net, at 1/6, 1/2 and 5/6 of the die width.

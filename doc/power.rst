@@ -364,11 +364,11 @@ each partition instance its own run's power. The power tables are those of each 
        OUT=build/power/ir/top_after IMAGE_WIDTH=640 openroad -no_splash -exit scripts/ir_map.tcl
 
 Each run takes under a minute. Note that the session reads no Liberty. With Liberty loaded, the solver adds a power of
-its own to every cell on top of the power that is set, which gave the partition 2.8 mV of drop with every cell set to
-0 W. The maps in this guide were reduced to 64 colours with ``magick IN -colors 64 PNG8:OUT``. The workload is the
-greater power at both levels, so every map is at 1.25 times the workload. Static drop is linear in the load, so each map
-equals its sign-off run's drop times 1.25. The maps agree with the sign-off times 1.25 to within 1.2% (the top's feeds are
-6 um squares in the map and the 10 um tap pins in the sign-off).
+its own to every cell on top of the power that is set, which gave the partition 2.8 mV of drop with every cell set to 0
+W. The maps in this guide were reduced to 64 colours with ``magick IN -colors 64 PNG8:OUT``. The workload is the greater
+power at both levels, so every map is at 1.25 times the workload. Static drop is linear in the load, so each map equals
+its sign-off run's drop times 1.25. The maps agree with the sign-off times 1.25 to within 1.2% (the top's feeds are 6 um
+squares in the map and the 10 um tap pins in the sign-off).
 
 Hot spots and fixes
 -------------------
@@ -396,7 +396,8 @@ The fixes are built into the flow's stages:
      - Grid, ``rail_via_columns_partition``
      - yes
    * - Partition
-     - Rows at both ends of band A, 60 um wide, kept at half density by partial placement blockages
+     - Rows at both ends of band A, 60 um wide, under placement blockages of 50% density, which the placement
+       left empty (469 and 754 cells before, 1 and 0 after)
      - Placement, ``spread_end_width`` and ``spread_end_density``
      - yes
    * - Top
@@ -441,10 +442,10 @@ width, and those free within 120 um of the west edge:
      - 812, 785
      - 15.7%, 15.4%
 
-A strap of 2 um takes about six tracks, and only 55 tracks of band A are free across the whole width, so straps over
-the width would push the channel bus off its tracks. The west strip, where the worst spot was, has room. The grid
-generator does not join stripes that run parallel to the rails, though, and a core grid with Metal5 stripes stopped
-with PDN-0179 on a trial. With the cuts and the spreading the partition's drop is a tenth of its share, so the straps
+A strap of 2 um takes about six tracks, and only 55 tracks of band A are free across the whole width, so straps over the
+width would push the channel bus off its tracks. The west strip, where the worst spot was, has room. The grid generator
+does not join stripes that run parallel to the rails, though, and a core grid with Metal5 stripes stopped with PDN-0179
+on a trial. With the cuts and the cleared band ends the partition's drop is under an eighth of its share, so the straps
 were not built.
 
 ``scripts/clock_tiles.tcl`` counts the leaf clock buffers (those that drive register or SRAM clock pins) and the clock
@@ -518,6 +519,42 @@ column are 2026-12-23-partition-signoff-b37bb14 and 2026-12-23-top-signoff-7c9e3
 with the same figures. No fix cost timing, skew beyond its limit, or router violations. The partition's global-route
 overflow rose by 7 gcells, far below the stage's limit of 100.
 
+.. list-table:: Worst drop at each hot spot, maps at 1.25 times the workload, ``VDD`` / ``VSS`` (mV)
+   :header-rows: 1
+
+   * - Level
+     - Hot spot
+     - Before
+     - After
+   * - Partition
+     - Band A, west end (x below 60 um)
+     - 1.220 / 1.688
+     - no cells
+   * - Partition
+     - Band A, east end (x above 1035.84 um)
+     - 1.027 / 0.799
+     - no cells
+   * - Partition
+     - Band A, rows along SRAM 1's pins (y = 762.7 to 802.7 um)
+     - 1.173 / 1.144
+     - 0.708 / 0.617
+   * - Partition
+     - Band B, rows along SRAM 2's pins (y = 483.2 to 523.2 um)
+     - 0.889 / 1.154
+     - 0.529 / 0.506
+   * - Partition
+     - Band B, rows along SRAM 3's pins (y = 122.6 to 162.6 um)
+     - 0.995 / 0.877
+     - 0.475 / 0.390
+   * - Top
+     - West column (x below 69.12 um)
+     - 10.05 / 11.21
+     - 7.44 / 7.62
+   * - Top
+     - North strip (y above 1296.5 um)
+     - 9.20 / 9.74
+     - 6.46 / 6.84
+
 .. figure:: images/ir_partition_before.png
 
    Partition, ``VSS`` drop at 1.25 times the workload, before (worst 1.688 mV).
@@ -532,7 +569,7 @@ overflow rose by 7 gcells, far below the stage's limit of 100.
 
 .. figure:: images/ir_band_a_after.png
 
-   The same region after. The rows within 60 um of the edge hold half as many cells.
+   The same region after. The rows within 60 um of the edge hold no cells.
 
 .. figure:: images/ir_band_b_before.png
 

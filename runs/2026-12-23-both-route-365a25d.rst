@@ -11,8 +11,11 @@ Cause and fix
 -------------
 
 The partition's drop sat in the via stacks from the rails to TopMetal1 and at the two ends of band A, where the rails
-run about 45 um to their first strap of one net. Eight cuts a via layer and partial placement blockages of 50% over the
-60 um at each end of band A halved it. The top's drop sat along its TopMetal2 straps, which now are 10 um wide.
+run about 45 um to their first strap of one net. Eight cuts a via layer and placement blockages of 50% density over the
+60 um at each end of band A halved it. The placement left the rows under the blockages empty (469 and 754 cells
+before, 1 and 0 after), not half full as their density asks. A trial with full blockages gave another layout, which was
+not taken further, and a way to keep the rows half full (the blockages taken off before legalization) was not tried.
+The top's drop sat along its TopMetal2 straps, which now are 10 um wide.
 
 A first build with 6 um TopMetal1 straps and eight-cut stacks at the top too left 30 gcells over capacity at global
 routing (37 tracks) and 0.220 ns of setup slack at the route stage, against 5 gcells and 0.606 ns without them. Both

@@ -14,11 +14,11 @@ set fifo_loads [get_cells -of_objects [get_pins -of_objects $fifo_nets -filter "
 set_placement_padding -instances $fifo_loads -left $hold_padding_sites -right $hold_padding_sites
 puts "hold room beside [llength $fifo_loads] cells behind the FIFOs"
 
-# Thin out both ends of band A
+# Clear both ends of band A
 # The channel bus registers and port buffers gather at the west and east
 # edges, where the rails run about 45 um to their first strap of one net,
-# and these were the partition's worst drop. Partial blockages keep the rows
-# there half empty.
+# and these were the partition's worst drop. The blockages are partial, but
+# the rows under them come out empty after legalization all the same.
 load_plan
 set block [ord::get_db_block]
 foreach {x0 x1} [list $partition_core_x $spread_end_width \
