@@ -50,7 +50,8 @@ verilator_lint_command = $(VERILATOR) --lint-only -Wall -Wno-DECLFILENAME -Wno-U
 
 # Layout stages, run by the layout scripts under flow/: $(call layout_env,LEVEL) gives their settings
 LAYOUT_DIR ?= build/layout
-layout_env = LAYOUT_DIR=$(LAYOUT_DIR) OUT=$(LAYOUT_DIR)/$(design_$(1)) THREADS=$(THREADS) \
+LAYOUT_COMMANDS := tools/layout_commands.tcl
+layout_env = LAYOUT_DIR=$(LAYOUT_DIR) OUT=$(LAYOUT_DIR)/$(design_$(1)) THREADS=$(THREADS) LAYOUT_COMMANDS=$(LAYOUT_COMMANDS) \
     NETLIST=build/synth/$(design_$(1))/$(design_$(1)).v SDC=constraints/$(design_$(1))_func.sdc \
     PARTITION_DIR=$(LAYOUT_DIR)/rxbf_partition
 layout_run = $(PNR) -exit

@@ -5,8 +5,8 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 source tools/gate_env.sh
-partition_stage=${PARTITION_STAGE:-route}
-top_stage=${TOP_STAGE:-route}
+partition_stage=${PARTITION_STAGE:-final}
+top_stage=${TOP_STAGE:-final}
 out=${POWER_DIR:-build/power/shift}
 signoff=${SIGNOFF_DIR:-build/signoff}
 layouts=${LAYOUTS:-the layouts in $layout}
