@@ -5,9 +5,9 @@ include tools/flow.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth lint validate bench early floorplan place cts route final gds images ci clean FORCE \
+.PHONY: all synth lint validate bench early floorplan place cts route eco final gds images ci clean FORCE \
         $(foreach level,partition top,synth-$(level) lint-$(level) bench-$(level) early-$(level) floorplan-$(level) \
-            place-$(level) cts-$(level) route-$(level) final-$(level) gds-$(level)) \
+            place-$(level) cts-$(level) route-$(level) eco-$(level) final-$(level) gds-$(level)) \
         plan views-partition flow-gate check-floorplan
 
 # build/ is a link to a cache on the team's machines; a clean checkout gets a plain folder
@@ -98,7 +98,7 @@ early: $(foreach level,$(LEVELS),early-$(level))
 # Layout hooks: each stage is one run of a script under flow/, and reruns when the contents of its inputs change
 STAMPS ?= build/stamps
 layout_out = $(LAYOUT_DIR)/$(design_$(1))
-flow_common := $(filter-out flow/common/picture.tcl,$(wildcard flow/*.tcl flow/common/*.tcl))
+flow_common := $(filter-out flow/common/picture.tcl,$(wildcard flow/*.tcl flow/common/*.tcl)) $(LAYOUT_COMMANDS)
 layout_script = $(or $(wildcard flow/$(1)/$(2).tcl),flow/$(1)/run.tcl)
 
 # $(call layout_rule,NAME,SCRIPT,ENV,INPUTS,OUTPUTS,LOG)
@@ -121,7 +121,7 @@ $(eval $(call layout_rule,plan,flow/top/plan.tcl,$(plan_env),$(SYNTH_DIR)/rxbf_p
 plan: $(STAMPS)/plan.done
 
 # Stages of each level, each from the one before; the top starts from the partition's views
-LAYOUT_STAGES := floorplan scan grid place cts route final
+LAYOUT_STAGES := floorplan scan grid place cts route eco final
 first_inputs_partition := $(STAMPS)/plan.done
 first_inputs_top := $(STAMPS)/plan.done $(STAMPS)/rxbf_partition.views.done
 define layout_level
@@ -130,6 +130,7 @@ floorplan-$(1): $(STAMPS)/$(design_$(1)).floorplan.done
 place-$(1): $(STAMPS)/$(design_$(1)).place.done
 cts-$(1): $(STAMPS)/$(design_$(1)).cts.done
 route-$(1): $(STAMPS)/$(design_$(1)).route.done
+eco-$(1): $(STAMPS)/$(design_$(1)).eco.done
 final-$(1): $(STAMPS)/$(design_$(1)).final.done
 endef
 stage_before = $(before_$(1))
@@ -138,14 +139,15 @@ before_grid := scan
 before_place := grid
 before_cts := place
 before_route := cts
-before_final := route
+before_eco := route
+before_final := eco
 $(foreach level,$(LEVELS),$(eval $(call layout_level,$(level))))
 
 # Partition views from the routed block: the abstract, then one timing view for each corner, each in a session of
 # its own and from constraints without port drivers
 VIEW_CORNERS := slow typ fast
-$(eval $(call layout_rule,rxbf_partition.abstract,flow/partition/abstract.tcl,$(call layout_env,partition),$(STAMPS)/rxbf_partition.route.done,$(call layout_out,partition)/rxbf_partition.lef,$(call layout_out,partition)/abstract.log))
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call layout_rule,rxbf_partition.view_$(corner),flow/partition/abstract.tcl,$(call layout_env,partition) CORNER=$(corner) RXBF_VIEW_SDC=1,$(STAMPS)/rxbf_partition.route.done constraints/rxbf_partition_*.sdc,$(call layout_out,partition)/rxbf_partition_$(corner).lib,$(call layout_out,partition)/view_$(corner).log)))
+$(eval $(call layout_rule,rxbf_partition.abstract,flow/partition/abstract.tcl,$(call layout_env,partition),$(STAMPS)/rxbf_partition.final.done,$(call layout_out,partition)/rxbf_partition.lef,$(call layout_out,partition)/abstract.log))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call layout_rule,rxbf_partition.view_$(corner),flow/partition/abstract.tcl,$(call layout_env,partition) CORNER=$(corner) RXBF_VIEW_SDC=1,$(STAMPS)/rxbf_partition.final.done constraints/rxbf_partition_*.sdc,$(call layout_out,partition)/rxbf_partition_$(corner).lib,$(call layout_out,partition)/view_$(corner).log)))
 $(STAMPS)/rxbf_partition.views.done: $(STAMPS)/rxbf_partition.abstract.done $(foreach corner,$(VIEW_CORNERS),$(STAMPS)/rxbf_partition.view_$(corner).done)
 	cat $^ > $@
 views-partition: $(STAMPS)/rxbf_partition.views.done
@@ -184,6 +186,7 @@ floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
 cts: $(foreach level,$(LEVELS),cts-$(level))
 route: $(foreach level,$(LEVELS),route-$(level))
+eco: $(foreach level,$(LEVELS),eco-$(level))
 final: $(foreach level,$(LEVELS),final-$(level))
 gds: $(foreach level,$(LEVELS),gds-$(level))
 images: $(foreach level,$(LEVELS),doc/images/$(design_$(level)).png)
@@ -200,7 +203,7 @@ check-floorplan:
 .PHONY: signoff scan-shift xcheck equiv equiv-partition equiv-top flat-inputs flat-timing clock-skew check-flat-timing check-clock-skew
 
 # Equivalence of each level's last netlist with its RTL: the latest layout database, else the synthesized netlist
-last_netlist = $(or $(firstword $(wildcard $(foreach stage,final route cts place,$(LAYOUT_DIR)/$(design_$(1))/$(stage).odb))),$(SYNTH_DIR)/$(design_$(1))/$(design_$(1)).v)
+last_netlist = $(or $(firstword $(wildcard $(foreach stage,final eco route cts place,$(LAYOUT_DIR)/$(design_$(1))/$(stage).odb))),$(SYNTH_DIR)/$(design_$(1))/$(design_$(1)).v)
 equiv-partition: synth-partition
 	$(call equiv_command,partition,$(call last_netlist,partition))
 equiv-top: synth-top
@@ -278,9 +281,9 @@ check-cts-gate: $(STAMPS)/rxbf_top.place.done
 
 # Scan shift through every chain of the routed netlists, and the four-state reset check of the RTL and netlists
 scan-shift:
-	STAGE=route PNR="$(PNR)" SIM="$(SIM)" THREADS=$(THREADS) tools/scan_shift.sh
+	STAGE=final PNR="$(PNR)" SIM="$(SIM)" THREADS=$(THREADS) tools/scan_shift.sh
 xcheck: scan-shift
-	STAGE=route PNR="$(PNR)" SIM="$(SIM)" THREADS=$(THREADS) tools/xcheck.sh rtl gates
+	STAGE=final PNR="$(PNR)" SIM="$(SIM)" THREADS=$(THREADS) tools/xcheck.sh rtl gates
 
 # Every level to GDS, the whole sign-off run of each level (partition first, since the top needs its verdict), and the
 # project's own checks of what sign-off does not measure
@@ -297,7 +300,7 @@ signoff: gds
 # The layout runs through detailed routing at both levels, and the gate then reads its reports. The thread count is
 # pinned, so that run times compare between runs.
 CI_THREADS := 8
-CI_STEPS := lint synth validate bench route flow-gate check-cts-gate equiv scan-shift xcheck early check-floorplan \
+CI_STEPS := lint synth validate bench final flow-gate check-cts-gate equiv scan-shift xcheck early check-floorplan \
     check-power check-hierarchy-drop
 ci:
 	@passed=0; failed=0; \

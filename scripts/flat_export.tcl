@@ -10,7 +10,7 @@ if {$design eq ""} {
 set layout [file join $::layout_dir $design]
 set stage [env_or FLAT_STAGE ""]
 if {$stage eq ""} {
-    foreach candidate {final route cts place} {
+    foreach candidate {final eco route cts place} {
         if {[file exists $layout/$candidate.odb]} {
             set stage $candidate
             break
@@ -33,7 +33,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # Extract routed metal, else estimate the wires from the placement
-if {$stage in {route final}} {
+if {$stage in {route eco final}} {
     set kind extracted
     extract_parasitics -ext_model_file $::platform_dir/$::rules_file
     write_spef $out/parasitics.spef

@@ -9,7 +9,8 @@ import sys
 from pending_list import read_pending
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-STAGES = ["place", "cts", "global", "route"]
+STAGES = ["place", "cts", "global", "route", "eco"]
+ROUTED_STAGES = ["route", "eco"]
 COUNTS = [
     ("unconstrained_endpoints", "no unconstrained endpoint"),
     ("unmatched_constraints", "no constraint that matches nothing"),
@@ -70,7 +71,7 @@ class Gate:
 
 # Judge the clock windows of a stage, held as value:low:high
 # The clock tree stage's are read from its own report whatever stage was
-# reached, and the route stage's where it has run.
+# reached, and the ECO stage's where it has run.
 def judge_windows(gate, design, checks, stage="cts", required=True):
     windows = sorted(key for key in (checks or {}) if key.startswith("window/"))
     if design in WINDOW_LEVELS and not windows and (required or checks is not None):
@@ -95,22 +96,22 @@ def judge_level(gate, folder, keys):
     last = [stage for stage in STAGES if stage in reports][-1]
     checks = reports[last]
     design = checks.get("level", design)
-    gate.item("%s reached routing" % design, last == "route", "last stage %s" % last)
+    gate.item("%s reached the ECO stage" % design, last == "eco", "last stage %s" % last)
     print("      %s: figures of the %s stage" % (design, last))
 
-    for key, label in COUNTS + (ROUTED_COUNTS if last == "route" else []):
+    for key, label in COUNTS + (ROUTED_COUNTS if last in ROUTED_STAGES else []):
         value = checks.get(key)
         gate.item("%s %s" % (design, label), value == "0", "%s = %s" % (key, value if value is not None else "missing"))
 
     # Count router violations only after detailed routing
-    if last == "route":
+    if last in ROUTED_STAGES:
         value = checks.get("drc_violations")
         listed = pending(keys, "%s:flow:drc" % design)
         gate.item("%s no router DRC violation" % design, value == "0" or (value is not None and listed),
                   "%s%s" % (value if value is not None else "missing", ", pending" if listed and value != "0" else ""))
 
     judge_windows(gate, design, reports.get("cts"))
-    judge_windows(gate, design, reports.get("route"), "route", required=False)
+    judge_windows(gate, design, reports.get("eco"), "eco", required=False)
 
     # Judge slack at every corner, unless the pending list holds it
     corners = sorted({key.split("/", 1)[1] for key in checks if key.startswith("setup_slack/")})

@@ -14,7 +14,7 @@ proc setting {name default} {
 
 set level [setting LEVEL rxbf_partition]
 set layout_dir [setting LAYOUT_DIR build/layout]
-set stage [setting STAGE route]
+set stage [setting STAGE final]
 set vcd [setting VCD ""]
 set scope [setting SCOPE ""]
 set sdc [setting SDC ""]
@@ -48,7 +48,7 @@ source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 
 # Extract a routed layout, estimate an unrouted one
-if {$stage in {route final}} {
+if {$stage in {route eco final}} {
     extract_parasitics -for_timing -ext_model_file $platform_dir/$rules_file
     set parasitics extracted
 } else {

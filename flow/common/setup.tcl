@@ -14,6 +14,11 @@ set ::out_dir [env_or OUT $::layout_dir]
 set ::common_dir [file dirname [file normalize [info script]]]
 file mkdir $::out_dir
 
+# Read the router's own commands
+if {[info exists ::env(LAYOUT_COMMANDS)]} {
+    source $::env(LAYOUT_COMMANDS)
+}
+
 proc start_session {} {
     set_thread_count [env_or THREADS 4]
 }
@@ -112,7 +117,7 @@ proc load_stage {level stage {corners ""}} {
     read_libraries $level $corners
     read_db $::out_dir/$stage.odb
     read_constraints
-    if {$stage in {cts route final}} {
+    if {$stage in {cts route eco final}} {
         time_with_tree [expr {$stage eq "cts" ? "placement" : "extracted"}]
     }
 }
@@ -516,7 +521,7 @@ proc report_placed_timing {level} {
     close $file
     report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} >> $report
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-    report_failing_paths -max_count 50 -file $::out_dir/place_failing.json
+    write_failing_paths 50 $::out_dir/place_failing.json
     puts [exec head -4 $report]
 }
 
@@ -752,8 +757,7 @@ proc finish_cts {level} {
 }
 
 # Route a level: global routes with the level's adjustments, repairs on them,
-# antennas, detailed routes, repairs on the extracted routes, fill; then save
-# and report the stage
+# antennas, detailed routes and fill; then save and report the stage
 proc route_level {level adjustments {on_global_routes ""}} {
     set report $::out_dir/route_congestion.rpt
     set drc_report $::out_dir/route_drc.rpt
@@ -779,12 +783,6 @@ proc route_level {level adjustments {on_global_routes ""}} {
     # Route in detail
     detailed_route -output_drc $drc_report -verbose 1
 
-    # Repair timing on the extracted routes
-    # Extraction reads hold at the SRAM inputs about 0.03 ns below the global
-    # routes' estimate, so the margin is restored here.
-    repair_routed_timing -hold_margin $::hold_margin -extract_args [list -ext_model_file $::platform_dir/$::rules_file] \
-        -route_args [list -output_drc $drc_report]
-
     # Fill the rows
     filler_placement $::fill_cells
     global_connect
@@ -794,6 +792,112 @@ proc route_level {level adjustments {on_global_routes ""}} {
     # Report the routed block
     time_with_tree extracted
     write_stage_checks $level route [routed_checks $drc_report]
+}
+
+# Repair the last violations on the routed database
+# The fill is taken out and laid again around the repair, so that a later
+# change goes through this stage on the same terms. Extraction reads hold at
+# the SRAM inputs about 0.03 ns below the global routes' estimate, so the
+# margin is restored here.
+proc eco_level {level adjustments} {
+    set drc_report $::out_dir/eco_drc.rpt
+    file delete $drc_report
+    set_layer_adjustments $adjustments
+    set before [layout_snapshot]
+
+    remove_fillers
+    repair_on_routes $::hold_margin $::platform_dir/$::rules_file $drc_report
+    filler_placement $::fill_cells
+    global_connect
+
+    # Check the rules where the repair routed nothing
+    if {![file exists $drc_report]} {
+        drt::check_drc -output_file $drc_report -fixed_pairs off
+    }
+
+    save_stage eco
+    write_eco_report $level $before [layout_snapshot]
+
+    # Report the repaired block
+    time_with_tree extracted
+    write_stage_checks $level eco [routed_checks $drc_report]
+}
+
+# Record every cell's master and place, and every net's wiring, fill left out
+proc layout_snapshot {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master in $::fill_cells} {
+            continue
+        }
+        dict set cells [$inst getName] [list $master {*}[$inst getLocation] [$inst getOrient]]
+    }
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            dict set nets [$net getName] {}
+        } else {
+            set box [$wire getBBox]
+            dict set nets [$net getName] [list [$wire getLength] [$wire count] [$box xMin] [$box yMin] \
+                [$box xMax] [$box yMax]]
+        }
+    }
+    return [dict create cells $cells nets $nets]
+}
+
+# Write the cells added, removed, resized and moved, and the nets rerouted
+proc write_eco_report {level before after} {
+    set changes {added {} removed {} resized {} moved {} rerouted {} new_nets {}}
+    set old_cells [dict get $before cells]
+    set new_cells [dict get $after cells]
+    dict for {name cell} $new_cells {
+        if {![dict exists $old_cells $name]} {
+            dict lappend changes added "$name [lindex $cell 0]"
+            continue
+        }
+        set old [dict get $old_cells $name]
+        if {[lindex $old 0] ne [lindex $cell 0]} {
+            dict lappend changes resized "$name [lindex $old 0] -> [lindex $cell 0]"
+        }
+        if {[lrange $old 1 end] ne [lrange $cell 1 end]} {
+            dict lappend changes moved [format "%s %.3f %.3f -> %.3f %.3f" $name [microns [lindex $old 1]] \
+                [microns [lindex $old 2]] [microns [lindex $cell 1]] [microns [lindex $cell 2]]]
+        }
+    }
+    dict for {name cell} $old_cells {
+        if {![dict exists $new_cells $name]} {
+            dict lappend changes removed "$name [lindex $cell 0]"
+        }
+    }
+    set old_nets [dict get $before nets]
+    dict for {name wire} [dict get $after nets] {
+        if {![dict exists $old_nets $name]} {
+            dict lappend changes new_nets $name
+        } elseif {[dict get $old_nets $name] ne $wire} {
+            dict lappend changes rerouted $name
+        }
+    }
+
+    set file [open $::out_dir/eco_changes.rpt w]
+    puts $file "$level: changes of the ECO stage, from route.odb to eco.odb (fill left out)"
+    foreach {kind label} {added "cells added" removed "cells removed" resized "cells resized" moved "cells moved"
+                          rerouted "nets rerouted" new_nets "nets added"} {
+        puts $file [format "%-16s %d" $label [llength [dict get $changes $kind]]]
+    }
+    foreach kind {added removed resized moved rerouted new_nets} {
+        puts $file ""
+        puts $file "$kind:"
+        foreach line [dict get $changes $kind] {
+            puts $file "  $line"
+        }
+    }
+    close $file
+    puts [exec head -7 $::out_dir/eco_changes.rpt]
 }
 
 # Worst slack, total negative slack and failing endpoints at one corner
@@ -1041,7 +1145,7 @@ proc write_stage_checks {level stage {more {}}} {
     }
     report_clock_latency >> $report
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-    report_failing_paths -max_count 50 -file $::out_dir/${stage}_failing.json
+    write_failing_paths 50 $::out_dir/${stage}_failing.json
     return $items
 }
 
@@ -1065,7 +1169,7 @@ proc global_route_overflow {report} {
 # Count violations in a router's report
 proc report_violations {report} {
     if {![file exists $report]} {
-        return 0
+        error "$report is missing"
     }
     set file [open $report]
     set count [llength [regexp -all -inline -line {^violation type} [read $file]]]
@@ -1082,7 +1186,7 @@ proc routed_checks {drc_report} {
     return [dict create \
         drc_violations [report_violations $drc_report] \
         unrouted_nets [llength $unrouted] \
-        wiring_faults [check_wiring] \
+        wiring_faults [count_wiring_faults] \
         antenna_violations [check_antennas -report_file $::out_dir/route_antennas.rpt]]
 }
 

@@ -7,7 +7,7 @@ start_session
 # Write the abstract of the routed block
 if {$corner eq ""} {
     read_libraries rxbf_partition
-    read_db $::out_dir/route.odb
+    read_db $::out_dir/final.odb
     set lef $::out_dir/rxbf_partition.lef
     write_abstract_lef -bloat_occupied_layers $lef
 
@@ -63,7 +63,7 @@ if {$corner eq ""} {
     # Each corner has a session of its own, or the fast view takes the slow
     # corner's clock-to-output.
     read_libraries rxbf_partition $corner
-    read_db $::out_dir/route.odb
+    read_db $::out_dir/final.odb
 
     # Leave the input drivers out, or the writer folds the clock port's driver into every arc
     set ::env(RXBF_VIEW_SDC) 1

@@ -1,7 +1,7 @@
 # Top final layout
 
 source [file join [file dirname [info script]] .. common setup.tcl]
-load_stage rxbf_top route $repair_corners
+load_stage rxbf_top eco $repair_corners
 
 # Write the layout, the netlist and the parasitics
 save_stage final

@@ -1,7 +1,6 @@
 # Top routing
 
 source [file join [file dirname [info script]] .. common setup.tcl]
-source [file join [file dirname [info script]] .. common clock_windows.tcl]
 load_stage rxbf_top cts $repair_corners
 set_max_transition $top_repair_slew [current_design]
 set_routing_layers -signal $top_signal_layers
@@ -76,8 +75,3 @@ puts [format "antenna diodes: %d beside the partitions' inputs, moved at most %.
 # pairs by 0.24 ns after the clock tree stage.
 route_level rxbf_top $route_adjustments_top {balance_axi_clock global_routing}
 
-# Hold the clock windows on the extracted routes
-# These are the flat checks' limits for the top's own clocks, so that a flow
-# change that breaks them stops the stage where CI runs it.
-set tables [lsort -unique [concat [find_macros $apod_master] [find_macros $delay_master]]]
-hold_clock_windows route $tables {slow {0.0 0.6} fast {0.0 0.6}} 0.30 0.70
