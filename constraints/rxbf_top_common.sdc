@@ -10,7 +10,11 @@ set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Leave the drivers out where RXBF_VIEW_SDC is set, because the timing view writer folds the clock port's driver
+# into every arc of the view.
+if {![info exists ::env(RXBF_VIEW_SDC)]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # On-chip variation
