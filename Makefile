@@ -285,11 +285,14 @@ scan-shift:
 xcheck: scan-shift
 	STAGE=final PNR="$(PNR)" SIM="$(SIM)" THREADS=$(THREADS) tools/xcheck.sh rtl gates
 
+# Hand-off views of both levels, and their read-back
+include handoff.mk
+
 # Every level to GDS, the whole sign-off run of each level (partition first, since the top needs its verdict), and the
 # project's own checks of what sign-off does not measure
 PROJECT_CHECKS := scan-shift xcheck flat-timing clock-skew check-flat-timing check-clock-skew check-floorplan check-cts-gate \
-    check-power timer-correlation check-timer-correlation hierarchy-drop check-hierarchy-drop
-signoff: gds
+    check-power timer-correlation check-timer-correlation hierarchy-drop check-hierarchy-drop handoff-readback check-handoff
+signoff: gds views
 	$(signoff_run) signoff/rxbf_partition.toml --out $(SIGNOFF_DIR)/rxbf_partition
 	$(signoff_run) signoff/rxbf_top.toml --out $(SIGNOFF_DIR)/rxbf_top
 	@failed=0; for check in $(PROJECT_CHECKS); do \

@@ -1,0 +1,175 @@
+# Top abstract and timing views
+
+source [file join [file dirname [info script]] .. common setup.tcl]
+set corner [env_or CORNER ""]
+start_session
+
+# Read one layer's obstructions from an abstract, as {x0 y0 x1 y1} in database units
+proc lef_obstructions {text layer} {
+    set start [string first "\n  OBS\n" $text]
+    if {$start < 0} {
+        error "no obstructions in the abstract"
+    }
+    set rects {}
+    set current ""
+    foreach line [split [string range $text $start end] \n] {
+        if {[regexp {^\s+LAYER (\S+) ;} $line -> current]} {
+            continue
+        }
+        if {$current eq $layer && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
+            lappend rects [list [um $x0] [um $y0] [um $x1] [um $y1]]
+        }
+    }
+    return $rects
+}
+
+# Cut one box out of a list of rectangles
+proc cut_box {rects hole} {
+    lassign $hole hx0 hy0 hx1 hy1
+    set kept {}
+    foreach rect $rects {
+        lassign $rect x0 y0 x1 y1
+        if {$hx0 >= $x1 || $hx1 <= $x0 || $hy0 >= $y1 || $hy1 <= $y0} {
+            lappend kept $rect
+            continue
+        }
+        set low [expr {max($y0, $hy0)}]
+        set high [expr {min($y1, $hy1)}]
+        if {$hy0 > $y0} { lappend kept [list $x0 $y0 $x1 $hy0] }
+        if {$hy1 < $y1} { lappend kept [list $x0 $hy1 $x1 $y1] }
+        if {$hx0 > $x0} { lappend kept [list $x0 $low $hx0 $high] }
+        if {$hx1 < $x1} { lappend kept [list $hx1 $low $x1 $high] }
+    }
+    return $kept
+}
+
+proc rect_area {rects} {
+    set area 0.0
+    foreach rect $rects {
+        lassign $rect x0 y0 x1 y1
+        set area [expr {$area + double($x1 - $x0) * ($y1 - $y0)}]
+    }
+    return $area
+}
+
+if {$corner eq ""} {
+    read_libraries rxbf_top
+    read_db $::out_dir/final.odb
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set die [$block getDieArea]
+    set die_rect [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+    set die_area [rect_area [list $die_rect]]
+    set lef $::out_dir/rxbf_top.lef
+
+    # Write the shapes as laid, merged but not bloated
+    close [file tempfile shapes_lef rxbf_top_shapes.lef]
+    write_abstract_lef -bloat_factor 0 $shapes_lef
+    set handle [open $shapes_lef]
+    set shapes [read $handle]
+    close $handle
+    file delete $shapes_lef
+
+    # Collect the signal pins and the supply taps
+    set pin_boxes {}
+    set taps {}
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set layer [[$box getTechLayer] getName]
+                set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                if {[$bterm getSigType] in {POWER GROUND}} {
+                    lappend taps $rect
+                } else {
+                    dict lappend pin_boxes $layer $rect
+                }
+            }
+        }
+    }
+    if {[llength $taps] != 12} {
+        error "expected six taps on each rail, found [llength $taps] in all"
+    }
+
+    # Obstruct each layer as the chip may use it
+    # Metal1 to Metal5 hold the rails, the cells, the SRAMs, the partitions'
+    # own obstructions and the top's routes, with little but slivers left
+    # between them, so each is obstructed whole. The signal pins on Metal2 to
+    # Metal4 keep a window of the layer's spacing around them, so that the
+    # chip's wire can meet each pin at the edge. TopMetal1 holds only the
+    # top's straps at 3/8 and 7/8 of each grid pitch, the partitions' straps
+    # and some routes, and TopMetal2 only the supply straps, so both are
+    # obstructed under their shapes alone and the chip can route over the
+    # block between them. The taps are cut out of their straps, and the gaps
+    # between straps lead to them from the block's edges.
+    set obstructions {}
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        set rects [list $die_rect]
+        set spacing [[$tech findLayer $layer] getSpacing]
+        if {[dict exists $pin_boxes $layer]} {
+            foreach pin [dict get $pin_boxes $layer] {
+                lassign $pin x0 y0 x1 y1
+                set rects [cut_box $rects [list [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] \
+                    [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]]]
+            }
+        }
+        dict set obstructions $layer $rects
+    }
+    foreach layer {TopMetal1 TopMetal2} {
+        set rects [lef_obstructions $shapes $layer]
+        if {![llength $rects]} {
+            error "no $layer shapes in the laid abstract"
+        }
+        if {$layer eq "TopMetal2"} {
+            foreach tap $taps {
+                set rects [cut_box $rects $tap]
+            }
+        }
+        dict set obstructions $layer $rects
+    }
+
+    # Report the share of each layer that is laid and that is obstructed
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+        set laid [rect_area [lef_obstructions $shapes $layer]]
+        set rects [dict get $obstructions $layer]
+        puts [format "abstract: %-9s laid over %5.1f%%, obstructed %5.1f%% in %d rectangles" $layer \
+            [expr {100.0 * $laid / $die_area}] [expr {100.0 * [rect_area $rects] / $die_area}] [llength $rects]]
+    }
+
+    # Put the obstructions into the abstract
+    write_abstract_lef -bloat_occupied_layers $lef
+    set handle [open $lef]
+    set text [read $handle]
+    close $handle
+    set start [string first "\n  OBS\n" $text]
+    set end [string first "\n  END\nEND rxbf_top" $text]
+    if {$start < 0 || $end < 0} {
+        error "no obstructions in $lef"
+    }
+    set block_text "\n  OBS\n"
+    dict for {layer rects} $obstructions {
+        append block_text "    LAYER $layer ;\n"
+        foreach rect [lsort -integer -index 1 [lsort -integer -index 0 $rects]] {
+            lassign $rect x0 y0 x1 y1
+            append block_text [format "     RECT  %.3f %.3f %.3f %.3f ;\n" [microns $x0] [microns $y0] \
+                [microns $x1] [microns $y1]]
+        }
+    }
+    set text "[string range $text 0 [expr {$start - 1}]]$block_text[string range $text [expr {$end + 1}] end]"
+    set handle [open $lef w]
+    puts -nonewline $handle $text
+    close $handle
+    puts "wrote $lef"
+} else {
+    # Write one corner's timing view
+    # Each corner has a session of its own, or the fast view takes the slow
+    # corner's clock-to-output.
+    read_libraries rxbf_top $corner
+    read_db $::out_dir/final.odb
+
+    # Leave the input drivers out, or the writer folds the clock port's driver into every arc
+    set ::env(RXBF_VIEW_SDC) 1
+    read_constraints
+    time_with_tree extracted
+    write_timing_model -library_name rxbf_top_$corner -cell_name rxbf_top $::out_dir/rxbf_top_$corner.lib
+    puts "wrote $::out_dir/rxbf_top_$corner.lib"
+}

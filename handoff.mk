@@ -1,0 +1,111 @@
+# Hand-off views for chip integration
+
+.PHONY: views handoff-readback check-handoff
+
+HANDOFF_DIR := build/handoff
+HANDOFF_SCRATCH := build/h_views
+HANDOFF_MODES := func shift
+
+# Run the hand-off sessions at a thread count of their own
+# The stamps then hold the same command whatever THREADS the layout was built with.
+HANDOFF_THREADS ?= 4
+handoff_env = $(subst THREADS=$(THREADS),THREADS=$(HANDOFF_THREADS),$(call layout_env,$(1)))
+handoff_out = $(HANDOFF_DIR)/$(design_$(1))
+handoff_scratch = $(HANDOFF_SCRATCH)/$(design_$(1))
+handoff_inputs_partition := $(STAMPS)/rxbf_partition.final.done
+handoff_inputs_top := $(STAMPS)/rxbf_top.final.done $(STAMPS)/rxbf_partition.views.done
+
+# Top abstract, then one timing view for each corner, each in a session of its own and from constraints without
+# port drivers, as the partition's
+$(eval $(call layout_rule,rxbf_top.abstract,flow/top/abstract.tcl,$(call handoff_env,top),$(handoff_inputs_top),$(call layout_out,top)/rxbf_top.lef,$(call layout_out,top)/abstract.log))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call layout_rule,rxbf_top.view_$(corner),flow/top/abstract.tcl,$(call handoff_env,top) CORNER=$(corner) RXBF_VIEW_SDC=1,$(handoff_inputs_top) constraints/rxbf_top_*.sdc,$(call layout_out,top)/rxbf_top_$(corner).lib,$(call layout_out,top)/view_$(corner).log)))
+$(STAMPS)/rxbf_top.views.done: $(STAMPS)/rxbf_top.abstract.done $(foreach corner,$(VIEW_CORNERS),$(STAMPS)/rxbf_top.view_$(corner).done)
+	cat $^ > $@
+
+# Copy a built file into the hand-off when its contents change: $(call handoff_copy,NAME,SOURCE,TARGET,MADE_BY)
+# MADE_BY is the rule's target that writes SOURCE, and the stamp reads SOURCE's contents after it.
+define handoff_copy
+$$(STAMPS)/handoff.$(1).inputs: $(4) FORCE
+	$$(call content_stamp,$(2),cp $(2) $(3))
+
+$(3): $$(STAMPS)/handoff.$(1).inputs
+	@mkdir -p $$(@D)
+	cp $(2) $$@
+endef
+
+# GDS, abstract and timing views of each level
+handoff_views_partition := $(STAMPS)/rxbf_partition.views.done
+handoff_views_top := $(STAMPS)/rxbf_top.views.done
+define handoff_built
+$(eval $(call handoff_copy,$(design_$(1)).gds,$(call layout_out,$(1))/final.gds,$(call handoff_out,$(1))/$(design_$(1)).gds,$(call layout_out,$(1))/final.gds))
+$(eval $(call handoff_copy,$(design_$(1)).lef,$(call layout_out,$(1))/$(design_$(1)).lef,$(call handoff_out,$(1))/$(design_$(1)).lef,$(handoff_views_$(1))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_copy,$(design_$(1)).lib_$(corner),$(call layout_out,$(1))/$(design_$(1))_$(corner).lib,$(call handoff_out,$(1))/$(design_$(1))_$(corner).lib,$(handoff_views_$(1)))))
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_built,$(level))))
+
+# Netlists and parasitics of each level, written from its final layout
+define handoff_written
+$(eval $(call layout_rule,handoff.$(design_$(1)).netlist,scripts/handoff_netlist.tcl,$(call handoff_env,$(1)) LEVEL=$(design_$(1)) HANDOFF_DIR=$(call handoff_out,$(1)),$(handoff_inputs_$(1)),$(call handoff_out,$(1))/$(design_$(1)).v $(call handoff_out,$(1))/$(design_$(1))_lvs.v,$(call handoff_scratch,$(1))/netlist.log))
+$(eval $(call layout_rule,handoff.$(design_$(1)).spef,scripts/handoff_spef.tcl,$(call handoff_env,$(1)) LEVEL=$(design_$(1)) HANDOFF_DIR=$(call handoff_out,$(1)),$(handoff_inputs_$(1)) constraints/$(design_$(1))_*.sdc,$(foreach corner,$(VIEW_CORNERS),$(call handoff_out,$(1))/$(design_$(1))_$(corner).spef),$(call handoff_scratch,$(1))/spef.log))
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_written,$(level))))
+
+# Constraints of each mode: written from the project's SDC on the final layout, read back in a session of their
+# own, and handed off once the reading is clean and gives the same port slacks
+define handoff_sdc
+$(eval $(call layout_rule,handoff.$(design_$(1)).sdc_$(2),scripts/handoff_sdc.tcl,$(call handoff_env,$(1)) LEVEL=$(design_$(1)) MODE=$(2) HANDOFF_SDC=$(call handoff_scratch,$(1))/$(design_$(1))_$(2).sdc SLACK_FILE=$(call handoff_scratch,$(1))/$(design_$(1))_$(2)_source.tsv,$(handoff_inputs_$(1)) constraints/$(design_$(1))_*.sdc $(SIGNOFF_HOME)/sdc.tcl scripts/handoff_ports.tcl,$(call handoff_scratch,$(1))/$(design_$(1))_$(2).sdc $(call handoff_scratch,$(1))/$(design_$(1))_$(2)_source.tsv,$(call handoff_scratch,$(1))/sdc_$(2).log))
+$(eval $(call layout_rule,handoff.$(design_$(1)).sdc_read_$(2),scripts/handoff_sdc_read.tcl,$(call handoff_env,$(1)) LEVEL=$(design_$(1)) HANDOFF_SDC=$(call handoff_scratch,$(1))/$(design_$(1))_$(2).sdc SLACK_FILE=$(call handoff_scratch,$(1))/$(design_$(1))_$(2)_handoff.tsv,$(STAMPS)/handoff.$(design_$(1)).sdc_$(2).done scripts/handoff_ports.tcl,$(call handoff_scratch,$(1))/$(design_$(1))_$(2)_handoff.tsv,$(call handoff_scratch,$(1))/sdc_read_$(2).log))
+
+$(call handoff_out,$(1))/$(design_$(1))_$(2).sdc: $(STAMPS)/handoff.$(design_$(1)).sdc_read_$(2).done scripts/handoff_sdc_check.py
+	@mkdir -p $$(@D)
+	@echo "handoff: checking $(design_$(1))_$(2).sdc, report in $(call handoff_scratch,$(1))/sdc_check_$(2).txt"
+	@python3 scripts/handoff_sdc_check.py --sdc $(call handoff_scratch,$(1))/$(design_$(1))_$(2).sdc \
+	    --log $(call handoff_scratch,$(1))/sdc_read_$(2).log \
+	    --source $(call handoff_scratch,$(1))/$(design_$(1))_$(2)_source.tsv \
+	    --handoff $(call handoff_scratch,$(1))/$(design_$(1))_$(2)_handoff.tsv \
+	    > $(call handoff_scratch,$(1))/sdc_check_$(2).txt || { cat $(call handoff_scratch,$(1))/sdc_check_$(2).txt; exit 1; }
+	cp $(call handoff_scratch,$(1))/$(design_$(1))_$(2).sdc $$@
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
+
+# Every hand-off file of a level, and its manifest
+# The netlists and parasitics come with their stamps.
+handoff_files = $(addprefix $(call handoff_out,$(1))/$(design_$(1)),.gds .lef \
+    $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+define handoff_manifest
+$(call handoff_out,$(1))/MANIFEST.txt: $(call handoff_files,$(1)) $(STAMPS)/handoff.$(design_$(1)).netlist.done \
+        $(STAMPS)/handoff.$(design_$(1)).spef.done scripts/handoff_manifest.py
+	python3 scripts/handoff_manifest.py --level $(design_$(1)) --dir $(call handoff_out,$(1)) --layout $(call layout_out,$(1)) > $$@.new
+	mv $$@.new $$@
+	@cat $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_manifest,$(level))))
+
+views: $(foreach level,$(LEVELS),$(call handoff_out,$(level))/MANIFEST.txt)
+
+# Read the top's views back as the chip would: the full layout and the chip with the block as a macro, each corner
+# in sessions of their own, then compare
+HANDOFF_READBACK := $(HANDOFF_SCRATCH)/readback
+READBACK_CORNERS := slow typ fast
+readback_env = $(call handoff_env,top) HANDOFF_DIR=$(call handoff_out,top) READBACK_DIR=$(HANDOFF_READBACK)
+handoff-readback: views
+	@mkdir -p $(HANDOFF_READBACK)
+	@failed=0; for corner in $(READBACK_CORNERS); do for step in flow chip; do \
+	    log=$(HANDOFF_READBACK)/$${step}_$$corner.log; \
+	    echo "handoff-readback: $$step session at $$corner, log in $$log"; \
+	    $(readback_env) STEP=$$step CORNER=$$corner $(timing_run) scripts/handoff_readback.tcl > $$log 2>&1 || \
+	        { failed=1; echo "FAIL  handoff-readback: the $$step session at $$corner stopped, log in $$log"; }; \
+	done; done; \
+	python3 scripts/handoff_readback.py --lef $(call handoff_out,top)/rxbf_top.lef --def $(call layout_out,top)/final.def \
+	    --sdc $(call handoff_out,top)/rxbf_top_func.sdc \
+	    $(foreach corner,$(READBACK_CORNERS),--liberty $(call handoff_out,top)/rxbf_top_$(corner).lib \
+	        --timing $(corner):$(HANDOFF_READBACK)/flow_$(corner).tsv:$(HANDOFF_READBACK)/chip_$(corner).tsv \
+	        --facts $(HANDOFF_READBACK)/facts_$(corner).txt --log $(HANDOFF_READBACK)/chip_$(corner).log) \
+	    | tee $(HANDOFF_READBACK)/readback.txt || failed=1; \
+	exit $$failed
+
+# Bad views, each of which the read-back and the SDC check must fail on
+check-handoff: handoff-readback
+	CASE_DIR=$(HANDOFF_SCRATCH)/cases LEF=$(call handoff_out,top)/rxbf_top.lef DEF=$(call layout_out,top)/final.def \
+	    LIBERTY=$(call handoff_out,top)/rxbf_top_slow.lib SDC=$(call handoff_out,top)/rxbf_top_func.sdc \
+	    READBACK_DIR=$(HANDOFF_READBACK) SCRATCH_DIR=$(call handoff_scratch,top) tests/cases/handoff/expect_fail.sh

@@ -1,0 +1,501 @@
+#!/usr/bin/env python3
+"""Hand-off read-back check."""
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+TOLERANCE = 0.0005
+SLACK_LIMIT = 0.05
+ORIENTATIONS = {
+    "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (-y, -x), "FE": lambda x, y: (y, x),
+}
+
+
+class Report:
+    def __init__(self):
+        self.failed = 0
+
+    def check(self, ok, text):
+        print(f"{'PASS' if ok else 'FAIL'}  {text}", flush=True)
+        self.failed += not ok
+        return ok
+
+    def note(self, text):
+        print(f"      {text}", flush=True)
+
+
+def rect_key(rect):
+    return tuple(round(value, 3) for value in rect)
+
+
+def overlap(a, b):
+    return min(a[2], b[2]) - max(a[0], b[0]) > TOLERANCE and min(a[3], b[3]) - max(a[1], b[1]) > TOLERANCE
+
+
+def read_lef(path):
+    """The first macro of an abstract: size, pins with their ports, and obstructions."""
+    with open(path) as handle:
+        text = handle.read()
+    macro = re.search(r"^MACRO (\S+)\s*\n(.*?)^END \1\s*$", text, re.M | re.S)
+    if not macro:
+        raise ValueError(f"{path}: no MACRO")
+    name, body = macro.groups()
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", body, re.M)
+    klass = re.search(r"^\s*CLASS\s+(\w+)", body, re.M)
+    if not size:
+        raise ValueError(f"{path}: {name} has no SIZE")
+    pins = {}
+    for pin in re.finditer(r"^  PIN (\S+)\s*\n(.*?)^  END \1\s*$", body, re.M | re.S):
+        pin_name, pin_body = pin.groups()
+        direction = re.search(r"DIRECTION\s+(\w+)", pin_body)
+        use = re.search(r"USE\s+(\w+)", pin_body)
+        ports = []
+        for port in re.finditer(r"^\s+PORT\s*\n(.*?)^\s+END\s*$", pin_body, re.M | re.S):
+            layer = None
+            for line in port.group(1).splitlines():
+                found = re.match(r"\s*LAYER\s+(\S+)", line)
+                if found:
+                    layer = found.group(1)
+                found = re.match(r"\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", line)
+                if found:
+                    ports.append((layer, tuple(float(value) for value in found.groups())))
+        pins[pin_name] = {"direction": direction.group(1) if direction else None,
+                          "use": use.group(1) if use else "SIGNAL", "ports": ports}
+    obstructions = defaultdict(list)
+    block = re.search(r"^  OBS\s*\n(.*?)^  END\s*$", body, re.M | re.S)
+    if block:
+        layer = None
+        for line in block.group(1).splitlines():
+            found = re.match(r"\s*LAYER\s+(\S+)", line)
+            if found:
+                layer = found.group(1)
+            found = re.match(r"\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", line)
+            if found:
+                obstructions[layer].append(tuple(float(value) for value in found.groups()))
+    return {"name": name, "size": (float(size.group(1)), float(size.group(2))),
+            "class": klass.group(1) if klass else None, "pins": pins, "obstructions": obstructions}
+
+
+def read_def(path):
+    """Die and pins of a DEF, each pin shape in microns on the die."""
+    with open(path) as handle:
+        text = handle.read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    die = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)
+    section = re.search(r"^PINS \d+ ;\s*\n(.*?)^END PINS", text, re.M | re.S)
+    if not (units and die and section):
+        raise ValueError(f"{path}: no UNITS, DIEAREA or PINS")
+    scale = float(units.group(1))
+    die = tuple(int(value) / scale for value in die.groups())
+    pins = {}
+    for entry in re.split(r"^\s*- ", section.group(1), flags=re.M)[1:]:
+        name = entry.split()[0]
+        direction = re.search(r"\+ DIRECTION (\w+)", entry)
+        use = re.search(r"\+ USE (\w+)", entry)
+        ports = []
+        for chunk in re.split(r"\+ PORT", entry):
+            layer = re.search(r"\+ LAYER (\S+)(?: MASK \d+)?(?: SPACING \d+| DESIGNRULEWIDTH \d+)?\s*"
+                              r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", chunk)
+            place = re.search(r"\+ (?:PLACED|FIXED|COVER|FIRM) \(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", chunk)
+            if not layer:
+                continue
+            if not place:
+                raise ValueError(f"{path}: pin {name} has a shape but no place")
+            x0, y0, x1, y1 = (int(value) for value in layer.groups()[1:])
+            ox, oy, orient = int(place.group(1)), int(place.group(2)), place.group(3)
+            turn = ORIENTATIONS[orient]
+            corners = [turn(x0, y0), turn(x1, y1)]
+            xs = sorted(ox + x for x, _ in corners)
+            ys = sorted(oy + y for _, y in corners)
+            ports.append((layer.group(1), (xs[0] / scale, ys[0] / scale, xs[1] / scale, ys[1] / scale)))
+        pins[name] = {"direction": direction.group(1) if direction else None,
+                      "use": use.group(1) if use else "SIGNAL", "ports": ports}
+    return {"die": die, "pins": pins}
+
+
+def liberty_groups(text):
+    """Nested Liberty groups as (kind, name, attributes, children)."""
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    text = re.sub(r"\\\n", "", text)
+    token = re.compile(r'\s*(?:(\w+)\s*\(([^)]*)\)\s*\{|(\})|(\w+)\s*:\s*("[^"]*"|[^;]*?)\s*;|(\w+)\s*\(([^)]*)\)\s*;)')
+    root = ("root", "", {}, [])
+    stack = [root]
+    position = 0
+    while position < len(text):
+        match = token.match(text, position)
+        if not match:
+            if text[position:].strip():
+                raise ValueError(f"Liberty: can't read {text[position:position + 60]!r}")
+            break
+        position = match.end()
+        if match.group(1):
+            group = (match.group(1), match.group(2).strip().strip('"'), {}, [])
+            stack[-1][3].append(group)
+            stack.append(group)
+        elif match.group(3):
+            if len(stack) == 1:
+                raise ValueError("Liberty: unbalanced braces")
+            stack.pop()
+        elif match.group(4):
+            stack[-1][2][match.group(4)] = match.group(5).strip().strip('"')
+    if len(stack) != 1:
+        raise ValueError("Liberty: unbalanced braces")
+    return root
+
+
+def read_liberty(path):
+    """The first cell of a Liberty file: bit pins with direction and clock flag, buses and supply pins."""
+    with open(path) as handle:
+        root = liberty_groups(handle.read())
+    libraries = [group for group in root[3] if group[0] == "library"]
+    if not libraries:
+        raise ValueError(f"{path}: no library")
+    library = libraries[0]
+    types = {group[1]: group[2] for group in library[3] if group[0] == "type"}
+    cells = [group for group in library[3] if group[0] == "cell"]
+    if not cells:
+        raise ValueError(f"{path}: no cell")
+    cell = cells[0]
+    pins, buses, supplies = {}, {}, set()
+    for group in cell[3]:
+        if group[0] == "pin":
+            pins[group[1]] = {"direction": group[2].get("direction"), "clock": group[2].get("clock") == "true"}
+        elif group[0] == "bus":
+            kind = types.get(group[2].get("bus_type"))
+            if kind is None:
+                raise ValueError(f"{path}: bus {group[1]} has no type")
+            buses[group[1]] = (int(kind["bit_width"]), int(kind["bit_from"]), int(kind["bit_to"]))
+            for member in group[3]:
+                if member[0] == "pin":
+                    pins[member[1]] = {"direction": member[2].get("direction", group[2].get("direction")),
+                                       "clock": member[2].get("clock") == "true"}
+        elif group[0] == "pg_pin":
+            supplies.add(group[1])
+    return {"library": library[1], "cell": cell[1], "pins": pins, "buses": buses, "supplies": supplies}
+
+
+def free_path_to_edge(rect, obstructions, width, height, least=2.0):
+    """Whether free metal of at least the given width leads from a rectangle to the block's edge."""
+    ys = sorted({0.0, height} | {y for box in obstructions for y in (box[1], box[3]) if 0 < y < height})
+    bands = []
+    for low, high in zip(ys, ys[1:]):
+        blocked = sorted((box[0], box[2]) for box in obstructions if box[1] <= low and box[3] >= high)
+        free, x = [], 0.0
+        for start, end in blocked:
+            if start > x:
+                free.append((x, start))
+            x = max(x, end)
+        if x < width:
+            free.append((x, width))
+        bands.append((low, high, [span for span in free if span[1] - span[0] >= least]))
+    start = [(index, span) for index, (low, high, spans) in enumerate(bands) for span in spans
+             if low < rect[3] and high > rect[1] and span[0] <= rect[0] + TOLERANCE and span[1] >= rect[2] - TOLERANCE]
+    seen, queue = set(start), list(start)
+    while queue:
+        index, span = queue.pop()
+        low, high, _ = bands[index]
+        if span[0] <= 0 or span[1] >= width or low <= 0 or high >= height:
+            return True
+        for other in (index - 1, index + 1):
+            if 0 <= other < len(bands):
+                for neighbour in bands[other][2]:
+                    shared = min(span[1], neighbour[1]) - max(span[0], neighbour[0])
+                    if shared >= least and (other, neighbour) not in seen:
+                        seen.add((other, neighbour))
+                        queue.append((other, neighbour))
+    return False
+
+
+def compare_lef_def(report, lef, design, rails):
+    width, height = lef["size"]
+    die = design["die"]
+    report.check(abs(width - (die[2] - die[0])) < TOLERANCE and abs(height - (die[3] - die[1])) < TOLERANCE,
+                 f"LEF {lef['name']} is {width} x {height} um, "
+                 f"the DEF's die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f}")
+    report.check(lef["class"] == "BLOCK", f"LEF class is {lef['class']}")
+
+    # Signal pins
+    lef_signals = {name for name, pin in lef["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    def_signals = {name for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    missing, extra = sorted(def_signals - lef_signals), sorted(lef_signals - def_signals)
+    report.check(not missing and not extra,
+                 f"{len(def_signals)} signal pins in the DEF, {len(lef_signals)} in the LEF "
+                 f"({len(missing)} missing, {len(extra)} extra)")
+    for name in (missing + extra)[:10]:
+        report.note(f"{name} {'missing from the LEF' if name in missing else 'not in the DEF'}")
+    wrong_direction, wrong_shape = [], []
+    for name in sorted(def_signals & lef_signals):
+        if design["pins"][name]["direction"] != lef["pins"][name]["direction"]:
+            wrong_direction.append(name)
+        if sorted((layer, rect_key(rect)) for layer, rect in design["pins"][name]["ports"]) != \
+                sorted((layer, rect_key(rect)) for layer, rect in lef["pins"][name]["ports"]):
+            wrong_shape.append(name)
+    report.check(not wrong_direction, f"{len(wrong_direction)} signal pins differ in direction")
+    for name in wrong_direction[:10]:
+        report.note(f"{name}: DEF {design['pins'][name]['direction']}, LEF {lef['pins'][name]['direction']}")
+    report.check(not wrong_shape, f"{len(wrong_shape)} signal pins differ in layer or shape")
+    for name in wrong_shape[:10]:
+        report.note(f"{name}: DEF {design['pins'][name]['ports']}, LEF {lef['pins'][name]['ports']}")
+    layers = defaultdict(int)
+    for name in lef_signals:
+        for layer, _ in lef["pins"][name]["ports"]:
+            layers[layer] += 1
+    report.note("signal pin shapes by layer: "
+                + ", ".join(f"{layer} {count}" for layer, count in sorted(layers.items())))
+
+    # Supply taps
+    for rail, use in rails.items():
+        lef_pin, def_pin = lef["pins"].get(rail), design["pins"].get(rail)
+        if not report.check(lef_pin is not None and def_pin is not None,
+                            f"{rail} is a pin of both the LEF and the DEF"):
+            continue
+        lef_taps = sorted((layer, rect_key(rect)) for layer, rect in lef_pin["ports"])
+        def_taps = sorted((layer, rect_key(rect)) for layer, rect in def_pin["ports"])
+        report.check(lef_pin["use"] == use, f"{rail} is USE {lef_pin['use']} in the LEF (wanted {use})")
+        report.check(len(lef_taps) == 6 and all(layer == "TopMetal2" for layer, _ in lef_taps),
+                     f"{rail} has {len(lef_taps)} taps in the LEF, on {sorted({layer for layer, _ in lef_taps})}")
+        report.check(lef_taps == def_taps, f"{rail} taps in the LEF are the DEF's boxes")
+        for (_, lef_rect), (_, def_rect) in zip(lef_taps, def_taps):
+            if lef_rect != def_rect:
+                report.note(f"{rail} tap at {lef_rect} in the LEF, {def_rect} in the DEF")
+
+    # Access to the pins
+    covered, inside = [], []
+    for name in sorted(lef_signals):
+        for layer, rect in lef["pins"][name]["ports"]:
+            if any(overlap(rect, box) for box in lef["obstructions"].get(layer, [])):
+                covered.append(f"{name} on {layer}")
+            if not (rect[0] <= TOLERANCE or rect[1] <= TOLERANCE or rect[2] >= width - TOLERANCE
+                    or rect[3] >= height - TOLERANCE):
+                inside.append(name)
+    report.check(not covered, f"{len(covered)} signal pin shapes lie under an obstruction of their layer")
+    for text in covered[:10]:
+        report.note(text)
+    report.check(not inside, f"{len(inside)} signal pins do not reach the block's edge")
+    blocked = []
+    for rail in rails:
+        for layer, rect in lef["pins"].get(rail, {"ports": []})["ports"]:
+            boxes = lef["obstructions"].get(layer, [])
+            if any(overlap(rect, box) for box in boxes) or not free_path_to_edge(rect, boxes, width, height):
+                blocked.append(f"{rail} tap at {rect}")
+    report.check(not blocked,
+                 f"{len(blocked)} taps lie under an obstruction or have no free TopMetal2 path to the edge")
+    for text in blocked[:10]:
+        report.note(text)
+    report.note("obstructions: " + ", ".join(f"{layer} {len(boxes)}" for layer, boxes in lef["obstructions"].items()))
+
+
+def compare_liberty_lef(report, liberty, lef, clock_ports, path):
+    report.check(liberty["cell"] == lef["name"], f"{path}: cell {liberty['cell']}, LEF macro {lef['name']}")
+    lef_signals = {name: pin for name, pin in lef["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    missing = sorted(set(lef_signals) - set(liberty["pins"]))
+    extra = sorted(set(liberty["pins"]) - set(lef_signals))
+    report.check(not missing and not extra, f"{path}: {len(liberty['pins'])} pins against the LEF's {len(lef_signals)} "
+                 f"({len(missing)} missing, {len(extra)} extra)")
+    for name in (missing + extra)[:10]:
+        report.note(f"{name} {'missing from the Liberty' if name in missing else 'not in the LEF'}")
+    directions = {"INPUT": "input", "OUTPUT": "output", "INOUT": "inout"}
+    wrong = [name for name in sorted(set(lef_signals) & set(liberty["pins"]))
+             if directions.get(lef_signals[name]["direction"]) != liberty["pins"][name]["direction"]]
+    report.check(not wrong, f"{path}: {len(wrong)} pins differ in direction from the LEF")
+    for name in wrong[:10]:
+        report.note(f"{name}: LEF {lef_signals[name]['direction']}, Liberty {liberty['pins'][name]['direction']}")
+    bits = defaultdict(list)
+    for name in lef_signals:
+        found = re.match(r"^(.*)\[(\d+)\]$", name)
+        if found:
+            bits[found.group(1)].append(int(found.group(2)))
+    wrong_buses = []
+    for base, members in sorted(bits.items()):
+        wanted = (len(members), max(members), min(members))
+        if liberty["buses"].get(base) != wanted:
+            wrong_buses.append(f"{base}: LEF {wanted}, Liberty {liberty['buses'].get(base)}")
+    extra_buses = sorted(set(liberty["buses"]) - set(bits))
+    report.check(not wrong_buses and not extra_buses,
+                 f"{path}: {len(bits)} buses with the LEF's width and range "
+                 f"({len(wrong_buses) + len(extra_buses)} differ)")
+    for text in wrong_buses[:10] + extra_buses[:10]:
+        report.note(text)
+    clocks = sorted(name for name, pin in liberty["pins"].items() if pin["clock"])
+    report.check(clocks == sorted(clock_ports), f"{path}: clock pins {', '.join(clocks)} "
+                 f"(the SDC's clocks are on {', '.join(sorted(clock_ports))})")
+    supplies = {name for name, pin in lef["pins"].items() if pin["use"] in ("POWER", "GROUND")}
+    report.check(liberty["supplies"] == supplies, f"{path}: supply pins {sorted(liberty['supplies'])}, "
+                 f"LEF {sorted(supplies)}")
+
+
+def read_sdc(path):
+    """Clock ports, ports with a budget, and ports bounded by set_max_delay alone."""
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    clock_ports, budgeted, bounded, moved = set(), set(), set(), 0
+    for line in lines:
+        ports = set()
+        for group in re.findall(r"\[get_ports \{([^}]*)\}\]", line):
+            ports.update(group.split())
+        if line.startswith("create_clock"):
+            clock_ports |= ports
+        elif line.startswith(("set_input_delay", "set_output_delay")):
+            budgeted |= ports
+            moved += "-reference_pin" in line
+        elif line.startswith("set_max_delay") and "-from [get_ports" in line:
+            bounded |= ports
+    return clock_ports, budgeted, bounded, moved
+
+
+def read_table(path, columns):
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header[:len(columns)] != columns:
+            raise ValueError(f"{path}: unexpected header {header}")
+        rows = [line.rstrip("\n").split("\t") for line in handle if line.strip()]
+    if not rows or any(len(row) != len(header) for row in rows):
+        raise ValueError(f"{path}: empty or ragged")
+    return rows
+
+
+def read_slacks(path):
+    slacks = {}
+    for port, direction, _, check, slack in read_table(path, ["port", "direction", "corner", "check", "slack"]):
+        slacks[(port, check)] = (direction, None if slack == "-" else float(slack))
+    return slacks
+
+
+def bus_of(name):
+    found = re.match(r"^(.*)\[\d+\]$", name)
+    return f"{found.group(1)}[*]" if found else name
+
+
+def worst_text(rows):
+    if not rows:
+        return "none"
+    (port, check), _, _, gap = max(rows, key=lambda row: abs(row[3]))
+    return f"{gap:+.4f} ns ({port} {check})"
+
+
+def compare_timing(report, corner, flow_path, chip_path, credit_path, bounded_only):
+    flow, chip = read_slacks(flow_path), read_slacks(chip_path)
+    credit = {(port, check): float(value)
+              for port, check, value in read_table(credit_path, ["port", "check", "credit"])}
+    keys = sorted(set(flow) | set(chip))
+    one_sided = [key for key in keys if (flow.get(key, (0, None))[1] is None) != (chip.get(key, (0, None))[1] is None)]
+    report.check(not one_sided, f"{corner}: {len(one_sided)} port checks timed in one session and not the other")
+    for port, check in one_sided[:10]:
+        report.note(f"{port} {check}: flow {flow.get((port, check))}, model {chip.get((port, check))}")
+    rows = defaultdict(list)
+    for key in keys:
+        if key in one_sided or flow.get(key, (0, None))[1] is None:
+            continue
+        direction, old = flow[key]
+        new = chip[key][1]
+        rows[direction].append((key, old, new, new - old))
+
+    # Inputs: the model's setup and hold arcs against the full layout
+    inputs = [row for row in rows["input"] if row[0][0] not in bounded_only]
+    over = [row for row in inputs if abs(row[3]) > SLACK_LIMIT]
+    report.check(bool(inputs) and not over, f"{corner}: {len(inputs)} input port checks, worst difference "
+                 f"{worst_text(inputs)}, {len(over)} over {SLACK_LIMIT} ns")
+    for (port, check), old, new, gap in over[:20]:
+        report.note(f"{port} {check}: flow {old:.4f}, model {new:.4f} ({gap:+.4f})")
+    for (port, check), old, new, gap in [row for row in rows["input"] if row[0][0] in bounded_only]:
+        report.note(f"not judged by the model: {port} {check} is bounded by set_max_delay -ignore_clock_latency "
+                    f"alone, flow {old:.4f}, model {new:.4f} ({gap:+.4f}); the view folds the clock insertion into "
+                    f"its arcs, so flat timing judges the bound")
+
+    # Outputs: the flow's paths get credit for the clock path shared with the reference register, the model none
+    outputs = rows["output"]
+    left = [abs(row[3] + credit.get(row[0], 0.0)) for row in outputs]
+    unexplained = [row for row, gap in zip(outputs, left) if gap > SLACK_LIMIT or row[3] > SLACK_LIMIT]
+    over = [row for row in outputs if abs(row[3]) > SLACK_LIMIT]
+    report.check(bool(outputs) and not unexplained,
+                 f"{corner}: {len(outputs)} output port checks, worst difference {worst_text(outputs)}, "
+                 f"{len(over)} over {SLACK_LIMIT} ns, all but {max(left, default=0.0):.4f} ns of each the flow's "
+                 f"reconvergence credit")
+    groups = defaultdict(list)
+    for (port, check), old, new, gap in over:
+        groups[(bus_of(port), check)].append((gap, credit.get((port, check), 0.0)))
+    for (bus, check), values in sorted(groups.items()):
+        gaps = [gap for gap, _ in values]
+        credits = [value for _, value in values]
+        count = f"{len(values)} port{'s' if len(values) > 1 else ''}"
+        report.note(f"{bus} {check} ({count}): model {min(gaps):+.4f} to {max(gaps):+.4f} ns against the flow, "
+                    f"credit {min(credits):.4f} to {max(credits):.4f} ns")
+    for (port, check), old, new, gap in unexplained[:20]:
+        report.note(f"unexplained: {port} {check}: flow {old:.4f}, model {new:.4f}, "
+                    f"credit {credit.get((port, check), 0.0):.4f}")
+
+
+def read_facts(path):
+    facts = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.strip():
+                key, _, value = line.strip().partition(" ")
+                facts[key] = value
+    return facts
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--lef", required=True, help="hand-off LEF of the top")
+    parser.add_argument("--def", dest="def_file", required=True, help="final DEF of the top")
+    parser.add_argument("--sdc", required=True, help="hand-off SDC of the functional mode")
+    parser.add_argument("--liberty", action="append", default=[], help="hand-off Liberty, one for each corner")
+    parser.add_argument("--facts", action="append", default=[], help="what the chip session read")
+    parser.add_argument("--log", action="append", default=[], help="log of a chip session, to be free of warnings")
+    parser.add_argument("--timing", action="append", default=[],
+                        help="CORNER:FLOW_SLACKS:MODEL_SLACKS, with credit_CORNER.tsv beside FLOW_SLACKS")
+    args = parser.parse_args()
+    report = Report()
+    if not args.liberty:
+        report.check(False, "no Liberty given")
+
+    lef = read_lef(args.lef)
+    design = read_def(args.def_file)
+    clock_ports, budgeted, bounded, moved = read_sdc(args.sdc)
+    bounded_only = bounded - budgeted
+    print(f"read {args.lef}: {lef['name']}, {len(lef['pins'])} pins; {args.def_file}: {len(design['pins'])} pins")
+    compare_lef_def(report, lef, design, {"VDD": "POWER", "VSS": "GROUND"})
+    for path in args.liberty:
+        compare_liberty_lef(report, read_liberty(path), lef, clock_ports, path)
+
+    signals = sum(1 for pin in lef["pins"].values() if pin["use"] not in ("POWER", "GROUND"))
+    for path in args.facts:
+        facts = read_facts(path)
+        corner = facts.get("corner", path)
+        size = tuple(float(value) for value in facts.get("macro_size", "0 0").split())
+        report.check(size == lef["size"] and facts.get("macro_class") == "BLOCK",
+                     f"{corner}: the chip read a {facts.get('macro_class')} of {size[0]} x {size[1]} um")
+        report.check(int(facts.get("chip_ports", -1)) == signals and int(facts.get("instance_pins", -1)) == signals,
+                     f"{corner}: the chip has {facts.get('chip_ports')} ports and the block "
+                     f"{facts.get('instance_pins')} timed pins, for {signals} signal pins")
+        report.check(facts.get("placement_faults") == "0" and facts.get("placed", "").endswith("FIRM"),
+                     f"{corner}: the block placed at {facts.get('placed')}, check_placement "
+                     f"{'clean' if facts.get('placement_faults') == '0' else 'failed'}")
+        report.check(int(facts.get("moved_budgets", -1)) == moved,
+                     f"{corner}: {facts.get('moved_budgets')} budgets moved onto the chip's ports, of {moved}")
+    for path in args.log:
+        with open(path) as handle:
+            noise = [line.rstrip() for line in handle if re.search(r"\[(WARNING|ERROR)|^Error", line)]
+        report.check(not noise, f"{path}: {len(noise)} warnings or errors while the chip read the views")
+        for line in noise[:5]:
+            report.note(line[:160])
+    for entry in args.timing:
+        corner, flow_path, chip_path = entry.split(":")
+        credit_path = flow_path.replace(f"flow_{corner}.tsv", f"credit_{corner}.tsv")
+        compare_timing(report, corner, flow_path, chip_path, credit_path, bounded_only)
+    if not args.timing:
+        print("      timing not compared: no sessions given")
+    print(f"handoff read-back: {report.failed} failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (OSError, ValueError, KeyError, IndexError) as error:
+        print(f"FAIL  {error}")
+        sys.exit(1)

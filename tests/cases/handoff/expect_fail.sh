@@ -1,0 +1,103 @@
+#!/bin/bash
+# Hand-off checks on bad views
+cd "$(dirname "$0")/../../.." || exit 2
+lef=${LEF:-build/handoff/rxbf_top/rxbf_top.lef}
+def=${DEF:-build/layout/rxbf_top/final.def}
+liberty=${LIBERTY:-build/handoff/rxbf_top/rxbf_top_slow.lib}
+sdc=${SDC:-build/handoff/rxbf_top/rxbf_top_func.sdc}
+readback=${READBACK_DIR:-build/h_views/readback}
+scratch=${SCRATCH_DIR:-build/h_views/rxbf_top}
+case_dir=${CASE_DIR:-build/cases}/handoff
+for file in "$lef" "$def" "$liberty" "$sdc" "$readback/flow_slow.tsv" "$readback/chip_slow.tsv" \
+    "$readback/credit_slow.tsv" "$readback/chip_slow.log" "$scratch/rxbf_top_func_source.tsv" \
+    "$scratch/rxbf_top_func_handoff.tsv" "$scratch/sdc_read_func.log"; do
+    if [ ! -f "$file" ]; then
+        echo "handoff case: needs $file (make views handoff-readback)"
+        exit 1
+    fi
+done
+rm -rf "$case_dir" && mkdir -p "$case_dir" || exit 2
+
+# Read back views, which must fail with the given line
+expect_fail() {
+    local name=$1 pattern=$2
+    shift 2
+    echo "handoff case: $name"
+    "$@" > "$case_dir/$name.log" 2>&1
+    local status=$?
+    grep '^FAIL' "$case_dir/$name.log"
+    if [ $status -eq 0 ] || ! grep -q -F -- "$pattern" "$case_dir/$name.log"; then
+        echo "handoff case: $name was not caught"
+        exit 1
+    fi
+}
+readback_check() {
+    python3 scripts/handoff_readback.py --lef "$1" --def "$def" --sdc "$sdc" --liberty "$2" \
+        --timing "slow:$case_dir/flow_slow.tsv:$3"
+}
+cp "$readback/flow_slow.tsv" "$readback/credit_slow.tsv" "$case_dir/"
+
+# Check that the views as built pass
+echo "handoff case: views as built"
+if ! readback_check "$lef" "$liberty" "$readback/chip_slow.tsv" > "$case_dir/good.log" 2>&1; then
+    grep '^FAIL' "$case_dir/good.log"
+    echo "handoff case: the views as built fail, so the bad cases prove nothing"
+    exit 1
+fi
+
+# Leave out one pin and move one tap of VDD by 60 um
+awk '/^  PIN irq$/ { skip = 1 } !skip { print } /^  END irq$/ { skip = 0 }' "$lef" > "$case_dir/pin_tap.lef"
+python3 - "$case_dir/pin_tap.lef" <<'PYTHON'
+import re, sys
+path = sys.argv[1]
+text = open(path).read()
+start = text.index("  PIN VDD")
+match = re.compile(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;").search(text, start)
+x0, y0, x1, y1 = (float(value) for value in match.groups())
+moved = f"RECT  {x0 + 60:.3f} {y0} {x1 + 60:.3f} {y1} ;"
+open(path, "w").write(text[:match.start()] + moved + text[match.end():])
+PYTHON
+expect_fail missing_pin "(1 missing, 0 extra)" \
+    readback_check "$case_dir/pin_tap.lef" "$liberty" "$readback/chip_slow.tsv"
+expect_fail moved_tap "FAIL  VDD taps in the LEF are the DEF's boxes" \
+    readback_check "$case_dir/pin_tap.lef" "$liberty" "$readback/chip_slow.tsv"
+
+# Obstruct all of Metal3, pins and all
+awk '{ print } /^    LAYER Metal3 ;$/ && !done { print "     RECT  0 0 4581.6 1527.12 ;"; done = 1 }' "$lef" \
+    > "$case_dir/covered.lef"
+expect_fail covered_pins "signal pin shapes lie under an obstruction" \
+    readback_check "$case_dir/covered.lef" "$liberty" "$readback/chip_slow.tsv"
+
+# Rename one pin of the timing view, and cut another view short
+sed 's/pin("irq")/pin("irq_n")/' "$liberty" > "$case_dir/renamed.lib"
+expect_fail renamed_pin "(1 missing, 1 extra)" readback_check "$lef" "$case_dir/renamed.lib" "$readback/chip_slow.tsv"
+head -c 200000 "$liberty" > "$case_dir/cut.lib"
+expect_fail cut_liberty "FAIL  Liberty: " readback_check "$lef" "$case_dir/cut.lib" "$readback/chip_slow.tsv"
+
+# Give the model 0.2 ns more setup slack on one input, and spoil one figure
+awk -F'\t' -v OFS='\t' '$1 == "adc_data[0]" && $4 == "setup" { $5 += 0.2 } { print }' "$readback/chip_slow.tsv" \
+    > "$case_dir/optimistic.tsv"
+expect_fail optimistic_model "1 over 0.05 ns" readback_check "$lef" "$liberty" "$case_dir/optimistic.tsv"
+awk -F'\t' -v OFS='\t' '$1 == "adc_data[0]" && $4 == "hold" { $5 = "0.2x" } { print }' "$readback/chip_slow.tsv" \
+    > "$case_dir/spoiled.tsv"
+expect_fail spoiled_slack "could not convert" readback_check "$lef" "$liberty" "$case_dir/spoiled.tsv"
+
+# Warn while the chip reads the views
+{ cat "$readback/chip_slow.log"; echo "[WARNING ORD-0000] a warning of the reader"; } > "$case_dir/chip_slow.log"
+expect_fail chip_warning "1 warnings or errors while the chip read the views" \
+    python3 scripts/handoff_readback.py --lef "$lef" --def "$def" --sdc "$sdc" --liberty "$liberty" \
+    --log "$case_dir/chip_slow.log"
+
+# Hand off an SDC that reads another file, and a reading with one port slack changed
+sdc_check() {
+    python3 scripts/handoff_sdc_check.py --sdc "$1" --log "$scratch/sdc_read_func.log" \
+        --source "$scratch/rxbf_top_func_source.tsv" --handoff "$2"
+}
+{ cat "$sdc"; echo "source clock_arrival.tcl"; } > "$case_dir/sources.sdc"
+expect_fail sdc_source "1 line reads another file" \
+    sdc_check "$case_dir/sources.sdc" "$scratch/rxbf_top_func_handoff.tsv"
+awk -F'\t' -v OFS='\t' '$1 == "irq" && $3 == "slow" && $4 == "setup" { $5 -= 0.01 } { print }' \
+    "$scratch/rxbf_top_func_handoff.tsv" > "$case_dir/changed_handoff.tsv"
+expect_fail sdc_slack "1 differ" sdc_check "$sdc" "$case_dir/changed_handoff.tsv"
+
+echo "handoff case: every bad input failed as expected"
