@@ -430,7 +430,12 @@ long and few of its gcells hold many pins, while Metal3 and Metal5 carry all tha
 The placer reads the same reserves and makes room for the routes. A route stage stops before detailed routing if more
 than 100 gcells exceed their capacity or the slack at global routing is below -0.2 ns. Antennas are repaired with
 diodes and a margin of 30%, and the rows are filled with filler cells alone, because the kit's decap cells break rule
-M1.b. Timing and hold are repaired again on the extracted routes.
+M1.b.
+
+The ECO stage then repairs timing and hold on the extracted routes of the routed database. It takes the fill out,
+repairs, reroutes the nets it changed, lays the fill again and saves ``eco.odb``. It writes ``eco_changes.rpt`` with
+the cells added, removed, resized and moved and the nets rerouted, against ``route.odb``, fill left out. A later fix
+goes through the same stage.
 
 The partition's abstract gives the antenna gate and diffusion areas behind each pin, so the top's antenna repair judges
 the nets across the partitions' edges.
@@ -504,13 +509,16 @@ level's folder under ``build/layout``. Every stage sets its thread count from ``
      - ``cts``, with the trees, the SRAMs clocked early, and setup and hold repaired
    * - Routing
      - ``flow/LEVEL/route.tcl``
-     - ``route``, after global routing, antenna repair, detailed routing, repair on the extracted routes and fill
+     - ``route``, after global routing, antenna repair, detailed routing and fill
+   * - ECO
+     - ``flow/LEVEL/eco.tcl``
+     - ``eco``, after the repair on the extracted routes, and ``eco_changes.rpt``; at the top, the clock windows
    * - Final
      - ``flow/LEVEL/final.tcl``
      - ``final``, the netlist ``final.v`` and the parasitics ``final.spef``
    * - Views
      - ``flow/partition/abstract.tcl``
-     - ``rxbf_partition.lef``, and with ``CORNER`` set, ``rxbf_partition_CORNER.lib``, from the routed partition
+     - ``rxbf_partition.lef``, and with ``CORNER`` set, ``rxbf_partition_CORNER.lib``, from the final partition
    * - GDS
      - ``flow/common/merge_gds.py`` in KLayout
      - ``final.gds``, from the final DEF and the kit's cell and SRAM layouts, and at the top the partition's GDS
@@ -518,8 +526,8 @@ level's folder under ``build/layout``. Every stage sets its thread count from ``
      - ``flow/common/picture.tcl`` in OpenROAD
      - ``doc/images/LEVEL.png``
 
-The stages run with ``make place``, ``make cts``, ``make route``, ``make final``, ``make gds`` and ``make images``, each
-for both levels, or with ``-partition`` and ``-top`` for one. Each of the place, clock tree, routing and final stages
+The stages run with ``make place``, ``make cts``, ``make route``, ``make eco``, ``make final``, ``make gds`` and ``make images``, each
+for both levels, or with ``-partition`` and ``-top`` for one. Each of the place, clock tree, routing, ECO and final stages
 also writes ``STAGE_checks.rpt``, one item a line (slack, TNS and failing endpoints at each corner, clock arrivals,
 unconstrained endpoints, constraints that match nothing, illegal macros, open supply pins, grid faults, and after routing
 unrouted nets, wiring faults, router violations and antennas), and ``STAGE_timing.rpt`` with the worst paths. The

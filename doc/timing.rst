@@ -235,11 +235,13 @@ repairs after the hanging added up to 0.08 ns and routing up to 0.12 ns.
      - 0.516
      - 0.207
 
-The route stage measures the same items again on the extracted routes and stops when one leaves its flat limit (a
+The ECO stage measures the same items again on the extracted routes and stops when one leaves its flat limit (a
 lead above 0 and at most 0.6 ns, a pair within 0.3 ns, the top's own register skew within 0.7 ns), so that a flow change
 that breaks them stops the layout where CI runs it, not only the flat checks of ``make signoff``. On run
-2026-12-23-both-route-365a25d the route stage gave the same leads and pairs as the flat checks, and 0.503 ns of skew
-over the top's own registers at slow. The flow gate reads these lines as ``rxbf_top route ...``.
+2026-12-23-both-route-365a25d the route stage, which then held the repair, gave the same leads and pairs as the flat
+checks, and 0.503 ns of skew over the top's own registers at slow. On run 2026-12-24-eco-stage-4103ec5 the ECO stage
+gave leads of 0.320 to 0.458 ns at slow and 0.124 to 0.213 ns at fast, pairs of 0.121 and 0.054 ns, and 0.611 and
+0.237 ns of skew, and the flat checks the same pairs and skew. The flow gate reads these lines as ``rxbf_top eco ...``.
 
 ``make check-cts-gate`` runs the stage on the placed top with ``SRAM_CLOCK_OFFSET=1.5``, which replaces the planned
 offset for that run. It passes only if the stage fails, all four table SRAMs fail their lead at slow, and the flow gate

@@ -1,32 +1,32 @@
 name,figure,value
 rxbf_partition,bench_latency_cycles,34
 rxbf_partition,bench_sample_cycles,5
-rxbf_partition,cell_area_um2,556832
+rxbf_partition,cell_area_um2,556881
 rxbf_partition,core_area_um2,1.39931e+06
 rxbf_partition,die_area_um2,1.41252e+06
 rxbf_partition,excepted_endpoints,9064
 rxbf_partition,exceptions,5
-rxbf_partition,hold_slack_ns,0.103167
+rxbf_partition,hold_slack_ns,0.093743
 rxbf_partition,max_delays_ns,3.333
 rxbf_partition,period_ns,6.666
-rxbf_partition,power_mw,38.844
-rxbf_partition,setup_slack_ns,0.342326
+rxbf_partition,power_mw,38.8637
+rxbf_partition,setup_slack_ns,0.342633
 rxbf_partition,synth_cells,27246
 rxbf_partition,timed_endpoints,23940
-rxbf_partition,wire_length_um,1.76475e+06
+rxbf_partition,wire_length_um,1.76443e+06
 rxbf_top,bench_latency_cycles,34
 rxbf_top,bench_sample_cycles,5
-rxbf_top,cell_area_um2,194065
+rxbf_top,cell_area_um2,195904
 rxbf_top,core_area_um2,6.90415e+06
 rxbf_top,die_area_um2,6.99665e+06
 rxbf_top,die_aspect,3.00016
 rxbf_top,excepted_endpoints,4386
 rxbf_top,exceptions,15
-rxbf_top,hold_slack_ns,0.126688
+rxbf_top,hold_slack_ns,0.110349
 rxbf_top,max_delays_ns,96.666
 rxbf_top,period_ns,6.666
-rxbf_top,power_mw,172.503
-rxbf_top,setup_slack_ns,0.578676
+rxbf_top,power_mw,171.625
+rxbf_top,setup_slack_ns,0.348266
 rxbf_top,synth_cells,5219
 rxbf_top,timed_endpoints,12436
-rxbf_top,wire_length_um,1.44665e+06
+rxbf_top,wire_length_um,1.45345e+06
