@@ -297,6 +297,51 @@ that decided something.
      - 0
      - 556,832 / 194,065
      - `Whole sign-off from a clean checkout <2026-12-23-make-signoff-0f6aed2.rst>`_
+   * - 2026-12-24-eco-stage-4103ec5, partition
+     - ECO
+     - 0.249
+     - 0
+     - 0.099
+     - 20
+     - 0
+     - 556,881
+     - `ECO stage and the release layouts <2026-12-24-eco-stage-4103ec5.rst>`_
+   * - 2026-12-24-eco-stage-4103ec5, top
+     - ECO
+     - 0.307
+     - 0
+     - 0.113
+     - 86
+     - 0
+     - 195,904
+     - same
+   * - 2026-12-24-partition-signoff-4103ec5
+     - sign-off, SIGNOFF PASS
+     - 0.343
+     - 0
+     - 0.094
+     -
+     - 0
+     - 556,881
+     - same
+   * - 2026-12-24-top-signoff-4103ec5
+     - sign-off, SIGNOFF PASS
+     - 0.348
+     - 0
+     - 0.110
+     -
+     - 0
+     - 195,904
+     - same
+   * - 2026-12-24-handoff-readback (layouts of 4103ec5)
+     - hand-off views read back
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Hand-off views and their read-back <2026-12-24-handoff-readback.rst>`_
 
 The stopped runs ended at the global route's judge, which stops a stage before detailed routing when more than 100
 gcells exceed their capacity or the slack is below -0.2 ns. Their WNS and hold are those of the global routes.
