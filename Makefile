@@ -266,6 +266,13 @@ hierarchy-drop:
 check-hierarchy-drop:
 	CASE_DIR=build/cases tests/cases/hierarchy_drop/expect_fail.sh
 
+# Current of each of the top's taps from its sign-off run, and its bad inputs
+.PHONY: tap-currents check-tap-currents
+tap-currents:
+	python3 scripts/tap_currents.py $(SIGNOFF_DIR)/rxbf_top
+check-tap-currents:
+	CASE_DIR=build/cases tests/cases/tap_currents/expect_fail.sh
+
 # Power scripts, each seen to fail on its bad input
 .PHONY: check-power
 check-power:
@@ -291,7 +298,8 @@ include handoff.mk
 # Every level to GDS, the whole sign-off run of each level (partition first, since the top needs its verdict), and the
 # project's own checks of what sign-off does not measure
 PROJECT_CHECKS := scan-shift xcheck flat-timing clock-skew check-flat-timing check-clock-skew check-floorplan check-cts-gate \
-    check-power timer-correlation check-timer-correlation hierarchy-drop check-hierarchy-drop handoff-readback check-handoff
+    check-power timer-correlation check-timer-correlation hierarchy-drop check-hierarchy-drop tap-currents check-tap-currents \
+    handoff-readback check-handoff
 signoff: gds views
 	$(signoff_run) signoff/rxbf_partition.toml --out $(SIGNOFF_DIR)/rxbf_partition
 	$(signoff_run) signoff/rxbf_top.toml --out $(SIGNOFF_DIR)/rxbf_top
@@ -304,7 +312,7 @@ signoff: gds views
 # pinned, so that run times compare between runs.
 CI_THREADS := 8
 CI_STEPS := lint synth validate bench final flow-gate check-cts-gate equiv scan-shift xcheck early check-floorplan \
-    check-power check-hierarchy-drop
+    check-power check-hierarchy-drop check-tap-currents
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -1,0 +1,430 @@
+Proustite-RXBF integration
+==========================
+
+Proustite-RXBF reaches your chip as one hard block, ``rxbf_top``, in IHP SG13G2. It holds four copies of the hardened
+partition ``rxbf_partition``, the four table SRAMs and the top's own logic, and runs from one 1.2 V supply (``VDD`` and
+``VSS``). This guide gives what you need to place the block, feed it, clock it, time its ports, test it and read its
+views, and how a functional change is taken once it is frozen. Its ports and registers are described in
+*Proustite-RXBF interface*.
+
+Layout, timing and drop figures come from the sign-off runs 2026-12-24-top-signoff-4103ec5 and
+2026-12-24-partition-signoff-4103ec5 (both SIGNOFF PASS) on the release layouts, built by the flow of commit 4103ec5,
+and from ``make clock-skew`` on the same layouts. Power,
+currents and static drop rest on the typical corner alone and are marked as estimates.
+
+Outline and pins
+----------------
+
+The die is 4581.60 x 1527.12 um (6.997 mm2) with its origin (0, 0) at the lower left corner, and the core lies 7.68 um
+in from the west and east edges and 7.56 um from the north and south edges. The block was signed off unturned (R0), and
+the sides below are those of R0.
+
+Every signal pin is a rectangle 0.20 um wide that reaches 0.72 um into the die from its edge. Pins lie on the routing
+tracks (0.42 um apart across the rows, 0.48 um along them), at least two tracks apart on their own layer, and are
+gathered by interface rather than spread evenly. The counts and pitches below are read from the ``PINS`` section of
+``build/layout/rxbf_top/final.def``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Layer
+     - Pins
+     - Span (um)
+     - Least pitch (um)
+     - Ports
+   * - West
+     - Metal3
+     - 226
+     - y = 655.62 to 1390.62
+     - 0.84
+     - ``adc_data``, ``adc_valid``, ``adc_line_start``
+   * - East
+     - Metal3
+     - 25
+     - y = 318.78 to 424.62
+     - 0.84
+     - ``beam_data``, ``beam_valid``
+   * - North
+     - Metal2
+     - 115
+     - x = 23.52 to 4558.56
+     - 0.96
+     - all others: clocks, resets, AXI4-Lite, JTAG, test and scan, ``irq``
+   * - North
+     - Metal4
+     - 59
+     - x = 23.52 to 4558.56
+     - 0.96
+     - as above; a Metal4 pin may share its x with a Metal2 pin
+
+The south edge has no pins. On the north edge ``clk`` enters at x = 2291.04 um, ``axi_aclk`` at 2465.76 um and ``tck``
+at 2599.20 um. Most AXI4-Lite pins gather between x = 2380 and 2560 um, while ``scan_in``, ``scan_out`` and some
+address bits spread over the whole edge. The supply pins are the taps of *Power taps*.
+
+Routing over the block
+----------------------
+
+The block uses every layer up to TopMetal1 for signals and supplies over its whole outline, and TopMetal2 for supply
+straps only (the top's sign-off routing limits and the flow's ``top_signal_layers``). Your chip must place no wire, via
+or fill of its own inside the outline, except the TopMetal2 connections that feed the taps.
+
+.. list-table:: Layers inside the outline, signal wire from run 2026-12-24-top-signoff-4103ec5
+   :header-rows: 1
+
+   * - Layer
+     - Signals
+     - Supplies
+   * - Metal1
+     - cell wiring
+     - rails of 0.44 um on every row
+   * - Metal2, Metal3, Metal4
+     - 135.5, 495.1 and 168.1 mm
+     - the SRAMs' supply pins on Metal4
+   * - Metal5
+     - 627.9 mm, mostly in the north strip and in the band over each partition's SRAM 0
+     - straps of 2.0 um at a 12.0 um pitch over every SRAM
+   * - TopMetal1
+     - 26.9 mm
+     - north-south straps of 4.0 um at a 74.40 um pitch, centred at x = 22.62 + 74.40 k um (``VDD``) and
+       59.82 + 74.40 k um (``VSS``), and each partition's own 6.0 um straps between them
+   * - TopMetal2
+     - none
+     - east-west straps of 10.0 um, centred at y = 22.56 + 60 k um (``VDD``, x = 20.62 to 4563.02 um) and
+       y = 52.56 + 60 k um (``VSS``, x = 57.82 to 4525.82 um), k = 0 to 24: a strap every 30 um, 20 um apart
+
+Power taps
+----------
+
+Each rail is fed at six taps, which are the block's supply pins: squares of 10 x 10 um on TopMetal2, on the northmost
+and the southmost strap of the rail, at 1/6, 1/2 and 5/6 of the die width. The sign-off takes them as ideal sources and
+solves the static drop of each rail at the power of the testbench's workload, the design's power virus, which is
+171.62 mW for the whole block (an estimate, from the typical corner without glitches). Because the static drop is
+linear in the load, the currents and the drop at 1.25 times the workload are exactly 1.25 times those at the workload.
+
+.. table:: Current of each tap, run 2026-12-24-top-signoff-4103ec5 (estimate)
+
+   ====  ==========  ==================  ==================  =============  ===============  ======
+   Rail  Tap         x (um)              y (um)              Workload (mA)  1.25 times (mA)  Share
+   ====  ==========  ==================  ==================  =============  ===============  ======
+   VDD   north, 1/6  758.60 to 768.60    1457.56 to 1467.56  22.06          27.57            15.4%
+   VDD   north, 1/2  2285.80 to 2295.80  1457.56 to 1467.56  20.88          26.10            14.6%
+   VDD   north, 5/6  3813.00 to 3823.00  1457.56 to 1467.56  20.20          25.25            14.1%
+   VDD   south, 1/6  758.60 to 768.60    17.56 to 27.56      27.25          34.06            19.1%
+   VDD   south, 1/2  2285.80 to 2295.80  17.56 to 27.56      26.48          33.10            18.5%
+   VDD   south, 5/6  3813.00 to 3823.00  17.56 to 27.56      26.15          32.68            18.3%
+   VDD   all 6                                               143.01         178.76           100.0%
+   VSS   north, 1/6  758.60 to 768.60    1487.56 to 1497.56  20.45          25.56            14.3%
+   VSS   north, 1/2  2285.80 to 2295.80  1487.56 to 1497.56  20.75          25.94            14.5%
+   VSS   north, 5/6  3813.00 to 3823.00  1487.56 to 1497.56  19.24          24.05            13.4%
+   VSS   south, 1/6  758.60 to 768.60    47.56 to 57.56      27.48          34.35            19.2%
+   VSS   south, 1/2  2285.80 to 2295.80  47.56 to 57.56      28.05          35.06            19.6%
+   VSS   south, 5/6  3813.00 to 3823.00  47.56 to 57.56      27.07          33.84            18.9%
+   VSS   all 6                                               143.03         178.79           100.0%
+   ====  ==========  ==================  ==================  =============  ===============  ======
+
+The table is the output of ``python3 scripts/tap_currents.py build/signoff/rxbf_top --rst``. The script matches each
+pin box of the DEF that the run read to the nodes of the solved grid, adds the current of every segment that leaves the
+tap, and checks that the six taps carry the rail's whole current (143.02 mA, the workload's power over 1.2 V). It fails
+when a file, a column or a tap is missing or when the taps fall short of the rail's current, and
+``tests/cases/tap_currents/expect_fail.sh`` shows it failing on each of these.
+
+The northmost strap is ``VSS`` and the southmost ``VDD``, so the ``VSS`` taps of the north strap and the ``VDD``
+taps of the south strap face their edge directly. The ``VDD`` taps of the north strap and the ``VSS`` taps of the south
+strap lie behind a strap of the other rail, and TopMetal2 is the top metal, so your feed reaches them along the free
+20 um channel beside their strap, from the west or east edge. The read-back of the abstract found a free TopMetal2 path
+at least 2 um wide from each of the twelve taps to the edge (run 2026-12-24-handoff-readback). The sign-off solved the
+block with ideal sources at the six taps of each rail. The resistance of your feed, in those channels too, is part of
+your chip's own drop, and a feed at other points than the taps (the ends of the straps, say) needs the block's drop
+solved again with those points as its sources.
+
+Drop budget
+~~~~~~~~~~~
+
+A rail may drop 2% of the supply (24 mV) at 1.25 times the peak power, counted from the taps. Your chip's own grid,
+package and supply, up to the taps, come on top of these 2%. The top takes 1.4% and the partition 0.6%, and each
+level's sign-off limits judge the drop at the workload's own power, that is the share divided by 1.25.
+
+.. list-table:: Drop of each level, runs 2026-12-24-top-signoff-4103ec5 and 2026-12-24-partition-signoff-4103ec5 (estimate)
+   :header-rows: 1
+
+   * - Level
+     - Share at 1.25 times
+     - Limit at the workload (``ir_drop_pct``)
+     - At the workload, ``VDD`` / ``VSS``
+   * - Top, from the taps to its cells and the partitions' pins
+     - 1.4%
+     - 1.12%
+     - 6.29 / 6.15 mV (0.524% / 0.512%)
+   * - Partition, from its pins to its cells
+     - 0.6%
+     - 0.48%
+     - 0.58 / 0.675 mV (0.048% / 0.056%)
+
+A partition cell sees the top's drop to its partition plus the partition's own. ``make hierarchy-drop`` adds the top's
+worst drop to the partition's worst, which bounds any cell of any partition, and judges the sum at 1.25 times against
+2%. On these runs it gives 8.59 mV (0.716%) on ``VDD`` and 8.53 mV (0.711%) on ``VSS``, both PASS. At the node where
+the top's solver joins ``u_part0``, the partitions' worst, the top drops 4.39 and 4.42 mV at the workload.
+
+Clocks
+------
+
+.. table:: Insertion delay, mean of the early and late arrival at the registers after the edge at the pin (ns)
+
+   ============  ===================  ==============  ==============  ==============================================
+   Clock         Registers            Slow            Fast            Run
+   ============  ===================  ==============  ==============  ==============================================
+   ``clk``       the top's own 1,380  4.673           1.961           run 2026-12-24-top-signoff-4103ec5
+   ``clk``       all 19,348, flat     4.422 to 5.033  1.817 to 2.054  ``make clock-skew``, layouts of commit 4103ec5
+   ``axi_aclk``  the top's own 92     4.829           2.047           run 2026-12-24-top-signoff-4103ec5
+   ``tck``       the top's own 146    0.535           0.221           run 2026-12-24-top-signoff-4103ec5
+   ============  ===================  ==============  ==============  ==============================================
+
+``clk`` runs at 150 MHz, ``axi_aclk`` at 75 MHz and ``tck`` at up to 20 MHz. Flat, the means of the four partition
+copies lie at 4.560 to 4.694 ns at slow and 1.922 to 1.963 ns at fast. The sign-off gives the top's
+``clock_latency_ns`` as 4.829 ns and its ``clock_skew_ns`` as 0.628 ns, and the flat register skew is 0.611 ns at slow
+and 0.237 ns at fast, against a limit of 0.7 ns.
+
+``clk`` and ``axi_aclk`` must come from one source with their rising edges aligned, and ``tck`` is asynchronous to both.
+The block's constraints create both clocks at their pins with no source latency and time the paths between them as
+synchronous. Its layout balances the ``axi_aclk`` tree to the ``clk`` registers that it exchanges data with and holds
+every such register pair within 0.3 ns (*Proustite-RXBF timing*, sections *Clock trees* and *Clock windows*). A skew
+between the two pins widens the pairs of one direction by its full amount, so it must fit in what the layout leaves of
+those 0.3 ns, and in the slack of the paths between the two clocks:
+
+.. table:: Room for skew between the ``clk`` and ``axi_aclk`` pins (ns)
+
+   ========================================================  =====  =====  ===========================================
+   Figure                                                    Slow   Fast   Run
+   ========================================================  =====  =====  ===========================================
+   Worst of the 246 register pairs                           0.121  0.054  the ECO stage's clock windows, run
+                                                                           2026-12-24-eco-stage-4103ec5, and flat timing
+   Room left of 0.3 ns, either way                           0.179  0.246
+   Hold slack, ``clk`` to ``axi_aclk``, bounds a late one    0.578  0.155  run 2026-12-24-top-signoff-4103ec5, endpoint
+                                                                           table of ``func``
+   Hold slack, ``axi_aclk`` to ``clk``, bounds an early one  0.941  0.351  same
+   ========================================================  =====  =====  ===========================================
+
+You must therefore deliver the rising edges of ``clk`` and ``axi_aclk`` to the block's pins within 0.15 ns of each
+other, at every corner and in both modes (0.155 ns for a late ``axi_aclk`` and 0.179 ns for an early one, rounded down).
+The hold slacks are those of endpoints whose worst path crosses between the clocks, so a crossing path to an endpoint
+whose worst path is another one is not counted (the top's worst hold slack at fast is 0.110 ns). ``tck`` has no skew
+requirement.
+
+Port budgets
+------------
+
+Every port budget is the chip's share of the period, counted from the mean clock arrival at the block's own registers
+(*Clocks*), not from the clock pin. An input delay is the time after that arrival by which the input must be stable at
+the pin, and an output delay is the time that your chip needs after the pin before the next edge. Every minimum delay
+is 0, so each side keeps its own hold margin. The registers behind the ports lie within 0.336 ns (``clk``), 0.005 ns
+(``axi_aclk``) and 0.010 ns (``tck``) of their mean at slow (sign-off ``clocks``), and the budgets already hold that.
+
+.. list-table:: Port budgets of ``rxbf_top`` in both modes (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``adc_valid``, ``adc_data``, ``adc_line_start``
+     - ``clk``
+     - 3.0
+     -
+   * - ``beam_valid``, ``beam_data``, ``irq``
+     - ``clk``
+     -
+     - 2.7
+   * - ``s_axi_*``, and ``axi_aresetn`` in ``func``
+     - ``axi_aclk``
+     - 6.7
+     - 6.7
+   * - ``tms``, ``tdi``
+     - ``tck``, falling edge
+     - 10.0
+     -
+   * - ``tdo``
+     - ``tck``
+     -
+     - 10.0
+   * - ``scan_in[k]``, ``scan_out[k]``
+     - that of chain k (*Scan*)
+     - 3.0
+     - 2.7
+
+In ``func`` the periods are 6.666 ns (``clk``), 13.332 ns (``axi_aclk``) and 50 ns (``tck``), and in ``shift`` every
+clock runs at 40 ns. Clock uncertainty is 0.2 ns for setup and 0.05 ns for hold, with derates of 0.95 and 1.05 on cell
+and net delays. The other inputs are not timed against a clock:
+
+===============  ==========================================================  ================================
+Port             ``func``                                                    ``shift``
+===============  ==========================================================  ================================
+``rst_n``        at most 6.666 ns from the pin, no hold check                at most 40 ns, no hold check
+``trst_n``       at most 50 ns, no hold check                                at most 40 ns, no hold check
+``axi_aresetn``  as ``s_axi_*``                                              at most 40 ns, no removal check
+``scan_en``      at most 6.666 ns, no hold check, and static in operation    held at 1
+``test_mode``    held at 0                                                   held at 1
+===============  ==========================================================  ================================
+
+Every input, clock pins included, is timed as driven by ``sg13g2_buf_4``, and every output with a load of 10 fF. Drive
+each input at least as strongly, and keep each output's load, wire included, at or under 10 fF, which calls for a
+buffer close to the pin. These figures stand in the top's sign-off limits (``[[timing.port]]``) and in
+``constraints/rxbf_top_func.sdc`` and ``constraints/rxbf_top_shift.sdc``, which reference each budget to the register
+clock pin nearest the mean arrival (``at_mean_arrival``, a procedure of the sign-off command). The hand-off SDC of each mode names that
+register's clock pin outright as each budget's ``-reference_pin``, so your timer needs no such procedure when it times
+the block flat with its netlist and SPEF.
+
+.. list-table:: Resets, from *Proustite-RXBF interface*, section *Clocks and resets*
+   :header-rows: 1
+
+   * - Reset
+     - Assertion and release
+     - Minimum length
+   * - ``rst_n``
+     - asserted asynchronously, released through a synchronizer on ``clk``
+     - 4 ``clk`` cycles
+   * - ``axi_aresetn``
+     - clears the slave's outputs at once, acts on the core and is released on ``axi_aclk`` edges
+     - 4 ``axi_aclk`` cycles
+   * - ``trst_n``
+     - asserted asynchronously, released through a synchronizer on ``tck``
+     - 4 ``tck`` cycles, or any length while ``tck`` is stopped
+
+Every clock must run while its own reset is asserted.
+
+Scan
+----
+
+Every flop is a scan flop, in 21 chains of one clock each, and chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
+Chains 0 to 15 are the partitions' (4k to 4k+3 in partition k) and 16 to 20 the top's own. The lengths are those of the
+chain reports that the layout writes (``build/layout/LEVEL/scan_chains.rpt``).
+
+========  ============  =========  ============
+Chains    Clock         Flops      Shift cycles
+========  ============  =========  ============
+0 to 15   ``clk``       1123 each  1123
+16 to 18  ``clk``       460 each   460
+19        ``axi_aclk``  92         92
+20        ``tck``       146        145
+========  ============  =========  ============
+
+To shift, hold ``test_mode`` and ``scan_en`` at 1 and the three resets released, and run ``clk``, ``axi_aclk`` and
+``tck`` from one 25 MHz source. ``test_mode`` bypasses the reset synchronizers and enables every clock gate. Drive
+``scan_in`` after a rising edge and strobe ``scan_out`` before the next one. Chain 20 needs one cycle less than it has
+flops, because the TAP's ``tdo`` flop takes the falling edge of ``tck`` and leads the chain. A load of the longest
+chains takes 1123 cycles (44.9 us). In functional operation hold ``test_mode`` and ``scan_en`` at 0.
+*Proustite-RXBF test* describes how the chains are stitched and shifted in simulation.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of each level into ``build/handoff/LEVEL/`` with a ``MANIFEST.txt`` of each file's
+checksum and source, and ``make signoff`` writes them as well. You need those of ``rxbf_top``. Those of
+``rxbf_partition`` serve a hierarchical reading of the top, such as flat timing, which links the partition's netlist
+once and reads its parasitics once for each copy. Every view is written from the release layouts that the runs
+2026-12-24-partition-signoff-4103ec5 and 2026-12-24-top-signoff-4103ec5 judged, and none is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Built from
+     - Checked by
+   * - Layout
+     - ``LEVEL.gds``
+     - The final DEF, merged in KLayout with the kit's cell and SRAM layouts and, at the top, the partition's GDS
+     - Sign-off ``drc`` and ``lvs``
+   * - Abstract
+     - ``LEVEL.lef``
+     - The final database. The top's has 425 signal pins on Metal2 to Metal4 and the six taps of each rail as ``VDD``
+       (``USE POWER``) and ``VSS`` (``USE GROUND``). Metal1 to Metal5 are obstructed whole, less a window around
+       each pin, and TopMetal1 and TopMetal2 only under their shapes
+     - ``make handoff-readback``
+   * - Timing
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - The final database with extracted parasitics, one corner a session, from the functional constraints without
+       input drivers: slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V, -40 C)
+     - ``make handoff-readback``. An abstract model, so figures timed through it are estimates
+   * - Netlist for simulation and equivalence
+     - ``LEVEL.v``
+     - The final netlist without fill cells and antenna diodes (11,108 cells at the top)
+     - Sign-off ``equiv``, ``rtl`` and ``gatesim`` judge the same netlist with fill
+   * - Netlist for LVS
+     - ``LEVEL_lvs.v``
+     - The final netlist with every cell and the supply pins (58,706 cells at the top)
+     - Sign-off ``lvs`` judges the layout against the same cells
+   * - Parasitics
+     - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - The flow's extraction of the final layout with the kit's rules, capacitance times 1.12 at slow (maximum RC),
+       1.0 at typ and 0.88 at fast (minimum RC), the sign-off's factors
+     - Read back without a warning. The flow's timer agrees with the sign-off's within 2% of the period on the 20
+       worst endpoints (*Proustite-RXBF timing*, section *Timer correlation*)
+   * - Constraints
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - The project's constraints applied to the final layout and written out resolved, with each exception's reason
+       kept as a comment. They source nothing
+     - Read back without a warning, with the same port slacks as the project's constraints
+
+``make handoff-readback`` reads the top's abstract and Liberty as you would. One session loads only the technology,
+cell and top abstracts, places ``rxbf_top`` as a macro in a chip netlist, checks the placement and times the block
+through its Liberty with the hand-off budgets moved onto the chip's ports. Another loads the full top layout. The
+abstract matched the final DEF in size, pins, layers and taps, and the Liberty matched the abstract at every corner.
+Inputs agreed within 0.018 ns. Outputs read up to 0.49 ns worse through the model at slow, by the clock reconvergence
+credit that the full layout gives each output path against its reference register and that a model can't carry.
+Timed through the model, 21 to 35 AXI4-Lite outputs therefore show a hold slack slightly below zero (-0.059 ns at
+worst, at fast), where the full layout has at least 0.13 ns. ``rst_n``, ``scan_en`` and ``trst_n``, which are bounded
+by maximum delays alone, read too well through the model by about the clock insertion, so judge them by flat timing
+with the netlist, SPEF and SDC. Run 2026-12-24-handoff-readback gives the figures, and ``make check-handoff`` shows the
+checks failing on bad views.
+
+Functional changes
+------------------
+
+Once the block is frozen, a functional change is taken as an ECO on the released layout. The frozen design's RTL and
+layout scripts stay as they are, so that ``make`` still rebuilds the released database from them. The change comes as
+a patch in ``eco/``, which ``make`` applies to a copy of the repository, and the copy is built and signed off by targets
+of its own.
+
+In the copy, the edit goes into the flow's ECO stage (``flow/LEVEL/eco.tcl``). The stage reads the routed database,
+takes the fill out, makes its changes and repairs timing and hold on the extracted routes, reroutes the nets it changed,
+lays the fill again and writes ``eco.odb``, from which the final stage and the views are written. It also writes
+``eco_changes.rpt`` with the cells added, removed, resized and moved and the nets rerouted, fill left out. The block has
+no spare cells, so a functional change adds cells and cannot be made in metal alone.
+
+The ECO has its own sign-off configuration. It includes the same ``signoff/LEVEL.limits.toml``, so its limits are those
+of the release, and its ``equiv`` and ``rtl`` checks compare the ECO's netlist with the patched RTL and its synthesis. A
+``[frozen]`` table compares its final layout with the released one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Value
+   * - ``start``
+     - The released final database (``.odb`` or ``.def``)
+   * - ``keep``
+     - What must not change: ``ports``, ``pins``, ``pin_order`` and ``outline`` for your chip's sake, and where the
+       change allows, ``placement`` (no released cell moved or removed) and ``clock_tree``
+   * - ``layers``
+     - The layers on which wires, vias and fill may change
+   * - ``except``
+     - Names excused from ``keep``, as the check prints them, each with a reason
+
+The run reports ``cells_added``, ``cells_removed``, ``cells_resized``, ``cells_moved`` and ``nets_rerouted``.
+
+What is not covered
+-------------------
+
+- The drop is static, at the typical corner's power without glitches, with ideal sources at the six taps. Dynamic drop,
+  decoupling, current density and the path from your supply to the taps are not analysed.
+- Metal density was not checked by the sign-off's DRC, and the block holds no metal fill. If your density rules need
+  fill inside the outline, the block must be extracted and timed again with it.
+- The room for skew between ``clk`` and ``axi_aclk`` rests on the flow's timer for the pairs and on the sign-off's
+  endpoint table for the slacks. No run has timed the block with a skew at its pins.
+- The top's abstract and Liberty were read back in the flow's own timer and placer, not in a chip router. The
+  partition's abstract obstructs Metal2 to Metal4 whole, over its own pins, which the top's router reaches but a
+  stricter one would not. The GDS and the LVS netlist were not run through DRC or LVS outside the sign-off, and the
+  SPEF was not compared with the sign-off's own extraction.
+- The timing views are of the functional mode only, and leave out the bounds on the ``tck`` to ``clk`` crossings.
+- No test patterns for faults have been generated, and no capture cycle has been simulated (*Proustite-RXBF test*).
