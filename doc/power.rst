@@ -10,6 +10,51 @@ The static drop is signed off at 1.25 times the greater of two powers: the power
 the design's power virus, and the power of shifting the scan chains. This guide defines both, gives their figures for
 each level, ranks them, and shows where the drop was worst and how the grid and the placement clear it.
 
+Power and drop at hand-off
+--------------------------
+
+The table gives each level's power and drop on the release layouts (the flow of commit 4103ec5). Workload power and
+drop come from the sign-off runs 2026-12-24-partition-signoff-4103ec5 and 2026-12-24-top-signoff-4103ec5, shift power
+from the shift run of *Shift power* on the same layouts. The top's figures are the whole block's, its four partitions
+included. All of them rest on the typical corner without glitches, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Workload (mW)
+     - Worst shift window (mW)
+     - Shift over workload
+     - Drop at the workload, ``VDD`` / ``VSS`` (mV)
+     - Drop at 1.25 times against its share
+   * - Partition, each copy
+     - 38.86
+     - 18.00
+     - 0.463
+     - 0.58 / 0.68
+     - 0.070% of 0.6%
+   * - Top's own logic and table SRAMs
+     - 16.17
+     - 6.57 (window 2)
+     -
+     -
+     -
+   * - Whole block (top with four partitions)
+     - 171.62
+     - 75.66
+     - 0.441
+     - 6.29 / 6.15, from the taps
+     - 0.655% of 1.4%
+   * - Across the hierarchy, the worst partition cell
+     -
+     -
+     -
+     - 6.87 / 6.83
+     - 0.716% of 2% (``make hierarchy-drop``)
+
+The workload sets the peak at both levels. The worst drop of each hot spot before and after the fixes of the closure,
+and on the release layouts, is in *Hot spots and fixes*.
+
 Drop limits
 -----------
 
@@ -47,20 +92,21 @@ power check runs it on the final netlist of the level with extracted parasitics 
 the whole run. The partition is measured as ``dut.u_part0``, and at the top each of the four partitions counts with that
 figure. Glitches are not counted, since the activity comes from a run without cell delays.
 
-.. list-table:: Workload power, from the sign-off runs 2026-12-23-partition-signoff-365a25d and 2026-12-23-top-signoff-365a25d
+.. list-table:: Workload power, from the sign-off runs 2026-12-24-partition-signoff-4103ec5 and 2026-12-24-top-signoff-4103ec5
    :header-rows: 1
 
    * - Level
      - Total (mW)
      - Of which
    * - Partition
-     - 38.84
-     - 38.84 mW for ``dut.u_part0``, the four echo FIFO SRAMs included
+     - 38.86
+     - 38.86 mW for ``dut.u_part0``, the four echo FIFO SRAMs included
    * - Top
-     - 172.50
-     - four partitions at 38.84 mW each, and 17.13 mW for the top's own logic and table SRAMs
+     - 171.62
+     - four partitions at 38.86 mW each, and 16.17 mW for the top's own logic and table SRAMs
 
-The signed-off layouts of commit 7c9e3ff gave 38.96 mW and 172.57 mW. As a cross-check on those layouts,
+The layouts of commit 365a25d gave 38.84 mW and 172.50 mW, and those of commit 7c9e3ff 38.96 mW and 172.57 mW. As a
+cross-check on the layouts of 7c9e3ff,
 ``tools/shift_power.sh workload`` ran the same test on the top's routed netlist around the partitions' RTL and reported
 the top's own power in the layout tool as 13.62 mW, 19% less than the sign-off's 16.75 mW for the same part.
 
@@ -84,7 +130,7 @@ runs of each window, ranks the windows and writes the tables below against the s
 .. code-block:: sh
 
    LAYOUT_DIR=build/layout POWER_DIR=build/power/shift SIGNOFF_DIR=build/signoff \
-       LAYOUTS="the final layouts of commit 365a25d" THREADS=4 tools/shift_power.sh
+       LAYOUTS="the final layouts of commit 4103ec5" THREADS=4 tools/shift_power.sh
 
 The partition's run takes about 4 minutes and the top's about 45 at 4 threads.
 
@@ -94,7 +140,7 @@ normalized form is the WTM over its largest value, and for a vector loaded into 
 flops that toggle in a cycle (*Proustite-RXBF test*, section *Weighted transition metric*). The tables give the WTM of
 the vector that the partition chains load in each window, and the measured share of flop outputs that toggle in a cycle.
 
-.. list-table:: Partition shift power by window, the final layouts of commit 365a25d
+.. list-table:: Partition shift power by window, the final layouts of commit 4103ec5
    :header-rows: 1
 
    * - Window
@@ -121,7 +167,7 @@ the vector that the partition chains load in each window, and the measured share
      - 0.251
      - 2.31
      - 4.52
-     - 1.57
+     - 1.56
      - 1.91
      - 10.30
    * - 2
@@ -148,16 +194,16 @@ the vector that the partition chains load in each window, and the measured share
      - 0.500
      - 2.31
      - 6.69
-     - 2.57
+     - 2.56
      - 3.59
-     - 15.20
+     - 15.10
    * - 5
      - pseudo-random
      - 0.509
      - 0.755
      - 2.31
      - 8.75
-     - 3.96
+     - 3.95
      - 2.99
      - 18.00
    * - 6
@@ -174,7 +220,7 @@ At the top, the windows follow the partition chains, which are the longest. The 
 flops) load all six vectors within the first 2,760 cycles and shift zeros after that, so the top's own power is largest
 in windows 0 to 2.
 
-.. list-table:: Top shift power by window, the final layouts of commit 365a25d
+.. list-table:: Top shift power by window, the final layouts of commit 4103ec5
    :header-rows: 1
 
    * - Window
@@ -189,52 +235,52 @@ in windows 0 to 2.
      - 0.506
      - 0.249
      - 36.30
-     - 4.68
-     - 40.98
+     - 4.45
+     - 40.75
    * - 1
      - zeros
      - 0
      - 0.243
-     - 41.60
-     - 5.78
-     - 47.38
+     - 41.50
+     - 5.61
+     - 47.11
    * - 2
      - ones
      - 0
      - 0.033
-     - 25.00
-     - 6.72
-     - 31.72
+     - 25.01
+     - 6.57
+     - 31.58
    * - 3
      - zeros then ones
      - 0.001
      - 0.001
      - 34.21
-     - 2.12
-     - 36.33
+     - 1.92
+     - 36.13
    * - 4
      - alternating
      - 1.000
      - 0.459
-     - 61.40
-     - 2.40
-     - 63.80
+     - 61.30
+     - 2.22
+     - 63.52
    * - 5
      - pseudo-random
      - 0.507
      - 0.691
      - 73.20
-     - 2.61
-     - 75.81
+     - 2.46
+     - 75.66
    * - 6
      - flush (zeros)
      - 0
      - 0.230
      - 41.20
-     - 2.29
-     - 43.49
+     - 2.12
+     - 43.32
 
-.. list-table:: Shift power against workload power, the final layouts of commit 365a25d
+.. list-table:: Shift power against workload power, the final layouts of commit 4103ec5
    :header-rows: 1
 
    * - Level
@@ -243,19 +289,20 @@ in windows 0 to 2.
      - Shift, worst window (mW)
      - Worst shift over workload
    * - Partition
-     - 38.84
-     - 11.04
+     - 38.86
+     - 11.02
      - 18.00 (window 5)
      - 0.463
    * - Top
-     - 172.50
-     - 48.50
-     - 75.81 (window 5)
-     - 0.439
+     - 171.62
+     - 48.29
+     - 75.66 (window 5)
+     - 0.441
 
 The worst window of 1,123 cycles (44.9 us) is long enough to count as a static load, so it is the shift figure that is
 compared with the workload. At both levels the workload is the greater, by more than twice, so the drop is signed off at
-1.25 times the workload power. The signed-off layouts of commit 7c9e3ff gave 0.460 and 0.435 in the last column.
+1.25 times the workload power. The layouts of commit 365a25d gave 0.463 and 0.439 in the last column, and those of
+commit 7c9e3ff 0.460 and 0.435.
 
 Ranking
 -------
@@ -269,7 +316,7 @@ unloads it. Ranked by WTM the windows go 4, 5, 0, 3, and then 1, 2 and 6 alike, 
 of the 21 pairs of the partition as their power does (windows 1 and 6, within 1% of each other, swap), and 18 of 21 at
 the top. The SRAMs add to that, since their enables follow whatever the chains happen to hold.
 
-.. list-table:: Partition runs ranked by power, the final layouts of commit 365a25d
+.. list-table:: Partition runs ranked by power, the final layouts of commit 4103ec5
    :header-rows: 1
 
    * - Rank
@@ -281,7 +328,7 @@ the top. The SRAMs add to that, since their enables follow whatever the chains h
      - Workload (150 MHz)
      -
      - 10.6
-     - 38.84
+     - 38.86
    * - 2
      - Shift window 5, pseudo-random after alternating
      - 0.509
@@ -291,7 +338,7 @@ the top. The SRAMs add to that, since their enables follow whatever the chains h
      - Shift window 4, alternating after zeros then ones
      - 1.000
      - 12.5
-     - 15.20
+     - 15.10
    * - 4
      - Shift window 1, zeros after pseudo-random
      - 0
@@ -524,36 +571,44 @@ overflow rose by 7 gcells, far below the stage's limit of 100.
 
    * - Level
      - Hot spot
-     - Before
-     - After
+     - Before (7c9e3ff)
+     - After (365a25d)
+     - Release (4103ec5)
    * - Partition
      - Band A, west end (x below 60 um)
      - 1.220 / 1.688
+     - no cells
      - no cells
    * - Partition
      - Band A, east end (x above 1035.84 um)
      - 1.027 / 0.799
      - no cells
+     - no cells
    * - Partition
      - Band A, rows along SRAM 1's pins (y = 762.7 to 802.7 um)
      - 1.173 / 1.144
      - 0.708 / 0.617
+     - 0.707 / 0.617
    * - Partition
      - Band B, rows along SRAM 2's pins (y = 483.2 to 523.2 um)
      - 0.889 / 1.154
      - 0.529 / 0.506
+     - 0.519 / 0.505
    * - Partition
      - Band B, rows along SRAM 3's pins (y = 122.6 to 162.6 um)
      - 0.995 / 0.877
      - 0.475 / 0.390
+     - 0.473 / 0.389
    * - Top
      - West column (x below 69.12 um)
      - 10.05 / 11.21
      - 7.44 / 7.62
+     - 7.86 / 7.68
    * - Top
      - North strip (y above 1296.5 um)
      - 9.20 / 9.74
      - 6.46 / 6.84
+     - 6.26 / 6.09
 
 .. figure:: images/ir_partition_before.png
 
@@ -587,7 +642,12 @@ overflow rose by 7 gcells, far below the stage's limit of 100.
 
    Top, ``VSS`` drop at 1.25 times the workload, after (worst 7.62 mV).
 
-Each map has its own colour scale, from zero to its worst drop.
+Each map has its own colour scale, from zero to its worst drop. The before and after maps come from the sign-off runs
+2026-12-23-partition-signoff-b37bb14 and 2026-12-23-top-signoff-7c9e3ff (before) and 2026-12-23-partition-signoff-365a25d
+and 2026-12-23-top-signoff-365a25d (after). The release column comes from maps of the release layouts with the power
+of the runs 2026-12-24-partition-signoff-4103ec5 and 2026-12-24-top-signoff-4103ec5 (``OUT=build/power/ir/LEVEL_release``
+in the commands above, ``BLOCK_MW=38.864``), whose worst drops are 0.725 / 0.843 mV (partition) and 7.86 / 7.68 mV
+(top). Their pictures are not drawn here. The feed points of the release layouts are the same 645.
 
 Drop across the hierarchy
 -------------------------
@@ -597,7 +657,7 @@ levels' sign-off runs and adds the top's worst drop to the partition's worst, wh
 and judges the sum at 1.25 times against 2% a rail (``make hierarchy-drop``). It also gives the top's drop at the node
 where its solver joins each partition.
 
-.. list-table:: Drop across the hierarchy, sign-off runs 2026-12-23-partition-signoff-365a25d and 2026-12-23-top-signoff-365a25d (mV)
+.. list-table:: Drop across the hierarchy, sign-off runs 2026-12-24-partition-signoff-4103ec5 and 2026-12-24-top-signoff-4103ec5 (mV)
    :header-rows: 1
 
    * - Rail
@@ -607,23 +667,23 @@ where its solver joins each partition.
      - Sum at 1.25 times
      - Limit at 1.25 times
    * - ``VDD``
-     - 5.95
+     - 6.29
      - 0.58
-     - 6.53
-     - 8.16 (0.680%)
+     - 6.87
+     - 8.59 (0.716%)
      - 24 (2%)
    * - ``VSS``
-     - 6.10
-     - 0.67
-     - 6.77
-     - 8.47 (0.705%)
+     - 6.15
+     - 0.68
+     - 6.83
+     - 8.53 (0.711%)
      - 24 (2%)
 
-At the nodes of the partitions the top drops 4.40 mV (``VDD``) and 4.44 mV (``VSS``) at the workload, so a partition
-cell sees at most 6.23 and 6.39 mV at 1.25 times. Because static drop is linear in the load, the figures at 1.25 times
+At the nodes of the partitions the top drops 4.39 mV (``VDD``) and 4.42 mV (``VSS``) at the workload, so a partition
+cell sees at most 6.21 and 6.37 mV at 1.25 times. Because static drop is linear in the load, the figures at 1.25 times
 are exact for the same model. That model has its own limits: the power is the typical corner's and leaves out glitches,
 and at the top each partition is one load of its own run's power, which the top's solver joins at one node. The
-signed-off layouts of commit 7c9e3ff gave 0.946% and 1.085% at 1.25 times.
+layouts of commit 365a25d gave 0.680% and 0.705%, and those of commit 7c9e3ff 0.946% and 1.085% at 1.25 times.
 
 Checks that must fail
 ---------------------
@@ -666,7 +726,6 @@ What is not covered
 - The drop is static. Dynamic drop, decoupling and the supply's own resistance outside the taps are not analysed.
 - Current density is not judged. The sign-off writes each segment's current in ``ir/NET.current.csv``.
 - Shift power is taken without cell delays, so glitches are not counted, as in the workload. The capture cycle is not
-  simulated. The shift runs use the routed stage's netlist, and the sign-off's workload the final stage's, which adds
-  only fill.
+  simulated. The shift runs and the sign-off's workload use the same final netlist.
 - Only the typical corner is analysed.
 - The Metal5 straps over the bands were not built, and no clock tree setting spreads clock buffers (see above).
