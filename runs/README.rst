@@ -342,6 +342,24 @@ that decided something.
      -
      -
      - `Hand-off views and their read-back <2026-12-24-handoff-readback.rst>`_
+   * - 2026-12-24-release-partition-4103ec5 (``signoff run --release``)
+     - release, SIGNOFF PASS
+     - 0.343
+     - 0
+     - 0.094
+     -
+     - 0
+     - 556,881
+     - `Release 1.0 <2026-12-24-release-1.0.rst>`_
+   * - 2026-12-24-release-top-4103ec5 (``signoff run --release``)
+     - release, SIGNOFF PASS
+     - 0.348
+     - 0
+     - 0.110
+     -
+     - 0
+     - 195,904
+     - same
 
 The stopped runs ended at the global route's judge, which stops a stage before detailed routing when more than 100
 gcells exceed their capacity or the slack is below -0.2 ns. Their WNS and hold are those of the global routes.
