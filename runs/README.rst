@@ -360,6 +360,15 @@ that decided something.
      - 0
      - 195,904
      - same
+   * - 2026-12-24-make-signoff-c3a1be4 (clean clone of the release, ``make signoff``)
+     - sign-off, SIGNOFF PASS at both levels, every project check passed
+     - 0.343 / 0.348
+     - 0
+     - 0.094 / 0.110
+     -
+     - 0
+     - 556,881 / 195,904
+     - `Release 1.0 <2026-12-24-release-1.0.rst>`_
 
 The stopped runs ended at the global route's judge, which stops a stage before detailed routing when more than 100
 gcells exceed their capacity or the slack is below -0.2 ns. Their WNS and hold are those of the global routes.
