@@ -53,7 +53,7 @@ proc file_text {path} {
 }
 
 # Find the file and line of the constraint being set
-# A constraint that a procedure sets, such as the arrival helper's clock
+# A constraint that a procedure sets, such as the sign-off's arrival procedure's clock
 # settings, or that a file outside constraints/ sets, is not recorded.
 proc constraint_site {} {
     set constraints_dir [file normalize constraints]
