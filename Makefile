@@ -148,9 +148,59 @@ $(foreach level,$(LEVELS),$(eval $(call layout_level,$(level))))
 VIEW_CORNERS := slow typ fast
 $(eval $(call layout_rule,rxbf_partition.abstract,flow/partition/abstract.tcl,$(call layout_env,partition),$(STAMPS)/rxbf_partition.final.done,$(call layout_out,partition)/rxbf_partition.lef,$(call layout_out,partition)/abstract.log))
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call layout_rule,rxbf_partition.view_$(corner),flow/partition/abstract.tcl,$(call layout_env,partition) CORNER=$(corner) RXBF_VIEW_SDC=1,$(STAMPS)/rxbf_partition.final.done constraints/rxbf_partition_*.sdc,$(call layout_out,partition)/rxbf_partition_$(corner).lib,$(call layout_out,partition)/view_$(corner).log)))
-$(STAMPS)/rxbf_partition.views.done: $(STAMPS)/rxbf_partition.abstract.done $(foreach corner,$(VIEW_CORNERS),$(STAMPS)/rxbf_partition.view_$(corner).done)
+$(eval $(call layout_rule,rxbf_partition.sinks,flow/partition/sinks.tcl,$(call layout_env,partition) RXBF_VIEW_SDC=1,$(STAMPS)/rxbf_partition.final.done constraints/rxbf_partition_*.sdc,$(call layout_out,partition)/clock_sinks.tcl,$(call layout_out,partition)/sinks.log))
+$(STAMPS)/rxbf_partition.views.done: $(STAMPS)/rxbf_partition.abstract.done $(foreach corner,$(VIEW_CORNERS),$(STAMPS)/rxbf_partition.view_$(corner).done) \
+        $(STAMPS)/rxbf_partition.sinks.done
 	cat $^ > $@
 views-partition: $(STAMPS)/rxbf_partition.views.done
+
+# Trial of the top's clock tree on a partition view whose clk pin is 30% heavier and whose insertion is 0.1 ns
+# longer: the top is laid out again through the ECO stage on that view, in a folder of its own, and its tree is
+# compared with the real layout's. The trial view is never shipped.
+.PHONY: clock-report clock-trial check-clock-trial
+CLOCK_TRIAL_DIR := build/clock_trial
+CLOCK_TRIAL_INSERTION := 0.1
+CLOCK_TRIAL_STAGES := floorplan scan grid place cts route eco
+clock_trial_env = $(call layout_env,top) LAYOUT_DIR=$(CLOCK_TRIAL_DIR) OUT=$(CLOCK_TRIAL_DIR)/rxbf_top \
+    PARTITION_DIR=$(CLOCK_TRIAL_DIR)/rxbf_partition
+clock-report: $(STAMPS)/rxbf_top.eco.done
+	@echo "clock-report: the top's clock tree on the shipped view, log in $(LAYOUT_DIR)/rxbf_top/clock_tree.log"
+	@$(call layout_env,top) STAGE=eco REPORT=$(LAYOUT_DIR)/rxbf_top/clock_tree.txt $(layout_run) \
+	    scripts/clock_tree_report.tcl > $(LAYOUT_DIR)/rxbf_top/clock_tree.log 2>&1 || \
+	    { tail -n 20 $(LAYOUT_DIR)/rxbf_top/clock_tree.log; exit 1; }
+	@cat $(LAYOUT_DIR)/rxbf_top/clock_tree.txt
+clock-trial: clock-report
+	rm -rf $(CLOCK_TRIAL_DIR)
+	mkdir -p $(CLOCK_TRIAL_DIR)/rxbf_partition $(CLOCK_TRIAL_DIR)/rxbf_top
+	cp $(LAYOUT_DIR)/plan.tcl $(CLOCK_TRIAL_DIR)/
+	cp $(LAYOUT_DIR)/rxbf_partition/rxbf_partition.lef $(LAYOUT_DIR)/rxbf_partition/clock_sinks.tcl \
+	    $(CLOCK_TRIAL_DIR)/rxbf_partition/
+	for corner in $(VIEW_CORNERS); do \
+	    python3 scripts/trial_partition_view.py --capacitance-factor 1.3 --insertion $(CLOCK_TRIAL_INSERTION) \
+	        $(LAYOUT_DIR)/rxbf_partition/rxbf_partition_$$corner.lib \
+	        $(CLOCK_TRIAL_DIR)/rxbf_partition/rxbf_partition_$$corner.lib; \
+	done
+	@for stage in $(CLOCK_TRIAL_STAGES); do \
+	    echo "clock-trial: $$stage, log in $(CLOCK_TRIAL_DIR)/rxbf_top/$$stage.log"; \
+	    $(clock_trial_env) $(layout_run) flow/top/$$stage.tcl > $(CLOCK_TRIAL_DIR)/rxbf_top/$$stage.log 2>&1 || \
+	        { tail -n 20 $(CLOCK_TRIAL_DIR)/rxbf_top/$$stage.log; exit 1; }; \
+	done
+	@$(clock_trial_env) STAGE=eco REPORT=$(CLOCK_TRIAL_DIR)/rxbf_top/clock_tree.txt $(layout_run) \
+	    scripts/clock_tree_report.tcl > $(CLOCK_TRIAL_DIR)/rxbf_top/clock_tree.log 2>&1 || \
+	    { tail -n 20 $(CLOCK_TRIAL_DIR)/rxbf_top/clock_tree.log; exit 1; }
+	python3 scripts/clock_trial_compare.py --base $(LAYOUT_DIR)/rxbf_top/clock_tree.txt \
+	    --trial $(CLOCK_TRIAL_DIR)/rxbf_top/clock_tree.txt --base-global $(LAYOUT_DIR)/rxbf_top/global_checks.rpt \
+	    --trial-global $(CLOCK_TRIAL_DIR)/rxbf_top/global_checks.rpt --view-insertion $(CLOCK_TRIAL_INSERTION) \
+	    | tee $(CLOCK_TRIAL_DIR)/compare.txt
+check-clock-trial:
+	CASE_DIR=build/cases tests/cases/clock_trial/expect_fail.sh
+
+# Worst setup paths of the top with their launch and capture clock paths, at the slow corner
+.PHONY: setup-paths
+setup-paths: $(STAMPS)/rxbf_top.final.done
+	@$(call layout_env,top) REPORT=$(LAYOUT_DIR)/rxbf_top/setup_paths.rpt $(layout_run) scripts/setup_paths.tcl \
+	    > $(LAYOUT_DIR)/rxbf_top/setup_paths.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/rxbf_top/setup_paths.log; exit 1; }
+	python3 scripts/setup_paths.py $(LAYOUT_DIR)/rxbf_top/setup_paths.rpt --label rxbf_top
 
 # Open tools for the GDS and the pictures
 KLAYOUT ?= klayout
@@ -299,7 +349,7 @@ include handoff.mk
 # project's own checks of what sign-off does not measure
 PROJECT_CHECKS := scan-shift xcheck flat-timing clock-skew check-flat-timing check-clock-skew check-floorplan check-cts-gate \
     check-power timer-correlation check-timer-correlation hierarchy-drop check-hierarchy-drop tap-currents check-tap-currents \
-    handoff-readback check-handoff
+    handoff-readback check-handoff clock-trial check-clock-trial
 signoff: gds views
 	$(signoff_run) signoff/rxbf_partition.toml --out $(SIGNOFF_DIR)/rxbf_partition
 	$(signoff_run) signoff/rxbf_top.toml --out $(SIGNOFF_DIR)/rxbf_top
@@ -312,7 +362,7 @@ signoff: gds views
 # pinned, so that run times compare between runs.
 CI_THREADS := 8
 CI_STEPS := lint synth validate bench final flow-gate check-cts-gate equiv scan-shift xcheck early check-floorplan \
-    check-power check-hierarchy-drop check-tap-currents
+    check-power check-hierarchy-drop check-tap-currents check-clock-trial
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

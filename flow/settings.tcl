@@ -104,6 +104,11 @@ set hold_margin 0.1
 set axi_clock_window 0.1
 set clock_delay_cell sg13g2_dlygate4sd3_1
 set clock_trim_cell sg13g2_buf_1
+set spine_cell sg13g2_buf_16
+set spine_leaf_cell sg13g2_buf_8
+set clock_spine_window 0.1
+set clock_balance_tolerance 0.1
+set clock_trim_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Slew to which the top's repairs work, below the library's 2.5 ns: the flags
 # logic behind the partitions' status outputs ran at 1.4 ns slews over long

@@ -679,17 +679,10 @@ proc hang_clock_pins {insts pin_name clock offset window reach {references {}}} 
     estimate_parasitics -placement
 }
 
-# Delay the axi_aclk tree to the clk registers it exchanges data with
-# Both clocks come from one source with their edges aligned, while the clk
-# registers wait for the partitions' insertion delay. Delay cells go in at the
-# axi_aclk port until its mean arrives within a quarter of the window of the
-# middle of those registers: each axi_aclk register meets the earliest and the
-# latest of them, so the tree aims between the two rather than at their mean.
-# The clock-tree stage runs it on placement parasitics. Run again on the global
-# routes, it added three cells and left the axi_aclk tree 0.36 ns late on one
-# pair after extraction, against 0.30 ns early without it, so it is not used
-# there: the pairs spread about 0.55 ns, which no single delay centres within
-# 0.3 ns.
+# Find the clk registers that exchange data with axi_aclk
+# Both clocks come from one source with their edges aligned. Each axi_aclk
+# register meets the earliest and the latest of these, so the axi_aclk tree
+# aims at their middle rather than at their mean.
 proc exchange_registers {} {
     set exchange {}
     # Take every path to each endpoint, or a register that launches only
@@ -716,28 +709,6 @@ proc exchange_middle {pins corner} {
     }
     set arrivals [lsort -real $arrivals]
     return [expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2.0}]
-}
-
-proc balance_axi_clock {parasitics} {
-    estimate_parasitics -$parasitics
-    set exchange [exchange_registers]
-    set axi_port_net [[[ord::get_db_block] findBTerm axi_aclk] getNet]
-    for {set count 0} {$count < 40} {incr count} {
-        set gap [expr {[exchange_middle $exchange $::timing_corner] - [mean_clock_arrival axi_aclk $::timing_corner]}]
-        if {$gap < $::axi_clock_window / 4.0} {
-            break
-        }
-        set cell [expr {$gap > 0.8 ? $::clock_delay_cell : $::clock_trim_cell}]
-        insert_buffer -buffer_cell $cell -net [get_nets [$axi_port_net getName]] -buffer_name axi_aclk_delay \
-            -net_name axi_aclk_delay
-        estimate_parasitics -$parasitics
-    }
-    foreach scene [sta::scenes] {
-        set corner [$scene name]
-        puts [format "clock trees: axi_aclk %.3f ns, the middle of its %d clk registers %.3f ns at %s, after %d delay cells (%s)" \
-            [mean_clock_arrival axi_aclk $corner] [llength $exchange] [exchange_middle $exchange $corner] $corner $count \
-            $parasitics]
-    }
 }
 
 # Repair after the clock tree, then save and report the stage

@@ -66,12 +66,8 @@ foreach entry $diodes {
 puts [format "antenna diodes: %d beside the partitions' inputs, moved at most %.1f um along the edge" \
     [llength $diodes] $moved]
 
-# Route with room kept on Metal2, and balance axi_aclk again on the global routes
+# Route with room kept on Metal2
 # Metal3 keeps less room than in the partition, because the top's wires run
 # east and west in the north strip, where the table SRAMs close Metal3 over
-# most of the width. The clk registers that exchange data with axi_aclk came
-# out 0.35 ns later at the slow corner on the global routes than on the
-# placement estimate, against 0.1 ns for the axi_aclk registers, which moved the
-# pairs by 0.24 ns after the clock tree stage.
-route_level rxbf_top $route_adjustments_top {balance_axi_clock global_routing}
-
+# most of the width.
+route_level rxbf_top $route_adjustments_top
