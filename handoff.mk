@@ -15,11 +15,21 @@ handoff_scratch = $(HANDOFF_SCRATCH)/$(design_$(1))
 handoff_inputs_partition := $(STAMPS)/rxbf_partition.final.done
 handoff_inputs_top := $(STAMPS)/rxbf_top.final.done $(STAMPS)/rxbf_partition.views.done
 
-# Top abstract, then one timing view for each corner, each in a session of its own and from constraints without
-# port drivers, as the partition's
+# Timing views: the partition's of the functional mode at each corner, the top's of each mode at each corner, a late
+# and an early one
+view_names_partition := $(VIEW_CORNERS)
+view_names_top := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(foreach side,max min,\
+    $(mode)_$(corner)_$(side))))
+
+# Top abstract, then one timing view for each mode and corner, each in a session of its own and from constraints
+# without port drivers, as the partition's
 $(eval $(call layout_rule,rxbf_top.abstract,flow/top/abstract.tcl,$(call handoff_env,top),$(handoff_inputs_top),$(call layout_out,top)/rxbf_top.lef,$(call layout_out,top)/abstract.log))
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call layout_rule,rxbf_top.view_$(corner),flow/top/abstract.tcl,$(call handoff_env,top) CORNER=$(corner) RXBF_VIEW_SDC=1,$(handoff_inputs_top) constraints/rxbf_top_*.sdc,$(call layout_out,top)/rxbf_top_$(corner).lib,$(call layout_out,top)/view_$(corner).log)))
-$(STAMPS)/rxbf_top.views.done: $(STAMPS)/rxbf_top.abstract.done $(foreach corner,$(VIEW_CORNERS),$(STAMPS)/rxbf_top.view_$(corner).done)
+define top_view
+$(eval $(call layout_rule,rxbf_top.view_$(1)_$(2),flow/top/abstract.tcl,$(call handoff_env,top) MODE=$(1) CORNER=$(2) RXBF_VIEW_SDC=1,$(handoff_inputs_top) constraints/rxbf_top_*.sdc scripts/handoff_ports.tcl scripts/handoff_liberty.py,$(call layout_out,top)/rxbf_top_$(1)_$(2)_max.lib $(call layout_out,top)/rxbf_top_$(1)_$(2)_min.lib,$(call layout_out,top)/view_$(1)_$(2).log))
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call top_view,$(mode),$(corner)))))
+$(STAMPS)/rxbf_top.views.done: $(STAMPS)/rxbf_top.abstract.done \
+        $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(STAMPS)/rxbf_top.view_$(mode)_$(corner).done))
 	cat $^ > $@
 
 # Copy a built file into the hand-off when its contents change: $(call handoff_copy,NAME,SOURCE,TARGET,MADE_BY)
@@ -39,7 +49,7 @@ handoff_views_top := $(STAMPS)/rxbf_top.views.done
 define handoff_built
 $(eval $(call handoff_copy,$(design_$(1)).gds,$(call layout_out,$(1))/final.gds,$(call handoff_out,$(1))/$(design_$(1)).gds,$(call layout_out,$(1))/final.gds))
 $(eval $(call handoff_copy,$(design_$(1)).lef,$(call layout_out,$(1))/$(design_$(1)).lef,$(call handoff_out,$(1))/$(design_$(1)).lef,$(handoff_views_$(1))))
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_copy,$(design_$(1)).lib_$(corner),$(call layout_out,$(1))/$(design_$(1))_$(corner).lib,$(call handoff_out,$(1))/$(design_$(1))_$(corner).lib,$(handoff_views_$(1)))))
+$(foreach view,$(view_names_$(1)),$(eval $(call handoff_copy,$(design_$(1)).lib_$(view),$(call layout_out,$(1))/$(design_$(1))_$(view).lib,$(call handoff_out,$(1))/$(design_$(1))_$(view).lib,$(handoff_views_$(1)))))
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_built,$(level))))
 
@@ -71,7 +81,7 @@ $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_
 # Every hand-off file of a level, and its manifest
 # The netlists and parasitics come with their stamps.
 handoff_files = $(addprefix $(call handoff_out,$(1))/$(design_$(1)),.gds .lef \
-    $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+    $(foreach view,$(view_names_$(1)),_$(view).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 define handoff_manifest
 $(call handoff_out,$(1))/MANIFEST.txt: $(call handoff_files,$(1)) $(STAMPS)/handoff.$(design_$(1)).netlist.done \
         $(STAMPS)/handoff.$(design_$(1)).spef.done scripts/handoff_manifest.py
@@ -83,29 +93,37 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_manifest,$(level))))
 
 views: $(foreach level,$(LEVELS),$(call handoff_out,$(level))/MANIFEST.txt)
 
-# Read the top's views back as the chip would: the full layout and the chip with the block as a macro, each corner
-# in sessions of their own, then compare
+# Read the top's views back as the chip would: the full layout and the chip with the block as a macro, each mode and
+# corner in sessions of their own, then compare
+# The chip is timed in OpenSTA, which reads the late and the early view of a corner each for its own side. The
+# layout tool's timer merges the two into one set of arcs.
 HANDOFF_READBACK := $(HANDOFF_SCRATCH)/readback
+CHIP_TIMING_RUN ?= sta -exit
 READBACK_CORNERS := slow typ fast
 readback_env = $(call handoff_env,top) HANDOFF_DIR=$(call handoff_out,top) READBACK_DIR=$(HANDOFF_READBACK)
 handoff-readback: views
 	@mkdir -p $(HANDOFF_READBACK)
-	@failed=0; for corner in $(READBACK_CORNERS); do for step in flow chip; do \
-	    log=$(HANDOFF_READBACK)/$${step}_$$corner.log; \
-	    echo "handoff-readback: $$step session at $$corner, log in $$log"; \
-	    $(readback_env) STEP=$$step CORNER=$$corner $(timing_run) scripts/handoff_readback.tcl > $$log 2>&1 || \
-	        { failed=1; echo "FAIL  handoff-readback: the $$step session at $$corner stopped, log in $$log"; }; \
-	done; done; \
+	@failed=0; for mode in $(HANDOFF_MODES); do for corner in $(READBACK_CORNERS); do for step in flow chip time; do \
+	    log=$(HANDOFF_READBACK)/$${step}_$${mode}_$$corner.log; \
+	    run="$(timing_run)"; [ $$step = time ] && run="$(CHIP_TIMING_RUN)"; \
+	    echo "handoff-readback: $$step session, $$mode mode at $$corner, log in $$log"; \
+	    $(readback_env) STEP=$$step MODE=$$mode CORNER=$$corner $$run scripts/handoff_readback.tcl > $$log 2>&1 || \
+	        { failed=1; echo "FAIL  handoff-readback: the $$step session, $$mode mode at $$corner, stopped, log in $$log"; }; \
+	done; done; done; \
 	python3 scripts/handoff_readback.py --lef $(call handoff_out,top)/rxbf_top.lef --def $(call layout_out,top)/final.def \
-	    --sdc $(call handoff_out,top)/rxbf_top_func.sdc \
-	    $(foreach corner,$(READBACK_CORNERS),--liberty $(call handoff_out,top)/rxbf_top_$(corner).lib \
-	        --timing $(corner):$(HANDOFF_READBACK)/flow_$(corner).tsv:$(HANDOFF_READBACK)/chip_$(corner).tsv \
-	        --facts $(HANDOFF_READBACK)/facts_$(corner).txt --log $(HANDOFF_READBACK)/chip_$(corner).log) \
+	    $(foreach mode,$(HANDOFF_MODES),--sdc $(mode):$(call handoff_out,top)/rxbf_top_$(mode).sdc) \
+	    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(READBACK_CORNERS), \
+	        --liberty $(call handoff_out,top)/rxbf_top_$(mode)_$(corner)_max.lib \
+	        --liberty $(call handoff_out,top)/rxbf_top_$(mode)_$(corner)_min.lib \
+	        --timing $(mode):$(corner):$(HANDOFF_READBACK)/flow_$(mode)_$(corner).tsv:$(HANDOFF_READBACK)/chip_$(mode)_$(corner).tsv \
+	        --facts $(HANDOFF_READBACK)/facts_$(mode)_$(corner).txt --log $(HANDOFF_READBACK)/chip_$(mode)_$(corner).log \
+	        --log $(HANDOFF_READBACK)/time_$(mode)_$(corner).log)) \
 	    | tee $(HANDOFF_READBACK)/readback.txt || failed=1; \
 	exit $$failed
 
 # Bad views, each of which the read-back and the SDC check must fail on
 check-handoff: handoff-readback
 	CASE_DIR=$(HANDOFF_SCRATCH)/cases LEF=$(call handoff_out,top)/rxbf_top.lef DEF=$(call layout_out,top)/final.def \
-	    LIBERTY=$(call handoff_out,top)/rxbf_top_slow.lib SDC=$(call handoff_out,top)/rxbf_top_func.sdc \
-	    READBACK_DIR=$(HANDOFF_READBACK) SCRATCH_DIR=$(call handoff_scratch,top) tests/cases/handoff/expect_fail.sh
+	    VIEW=$(call handoff_out,top)/rxbf_top_func_slow SDC=$(call handoff_out,top)/rxbf_top_func.sdc \
+	    READBACK_DIR=$(HANDOFF_READBACK) SCRATCH_DIR=$(call handoff_scratch,top) \
+	    READBACK_ENV="$(readback_env)" TIMING_RUN="$(CHIP_TIMING_RUN)" tests/cases/handoff/expect_fail.sh

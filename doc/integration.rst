@@ -341,11 +341,17 @@ once and reads its parasitics once for each copy. Every view is written from the
        (``USE POWER``) and ``VSS`` (``USE GROUND``). Metal1 to Metal5 are obstructed whole, less a window around
        each pin, and TopMetal1 and TopMetal2 only under their shapes
      - ``make handoff-readback``
-   * - Timing
-     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
-     - The final database with extracted parasitics, one corner a session, from the functional constraints without
-       input drivers: slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V, -40 C)
+   * - Timing, top
+     - ``rxbf_top_MODE_CORNER_max.lib`` and ``rxbf_top_MODE_CORNER_min.lib``, MODE ``func`` or ``shift``
+     - The final database with extracted parasitics, one mode and corner a session, from the mode's constraints
+       without input drivers, at slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V, -40 C). A late view
+       (``_max``) and an early one (``_min``) for each mode and corner (*Timing views of the top*)
      - ``make handoff-readback``. An abstract model, so figures timed through it are estimates
+   * - Timing, partition
+     - ``rxbf_partition_slow.lib``, ``rxbf_partition_typ.lib``, ``rxbf_partition_fast.lib``
+     - The final database with extracted parasitics, one corner a session, from the functional constraints without
+       input drivers
+     - The top's own flow and sign-off, which read them
    * - Netlist for simulation and equivalence
      - ``LEVEL.v``
      - The final netlist without fill cells and antenna diodes (11,108 cells at the top)
@@ -364,19 +370,98 @@ once and reads its parasitics once for each copy. Every view is written from the
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - The project's constraints applied to the final layout and written out resolved, with each exception's reason
        kept as a comment. They source nothing
-     - Read back without a warning, with the same port slacks as the project's constraints
+     - Read back without a warning, with the same port slacks and the same worst slack between each two clocks as
+       the project's constraints
 
-``make handoff-readback`` reads the top's abstract and Liberty as you would. One session loads only the technology,
-cell and top abstracts, places ``rxbf_top`` as a macro in a chip netlist, checks the placement and times the block
-through its Liberty with the hand-off budgets moved onto the chip's ports. Another loads the full top layout. The
-abstract matched the final DEF in size, pins, layers and taps, and the Liberty matched the abstract at every corner.
-Inputs agreed within 0.018 ns. Outputs read up to 0.49 ns worse through the model at slow, by the clock reconvergence
-credit that the full layout gives each output path against its reference register and that a model can't carry.
-Timed through the model, 21 to 35 AXI4-Lite outputs therefore show a hold slack slightly below zero (-0.059 ns at
-worst, at fast), where the full layout has at least 0.13 ns. ``rst_n``, ``scan_en`` and ``trst_n``, which are bounded
-by maximum delays alone, read too well through the model by about the clock insertion, so judge them by flat timing
-with the netlist, SPEF and SDC. Run 2026-12-24-handoff-readback gives the figures, and ``make check-handoff`` shows the
-checks failing on bad views.
+Timing views of the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Read both views of a mode and corner, the late one for setup and the early one for hold, and the SDC of the same mode
+for the budgets. In OpenSTA this is:
+
+.. code-block:: tcl
+
+   read_liberty -max rxbf_top_func_slow_max.lib
+   read_liberty -min rxbf_top_func_slow_min.lib
+
+Each view holds the block's port checks, its clock-to-output arcs and its clock insertion. Three things in them differ
+from a plain timing model, so that no port reads better through them than in the full layout.
+
+- Each output's clock-to-output arcs carry the clock reconvergence credit of its worst path. The full layout's timer
+  credits each output path with the late less the early delay of the clock path that it shares with its budget's
+  reference register, up to 0.48 ns at slow on the AXI4-Lite outputs, whose clock runs through the delay cells at the
+  ``axi_aclk`` pin. Your timer sees the clock only at the block's pin, so the late view's arcs are shortened by the
+  setup credit and the early view's lengthened by the hold credit. An early arc can then be longer than the late arc
+  of the same output, which one Liberty file can't hold, so the two sides come in files of their own. The arcs hold
+  no derate. Apply the SDC's derates of 0.95 and 1.05 to the block's arcs as to your own cells, because the credit
+  was taken less them.
+- The inputs that a maximum delay bounds without clock latency (``rst_n``, ``trst_n`` and ``scan_en`` in ``func``,
+  ``rst_n``, ``trst_n`` and ``axi_aresetn`` in ``shift``) have setup arcs written with ideal clocks. With the bound
+  from the hand-off SDC, your timer then gives their slack as the layout does, where a model written with the clock
+  insertion would read them better by that insertion (up to 4.57 ns at slow).
+- Every check and clock-to-output arc is moved 0.025 ns against you. Your timer lumps each pin's load and
+  interpolates the tables, which read up to 0.018 ns better than the full layout without this guard.
+
+The ``tck`` to ``clk`` crossings of the register access are bounded inside the block to one ``clk`` period, without
+clock latency and with no hold check (6.666 ns in ``func``, 40 ns in ``shift``). No path between the two clocks meets
+a port of the block in either mode, so no arc of the views depends on these bounds, and ``make handoff-readback``
+fails if one ever does. The SDC of each mode carries the bounds as the project's constraints set them, so your timer
+applies them when it times the block flat with its netlist and SPEF. Through the views you time only the ports, and
+the crossings stay the block's own. In ``func`` their worst setup slack in the layout is 3.962 ns at slow and
+5.593 ns at fast on the 52 paths from ``tck`` to ``clk``, and 5.369 ns and 6.178 ns on the 35 from ``clk`` to ``tck``.
+In ``shift`` it is at least 37.296 ns.
+
+Read-back
+~~~~~~~~~
+
+``make handoff-readback`` reads the top's abstract and views as you would. For each mode and corner, one session of
+the flow's timer times the full top layout with the project's constraints. Another loads only the technology, cell
+and top abstracts, places ``rxbf_top`` as a macro in a chip netlist, checks the placement and moves the hand-off
+budgets onto the chip's ports by the reference registers' clock arrival in the layout. OpenSTA then times the chip
+through the late and the early view with those budgets. Each port's setup and hold slack through the views must be
+no better than in the layout, no more than 2% of the ``clk`` period (0.133 ns) worse, and not negative. The abstract
+matched the final DEF in size, pins, layers and taps, and every view matched the abstract.
+
+.. list-table:: Views against the full layout, run 2026-12-24-handoff-views-1.1 (ns)
+   :header-rows: 1
+
+   * - Mode and corner
+     - Inputs, views less layout
+     - Outputs, views less layout
+     - Checks better through the views
+     - Negative slacks through the views
+     - Worst hold slack, views and layout
+   * - ``func``, slow
+     - -0.045 to -0.007
+     - -0.040 to -0.019
+     - 0
+     - 0
+     - 0.372, 0.400
+   * - ``func``, typ
+     - -0.041 to -0.009
+     - -0.050 to -0.020
+     - 0
+     - 0
+     - 0.189, 0.213
+   * - ``func``, fast
+     - -0.037 to -0.014
+     - -0.047 to -0.010
+     - 0
+     - 0
+     - 0.088, 0.113
+   * - ``shift``, slow, typ and fast
+     - -0.043 to -0.007
+     - -0.050 to -0.010
+     - 0
+     - 0
+     - as ``func``
+
+Both modes give the same port figures, except for the ports that ``shift`` holds constant or bounds otherwise. The
+release 1.0 views, of ``func`` alone, read outputs up to 0.49 ns worse, 21 to 35 AXI4-Lite hold slacks negative and
+``rst_n``, ``scan_en`` and ``trst_n`` up to 4.57 ns better than the layout. ``make check-handoff`` shows the checks
+failing on bad views, among them a late view whose ``irq`` arcs read 0.05 ns better than the layout. A timer that
+reads both views as one set of arcs, as the flow's own timer does, takes the longer arc for setup and the shorter for
+hold, and then reads outputs up to 0.99 ns worse at slow and 40 to 42 hold slacks negative, though never better.
 
 Functional changes
 ------------------
@@ -422,9 +507,14 @@ What is not covered
   fill inside the outline, the block must be extracted and timed again with it.
 - The room for skew between ``clk`` and ``axi_aclk`` rests on the flow's timer for the pairs and on the sign-off's
   endpoint table for the slacks. No run has timed the block with a skew at its pins.
-- The top's abstract and Liberty were read back in the flow's own timer and placer, not in a chip router. The
+- The top's abstract was read back in the flow's own placer, not in a chip router. The
   partition's abstract obstructs Metal2 to Metal4 whole, over its own pins, which the top's router reaches but a
   stricter one would not. The GDS and the LVS netlist were not run through DRC or LVS outside the sign-off, and the
   SPEF was not compared with the sign-off's own extraction.
-- The timing views are of the functional mode only, and leave out the bounds on the ``tck`` to ``clk`` crossings.
+- The timing views were judged in OpenSTA, and once by hand in the flow's own timer, and no other timer was tried.
+  The reconvergence credit in an output's arcs is that of its worst path from each clock, so an output whose other
+  paths share less of the clock path could read worse than it need. The guard of 0.025 ns covers what this layout
+  showed, and ``make handoff-readback`` judges it again on every layout.
+- The views hold no path inside the block, so the ``tck`` to ``clk`` crossings are timed through them only as part of
+  the block, and judged by its own sign-off or by flat timing with the netlist, SPEF and SDC.
 - No test patterns for faults have been generated, and no capture cycle has been simulated (*Proustite-RXBF test*).

@@ -369,6 +369,15 @@ that decided something.
      - 0
      - 556,881 / 195,904
      - `Release 1.0 <2026-12-24-release-1.0.rst>`_
+   * - 2026-12-24-handoff-views-1.1 (layouts of 4103ec5)
+     - hand-off views of both modes read back
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Hand-off views 1.1 <2026-12-24-handoff-views-1.1.rst>`_
 
 The stopped runs ended at the global route's judge, which stops a stage before detailed routing when more than 100
 gcells exceed their capacity or the slack is below -0.2 ns. Their WNS and hold are those of the global routes.

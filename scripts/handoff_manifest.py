@@ -24,10 +24,20 @@ def expected_files(level):
          + f", copied from build/layout/{level}/final.gds (flow/common/merge_gds.py)"),
         (f"{level}.lef", f"abstract, copied from build/layout/{level}/{level}.lef (flow/{short}/abstract.tcl)"),
     ]
-    for corner, name in CORNERS.items():
-        files.append((f"{level}_{corner}.lib",
-                      f"timing view at {name}, functional mode, copied from build/layout/{level}/{level}_{corner}.lib "
-                      f"(flow/{short}/abstract.tcl with CORNER={corner})"))
+    if short == "top":
+        for mode, mode_name in MODES.items():
+            for corner, name in CORNERS.items():
+                for side, times in (("max", "late"), ("min", "early")):
+                    files.append((f"{level}_{mode}_{corner}_{side}.lib",
+                                  f"timing view at {name}, {mode_name} mode, {times} times (read_liberty -{side}), "
+                                  f"copied from build/layout/{level}/{level}_{mode}_{corner}_{side}.lib "
+                                  f"(flow/top/abstract.tcl with MODE={mode} CORNER={corner}, "
+                                  f"scripts/handoff_liberty.py)"))
+    else:
+        for corner, name in CORNERS.items():
+            files.append((f"{level}_{corner}.lib",
+                          f"timing view at {name}, functional mode, copied from build/layout/{level}/{level}_{corner}.lib "
+                          f"(flow/{short}/abstract.tcl with CORNER={corner})"))
     files.append((f"{level}.v", "netlist for simulation and equivalence, fill and antenna diodes left out "
                   "(scripts/handoff_netlist.tcl)"))
     files.append((f"{level}_lvs.v", "netlist for LVS, every cell with its supply pins (scripts/handoff_netlist.tcl)"))

@@ -4,7 +4,9 @@
 # The timer gives a path for each path group, the recovery checks among them.
 # A session of one corner names no scenes, so its corner is only a label.
 # Clock ports are left out: their paths are the clocks' own.
-proc write_port_slacks {path corners} {
+# With crossings set, the worst path between each two clocks follows, named
+# LAUNCH->CAPTURE, so that the bounds on the crossings are compared too.
+proc write_port_slacks {path corners {crossings 0}} {
     set clock_ports {}
     foreach clock [all_clocks] {
         foreach source [get_property $clock sources] {
@@ -34,5 +36,41 @@ proc write_port_slacks {path corners} {
             }
         }
     }
+    if {$crossings} {
+        foreach launch [all_clocks] {
+            foreach capture [all_clocks] {
+                if {$launch eq $capture} {
+                    continue
+                }
+                foreach corner $corners {
+                    set scene [expr {[llength $corners] > 1 ? [list -scenes $corner] : {}}]
+                    foreach {delay check} {max setup min hold} {
+                        set worst ""
+                        foreach found [find_timing_paths -from $launch -to $capture -path_delay $delay {*}$scene \
+                                -group_path_count 1] {
+                            set slack [get_property $found slack]
+                            if {$worst eq "" || $slack < $worst} {
+                                set worst $slack
+                            }
+                        }
+                        set name "[get_name $launch]->[get_name $capture]"
+                        set value [expr {$worst eq "" ? "-" : [format %.4f $worst]}]
+                        puts $handle "$name\tcrossing\t$corner\t$check\t$value"
+                    }
+                }
+            }
+        }
+    }
     close $handle
+}
+
+# Read the clock reconvergence credit of a port's worst path, of one launching clock if given
+proc path_credit {port side delay {clock ""}} {
+    set launch [expr {$clock eq "" ? {} : [list -from [get_clocks $clock]]}]
+    with_output_to_variable text [list report_checks {*}$launch $side $port -path_delay $delay \
+        -format full_clock_expanded -digits 6]
+    if {[regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $text -> credit]} {
+        return [expr {abs($credit)}]
+    }
+    return 0.0
 }

@@ -2,12 +2,14 @@
 """Hand-off read-back check."""
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
 
 TOLERANCE = 0.0005
-SLACK_LIMIT = 0.05
+RESOLUTION = 0.00005
+PERIOD_SHARE = 0.02
 ORIENTATIONS = {
     "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
     "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (-y, -x), "FE": lambda x, y: (y, x),
@@ -328,22 +330,26 @@ def compare_liberty_lef(report, liberty, lef, clock_ports, path):
 
 
 def read_sdc(path):
-    """Clock ports, ports with a budget, and ports bounded by set_max_delay alone."""
+    """Clock ports and periods, the number of budgets moved by a reference pin, and the bounds between clocks."""
     with open(path) as handle:
         lines = handle.read().splitlines()
-    clock_ports, budgeted, bounded, moved = set(), set(), set(), 0
+    clock_ports, periods, bounds, moved = set(), {}, {}, 0
     for line in lines:
         ports = set()
         for group in re.findall(r"\[get_ports \{([^}]*)\}\]", line):
             ports.update(group.split())
         if line.startswith("create_clock"):
             clock_ports |= ports
+            name = re.search(r"-name (\S+)", line)
+            period = re.search(r"-period (\S+)", line)
+            if name and period:
+                periods[name.group(1)] = float(period.group(1))
         elif line.startswith(("set_input_delay", "set_output_delay")):
-            budgeted |= ports
             moved += "-reference_pin" in line
-        elif line.startswith("set_max_delay") and "-from [get_ports" in line:
-            bounded |= ports
-    return clock_ports, budgeted, bounded, moved
+        pair = re.search(r"-from \[get_clocks \{(\S+)\}\] -to \[get_clocks \{(\S+)\}\]", line)
+        if pair and line.startswith(("set_max_delay", "set_false_path", "set_multicycle_path", "set_min_delay")):
+            bounds.setdefault(pair.groups(), []).append(line.split(" -from")[0])
+    return {"clock_ports": clock_ports, "periods": periods, "bounds": bounds, "moved": moved}
 
 
 def read_table(path, columns):
@@ -372,17 +378,17 @@ def bus_of(name):
 def worst_text(rows):
     if not rows:
         return "none"
-    (port, check), _, _, gap = max(rows, key=lambda row: abs(row[3]))
+    (port, check), _, _, gap = min(rows, key=lambda row: row[3])
     return f"{gap:+.4f} ns ({port} {check})"
 
 
-def compare_timing(report, corner, flow_path, chip_path, credit_path, bounded_only):
+def compare_timing(report, label, flow_path, chip_path, credit_path, limit):
     flow, chip = read_slacks(flow_path), read_slacks(chip_path)
     credit = {(port, check): float(value)
               for port, check, value in read_table(credit_path, ["port", "check", "credit"])}
     keys = sorted(set(flow) | set(chip))
     one_sided = [key for key in keys if (flow.get(key, (0, None))[1] is None) != (chip.get(key, (0, None))[1] is None)]
-    report.check(not one_sided, f"{corner}: {len(one_sided)} port checks timed in one session and not the other")
+    report.check(not one_sided, f"{label}: {len(one_sided)} port checks timed in one session and not the other")
     for port, check in one_sided[:10]:
         report.note(f"{port} {check}: flow {flow.get((port, check))}, model {chip.get((port, check))}")
     rows = defaultdict(list)
@@ -393,39 +399,55 @@ def compare_timing(report, corner, flow_path, chip_path, credit_path, bounded_on
         new = chip[key][1]
         rows[direction].append((key, old, new, new - old))
 
-    # Inputs: the model's setup and hold arcs against the full layout
-    inputs = [row for row in rows["input"] if row[0][0] not in bounded_only]
-    over = [row for row in inputs if abs(row[3]) > SLACK_LIMIT]
-    report.check(bool(inputs) and not over, f"{corner}: {len(inputs)} input port checks, worst difference "
-                 f"{worst_text(inputs)}, {len(over)} over {SLACK_LIMIT} ns")
-    for (port, check), old, new, gap in over[:20]:
-        report.note(f"{port} {check}: flow {old:.4f}, model {new:.4f} ({gap:+.4f})")
-    for (port, check), old, new, gap in [row for row in rows["input"] if row[0][0] in bounded_only]:
-        report.note(f"not judged by the model: {port} {check} is bounded by set_max_delay -ignore_clock_latency "
-                    f"alone, flow {old:.4f}, model {new:.4f} ({gap:+.4f}); the view folds the clock insertion into "
-                    f"its arcs, so flat timing judges the bound")
+    # Each port against the layout: never better, and within the limit worse
+    for direction in ("input", "output"):
+        judged = rows[direction]
+        better = [row for row in judged if row[3] > RESOLUTION]
+        worse = [row for row in judged if row[3] < -limit]
+        gaps = [row[3] for row in judged]
+        report.check(bool(judged) and not better and not worse,
+                     f"{label}: {len(judged)} {direction} port checks, model against layout "
+                     f"{min(gaps, default=0.0):+.4f} to {max(gaps, default=0.0):+.4f} ns, "
+                     f"{len(better)} better, {len(worse)} over {limit:.4f} ns worse")
+        for (port, check), old, new, gap in sorted(better, key=lambda row: -row[3])[:10]:
+            report.note(f"better through the model: {port} {check}: layout {old:.4f}, model {new:.4f} ({gap:+.4f})")
+        for (port, check), old, new, gap in sorted(worse, key=lambda row: row[3])[:10]:
+            report.note(f"worse through the model: {port} {check}: layout {old:.4f}, model {new:.4f} ({gap:+.4f})")
+        groups = defaultdict(list)
+        for (port, check), old, new, gap in judged:
+            groups[(bus_of(port), check)].append(gap)
+        widest = sorted(groups.items(), key=lambda item: min(item[1]))[:4]
+        for (bus, check), values in widest:
+            report.note(f"{bus} {check} ({len(values)}): model {min(values):+.4f} to {max(values):+.4f} ns "
+                        f"against the layout")
 
-    # Outputs: the flow's paths get credit for the clock path shared with the reference register, the model none
-    outputs = rows["output"]
-    left = [abs(row[3] + credit.get(row[0], 0.0)) for row in outputs]
-    unexplained = [row for row, gap in zip(outputs, left) if gap > SLACK_LIMIT or row[3] > SLACK_LIMIT]
-    over = [row for row in outputs if abs(row[3]) > SLACK_LIMIT]
-    report.check(bool(outputs) and not unexplained,
-                 f"{corner}: {len(outputs)} output port checks, worst difference {worst_text(outputs)}, "
-                 f"{len(over)} over {SLACK_LIMIT} ns, all but {max(left, default=0.0):.4f} ns of each the flow's "
-                 f"reconvergence credit")
-    groups = defaultdict(list)
-    for (port, check), old, new, gap in over:
-        groups[(bus_of(port), check)].append((gap, credit.get((port, check), 0.0)))
-    for (bus, check), values in sorted(groups.items()):
-        gaps = [gap for gap, _ in values]
-        credits = [value for _, value in values]
-        count = f"{len(values)} port{'s' if len(values) > 1 else ''}"
-        report.note(f"{bus} {check} ({count}): model {min(gaps):+.4f} to {max(gaps):+.4f} ns against the flow, "
-                    f"credit {min(credits):.4f} to {max(credits):.4f} ns")
-    for (port, check), old, new, gap in unexplained[:20]:
-        report.note(f"unexplained: {port} {check}: flow {old:.4f}, model {new:.4f}, "
-                    f"credit {credit.get((port, check), 0.0):.4f}")
+    # No port may fail through the model
+    failing = [row for direction in rows.values() for row in direction if row[2] < 0]
+    report.check(not failing, f"{label}: {len(failing)} port checks with negative slack through the model")
+    for (port, check), old, new, gap in sorted(failing, key=lambda row: row[2])[:10]:
+        report.note(f"{port} {check}: model {new:.4f}, layout {old:.4f}")
+    credits = [value for key, value in credit.items() if key in flow]
+    report.note(f"reconvergence credit in the layout's output paths, taken into the model: "
+                f"up to {max(credits, default=0.0):.4f} ns")
+
+
+def compare_crossings(report, label, crossing_path, sdc):
+    rows = read_table(crossing_path, ["from", "to", "check", "paths", "port_paths", "slack"])
+    found = {(launch, capture, check): (int(paths), int(at_ports), None if slack == "-" else float(slack))
+             for launch, capture, check, paths, at_ports, slack in rows}
+    for (launch, capture), commands in sorted(sdc["bounds"].items()):
+        setup = found.get((launch, capture, "setup"))
+        hold = found.get((launch, capture, "hold"))
+        if not report.check(setup is not None and hold is not None,
+                            f"{label}: {launch} to {capture} timed in the layout"):
+            continue
+        paths, at_ports, slack = setup
+        report.check(at_ports == 0 and hold[1] == 0,
+                     f"{label}: {launch} to {capture} bounded in the SDC by {', '.join(sorted(set(commands)))}; "
+                     f"{paths} paths inside the block, {at_ports + hold[1]} at a port of the view")
+        report.check(slack is None or slack >= 0,
+                     f"{label}: {launch} to {capture} worst setup slack in the layout "
+                     f"{'none' if slack is None else f'{slack:.4f} ns'}, {hold[0]} hold paths")
 
 
 def read_facts(path):
@@ -438,16 +460,25 @@ def read_facts(path):
     return facts
 
 
+def beside(path, kind):
+    """A file that the flow session writes beside its port slacks."""
+    folder, name = os.path.split(path)
+    if not name.startswith("flow_"):
+        raise ValueError(f"{path}: the flow session's slacks are named flow_MODE_CORNER.tsv")
+    return os.path.join(folder, kind + name[len("flow"):])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True, help="hand-off LEF of the top")
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF of the top")
-    parser.add_argument("--sdc", required=True, help="hand-off SDC of the functional mode")
-    parser.add_argument("--liberty", action="append", default=[], help="hand-off Liberty, one for each corner")
+    parser.add_argument("--sdc", action="append", required=True, help="MODE:SDC, the hand-off SDC of each mode")
+    parser.add_argument("--liberty", action="append", default=[], help="hand-off Liberty, one for each mode and corner")
     parser.add_argument("--facts", action="append", default=[], help="what the chip session read")
     parser.add_argument("--log", action="append", default=[], help="log of a chip session, to be free of warnings")
     parser.add_argument("--timing", action="append", default=[],
-                        help="CORNER:FLOW_SLACKS:MODEL_SLACKS, with credit_CORNER.tsv beside FLOW_SLACKS")
+                        help="MODE:CORNER:FLOW_SLACKS:MODEL_SLACKS, with the flow session's credit and crossing files "
+                             "beside FLOW_SLACKS")
     args = parser.parse_args()
     report = Report()
     if not args.liberty:
@@ -455,8 +486,15 @@ def main():
 
     lef = read_lef(args.lef)
     design = read_def(args.def_file)
-    clock_ports, budgeted, bounded, moved = read_sdc(args.sdc)
-    bounded_only = bounded - budgeted
+    sdcs = {}
+    for entry in args.sdc:
+        mode, _, path = entry.partition(":")
+        sdcs[mode] = read_sdc(path)
+    clock_ports = set().union(*(sdc["clock_ports"] for sdc in sdcs.values()))
+    periods = [period for sdc in sdcs.values() for period in sdc["periods"].values()]
+    if not periods:
+        raise ValueError("no clock period in the SDC")
+    limit = PERIOD_SHARE * min(periods)
     print(f"read {args.lef}: {lef['name']}, {len(lef['pins'])} pins; {args.def_file}: {len(design['pins'])} pins")
     compare_lef_def(report, lef, design, {"VDD": "POWER", "VSS": "GROUND"})
     for path in args.liberty:
@@ -465,28 +503,30 @@ def main():
     signals = sum(1 for pin in lef["pins"].values() if pin["use"] not in ("POWER", "GROUND"))
     for path in args.facts:
         facts = read_facts(path)
-        corner = facts.get("corner", path)
+        label = f"{facts.get('mode', path)}/{facts.get('corner', path)}"
         size = tuple(float(value) for value in facts.get("macro_size", "0 0").split())
         report.check(size == lef["size"] and facts.get("macro_class") == "BLOCK",
-                     f"{corner}: the chip read a {facts.get('macro_class')} of {size[0]} x {size[1]} um")
+                     f"{label}: the chip read a {facts.get('macro_class')} of {size[0]} x {size[1]} um")
         report.check(int(facts.get("chip_ports", -1)) == signals and int(facts.get("instance_pins", -1)) == signals,
-                     f"{corner}: the chip has {facts.get('chip_ports')} ports and the block "
+                     f"{label}: the chip has {facts.get('chip_ports')} ports and the block "
                      f"{facts.get('instance_pins')} timed pins, for {signals} signal pins")
         report.check(facts.get("placement_faults") == "0" and facts.get("placed", "").endswith("FIRM"),
-                     f"{corner}: the block placed at {facts.get('placed')}, check_placement "
+                     f"{label}: the block placed at {facts.get('placed')}, check_placement "
                      f"{'clean' if facts.get('placement_faults') == '0' else 'failed'}")
+        moved = sdcs[facts["mode"]]["moved"] if facts.get("mode") in sdcs else -1
         report.check(int(facts.get("moved_budgets", -1)) == moved,
-                     f"{corner}: {facts.get('moved_budgets')} budgets moved onto the chip's ports, of {moved}")
+                     f"{label}: {facts.get('moved_budgets')} budgets moved onto the chip's ports, of {moved}")
     for path in args.log:
         with open(path) as handle:
-            noise = [line.rstrip() for line in handle if re.search(r"\[(WARNING|ERROR)|^Error", line)]
+            noise = [line.rstrip() for line in handle if re.search(r"\[(WARNING|ERROR)|^(Error|Warning)", line)]
         report.check(not noise, f"{path}: {len(noise)} warnings or errors while the chip read the views")
         for line in noise[:5]:
             report.note(line[:160])
     for entry in args.timing:
-        corner, flow_path, chip_path = entry.split(":")
-        credit_path = flow_path.replace(f"flow_{corner}.tsv", f"credit_{corner}.tsv")
-        compare_timing(report, corner, flow_path, chip_path, credit_path, bounded_only)
+        mode, corner, flow_path, chip_path = entry.split(":")
+        label = f"{mode}/{corner}"
+        compare_timing(report, label, flow_path, chip_path, beside(flow_path, "credit"), limit)
+        compare_crossings(report, label, beside(flow_path, "crossing"), sdcs[mode])
     if not args.timing:
         print("      timing not compared: no sessions given")
     print(f"handoff read-back: {report.failed} failed")

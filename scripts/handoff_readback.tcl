@@ -4,13 +4,21 @@ source [file join [file dirname [info script]] .. flow common setup.tcl]
 source [file join [file dirname [info script]] handoff_ports.tcl]
 set step [env_or STEP ""]
 set corner [env_or CORNER ""]
+set mode [env_or MODE func]
 set handoff_dir [env_or HANDOFF_DIR ""]
 set readback_dir [env_or READBACK_DIR ""]
-if {$step ni {flow chip} || $corner ni {slow typ fast} || $handoff_dir eq "" || $readback_dir eq ""} {
-    error "set STEP (flow or chip), CORNER, HANDOFF_DIR and READBACK_DIR"
+if {$step ni {flow chip time} || $corner ni {slow typ fast} || $mode ni {func shift} || $handoff_dir eq ""
+        || $readback_dir eq ""} {
+    error "set STEP (flow, chip or time), CORNER, MODE (func or shift), HANDOFF_DIR and READBACK_DIR"
 }
+set view [env_or VIEW $handoff_dir/rxbf_top_${mode}_$corner]
+set ::env(SDC) constraints/rxbf_top_$mode.sdc
+set tag ${mode}_$corner
+set chip_netlist $readback_dir/chip_$tag.v
+set moved_sdc $readback_dir/chip_$tag.sdc
+set cell_tags {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 file mkdir $readback_dir
-set latency_file $readback_dir/latency_$corner.tsv
+set latency_file $readback_dir/latency_$tag.tsv
 
 # Read a clock's early and late arrival at a pin, less the edge's own time
 proc edge_latency {pin clock edge} {
@@ -32,20 +40,10 @@ proc edge_latency {pin clock edge} {
     error "no $clock $edge arrival at [get_full_name $pin]"
 }
 
-# Read the clock reconvergence credit of a port's worst path
-proc path_credit {port side delay} {
-    with_output_to_variable text [list report_checks $side $port -path_delay $delay -format full_clock_expanded \
-        -digits 6]
-    if {[regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $text -> credit]} {
-        return [expr {abs($credit)}]
-    }
-    return 0.0
-}
-
 if {$step eq "flow"} {
-    # Time the full layout with the project's functional constraints
+    # Time the full layout with the project's constraints of the mode
     load_stage rxbf_top final $corner
-    write_port_slacks $readback_dir/flow_$corner.tsv $corner
+    write_port_slacks $readback_dir/flow_$tag.tsv $corner
 
     # Write the reference registers' clock arrivals, which the port budgets count from
     set handle [open $latency_file w]
@@ -61,7 +59,7 @@ if {$step eq "flow"} {
     close $handle
 
     # Write the credit that each output path gets for the clock path it shares with its reference register
-    set handle [open $readback_dir/credit_$corner.tsv w]
+    set handle [open $readback_dir/credit_$tag.tsv w]
     puts $handle "port\tcheck\tcredit"
     foreach port [all_outputs] {
         foreach {delay check} {max setup min hold} {
@@ -69,10 +67,43 @@ if {$step eq "flow"} {
         }
     }
     close $handle
-    puts "handoff: wrote flow_$corner.tsv, latency_$corner.tsv and credit_$corner.tsv"
-} else {
+
+    # Write the worst path between each pair of clocks, and how many of them start or end at a port
+    # A timing view holds no path inside the block, so a bound between two
+    # clocks reaches the chip through the view only where such a path meets a port.
+    set handle [open $readback_dir/crossing_$tag.tsv w]
+    puts $handle "from\tto\tcheck\tpaths\tport_paths\tslack"
+    foreach launch [all_clocks] {
+        foreach capture [all_clocks] {
+            if {$launch eq $capture} {
+                continue
+            }
+            foreach {delay check} {max setup min hold} {
+                set paths [find_timing_paths -from $launch -to $capture -path_delay $delay -group_path_count 100000 \
+                    -endpoint_path_count 1]
+                set worst ""
+                set at_ports 0
+                foreach path $paths {
+                    set slack [get_property $path slack]
+                    if {$worst eq "" || $slack < $worst} {
+                        set worst $slack
+                    }
+                    foreach point [list [get_property $path startpoint] [get_property $path endpoint]] {
+                        if {[llength [get_ports -quiet [get_full_name $point]]]} {
+                            incr at_ports
+                            break
+                        }
+                    }
+                }
+                puts $handle [format "%s\t%s\t%s\t%d\t%d\t%s" [get_name $launch] [get_name $capture] $check \
+                    [llength $paths] $at_ports [expr {$worst eq "" ? "-" : [format %.4f $worst]}]]
+            }
+        }
+    }
+    close $handle
+    puts "handoff: wrote flow_$tag.tsv, latency_$tag.tsv, credit_$tag.tsv and crossing_$tag.tsv"
+} elseif {$step eq "chip"} {
     # Read the technology, the cells and the top's abstract alone
-    set cell_tags {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
     start_session
     read_lef $::platform_dir/lef/sg13g2_tech.lef
     read_lef $::platform_dir/lef/sg13g2_stdcell.lef
@@ -82,7 +113,7 @@ if {$step eq "flow"} {
         error "the abstract holds no rxbf_top"
     }
     read_liberty $::platform_dir/lib/sg13g2_stdcell_[dict get $cell_tags $corner].lib
-    read_liberty $handoff_dir/rxbf_top_$corner.lib
+    read_liberty ${view}_max.lib
 
     # Write a chip with one block, each of its signal pins on a chip port of the same name
     set buses {}
@@ -102,7 +133,6 @@ if {$step eq "flow"} {
             dict set directions $name $direction
         }
     }
-    set chip_netlist $readback_dir/chip_$corner.v
     set handle [open $chip_netlist w]
     set names [concat [dict keys $buses] $scalars]
     puts $handle "module rxbf_chip ([join $names {, }]);"
@@ -146,10 +176,9 @@ if {$step eq "flow"} {
         dict set latency $clock,$edge [list $early $late]
     }
     close $handle
-    set handle [open $handoff_dir/rxbf_top_func.sdc]
+    set handle [open $handoff_dir/rxbf_top_$mode.sdc]
     set text [read $handle]
     close $handle
-    set moved_sdc $readback_dir/chip_$corner.sdc
     set out [open $moved_sdc w]
     set moved 0
     foreach line [split $text \n] {
@@ -168,20 +197,31 @@ if {$step eq "flow"} {
     puts "handoff: reading $moved_sdc"
     read_sdc $moved_sdc
     puts "handoff: read $moved_sdc, $moved budgets moved"
-    write_port_slacks $readback_dir/chip_$corner.tsv $corner
 
     # Write what the chip read
-    set handle [open $readback_dir/facts_$corner.txt w]
+    set handle [open $readback_dir/facts_$tag.txt w]
     puts $handle "corner $corner"
+    puts $handle "mode $mode"
+    puts $handle "view $view"
     puts $handle "macro_size [format %.3f $width] [format %.3f $height]"
     puts $handle "macro_class [$master getType]"
     puts $handle "macro_pins [llength [$master getMTerms]]"
     puts $handle "chip_ports [llength [get_ports *]]"
     puts $handle "instance_pins [llength [get_pins u_rxbf/*]]"
-    puts $handle "liberty_cell [get_full_name [get_lib_cells */rxbf_top]]"
+    puts $handle "liberty_cells [lmap cell [get_lib_cells */rxbf_top] {get_full_name $cell}]"
     puts $handle "placed [format %.3f [microns [$box xMin]]] [format %.3f [microns [$box yMin]]] [$inst getOrient] [$inst getPlacementStatus]"
     puts $handle "placement_faults $placement_faults"
     puts $handle "moved_budgets $moved"
     close $handle
-    puts "handoff: wrote $readback_dir/chip_$corner.tsv and facts_$corner.txt"
+    puts "handoff: wrote $chip_netlist, [file tail $moved_sdc] and facts_$tag.txt"
+} else {
+    # Time the chip through the block's late and early views, read as the chip's timer reads them
+    read_liberty $::platform_dir/lib/sg13g2_stdcell_[dict get $cell_tags $corner].lib
+    read_liberty -max ${view}_max.lib
+    read_liberty -min ${view}_min.lib
+    read_verilog $chip_netlist
+    link_design rxbf_chip
+    read_sdc $moved_sdc
+    write_port_slacks $readback_dir/chip_$tag.tsv $corner
+    puts "handoff: wrote chip_$tag.tsv"
 }

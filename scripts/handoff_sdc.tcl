@@ -238,5 +238,5 @@ close $handle
 puts "handoff: wrote $written constraints to $sdc_file"
 
 # Write the port slacks to compare with a reading of the written file
-write_port_slacks $slack_file $corners
-puts "handoff: wrote port slacks to $slack_file"
+write_port_slacks $slack_file $corners 1
+puts "handoff: wrote port and crossing slacks to $slack_file"

@@ -95,7 +95,7 @@ def main():
         if gap > args.tolerance:
             differing.append((key, old, new))
     timed = sum(1 for value in source.values() if value is not None)
-    report(not differing, f"{timed} timed port checks agree within {args.tolerance} ns "
+    report(not differing, f"{timed} timed port and crossing checks agree within {args.tolerance} ns "
            f"(worst {worst:.4f} ns, {len(differing)} differ)")
     for (port, corner, check), old, new in differing[:10]:
         print(f"      {port} {corner} {check}: {old} with the project's constraints, {new} with the hand-off SDC")

@@ -27,5 +27,5 @@ read_counted_sdc $handoff_sdc
 puts "handoff: read $handoff_sdc"
 set_propagated_clock [all_clocks]
 
-write_port_slacks $slack_file $corners
-puts "handoff: wrote port slacks to $slack_file"
+write_port_slacks $slack_file $corners 1
+puts "handoff: wrote port and crossing slacks to $slack_file"

@@ -160,16 +160,95 @@ if {$corner eq ""} {
     close $handle
     puts "wrote $lef"
 } else {
-    # Write one corner's timing view
+    # Write one corner's timing view of one mode
     # Each corner has a session of its own, or the fast view takes the slow
     # corner's clock-to-output.
+    source [file join [file dirname [info script]] .. .. scripts handoff_ports.tcl]
+    set mode [env_or MODE func]
+    set ::env(SDC) constraints/rxbf_top_$mode.sdc
+    set view $::out_dir/rxbf_top_${mode}_$corner
     read_libraries rxbf_top $corner
     read_db $::out_dir/final.odb
+
+    # Record the inputs that a maximum delay bounds without clock latency
+    set ::view_bounded {}
+    rename ::set_max_delay ::view_set_max_delay
+    proc ::set_max_delay {args} {
+        set from [lsearch -exact $args -from]
+        if {"-ignore_clock_latency" in $args && $from >= 0} {
+            foreach object [lindex $args $from+1] {
+                if {[string match *_p_Port $object] && [get_property $object direction] eq "input"} {
+                    lappend ::view_bounded [get_full_name $object]
+                }
+            }
+        }
+        uplevel 1 [list ::view_set_max_delay {*}$args]
+    }
+
+    # Record the derates of cell delays, which the chip's timer puts on the view's arcs
+    set ::view_derates {early 1.0 late 1.0}
+    rename ::set_timing_derate ::view_set_timing_derate
+    proc ::set_timing_derate {args} {
+        set values [lsearch -all -inline -not -glob $args -*]
+        set kinds [lsearch -all -inline -regexp $args {^-(cell_delay|net_delay|cell_check)$}]
+        if {[llength $values] == 1 && (![llength $kinds] || "-cell_delay" in $kinds)} {
+            foreach side {early late} {
+                if {"-$side" in $args || ("-early" ni $args && "-late" ni $args)} {
+                    dict set ::view_derates $side $values
+                }
+            }
+        }
+        uplevel 1 [list ::view_set_timing_derate {*}$args]
+    }
 
     # Leave the input drivers out, or the writer folds the clock port's driver into every arc
     set ::env(RXBF_VIEW_SDC) 1
     read_constraints
     time_with_tree extracted
-    write_timing_model -library_name rxbf_top_$corner -cell_name rxbf_top $::out_dir/rxbf_top_$corner.lib
-    puts "wrote $::out_dir/rxbf_top_$corner.lib"
+    close [file tempfile base_lib rxbf_top_base.lib]
+    write_timing_model -library_name rxbf_top_${mode}_$corner -cell_name rxbf_top $base_lib
+
+    # Report the inputs bounded without clock latency
+    set bounded [lsort -unique $::view_bounded]
+    puts "view: inputs bounded by a maximum delay without clock latency: [join $bounded {, }]"
+
+    # Write the reconvergence credit of each output's worst path from each clock
+    # The layout's timer credits each output path with the late less the
+    # early delay of the clock path that it shares with its budget's
+    # reference register. The chip's timer sees the clock only at the block's
+    # pin and can't, so the credit is taken into the arcs.
+    close [file tempfile credit_file rxbf_top_credit.tsv]
+    set handle [open $credit_file w]
+    foreach port [all_outputs] {
+        foreach clock [all_clocks] {
+            if {![llength [find_timing_paths -from $clock -to $port -path_delay max]]} {
+                continue
+            }
+            foreach {delay check} {max setup min hold} {
+                puts $handle [format "%s\t%s\t%s\t%.6f" [get_full_name $port] [get_name $clock] $check \
+                    [path_credit $port -to $delay [get_name $clock]]]
+            }
+        }
+    }
+    close $handle
+
+    # Time the bounded inputs with ideal clocks
+    # Their bound leaves clock latency out, but the writer puts the clock
+    # insertion into every setup arc, so through the view they would read
+    # better by it.
+    unset_propagated_clock [all_clocks]
+    close [file tempfile ideal_lib rxbf_top_ideal.lib]
+    write_timing_model -library_name rxbf_top_${mode}_$corner -cell_name rxbf_top $ideal_lib
+
+    # Write the late and the early model, with the credit and a guard band
+    # The arcs are written without derates, which the chip's timer applies,
+    # so the credit is taken less them. Every check and clock-to-output arc is
+    # moved 0.025 ns against the chip, because the chip's timer lumps each
+    # pin's load and interpolates the tables, which read up to 0.02 ns better
+    # than the layout without it.
+    exec python3 scripts/handoff_liberty.py --base $base_lib --credit $credit_file --ideal $ideal_lib \
+        --bounded [join $bounded ,] --derates [dict get $::view_derates early],[dict get $::view_derates late] \
+        --guard 0.025 --max ${view}_max.lib --min ${view}_min.lib >@ stdout 2>@ stderr
+    file delete $base_lib $credit_file $ideal_lib
+    puts "wrote ${view}_max.lib and ${view}_min.lib"
 }
