@@ -345,6 +345,28 @@ xcheck: scan-shift
 # Hand-off views of both levels, and their read-back
 include handoff.mk
 
+# Release 1.0 rebuilt from its commit, and the chip's view of the final layouts held to it by the sign-off's frozen
+# check (ports, pin shapes, pin order and outline), each level in a configuration of its own
+RELEASE_1_0 := c3a1be4
+RELEASE_1_0_DIR := build/release-1.0
+.PHONY: release-1.0 frozen
+release-1.0:
+	rm -rf $(RELEASE_1_0_DIR) && mkdir -p $(RELEASE_1_0_DIR)
+	git archive $(RELEASE_1_0) | tar -x -C $(RELEASE_1_0_DIR)
+	$(MAKE) --no-print-directory -C $(RELEASE_1_0_DIR) THREADS=$(THREADS) gds
+# The sign-off refuses a start equal to the final layout, so a level whose final DEF is byte for byte release 1.0's
+# is reported as such instead.
+frozen: gds
+	@for level in rxbf_partition rxbf_top; do \
+	    start=$(RELEASE_1_0_DIR)/build/layout/$$level/final.def; \
+	    test -f $$start || { echo "frozen: $$start is missing, run make release-1.0 first"; exit 1; }; \
+	    if cmp -s $$start $(LAYOUT_DIR)/$$level/final.def; then \
+	        echo "frozen: $$level final DEF equals release 1.0's, sha256 $$(sha256sum < $$start | cut -c1-16)"; \
+	    else \
+	        $(signoff_run) signoff/$${level}_frozen.toml --only frozen --out $(SIGNOFF_DIR)/$$level-frozen || exit 1; \
+	    fi; \
+	done
+
 # Every level to GDS, the whole sign-off run of each level (partition first, since the top needs its verdict), and the
 # project's own checks of what sign-off does not measure
 PROJECT_CHECKS := scan-shift xcheck flat-timing clock-skew check-flat-timing check-clock-skew check-floorplan check-cts-gate \
