@@ -5,12 +5,14 @@ The block is verified at the top level by one self-checking testbench (``tb/rxbf
 AXI4-Lite bus, the JTAG port, the line trigger and the three resets, and compares every output against the reference model
 (``model/rxbf_model.py``). The model follows *Proustite-RXBF specification* at the frame level, bit for bit, and
 ``model/gen_cases.py`` writes each run's stream, register program and expected beam into ``tests/cases/``. The partition is
-tested where it stands, as the four instances in the top.
+tested where it stands, as the four instances in the top, and on its own by a second testbench
+(``tb/rxbf_partition_tb.sv``) for the line codes that the top's sequencer never sends and for the timing of its SRAM
+accesses.
 
 Runs
 ----
 
-You run all of them with ``tests/run_bench.sh``. The sign-off command runs the same twelve runs (``make bench``).
+You run the top-level runs with ``tests/run_bench.sh``. The sign-off command runs the same twelve runs (``make bench``).
 
 .. list-table::
    :header-rows: 1
@@ -45,10 +47,67 @@ You run all of them with ``tests/run_bench.sh``. The sign-off command runs the s
    * - ``saturation``
      - Overshooting full-scale input at phase 4, saturating the running sum and the beam both ways.
 
+Partition runs
+~~~~~~~~~~~~~~
+
+The partition testbench drives the ports of one partition cycle by cycle from ``tests/cases/partition_RUN/``, which
+``model/gen_partition_cases.py`` writes from the same reference model taken at 16 channels. From the end of the core
+reset on it checks every cycle:
+
+- ``sum_out_valid`` in P18 of each frame that gives an output, and nowhere else, with ``sum_out_data`` equal to the
+  model's partial sum added to the ``sum_in`` driven in P16 of that frame (saturating, or alone with ``sum_in_valid``
+  low),
+- ``status_step`` and ``status_range`` against the model's flags in P1, and zero in every other cycle,
+- ``chan_out_*`` against the ``chan_in_*`` of the cycle before,
+- the SRAM accesses of the echo FIFOs: SRAM j is written in P(1+j) of every frame and read in P(2+j+q) of every
+  active frame, which are the reads whose words a window takes, and is enabled in no other cycle,
+- that the partition's own beats on ``chan_in`` are at least 5 cycles apart.
+
+The testbench may not reach inside the partition, so the SRAM's pins are seen through its simulation model
+(``tb/models/sram_256x64_monitor.sv``). The model keeps the kit's behavioural core and counts the reads, writes and
+enables of all instances, and the testbench compares the counts of each cycle with the slots above. Reads are counted by
+the cycles since the last write of their SRAM, and SRAM j is written a cycle after SRAM j-1, so the cycle of a read and
+that distance tell which SRAM made it. The coefficient beats keep the sequencer's distances to each frame that carries a
+code: none in the 20 cycles from the frame's own beat, and the last beat of a load at least 6 cycles ahead of it.
+Wherever the partition must ignore an input (``sum_in`` outside P16, the bus fields of an idle cycle) the testbench
+drives random values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``part_index``
+     - What it covers
+   * - ``restart``
+     - 1
+     - Five start codes while running, two of them after new weights, a step and a zone with seed steps while
+       running, zone and step while filling, a fill while running, and every code and the unused codes while idle.
+   * - ``codes``
+     - 2
+     - 420 frames of random codes in every mode after 262 idle frames, with delays up to 255 samples, range errors,
+       seed steps and full-scale data.
+   * - ``gaps``
+     - 3
+     - Frames 5 to 23 cycles apart and idle stretches, a core reset within a line, start codes while running, and
+       running sums that saturate both ways.
+   * - ``close``
+     - 1
+     - Bad input: the ``restart`` case with one frame moved to 4 cycles after the frame before it, which the frame
+       check must refuse.
+
+You run them with ``tests/run_partition_bench.sh`` (``make partition-bench``, also part of ``make bench``), which
+builds the bad input from the ``restart`` case and passes it only if the testbench fails on the frame check. The
+sign-off command runs ``restart``, ``codes`` and ``gaps`` as an extra bench of the partition's configuration, where
+they count for the coverage and mutant checks, and it uses the counting SRAM model in every run of the partition's
+configuration, the twelve through the top included.
+
 Results
 -------
 
-Figures are from the sign-off command's ``lock,design,bench,mutants`` and ``coverage`` runs on commit a9fa786.
+The top's figures are from the sign-off command's ``lock,design,bench,mutants`` and ``coverage`` runs on commit a9fa786.
+The partition's are from its ``lock,design,bench,coverage,mutants`` run of 2026-12-24 with the partition testbench
+(record *Partition testbench and the surviving mutants*). At a release only the design's own bench counts, which gives
+the partition 28 of 30 and 19 of 20 mutants (93.3% and 95%) and the same coverage.
 
 .. list-table::
    :header-rows: 1
@@ -58,33 +117,42 @@ Figures are from the sign-off command's ``lock,design,bench,mutants`` and ``cove
      - Partition
    * - Bench runs
      - 12 of 12 pass
-     - 12 of 12 pass (through the top)
+     - 12 of 12 pass (through the top), 3 of 3 of the partition testbench
    * - bench_sample_cycles, bench_latency_cycles
      - 5, 34
      - 5, 34
    * - Coverage, lines and branches
      - pass (397 of 398 branches)
-     - pass
+     - pass (189 of 189 lines, 87 of 87 branches)
    * - Mutants, all and control draws
      - 30 of 30, 20 of 20
-     - 28 of 30 (1 proved equal), 19 of 20 (1 proved equal)
+     - 29 of 30 (1 proved equal), 20 of 20 (1 proved equal)
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Three partition mutants survive. They were probed on scratch copies of the RTL, and none can be seen at the top's ports:
+One partition mutant survives, ``delay_accum.channel[4].shift`` inverted. The inversion sits on the register's output,
+which also feeds its own hold path, so after a frame loads the register it shows the inverted value in P1 and P3 and the
+right one in P2 and P4, until the next frame loads it. Lane 1 reads it only in P2. A new value could reach P2 only
+through a frame starting one cycle after the one before, and frames are at least 5 cycles apart, because the aligner
+launches a new beat 0 at most once in 5 cycles. So no input within the specification shows the mutant. The partition
+testbench asserts the rule on its own stimulus, and the ``close`` run shows that the assertion fails on frames 4 cycles
+apart. Inverting the value where the lane reads it is caught at once.
 
-- ``delay_accum.channel[4].shift`` inverted. The inversion sits on the register's output, which also feeds its own hold
-  path, so the register shows the inverted value only in P1 of a frame, and lane 1 reads it in P2. Frames are at least 5
-  cycles apart, so the value read is always the right one. Inverting the value where the lane reads it is caught at once.
-- ``!code_start`` stuck at 1 in the accumulator's advance term. It differs only for a start code arriving while the
-  partition is already running, which the sequencer never sends. Only a bench of the partition on its own could show it,
-  so the rule stays untested.
-- ``sram_enable`` of FIFO 3 stuck at 1. It adds SRAM reads in cycles whose data no window update takes, so it costs only
-  power.
+Two mutants that survived the runs through the top are caught by the partition testbench. On scratch copies of the RTL
+(with the enable of every FIFO held high for the second) each failed all three of its runs:
+
+- ``!code_start`` stuck at 1 in the accumulator's advance term makes a start code while running advance the
+  accumulators. The partition sums after it differ from the model's.
+- ``sram_enable`` of FIFO 3 stuck at 1 reads that SRAM in cycles whose data no window takes. The SRAM check finds one
+  read too many in the first cycle that it judges after the reset.
 
 What is not verified
 --------------------
 
 The bench does not cover ARM landing between an ABORT and its end frame, LINE_COUNT wrapping past 65,535, or capture
 cycles in scan mode. Scan shift and the four-state check are in *Proustite-RXBF test*.
+
+The SRAM counts are judged only in the partition testbench. The runs through the top count the accesses of their sixteen
+SRAMs too, but judge only the beam. The partition testbench does not send coefficient beats closer to a coded frame than
+the sequencer does, for which the specification defines no result.

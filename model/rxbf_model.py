@@ -142,22 +142,26 @@ class Tables:
 
 
 class Datapath:
-    """The four partitions at frame level: FIFO, accumulators, window, products and sums."""
+    """Partitions at frame level: FIFO, accumulators, window, products and sums.
 
-    def __init__(self):
-        self.fifo = np.zeros((64, 256), dtype=np.int64)
-        self.fifo_known = np.zeros((64, 256), dtype=bool)
+    The whole block has 64 channels, and a single partition is modelled with 16."""
+
+    def __init__(self, channels=64):
+        self.channels = channels
+        self.fifo = np.zeros((channels, 256), dtype=np.int64)
+        self.fifo_known = np.zeros((channels, 256), dtype=bool)
         self.reset()
 
     def reset(self):
+        channels = self.channels
         self.mode = IDLE
-        self.acc = np.zeros(64, dtype=np.int64)
+        self.acc = np.zeros(channels, dtype=np.int64)
         self.acc_known = False
-        self.slope = np.zeros(64, dtype=np.int64)
-        self.window = np.zeros((64, 4), dtype=np.int64)
-        self.window_known = np.zeros((64, 4), dtype=bool)
-        self.last_int = np.zeros(64, dtype=np.int64)
-        self.weight = np.zeros(64, dtype=np.int64)
+        self.slope = np.zeros(channels, dtype=np.int64)
+        self.window = np.zeros((channels, 4), dtype=np.int64)
+        self.window_known = np.zeros((channels, 4), dtype=bool)
+        self.last_int = np.zeros(channels, dtype=np.int64)
+        self.weight = np.zeros(channels, dtype=np.int64)
         self.weight_known = False
         self.shadow_seed = None
         self.shadow_slope = None
@@ -165,6 +169,20 @@ class Datapath:
 
     def frame(self, sample, x, code):
         """Process frame `sample` with channel values x. Returns (beam or None, step mask, range mask)."""
+        partial, step_mask, range_mask = self.partial_sums(sample, x, code)
+        if partial is None:
+            return None, step_mask, range_mask
+        running = int(partial[0])
+        for k in range(1, 4):
+            running = sat(running + int(partial[k]), 28)
+        beam = sat((running + 8) >> 4, 24)
+        return beam, step_mask, range_mask
+
+    def partial_sums(self, sample, x, code):
+        """Process frame `sample` with channel values x.
+
+        Returns (the exact sum P of each partition's 16 products, or None outside run mode, step mask, range mask)."""
+        channels = self.channels
         self.fifo[:, sample % 256] = x
         self.fifo_known[:, sample % 256] = True
         step_mask = 0
@@ -187,7 +205,7 @@ class Datapath:
             total = self.acc + self.slope
             carry = total >> 24
             self.acc = total & 0xFFFFFF
-            range_mask = int(sum(1 << c for c in range(64) if carry[c]))
+            range_mask = int(sum(1 << c for c in range(channels) if carry[c]))
         elif code == END:
             self.mode = IDLE
 
@@ -201,20 +219,20 @@ class Datapath:
         delay = self.acc >> 16
         phase = (self.acc >> 13) & 7
         address = (sample - delay) % 256
-        rows = np.arange(64)
+        rows = np.arange(channels)
         if not self.fifo_known[rows, address].all():
             raise ModelError("frame %d reads a FIFO word never written" % sample)
         newest = self.fifo[rows, address]
-        shift = np.full(64, code == FILL) | ((delay - old_int) % 256 != 1)
+        shift = np.full(channels, code == FILL) | ((delay - old_int) % 256 != 1)
         shifted = np.concatenate([newest[:, None], self.window[:, 0:3]], axis=1)
         kept = np.concatenate([newest[:, None], self.window[:, 1:4]], axis=1)
         self.window = np.where(shift[:, None], shifted, kept)
-        shifted_known = np.concatenate([np.ones((64, 1), bool), self.window_known[:, 0:3]], axis=1)
-        kept_known = np.concatenate([np.ones((64, 1), bool), self.window_known[:, 1:4]], axis=1)
+        shifted_known = np.concatenate([np.ones((channels, 1), bool), self.window_known[:, 0:3]], axis=1)
+        kept_known = np.concatenate([np.ones((channels, 1), bool), self.window_known[:, 1:4]], axis=1)
         self.window_known = np.where(shift[:, None], shifted_known, kept_known)
         if code == ZONE:
             jump = (delay - old_int) % 256
-            step_mask = int(sum(1 << c for c in range(64) if jump[c] not in (0, 1)))
+            step_mask = int(sum(1 << c for c in range(channels) if jump[c] not in (0, 1)))
         self.last_int = delay
 
         if self.mode != RUN:
@@ -224,12 +242,7 @@ class Datapath:
         coef = COEF_NP[phase]
         interp = ((self.window * coef).sum(axis=1) + 512) >> 10
         product = (interp * self.weight) >> 8
-        partial = product.reshape(4, 16).sum(axis=1)
-        running = int(partial[0])
-        for k in range(1, 4):
-            running = sat(running + int(partial[k]), 28)
-        beam = sat((running + 8) >> 4, 24)
-        return beam, step_mask, range_mask
+        return product.reshape(-1, 16).sum(axis=1), step_mask, range_mask
 
 
 class ModelError(Exception):
