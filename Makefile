@@ -8,7 +8,7 @@ SHELL := /bin/bash
 .PHONY: all synth lint validate bench early floorplan place cts route eco final gds images ci clean FORCE \
         $(foreach level,partition top,synth-$(level) lint-$(level) bench-$(level) early-$(level) floorplan-$(level) \
             place-$(level) cts-$(level) route-$(level) eco-$(level) final-$(level) gds-$(level)) \
-        plan views-partition flow-gate check-floorplan
+        plan views-partition flow-gate check-floorplan partition-bench
 
 # build/ is a link to a cache on the team's machines; a clean checkout gets a plain folder
 $(shell if [ -L build ] && [ ! -e build ]; then mkdir -p "$$(readlink -f build)"; elif [ ! -e build ]; then mkdir build; fi)
@@ -92,7 +92,11 @@ early-$(1): synth-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
 
-bench: $(foreach level,$(LEVELS),bench-$(level))
+# The partition testbench built on its own, and its bad input
+partition-bench:
+	THREADS=$(THREADS) tests/run_partition_bench.sh
+
+bench: $(foreach level,$(LEVELS),bench-$(level)) partition-bench
 early: $(foreach level,$(LEVELS),early-$(level))
 
 # Layout hooks: each stage is one run of a script under flow/, and reruns when the contents of its inputs change
@@ -124,8 +128,11 @@ plan: $(STAMPS)/plan.done
 LAYOUT_STAGES := floorplan scan grid place cts route eco final
 first_inputs_partition := $(STAMPS)/plan.done
 first_inputs_top := $(STAMPS)/plan.done $(STAMPS)/rxbf_partition.views.done
+# The top's layout stages also hold a constraint of their own (constraints/rxbf_top_layout.sdc)
+layout_sdc_partition :=
+layout_sdc_top := LAYOUT_SDC=constraints/rxbf_top_layout.sdc
 define layout_level
-$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_rule,$(design_$(1)).$(stage),$(call layout_script,$(1),$(stage)),$(call layout_env,$(1)),$(SYNTH_DIR)/$(design_$(1))/$(design_$(1)).v constraints/$(design_$(1))_*.sdc $(if $(filter floorplan,$(stage)),$(first_inputs_$(1)),$(STAMPS)/$(design_$(1)).$(call stage_before,$(stage)).done),$(call layout_out,$(1))/$(stage).odb $(call layout_out,$(1))/$(stage).def,$(call layout_out,$(1))/$(stage).log)))
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_rule,$(design_$(1)).$(stage),$(call layout_script,$(1),$(stage)),$(call layout_env,$(1)) $(layout_sdc_$(1)),$(SYNTH_DIR)/$(design_$(1))/$(design_$(1)).v constraints/$(design_$(1))_*.sdc $(if $(filter floorplan,$(stage)),$(first_inputs_$(1)),$(STAMPS)/$(design_$(1)).$(call stage_before,$(stage)).done),$(call layout_out,$(1))/$(stage).odb $(call layout_out,$(1))/$(stage).def,$(call layout_out,$(1))/$(stage).log)))
 floorplan-$(1): $(STAMPS)/$(design_$(1)).floorplan.done
 place-$(1): $(STAMPS)/$(design_$(1)).place.done
 cts-$(1): $(STAMPS)/$(design_$(1)).cts.done
@@ -161,7 +168,7 @@ views-partition: $(STAMPS)/rxbf_partition.views.done
 CLOCK_TRIAL_DIR := build/clock_trial
 CLOCK_TRIAL_INSERTION := 0.1
 CLOCK_TRIAL_STAGES := floorplan scan grid place cts route eco
-clock_trial_env = $(call layout_env,top) LAYOUT_DIR=$(CLOCK_TRIAL_DIR) OUT=$(CLOCK_TRIAL_DIR)/rxbf_top \
+clock_trial_env = $(call layout_env,top) $(layout_sdc_top) LAYOUT_DIR=$(CLOCK_TRIAL_DIR) OUT=$(CLOCK_TRIAL_DIR)/rxbf_top \
     PARTITION_DIR=$(CLOCK_TRIAL_DIR)/rxbf_partition
 clock-report: $(STAMPS)/rxbf_top.eco.done
 	@echo "clock-report: the top's clock tree on the shipped view, log in $(LAYOUT_DIR)/rxbf_top/clock_tree.log"
@@ -334,7 +341,15 @@ check-power:
 .PHONY: check-cts-gate
 CTS_GATE_DIR ?= build/cases/cts_gate
 check-cts-gate: $(STAMPS)/rxbf_top.place.done
-	$(call layout_env,top) LAYOUT_RUN="$(layout_run)" CASE_DIR=$(CTS_GATE_DIR) tests/cases/cts_gate/expect_fail.sh
+	$(call layout_env,top) $(layout_sdc_top) LAYOUT_RUN="$(layout_run)" CASE_DIR=$(CTS_GATE_DIR) \
+	    tests/cases/cts_gate/expect_fail.sh
+
+# Route stage of the top, seen to stop on a partition abstract with its clk pin covered
+.PHONY: check-pin-entry
+PIN_ENTRY_DIR ?= build/cases/pin_entry
+check-pin-entry: $(STAMPS)/plan.done $(STAMPS)/rxbf_partition.views.done
+	$(call layout_env,top) $(layout_sdc_top) LAYOUT_RUN="$(layout_run)" CASE_DIR=$(PIN_ENTRY_DIR) \
+	    tests/cases/pin_entry/expect_fail.sh
 
 # Scan shift through every chain of the routed netlists, and the four-state reset check of the RTL and netlists
 scan-shift:
@@ -370,8 +385,8 @@ frozen: gds
 # Every level to GDS, the whole sign-off run of each level (partition first, since the top needs its verdict), and the
 # project's own checks of what sign-off does not measure
 PROJECT_CHECKS := scan-shift xcheck flat-timing clock-skew check-flat-timing check-clock-skew check-floorplan check-cts-gate \
-    check-power timer-correlation check-timer-correlation hierarchy-drop check-hierarchy-drop tap-currents check-tap-currents \
-    handoff-readback check-handoff clock-trial check-clock-trial
+    check-pin-entry check-power timer-correlation check-timer-correlation hierarchy-drop check-hierarchy-drop tap-currents \
+    check-tap-currents handoff-readback check-handoff chip-route-trial check-chip-route clock-trial check-clock-trial
 signoff: gds views
 	$(signoff_run) signoff/rxbf_partition.toml --out $(SIGNOFF_DIR)/rxbf_partition
 	$(signoff_run) signoff/rxbf_top.toml --out $(SIGNOFF_DIR)/rxbf_top
@@ -383,8 +398,8 @@ signoff: gds views
 # The layout runs through detailed routing at both levels, and the gate then reads its reports. The thread count is
 # pinned, so that run times compare between runs.
 CI_THREADS := 8
-CI_STEPS := lint synth validate bench final flow-gate check-cts-gate equiv scan-shift xcheck early check-floorplan \
-    check-power check-hierarchy-drop check-tap-currents check-clock-trial
+CI_STEPS := lint synth validate bench final flow-gate check-cts-gate check-pin-entry equiv scan-shift xcheck early \
+    check-floorplan check-power check-hierarchy-drop check-tap-currents check-clock-trial
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -1,6 +1,6 @@
 # Hand-off views for chip integration
 
-.PHONY: views handoff-readback check-handoff
+.PHONY: views handoff-readback check-handoff chip-route-trial check-chip-route
 
 HANDOFF_DIR := build/handoff
 HANDOFF_SCRATCH := build/h_views
@@ -111,7 +111,7 @@ handoff-readback: views
 	        { failed=1; echo "FAIL  handoff-readback: the $$step session, $$mode mode at $$corner, stopped, log in $$log"; }; \
 	done; done; done; \
 	python3 scripts/handoff_readback.py --lef $(call handoff_out,top)/rxbf_top.lef --def $(call layout_out,top)/final.def \
-	    $(foreach mode,$(HANDOFF_MODES),--sdc $(mode):$(call handoff_out,top)/rxbf_top_$(mode).sdc) \
+	    $(foreach mode,$(HANDOFF_MODES),--sdc $(mode):$(call handoff_out,top)/rxbf_top_$(mode).sdc) --tech-lef $(TECH_LEF) \
 	    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(READBACK_CORNERS), \
 	        --liberty $(call handoff_out,top)/rxbf_top_$(mode)_$(corner)_max.lib \
 	        --liberty $(call handoff_out,top)/rxbf_top_$(mode)_$(corner)_min.lib \
@@ -124,6 +124,21 @@ handoff-readback: views
 # Bad views, each of which the read-back and the SDC check must fail on
 check-handoff: handoff-readback
 	CASE_DIR=$(HANDOFF_SCRATCH)/cases LEF=$(call handoff_out,top)/rxbf_top.lef DEF=$(call layout_out,top)/final.def \
-	    VIEW=$(call handoff_out,top)/rxbf_top_func_slow SDC=$(call handoff_out,top)/rxbf_top_func.sdc \
+	    TECH_LEF=$(TECH_LEF) VIEW=$(call handoff_out,top)/rxbf_top_func_slow SDC=$(call handoff_out,top)/rxbf_top_func.sdc \
 	    READBACK_DIR=$(HANDOFF_READBACK) SCRATCH_DIR=$(call handoff_scratch,top) \
 	    READBACK_ENV="$(readback_env)" TIMING_RUN="$(CHIP_TIMING_RUN)" tests/cases/handoff/expect_fail.sh
+
+# Route the top's abstract as a macro in a chip die, held to its obstructions: nets to the signal pins of each side
+# and to each supply tap; and the trial on an abstract with its Metal3 pins covered, which must stop
+CHIP_ROUTE_DIR := $(HANDOFF_SCRATCH)/chip_route
+chip_route_env = $(call handoff_env,top) ABSTRACT=$(call layout_out,top)/rxbf_top.lef
+chip-route-trial: $(STAMPS)/rxbf_top.abstract.done scripts/chip_route_trial.tcl
+	@mkdir -p $(CHIP_ROUTE_DIR)
+	@echo "chip-route-trial: $(call layout_out,top)/rxbf_top.lef, log in $(CHIP_ROUTE_DIR)/chip_route.log"
+	@$(chip_route_env) TRIAL_DIR=$(CHIP_ROUTE_DIR) $(layout_run) scripts/chip_route_trial.tcl \
+	    > $(CHIP_ROUTE_DIR)/chip_route.log 2>&1 || { tail -n 30 $(CHIP_ROUTE_DIR)/chip_route.log; exit 1; }
+	@grep -E '^(chip route|pin windows|block obstructions|pin entry):' $(CHIP_ROUTE_DIR)/chip_route.log
+	@cat $(CHIP_ROUTE_DIR)/chip_route.txt
+check-chip-route: $(STAMPS)/rxbf_top.abstract.done
+	$(chip_route_env) LAYOUT_RUN="$(layout_run)" CASE_DIR=$(HANDOFF_SCRATCH)/cases/chip_route \
+	    tests/cases/chip_route/expect_fail.sh

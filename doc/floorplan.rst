@@ -270,7 +270,8 @@ Metal2 to TopMetal1, and TopMetal2 carries only supply straps. Tracks on Metal1 
 the rows and 0.42 um along them, on the cells' pin grid, and not on the platform's tracks.
 
 The partition's abstract obstructs Metal1 to Metal5 over the whole block, but for the Metal5 band over SRAM 0, where it
-obstructs only the partition's own supply straps and vias. The top routes over the partitions on Metal5 in that band
+obstructs only the partition's own supply straps and vias, and for a window of the layer's spacing round each signal
+pin on Metal2 to Metal4, where the top's wire meets the pin. The top routes over the partitions on Metal5 in that band
 and on TopMetal1 between the straps.
 
 Power grid

@@ -133,7 +133,12 @@ The northmost strap is ``VSS`` and the southmost ``VDD``, so the ``VSS`` taps of
 taps of the south strap face their edge directly. The ``VDD`` taps of the north strap and the ``VSS`` taps of the south
 strap lie behind a strap of the other rail, and TopMetal2 is the top metal, so your feed reaches them along the free
 20 um channel beside their strap, from the west or east edge. The read-back of the abstract found a free TopMetal2 path
-at least 2 um wide from each of the twelve taps to the edge (run 2026-12-24-handoff-readback). The sign-off solved the
+at least 2 um wide from each of the twelve taps to the edge (run 2026-12-24-handoff-readback). The abstract leaves
+TopMetal2's spacing (2 um) free at both ends of each tap, where the strap of the same rail goes on, so that a feed on
+the tap stays clear of the obstruction. Metal of your feed that reaches into that room touches its own rail. In a
+chip route trial the flow's router reached each of the twelve taps on TopMetal2 along these channels, from the west
+edge for the taps at 1/6 and 1/2 and from the east edge for those at 5/6, with no router violation (run
+2026-12-24-abstract-routing). The sign-off solved the
 block with ideal sources at the six taps of each rail. The resistance of your feed, in those channels too, is part of
 your chip's own drop, and a feed at other points than the taps (the ends of the straps, say) needs the block's drop
 solved again with those points as its sources.
@@ -322,7 +327,10 @@ Hand-off views
 checksum and source, and ``make signoff`` writes them as well. You need those of ``rxbf_top``. Those of
 ``rxbf_partition`` serve a hierarchical reading of the top, such as flat timing, which links the partition's netlist
 once and reads its parasitics once for each copy. Every view is written from the release layouts that the runs
-2026-12-24-partition-signoff-4103ec5 and 2026-12-24-top-signoff-4103ec5 judged, and none is committed.
+2026-12-24-partition-signoff-4103ec5 and 2026-12-24-top-signoff-4103ec5 judged, and none is committed. The windows in
+the abstracts below and the chip route trial came after the release (run 2026-12-24-abstract-routing). The top was
+laid out again on the partition's new abstract, the partition's layout stayed byte for byte the same, and the new top
+has not been signed off.
 
 .. list-table::
    :header-rows: 1
@@ -338,9 +346,13 @@ once and reads its parasitics once for each copy. Every view is written from the
    * - Abstract
      - ``LEVEL.lef``
      - The final database. The top's has 425 signal pins on Metal2 to Metal4 and the six taps of each rail as ``VDD``
-       (``USE POWER``) and ``VSS`` (``USE GROUND``). Metal1 to Metal5 are obstructed whole, less a window around
-       each pin, and TopMetal1 and TopMetal2 only under their shapes
-     - ``make handoff-readback``
+       (``USE POWER``) and ``VSS`` (``USE GROUND``). Metal1 to Metal5 are obstructed whole, less a window of the
+       layer's spacing round each signal pin, and TopMetal1 and TopMetal2 only under their shapes, with each tap cut
+       out of its strap with a window of TopMetal2's spacing. The partition's obstructs Metal1 to Metal4 whole, less
+       the same windows round its signal pins on Metal2 to Metal4, Metal5 whole but for the band over its SRAM 0, and
+       TopMetal1 under its own straps
+     - ``make handoff-readback`` and ``make chip-route-trial`` for the top's, the top's route stage for the
+       partition's
    * - Timing, top
      - ``rxbf_top_MODE_CORNER_max.lib`` and ``rxbf_top_MODE_CORNER_min.lib``, MODE ``func`` or ``shift``
      - The final database with extracted parasitics, one mode and corner a session, from the mode's constraints
@@ -463,6 +475,20 @@ failing on bad views, among them a late view whose ``irq`` arcs read 0.05 ns bet
 reads both views as one set of arcs, as the flow's own timer does, takes the longer arc for setup and the shorter for
 hold, and then reads outputs up to 0.99 ns worse at slow and 40 to 42 hold slacks negative, though never better.
 
+The read-back also refuses an abstract in which a signal pin or a tap has an obstruction
+of its layer within the layer's spacing, so a covered pin and a closed window both fail it.
+
+``make chip-route-trial`` routes the top's abstract as a macro in a die 60 um larger on every side, in the flow's own
+router and held to the abstract's obstructions. A net runs from the die's edge to the first, middle and last pin of
+each side and layer (west and east on Metal3, north on Metal2 and on Metal4, and the south side has none), and one to
+each of the twelve taps, which the trial makes pins of their own. The feeds keep to TopMetal2 and the other nets to
+their pin's layer. All 24 nets routed with no router violation, no fault in a check of the design rules afterwards and
+no open wire (run 2026-12-24-abstract-routing). The trial stops before routing where a pin on one of its nets has an
+obstruction of its layer within the layer's spacing, and ``make check-chip-route`` shows it stopping on an abstract
+with Metal3 obstructed whole. The top's own route stage stops in the same way on a partition pin that its wires could
+reach only through the partition's obstructions, and ``make check-pin-entry`` shows that on a partition abstract with
+its ``clk`` pin covered.
+
 Functional changes
 ------------------
 
@@ -507,10 +533,13 @@ What is not covered
   fill inside the outline, the block must be extracted and timed again with it.
 - The room for skew between ``clk`` and ``axi_aclk`` rests on the flow's timer for the pairs and on the sign-off's
   endpoint table for the slacks. No run has timed the block with a skew at its pins.
-- The top's abstract was read back in the flow's own placer, not in a chip router. The
-  partition's abstract obstructs Metal2 to Metal4 whole, over its own pins, which the top's router reaches but a
-  stricter one would not. The GDS and the LVS netlist were not run through DRC or LVS outside the sign-off, and the
-  SPEF was not compared with the sign-off's own extraction.
+- The top's abstract was routed in the flow's own router, not in your chip's. That router enters a block's pin on its
+  track at the block's edge along the track, whatever the block's obstructions hold there, so the trial and the top's
+  route stage judge the room round each pin themselves. The trial's feeds are wires of minimum width, not the straps
+  that your supply needs. Six of them turned onto TopMetal1 for up to 26 um inside the outline, which *Routing over the
+  block* does not allow your wires, and the router warns that four of them keep metal patches that a sign-off may
+  refuse. The GDS and the LVS netlist were not run through DRC or LVS outside the sign-off, and the SPEF was not
+  compared with the sign-off's own extraction.
 - The timing views were judged in OpenSTA, and once by hand in the flow's own timer, and no other timer was tried.
   The reconvergence credit in an output's arcs is that of its worst path from each clock, so an output whose other
   paths share less of the clock path could read worse than it need. The guard of 0.025 ns covers what this layout

@@ -93,6 +93,9 @@ set spread_end_density 50
 set repair_corners {slow fast}
 set cts_cluster_size 8
 set cts_buffer_distance 200
+# The top's own tree spans 4.6 mm from the port: repeaters every 200 um made
+# it 0.3 ns slower than the spine and the partitions' own insertion together
+set top_cts_buffer_distance 600
 set cts_max_skew 0.15
 set sram_clock_offset 0.5
 # The top's SRAMs lead their own registers, whose clock the repairs after the
@@ -100,10 +103,14 @@ set sram_clock_offset 0.5
 set top_sram_clock_offset 0.40
 set sram_clock_window 0.1
 set sram_clock_reach 300
+# The top hangs its table SRAMs behind a buffer at the tree net, so the wire
+# to the pin loads only that buffer and a farther net may serve
+set top_sram_clock_reach 2000
 set hold_margin 0.1
 set axi_clock_window 0.1
 set clock_delay_cell sg13g2_dlygate4sd3_1
 set clock_trim_cell sg13g2_buf_1
+set clock_isolate_cell sg13g2_buf_4
 set spine_cell sg13g2_buf_16
 set spine_leaf_cell sg13g2_buf_8
 set clock_spine_window 0.1

@@ -378,6 +378,24 @@ that decided something.
      -
      -
      - `Hand-off views 1.1 <2026-12-24-handoff-views-1.1.rst>`_
+   * - 2026-12-24-abstract-routing, top on the partition's new abstract (partition layout unchanged)
+     - ECO
+     - 0.538
+     - 0
+     - 0.112
+     - 12
+     - 0
+     - 197,579
+     - `Abstract routing <2026-12-24-abstract-routing.rst>`_
+   * - 2026-12-24-partition-bench (df70b89 with the partition testbench)
+     - partition design, bench, coverage and mutants, no layout
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Partition testbench and the surviving mutants <2026-12-24-partition-bench.rst>`_
 
 The stopped runs ended at the global route's judge, which stops a stage before detailed routing when more than 100
 gcells exceed their capacity or the slack is below -0.2 ns. Their WNS and hold are those of the global routes.

@@ -43,10 +43,22 @@ foreach scene [sta::scenes] {
         set part_first [expr {$part_first eq "" ? $earliest : min($part_first, $earliest)}]
     }
     set spine [tcl::mathfunc::max {*}$pins]
+    set ahead ""
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match clk_spine_root* [$inst getName]]} {
+            set ahead [clock_rise_arrival [get_pins [$inst getName]/A] clk $corner]
+        }
+    }
+    if {$ahead eq ""} {
+        error "clock tree report: no clk arrival at the spine's root"
+    }
     set insertion [expr {max($top_last, $part_last)}]
     lappend lines [list insertion/$corner $insertion "latest clk register, top or partition (through its view)"]
-    lappend lines [list floor/$corner $part_last "partition pin arrival plus the view's longest clock path, latest copy"]
-    lappend lines [list above_floor/$corner [expr {$insertion - $part_last}] "insertion less the floor"]
+    set floor [expr {$part_last - $ahead}]
+    lappend lines [list floor/$corner $floor \
+        "partition pin arrival plus the view's longest clock path, latest copy, from the spine's root"]
+    lappend lines [list above_floor/$corner [expr {$insertion - $floor}] "insertion less the floor"]
+    lappend lines [list spine_ahead/$corner $ahead "clk at the spine's root, any delay cells ahead of it included"]
     lappend lines [list spine/$corner $spine "latest partition clk pin"]
     lappend lines [list spine_spread/$corner [expr {$spine - [tcl::mathfunc::min {*}$pins]}] "partition clk pins apart"]
     lappend lines [list top_mean/$corner $top_mean "mean of the top's clk registers"]

@@ -81,6 +81,25 @@ def read_lef(path):
             "class": klass.group(1) if klass else None, "pins": pins, "obstructions": obstructions}
 
 
+def read_spacing(path):
+    """Least spacing of each routing layer of a technology LEF, from SPACING or the first row of SPACINGTABLE."""
+    with open(path) as handle:
+        text = handle.read()
+    spacing = {}
+    for layer, body in re.findall(r"^LAYER (\S+)\s*\n(.*?)^END \1\s*$", text, re.M | re.S):
+        if not re.search(r"^\s*TYPE\s+ROUTING\s*;", body, re.M):
+            continue
+        values = [float(value) for value in re.findall(r"^\s*SPACING\s+([\d.]+)\s*;", body, re.M)]
+        table = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH[^;]*?\bWIDTH\s+0(?:\.0*)?\s+([\d.]+)", body, re.S)
+        if table:
+            values.append(float(table.group(1)))
+        if values:
+            spacing[layer] = min(values)
+    if not spacing:
+        raise ValueError(f"{path}: no routing layer with a spacing")
+    return spacing
+
+
 def read_def(path):
     """Die and pins of a DEF, each pin shape in microns on the die."""
     with open(path) as handle:
@@ -211,7 +230,7 @@ def free_path_to_edge(rect, obstructions, width, height, least=2.0):
     return False
 
 
-def compare_lef_def(report, lef, design, rails):
+def compare_lef_def(report, lef, design, rails, spacing):
     width, height = lef["size"]
     die = design["die"]
     report.check(abs(width - (die[2] - die[0])) < TOLERANCE and abs(height - (die[3] - die[1])) < TOLERANCE,
@@ -286,6 +305,20 @@ def compare_lef_def(report, lef, design, rails):
     report.check(not blocked,
                  f"{len(blocked)} taps lie under an obstruction or have no free TopMetal2 path to the edge")
     for text in blocked[:10]:
+        report.note(text)
+
+    # Room round each pin: no obstruction of its layer within the layer's spacing
+    closed = []
+    for name in sorted(lef_signals) + list(rails):
+        for layer, rect in lef["pins"].get(name, {"ports": []})["ports"]:
+            if layer not in spacing:
+                raise ValueError(f"no spacing of {layer} in the technology LEF")
+            grow = spacing[layer]
+            window = (rect[0] - grow, rect[1] - grow, rect[2] + grow, rect[3] + grow)
+            if any(overlap(window, box) for box in lef["obstructions"].get(layer, [])):
+                closed.append(f"{name} at {rect} on {layer}")
+    report.check(not closed, f"{len(closed)} pin shapes have an obstruction of their layer within its spacing")
+    for text in closed[:10]:
         report.note(text)
     report.note("obstructions: " + ", ".join(f"{layer} {len(boxes)}" for layer, boxes in lef["obstructions"].items()))
 
@@ -473,6 +506,7 @@ def main():
     parser.add_argument("--lef", required=True, help="hand-off LEF of the top")
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF of the top")
     parser.add_argument("--sdc", action="append", required=True, help="MODE:SDC, the hand-off SDC of each mode")
+    parser.add_argument("--tech-lef", required=True, help="technology LEF, for the spacing of each layer")
     parser.add_argument("--liberty", action="append", default=[], help="hand-off Liberty, one for each mode and corner")
     parser.add_argument("--facts", action="append", default=[], help="what the chip session read")
     parser.add_argument("--log", action="append", default=[], help="log of a chip session, to be free of warnings")
@@ -496,7 +530,7 @@ def main():
         raise ValueError("no clock period in the SDC")
     limit = PERIOD_SHARE * min(periods)
     print(f"read {args.lef}: {lef['name']}, {len(lef['pins'])} pins; {args.def_file}: {len(design['pins'])} pins")
-    compare_lef_def(report, lef, design, {"VDD": "POWER", "VSS": "GROUND"})
+    compare_lef_def(report, lef, design, {"VDD": "POWER", "VSS": "GROUND"}, read_spacing(args.tech_lef))
     for path in args.liberty:
         compare_liberty_lef(report, read_liberty(path), lef, clock_ports, path)
 

@@ -71,6 +71,7 @@ proc read_constraints {} {
         error "SDC is not set"
     }
     read_counted_sdc $sdc
+    read_layout_constraints
     source $::platform_dir/setRC.tcl
 
     # Put back the LEF's via resistances
@@ -133,7 +134,16 @@ proc time_with_tree {parasitics} {
     }
     set ::clock_tree_built 1
     read_counted_sdc [env_or SDC ""]
+    read_layout_constraints
     set_propagated_clock [all_clocks]
+}
+
+# Read the constraints that only the layout stages hold, in the functional mode
+proc read_layout_constraints {} {
+    set sdc [env_or LAYOUT_SDC ""]
+    if {$sdc ne "" && [string match *_func.sdc [env_or SDC ""]]} {
+        read_counted_sdc $sdc
+    }
 }
 
 # Extract the routed metal, then time each corner on its own copy
@@ -212,6 +222,134 @@ proc snap_down {value step} {
 
 proc snap_up {value step} {
     return [expr {round(ceil($value / $step - 1e-9) * $step * 1000.0) / 1000.0}]
+}
+
+# Cut one box out of a list of rectangles
+proc cut_box {rects hole} {
+    lassign $hole hx0 hy0 hx1 hy1
+    set kept {}
+    foreach rect $rects {
+        lassign $rect x0 y0 x1 y1
+        if {$hx0 >= $x1 || $hx1 <= $x0 || $hy0 >= $y1 || $hy1 <= $y0} {
+            lappend kept $rect
+            continue
+        }
+        set low [expr {max($y0, $hy0)}]
+        set high [expr {min($y1, $hy1)}]
+        if {$hy0 > $y0} { lappend kept [list $x0 $y0 $x1 $hy0] }
+        if {$hy1 < $y1} { lappend kept [list $x0 $hy1 $x1 $y1] }
+        if {$hx0 > $x0} { lappend kept [list $x0 $low $hx0 $high] }
+        if {$hx1 < $x1} { lappend kept [list $hx1 $low $x1 $high] }
+    }
+    return $kept
+}
+
+proc rect_area {rects} {
+    set area 0.0
+    foreach rect $rects {
+        lassign $rect x0 y0 x1 y1
+        set area [expr {$area + double($x1 - $x0) * ($y1 - $y0)}]
+    }
+    return $area
+}
+
+# Collect the signal pin boxes of the block by layer, in database units
+proc signal_pin_boxes {} {
+    set boxes {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                dict lappend boxes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return $boxes
+}
+
+# Stop where a block's pin on a net lies under or beside an obstruction of its layer
+# The router enters a block's pin that lies on its track at the block's edge
+# from outside, along the track, whatever the block's obstructions hold there.
+# A pin that the abstract covers, or leaves less than the layer's spacing of
+# room, would then be reached through metal of the block, so such an abstract
+# stops the stage here.
+proc check_block_pin_windows {master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "no master $master_name to check"
+    }
+    set obstructions {}
+    foreach box [$master getObstructions] {
+        if {[$box getTechLayer] ne "NULL"} {
+            dict lappend obstructions [[$box getTechLayer] getName] \
+                [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+
+    # Collect the pins on a net in any instance
+    set used {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getMaster] ne $master} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$iterm getNet] eq "NULL" || [$mterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {![dict exists $used [$mterm getName]]} {
+                dict set used [$mterm getName] "[$inst getName]/[$mterm getName]"
+            }
+        }
+    }
+
+    # Check the room round each of their shapes
+    set blocked {}
+    dict for {name label} $used {
+        foreach mpin [[$master findMTerm $name] getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                if {$layer eq "NULL" || ![dict exists $obstructions [$layer getName]]} {
+                    continue
+                }
+                set spacing [$layer getSpacing]
+                set x0 [expr {max([$box xMin] - $spacing, 0)}]
+                set y0 [expr {max([$box yMin] - $spacing, 0)}]
+                set x1 [expr {min([$box xMax] + $spacing, [$master getWidth])}]
+                set y1 [expr {min([$box yMax] + $spacing, [$master getHeight])}]
+                foreach rect [dict get $obstructions [$layer getName]] {
+                    lassign $rect ox0 oy0 ox1 oy1
+                    if {min($x1, $ox1) > max($x0, $ox0) && min($y1, $oy1) > max($y0, $oy0)} {
+                        lappend blocked "$label on [$layer getName]"
+                        break
+                    }
+                }
+            }
+        }
+    }
+    if {[llength $blocked]} {
+        error "pin windows: [llength $blocked] of the pins of $master_name on nets lie under or within spacing of\
+            an obstruction of their layer (first: [lindex $blocked 0])"
+    }
+    puts "pin windows: [dict size $used] pins of $master_name on nets, each with its layer's spacing clear of\
+        obstructions"
+}
+
+# Obstruct one layer over the whole die, less a window round each pin
+# The window reaches the layer's spacing past the pin on every side, so that
+# a wire of the next level meets a pin at the edge from outside, clear of the
+# obstruction, and no more of the layer is freed.
+proc obstruct_around_pins {die_rect layer pins} {
+    set spacing [[[ord::get_db_tech] findLayer $layer] getSpacing]
+    set rects [list $die_rect]
+    foreach pin $pins {
+        lassign $pin x0 y0 x1 y1
+        set rects [cut_box $rects [list [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] \
+            [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]]]
+    }
+    return $rects
 }
 
 # Lay tracks on the cells' grid
@@ -577,12 +715,17 @@ proc ungated_clock_net {net root_name} {
 # ungated nets within reach that drive fewer than the fanout limit. The
 # arrival is measured after each try, and the closest try is kept. Where
 # references names a macro's own register clock pins, its lead counts from
-# their mean arrival, else from the mean of all registers.
-proc hang_clock_pins {insts pin_name clock offset window reach {references {}}} {
+# their mean arrival, else from the mean of all registers. With isolate set,
+# a buffer beside the net's driver takes the pin and its wire, so that the
+# tree net sees one buffer's input only. A root net other than the clock
+# port's keeps the pins on the tree below it.
+proc hang_clock_pins {insts pin_name clock offset window reach {references {}} {isolate 0} {root ""}} {
     set corner $::timing_corner
     set level_mean [mean_clock_arrival $clock $corner]
     set block [ord::get_db_block]
-    set root [[[$block findBTerm $clock] getNet] getName]
+    if {$root eq ""} {
+        set root [[[$block findBTerm $clock] getNet] getName]
+    }
     puts [format "clock pins: mean register arrival %.3f ns at %s" $level_mean $corner]
 
     foreach inst $insts {
@@ -626,10 +769,25 @@ proc hang_clock_pins {insts pin_name clock offset window reach {references {}}} 
             if {$arrival eq ""} {
                 continue
             }
-            lappend ranked [list [expr {abs($arrival - $target)}] [$net getName] $net]
+            lappend ranked [list [expr {abs($arrival - $target)}] [$net getName] $net $arrival]
         }
         if {![llength $ranked]} {
             error "no tree net within $reach um of [$inst getName]/$pin_name"
+        }
+
+        # Rank an isolated pin's nets again by where the pin lands behind its buffer and wire, as the nearest
+        # net in time shows it
+        if {$isolate} {
+            set first [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
+            $iterm connect [lindex $first 2]
+            set tap [isolate_clock_pin $pin [lindex $first 2]]
+            estimate_parasitics -placement
+            set extra [expr {[clock_rise_arrival $pin $clock $corner] - [lindex $first 3]}]
+            remove_buffers $tap
+            $iterm disconnect
+            set ranked [lmap entry $ranked {
+                lreplace $entry 0 0 [expr {abs([lindex $entry 3] + $extra - $target)}]
+            }]
         }
 
         # Try the nearest in time and keep the closest. Routing moved leads by up to 0.06 ns from this estimate, so
@@ -638,11 +796,15 @@ proc hang_clock_pins {insts pin_name clock offset window reach {references {}}} 
         foreach entry [lrange [lsort -real -index 0 [lsort -index 1 $ranked]] 0 9] {
             set net [lindex $entry 2]
             $iterm connect $net
+            set tap [expr {$isolate ? [isolate_clock_pin $pin $net] : ""}]
             estimate_parasitics -placement
             set arrival [clock_rise_arrival $pin $clock $corner]
             set miss [expr {abs($arrival - $target)}]
             if {$best eq "" || $miss < [lindex $best 0]} {
                 set best [list $miss $net $arrival]
+            }
+            if {$tap ne ""} {
+                remove_buffers $tap
             }
             $iterm disconnect
             if {$miss <= $window / 5.0} {
@@ -651,6 +813,10 @@ proc hang_clock_pins {insts pin_name clock offset window reach {references {}}} 
         }
         lassign $best miss net arrival
         $iterm connect $net
+        if {$isolate} {
+            isolate_clock_pin $pin $net
+            estimate_parasitics -placement
+        }
 
         # A pin still early by more than a fifth of the window gets a trim buffer beside it, kept only if it lands
         # closer; there may be no tree net at the wanted arrival within reach
@@ -677,6 +843,14 @@ proc hang_clock_pins {insts pin_name clock offset window reach {references {}}} 
             [$inst getName] $pin_name $how $arrival [expr {$mean - $arrival}]]
     }
     estimate_parasitics -placement
+}
+
+# Put a buffer beside a clock net's driver ahead of one of its pins
+proc isolate_clock_pin {pin net} {
+    set box [[$net getFirstOutput] getBBox]
+    return [get_full_name [insert_buffer -buffer_cell $::clock_isolate_cell -load_pins [list $pin] \
+        -location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+            [microns [expr {([$box yMin] + [$box yMax]) / 2}]]] -buffer_name clock_pin_tap -net_name clock_pin_tap]]
 }
 
 # Find the clk registers that exchange data with axi_aclk
@@ -751,8 +925,9 @@ proc route_level {level adjustments {on_global_routes ""}} {
     # Repair antennas
     repair_antennas $::antenna_cell -ratio_margin $::antenna_margin
 
-    # Route in detail
+    # Route in detail, then take out the obstructions laid over blocks
     detailed_route -output_drc $drc_report -verbose 1
+    release_block_obstructions
 
     # Fill the rows
     filler_placement $::fill_cells

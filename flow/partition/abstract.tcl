@@ -46,10 +46,29 @@ if {$corner eq ""} {
     append m5_rects [format "     RECT  0 %.3f %.3f %.3f ;\n" [microns $band_high] [microns [$die xMax]] \
         [microns [$die yMax]]]
 
+    # Obstruct Metal2 to Metal4 whole, less a window round each signal pin
+    set die_rect [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+    set die_area [rect_area [list $die_rect]]
+    set pin_boxes [signal_pin_boxes]
+    set rewritten [list TopMetal1 $tm1_rects Metal5 $m5_rects]
+    foreach layer {Metal2 Metal3 Metal4} {
+        set pins [expr {[dict exists $pin_boxes $layer] ? [dict get $pin_boxes $layer] : {}}]
+        set rects [obstruct_around_pins $die_rect $layer $pins]
+        set layer_rects ""
+        foreach rect [lsort -integer -index 1 [lsort -integer -index 0 $rects]] {
+            lassign $rect x0 y0 x1 y1
+            append layer_rects [format "     RECT  %.3f %.3f %.3f %.3f ;\n" [microns $x0] [microns $y0] \
+                [microns $x1] [microns $y1]]
+        }
+        lappend rewritten $layer $layer_rects
+        puts [format "abstract: %-6s %3d pin windows, obstructed %6.2f%% in %d rectangles" $layer [llength $pins] \
+            [expr {100.0 * [rect_area $rects] / $die_area}] [llength $rects]]
+    }
+
     set handle [open $lef]
     set text [read $handle]
     close $handle
-    foreach {layer rects} [list TopMetal1 $tm1_rects Metal5 $m5_rects] {
+    foreach {layer rects} $rewritten {
         if {![regsub "(\n    LAYER $layer ;\n)(     RECT \[^\n\]*\n)+" $text "\\1$rects" text]} {
             error "no $layer obstruction in $lef"
         }

@@ -23,40 +23,10 @@ proc lef_obstructions {text layer} {
     return $rects
 }
 
-# Cut one box out of a list of rectangles
-proc cut_box {rects hole} {
-    lassign $hole hx0 hy0 hx1 hy1
-    set kept {}
-    foreach rect $rects {
-        lassign $rect x0 y0 x1 y1
-        if {$hx0 >= $x1 || $hx1 <= $x0 || $hy0 >= $y1 || $hy1 <= $y0} {
-            lappend kept $rect
-            continue
-        }
-        set low [expr {max($y0, $hy0)}]
-        set high [expr {min($y1, $hy1)}]
-        if {$hy0 > $y0} { lappend kept [list $x0 $y0 $x1 $hy0] }
-        if {$hy1 < $y1} { lappend kept [list $x0 $hy1 $x1 $y1] }
-        if {$hx0 > $x0} { lappend kept [list $x0 $low $hx0 $high] }
-        if {$hx1 < $x1} { lappend kept [list $hx1 $low $x1 $high] }
-    }
-    return $kept
-}
-
-proc rect_area {rects} {
-    set area 0.0
-    foreach rect $rects {
-        lassign $rect x0 y0 x1 y1
-        set area [expr {$area + double($x1 - $x0) * ($y1 - $y0)}]
-    }
-    return $area
-}
-
 if {$corner eq ""} {
     read_libraries rxbf_top
     read_db $::out_dir/final.odb
     set block [ord::get_db_block]
-    set tech [ord::get_db_tech]
     set die [$block getDieArea]
     set die_rect [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
     set die_area [rect_area [list $die_rect]]
@@ -71,18 +41,15 @@ if {$corner eq ""} {
     file delete $shapes_lef
 
     # Collect the signal pins and the supply taps
-    set pin_boxes {}
+    set pin_boxes [signal_pin_boxes]
     set taps {}
     foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            continue
+        }
         foreach bpin [$bterm getBPins] {
             foreach box [$bpin getBoxes] {
-                set layer [[$box getTechLayer] getName]
-                set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                if {[$bterm getSigType] in {POWER GROUND}} {
-                    lappend taps $rect
-                } else {
-                    dict lappend pin_boxes $layer $rect
-                }
+                lappend taps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             }
         }
     }
@@ -99,20 +66,15 @@ if {$corner eq ""} {
     # top's straps at 3/8 and 7/8 of each grid pitch, the partitions' straps
     # and some routes, and TopMetal2 only the supply straps, so both are
     # obstructed under their shapes alone and the chip can route over the
-    # block between them. The taps are cut out of their straps, and the gaps
-    # between straps lead to them from the block's edges.
+    # block between them. Each tap is cut out of its strap with a window of
+    # the layer's spacing, as the pins are, and the gaps between straps lead
+    # to the taps from the block's edges. Without the window the strap's
+    # obstruction met the tap's ends, and a feed on the tap could not keep
+    # its spacing from it.
     set obstructions {}
     foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-        set rects [list $die_rect]
-        set spacing [[$tech findLayer $layer] getSpacing]
-        if {[dict exists $pin_boxes $layer]} {
-            foreach pin [dict get $pin_boxes $layer] {
-                lassign $pin x0 y0 x1 y1
-                set rects [cut_box $rects [list [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] \
-                    [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]]]
-            }
-        }
-        dict set obstructions $layer $rects
+        set pins [expr {[dict exists $pin_boxes $layer] ? [dict get $pin_boxes $layer] : {}}]
+        dict set obstructions $layer [obstruct_around_pins $die_rect $layer $pins]
     }
     foreach layer {TopMetal1 TopMetal2} {
         set rects [lef_obstructions $shapes $layer]
@@ -121,7 +83,10 @@ if {$corner eq ""} {
         }
         if {$layer eq "TopMetal2"} {
             foreach tap $taps {
-                set rects [cut_box $rects $tap]
+                lassign $tap x0 y0 x1 y1
+                set spacing [[[ord::get_db_tech] findLayer $layer] getSpacing]
+                set rects [cut_box $rects [list [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] \
+                    [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]]]
             }
         }
         dict set obstructions $layer $rects

@@ -22,7 +22,7 @@ foreach inst $partitions {
 }
 
 # Build the trees of clk, axi_aclk and tck over the top's own registers
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance \
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -distance_between_buffers $top_cts_buffer_distance \
     -max_skew $cts_max_skew
 report_cts
 
@@ -252,12 +252,30 @@ proc clock_gaps {partitions part_dir core_registers exchange} {
     set axi [expr {[exchange_middle $exchange $corner] - [mean_clock_arrival axi_aclk $corner]}]
     return [list $core $axi]
 }
+# Delay whichever side is early: the top's tree ahead of its root, or the
+# spine ahead of its own root where the top's tree alone is already later
+# than the partitions' registers
+proc align_core {gap} {
+    set lead [expr {[chain_delay core_delays $::core_root clk] - [chain_delay spine_delays $::spine_root clk] + $gap}]
+    set_chain_delay core_delays $::core_root clk [expr {max($lead, 0.0)}]
+    set_chain_delay spine_delays $::spine_root clk [expr {max(-$lead, 0.0)}]
+}
 set core_delays {}
+set spine_delays {}
 set axi_delays {}
 lassign [clock_gaps $partitions $part_dir $core_registers $exchange] core_gap axi_gap
-set_chain_delay core_delays $core_root clk $core_gap
+align_core $core_gap
 lassign [clock_gaps $partitions $part_dir $core_registers $exchange] core_gap axi_gap
 set_chain_delay axi_delays $axi_root axi_aclk $axi_gap
+
+# Lead the top's own registers with the table SRAMs
+# SRAM_CLOCK_OFFSET replaces the offset for one run, such as the gate's
+# bad-input case.
+set sram_references {}
+foreach inst $tables {
+    dict set sram_references [$inst getName] $core_registers
+}
+set top_sram_clock_offset [env_or SRAM_CLOCK_OFFSET $top_sram_clock_offset]
 
 # Align both again on a trial route
 # Placement parasitics read the top's clk tree about 0.3 ns early against
@@ -319,9 +337,9 @@ proc subtree_latest {net arrivals} {
 # of its siblings by more than the tolerance gets that difference ahead of
 # its input. The builder balanced the tree on estimates that read the long
 # branches to the columns up to 0.34 ns slow against extraction. This is done
-# once, on the first trial route: a trim buffer adds about 0.11 ns at the
-# slow corner, and the next trial route moves arrivals by up to 0.05 ns, so
-# balancing finer or again chases its own steps.
+# on the first two trial routes, the second time to half the tolerance:
+# trial routes of the same cells move arrivals by up to 0.05 ns, so
+# balancing finer or more often chases its own steps.
 proc early_subtrees {net arrivals tolerance} {
     set cells {}
     set latest ""
@@ -366,21 +384,39 @@ proc tree_arrival {pin} {
 }
 
 # Delay a tree cell's input on placement parasitics
+# Each step takes the trim cell that comes closest to the delay still wanted
+# without passing it by more than the tolerance's fifth, so that a delayed
+# subtree does not end later than the sibling it was matched to.
 proc delay_pin {pin delay} {
     set location [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]] getLocation]
+    set place [list [microns [lindex $location 0]] [microns [lindex $location 1]]]
     set before [tree_arrival $pin]
     set head $pin
+    set added 0.0
     for {set count 0} {$count < 20} {incr count} {
-        set added [expr {[tree_arrival $pin] - $before}]
-        if {$delay - $added < $::clock_balance_tolerance / 2.0} {
+        set wanted [expr {$delay - $added}]
+        set cells [expr {$wanted > 0.8 ? [list $::clock_delay_cell] : $::clock_trim_cells}]
+        set best ""
+        foreach cell $cells {
+            set buffer [get_full_name [insert_buffer -buffer_cell $cell -load_pins [get_pins $head] -location $place \
+                -buffer_name clk_balance -net_name clk_balance]]
+            estimate_parasitics -placement
+            set step [expr {[tree_arrival $pin] - $before - $added}]
+            remove_buffers $buffer
+            estimate_parasitics -placement
+            if {$step <= $wanted + $::clock_balance_tolerance / 5.0
+                && ($best eq "" || abs($wanted - $step) < abs($wanted - [lindex $best 1]))} {
+                set best [list $cell $step]
+            }
+        }
+        if {$best eq "" || abs($wanted - [lindex $best 1]) >= $wanted} {
             break
         }
-        set cell [expr {$delay - $added > 0.8 ? $::clock_delay_cell : $::clock_trim_cell}]
-        set buffer [get_full_name [insert_buffer -buffer_cell $cell -load_pins [get_pins $head] \
-            -location [list [microns [lindex $location 0]] [microns [lindex $location 1]]] \
-            -buffer_name clk_balance -net_name clk_balance]]
+        set buffer [get_full_name [insert_buffer -buffer_cell [lindex $best 0] -load_pins [get_pins $head] \
+            -location $place -buffer_name clk_balance -net_name clk_balance]]
         set head $buffer/A
         estimate_parasitics -placement
+        set added [expr {[tree_arrival $pin] - $before}]
     }
     return $added
 }
@@ -394,52 +430,48 @@ for {set round 1} {$round <= 6} {incr round} {
     foreach pin $core_registers {
         dict set arrivals [string map {\\ ""} $pin] [clock_rise_arrival [get_pins $pin] clk $timing_corner]
     }
+    set spread [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
     set early {}
-    if {$round == 1} {
+    if {$round <= 2} {
         set early [early_subtrees [[[$block findInst $core_root] findITerm X] getNet] $arrivals \
-            $clock_balance_tolerance]
+            [expr {$clock_balance_tolerance / $round}]]
     }
-    puts [format "clock trees: trial route %d at %s, the top's registers %.3f ns behind the partitions' (%d cells ahead\
-        of the root), axi_aclk %.3f ns behind its clk registers (%d cells), %d early subtrees" $round $timing_corner \
-        $core_gap [llength $core_delays] $axi_gap [llength $axi_delays] [llength $early]]
+    puts [format "clock trees: trial route %d at %s, the top's registers %.3f ns early against the partitions' (%d cells\
+        ahead of the top's root, %d of the spine's), axi_aclk %.3f ns early against its clk registers (%d cells), the\
+        top's registers %.3f ns apart, %d early subtrees" $round $timing_corner $core_gap [llength $core_delays] \
+        [llength $spine_delays] $axi_gap [llength $axi_delays] $spread [llength $early]]
     remove_trial
     set core_aligned [expr {abs($core_gap) < $clock_spine_window / 2.0}]
-    if {![llength $early] && $core_aligned && abs($axi_gap) < $axi_clock_window / 2.0} {
+    if {$round > 1 && $core_aligned && abs($axi_gap) < $axi_clock_window / 2.0} {
         break
     }
     estimate_parasitics -placement
 
-    # Balance the subtrees first, since that moves the top's mean
-    if {[llength $early]} {
-        foreach entry $early {
-            lassign $entry pin delay
-            puts [format "clock trees: %s delayed by %.3f ns for %.3f ns" $pin [delay_pin $pin $delay] $delay]
-        }
+    # Balance the subtrees, then hang the table SRAMs, on the first trial route
+    # The SRAMs lead the mean of the top's registers, as the flat check judges
+    # them, so they are hung once the subtrees that move that mean are
+    # delayed, and before the chains are set, whose trial routes then carry
+    # their load. Each hangs behind a buffer beside its net's driver: hung
+    # straight on a tree net, one SRAM pin's wire made that net's registers
+    # 0.27 ns later.
+    foreach entry $early {
+        lassign $entry pin delay
+        puts [format "clock trees: %s delayed by %.3f ns for %.3f ns" $pin [delay_pin $pin $delay] $delay]
+    }
+    if {$round == 1} {
+        hang_clock_pins $tables A_CLK clk $top_sram_clock_offset $sram_clock_window $top_sram_clock_reach \
+            $sram_references 1 [[[[[ord::get_db_block] findInst $core_root] findITerm X] getNet] getName]
         continue
     }
 
     # Align the top's registers, then axi_aclk to them
     if {!$core_aligned} {
-        set_chain_delay core_delays $core_root clk [expr {[chain_delay core_delays $core_root clk] + $core_gap}]
+        align_core $core_gap
     } else {
         set_chain_delay axi_delays $axi_root axi_aclk [expr {[chain_delay axi_delays $axi_root axi_aclk] + $axi_gap}]
     }
 }
 estimate_parasitics -placement
-
-# Lead the top's own registers with the table SRAMs
-# The SRAMs lead the mean of these, as the flat check judges them.
-set core_registers [top_core_registers]
-set sram_references {}
-foreach inst $tables {
-    dict set sram_references [$inst getName] $core_registers
-}
-
-# Clock the table SRAMs early
-# SRAM_CLOCK_OFFSET replaces the offset for one run, such as the gate's
-# bad-input case.
-set top_sram_clock_offset [env_or SRAM_CLOCK_OFFSET $top_sram_clock_offset]
-hang_clock_pins $tables A_CLK clk $top_sram_clock_offset $sram_clock_window $sram_clock_reach $sram_references
 
 # Repair setup, then hold with a margin for the SRAM inputs
 detailed_placement

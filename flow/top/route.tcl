@@ -66,6 +66,12 @@ foreach entry $diodes {
 puts [format "antenna diodes: %d beside the partitions' inputs, moved at most %.1f um along the edge" \
     [llength $diodes] $moved]
 
+# Hold the router to the partitions' own obstructions
+# A partition pin that it could reach only through one stops the stage here.
+check_block_pin_windows rxbf_partition
+hold_to_block_obstructions rxbf_partition
+check_pin_entry
+
 # Route with room kept on Metal2
 # Metal3 keeps less room than in the partition, because the top's wires run
 # east and west in the north strip, where the table SRAMs close Metal3 over

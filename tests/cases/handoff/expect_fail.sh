@@ -6,10 +6,11 @@ def=${DEF:-build/layout/rxbf_top/final.def}
 view=${VIEW:-build/handoff/rxbf_top/rxbf_top_func_slow}
 liberty=${view}_max.lib
 sdc=${SDC:-build/handoff/rxbf_top/rxbf_top_func.sdc}
+tech_lef=${TECH_LEF:?set TECH_LEF to the technology LEF}
 readback=${READBACK_DIR:-build/h_views/readback}
 scratch=${SCRATCH_DIR:-build/h_views/rxbf_top}
 case_dir=${CASE_DIR:-build/cases}/handoff
-for file in "$lef" "$def" "$liberty" "${view}_min.lib" "$sdc" "$readback/flow_func_slow.tsv" \
+for file in "$lef" "$def" "$liberty" "${view}_min.lib" "$sdc" "$tech_lef" "$readback/flow_func_slow.tsv" \
     "$readback/chip_func_slow.tsv" "$readback/credit_func_slow.tsv" "$readback/crossing_func_slow.tsv" \
     "$readback/chip_func_slow.log" "$readback/chip_func_slow.v" "$readback/chip_func_slow.sdc" \
     "$scratch/rxbf_top_func_source.tsv" "$scratch/rxbf_top_func_handoff.tsv" "$scratch/sdc_read_func.log"; do
@@ -38,7 +39,7 @@ if [ -z "$TIMING_RUN" ] || [ -z "$READBACK_ENV" ]; then
     exit 1
 fi
 readback_check() {
-    python3 scripts/handoff_readback.py --lef "$1" --def "$def" --sdc "func:$sdc" --liberty "$2" \
+    python3 scripts/handoff_readback.py --lef "$1" --def "$def" --sdc "func:$sdc" --tech-lef "$tech_lef" --liberty "$2" \
         --timing "func:slow:$case_dir/flow_func_slow.tsv:$3"
 }
 cp "$readback/flow_func_slow.tsv" "$readback/credit_func_slow.tsv" "$readback/crossing_func_slow.tsv" "$case_dir/"
@@ -73,6 +74,28 @@ awk '{ print } /^    LAYER Metal3 ;$/ && !done { print "     RECT  0 0 4581.6 15
     > "$case_dir/covered.lef"
 expect_fail covered_pins "signal pin shapes lie under an obstruction" \
     readback_check "$case_dir/covered.lef" "$liberty" "$readback/chip_func_slow.tsv"
+
+# Obstruct one pin alone, and close the window of another with a sliver beside it
+obstruct_near() {
+    python3 - "$lef" "$1" "$2" "$3" <<'PYTHON'
+import re, sys
+path, out, name, side = sys.argv[1:]
+text = open(path).read()
+pin = re.search(rf"^  PIN {re.escape(name)}\n.*?LAYER (\S+) ;\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;", text, re.M | re.S)
+layer = pin.group(1)
+x0, y0, x1, y1 = (float(value) for value in pin.groups()[1:])
+rect = (x0, y0, x1, y1) if side == "over" else (x1, y0, x1 + 0.1, y1)
+start = text.index(f"\n    LAYER {layer} ;\n", text.index("\n  OBS\n")) + len(f"\n    LAYER {layer} ;\n")
+line = "     RECT  %.3f %.3f %.3f %.3f ;\n" % rect
+open(out, "w").write(text[:start] + line + text[start:])
+PYTHON
+}
+obstruct_near "$case_dir/one_pin.lef" irq over || exit 2
+expect_fail one_covered_pin "1 signal pin shapes lie under an obstruction" \
+    readback_check "$case_dir/one_pin.lef" "$liberty" "$readback/chip_func_slow.tsv"
+obstruct_near "$case_dir/closed_window.lef" irq beside || exit 2
+expect_fail closed_window "1 pin shapes have an obstruction of their layer within its spacing" \
+    readback_check "$case_dir/closed_window.lef" "$liberty" "$readback/chip_func_slow.tsv"
 
 # Rename one pin of the timing view, and cut another view short
 sed 's/pin("irq")/pin("irq_n")/' "$liberty" > "$case_dir/renamed.lib"
@@ -131,7 +154,7 @@ cp "$case_dir/crossing_good.tsv" "$case_dir/crossing_func_slow.tsv"
 # Warn while the chip reads the views
 { cat "$readback/chip_func_slow.log"; echo "[WARNING ORD-0000] a warning of the reader"; } > "$case_dir/chip_slow.log"
 expect_fail chip_warning "1 warnings or errors while the chip read the views" \
-    python3 scripts/handoff_readback.py --lef "$lef" --def "$def" --sdc "func:$sdc" --liberty "$liberty" \
+    python3 scripts/handoff_readback.py --lef "$lef" --def "$def" --sdc "func:$sdc" --tech-lef "$tech_lef" --liberty "$liberty" \
     --log "$case_dir/chip_slow.log"
 
 # Hand off an SDC that reads another file, and a reading with one port slack changed
