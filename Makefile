@@ -386,7 +386,8 @@ frozen: gds
 # project's own checks of what sign-off does not measure
 PROJECT_CHECKS := scan-shift xcheck flat-timing clock-skew check-flat-timing check-clock-skew check-floorplan check-cts-gate \
     check-pin-entry check-power timer-correlation check-timer-correlation hierarchy-drop check-hierarchy-drop tap-currents \
-    check-tap-currents handoff-readback check-handoff chip-route-trial check-chip-route clock-trial check-clock-trial
+    check-tap-currents handoff-readback check-handoff chip-route-trial check-chip-route clock-trial check-clock-trial \
+    release-1.0 frozen
 signoff: gds views
 	$(signoff_run) signoff/rxbf_partition.toml --out $(SIGNOFF_DIR)/rxbf_partition
 	$(signoff_run) signoff/rxbf_top.toml --out $(SIGNOFF_DIR)/rxbf_top

@@ -7,9 +7,9 @@ partition ``rxbf_partition``, the four table SRAMs and the top's own logic, and 
 views, and how a functional change is taken once it is frozen. Its ports and registers are described in
 *Proustite-RXBF interface*.
 
-Layout, timing and drop figures come from the sign-off runs 2026-12-24-top-signoff-4103ec5 and
-2026-12-24-partition-signoff-4103ec5 (both SIGNOFF PASS) on the release layouts, built by the flow of commit 4103ec5,
-and from ``make clock-skew`` on the same layouts. Power,
+Layout, timing and drop figures come from the sign-off runs 2026-12-24-top-signoff-00cd31d and
+2026-12-24-partition-signoff-00cd31d (both SIGNOFF PASS) on the release 1.1 layouts, built by the flow of commit
+00cd31d, and from ``make clock-skew`` on the same layouts. *Changes against release 1.0* lists what differs for you. Power,
 currents and static drop rest on the typical corner alone and are marked as estimates.
 
 Outline and pins
@@ -69,7 +69,7 @@ The block uses every layer up to TopMetal1 for signals and supplies over its who
 straps only (the top's sign-off routing limits and the flow's ``top_signal_layers``). Your chip must place no wire, via
 or fill of its own inside the outline, except the TopMetal2 connections that feed the taps.
 
-.. list-table:: Layers inside the outline, signal wire from run 2026-12-24-top-signoff-4103ec5
+.. list-table:: Layers inside the outline, signal wire from run 2026-12-24-top-signoff-00cd31d
    :header-rows: 1
 
    * - Layer
@@ -79,13 +79,13 @@ or fill of its own inside the outline, except the TopMetal2 connections that fee
      - cell wiring
      - rails of 0.44 um on every row
    * - Metal2, Metal3, Metal4
-     - 135.5, 495.1 and 168.1 mm
+     - 129.0, 460.6 and 157.5 mm
      - the SRAMs' supply pins on Metal4
    * - Metal5
-     - 627.9 mm, mostly in the north strip and in the band over each partition's SRAM 0
+     - 666.1 mm, mostly in the north strip and in the band over each partition's SRAM 0
      - straps of 2.0 um at a 12.0 um pitch over every SRAM
    * - TopMetal1
-     - 26.9 mm
+     - 31.5 mm
      - north-south straps of 4.0 um at a 74.40 um pitch, centred at x = 22.62 + 74.40 k um (``VDD``) and
        59.82 + 74.40 k um (``VSS``), and each partition's own 6.0 um straps between them
    * - TopMetal2
@@ -99,33 +99,33 @@ Power taps
 Each rail is fed at six taps, which are the block's supply pins: squares of 10 x 10 um on TopMetal2, on the northmost
 and the southmost strap of the rail, at 1/6, 1/2 and 5/6 of the die width. The sign-off takes them as ideal sources and
 solves the static drop of each rail at the power of the testbench's workload, the design's power virus, which is
-171.62 mW for the whole block (an estimate, from the typical corner without glitches). Because the static drop is
+170.61 mW for the whole block (an estimate, from the typical corner without glitches). Because the static drop is
 linear in the load, the currents and the drop at 1.25 times the workload are exactly 1.25 times those at the workload.
 
-.. table:: Current of each tap, run 2026-12-24-top-signoff-4103ec5 (estimate)
+.. table:: Current of each tap, run 2026-12-24-top-signoff-00cd31d (estimate)
 
    ====  ==========  ==================  ==================  =============  ===============  ======
    Rail  Tap         x (um)              y (um)              Workload (mA)  1.25 times (mA)  Share
    ====  ==========  ==================  ==================  =============  ===============  ======
-   VDD   north, 1/6  758.60 to 768.60    1457.56 to 1467.56  22.06          27.57            15.4%
-   VDD   north, 1/2  2285.80 to 2295.80  1457.56 to 1467.56  20.88          26.10            14.6%
-   VDD   north, 5/6  3813.00 to 3823.00  1457.56 to 1467.56  20.20          25.25            14.1%
-   VDD   south, 1/6  758.60 to 768.60    17.56 to 27.56      27.25          34.06            19.1%
-   VDD   south, 1/2  2285.80 to 2295.80  17.56 to 27.56      26.48          33.10            18.5%
-   VDD   south, 5/6  3813.00 to 3823.00  17.56 to 27.56      26.15          32.68            18.3%
-   VDD   all 6                                               143.01         178.76           100.0%
-   VSS   north, 1/6  758.60 to 768.60    1487.56 to 1497.56  20.45          25.56            14.3%
-   VSS   north, 1/2  2285.80 to 2295.80  1487.56 to 1497.56  20.75          25.94            14.5%
-   VSS   north, 5/6  3813.00 to 3823.00  1487.56 to 1497.56  19.24          24.05            13.4%
-   VSS   south, 1/6  758.60 to 768.60    47.56 to 57.56      27.48          34.35            19.2%
-   VSS   south, 1/2  2285.80 to 2295.80  47.56 to 57.56      28.05          35.06            19.6%
-   VSS   south, 5/6  3813.00 to 3823.00  47.56 to 57.56      27.07          33.84            18.9%
-   VSS   all 6                                               143.03         178.79           100.0%
+   VDD   north, 1/6  758.60 to 768.60    1457.56 to 1467.56  21.81          27.26            15.3%
+   VDD   north, 1/2  2285.80 to 2295.80  1457.56 to 1467.56  20.76          25.95            14.6%
+   VDD   north, 5/6  3813.00 to 3823.00  1457.56 to 1467.56  20.09          25.12            14.1%
+   VDD   south, 1/6  758.60 to 768.60    17.56 to 27.56      27.09          33.86            19.1%
+   VDD   south, 1/2  2285.80 to 2295.80  17.56 to 27.56      26.37          32.96            18.5%
+   VDD   south, 5/6  3813.00 to 3823.00  17.56 to 27.56      26.04          32.55            18.3%
+   VDD   all 6                                               142.17         177.71           100.0%
+   VSS   north, 1/6  758.60 to 768.60    1487.56 to 1497.56  20.21          25.26            14.2%
+   VSS   north, 1/2  2285.80 to 2295.80  1487.56 to 1497.56  20.62          25.78            14.5%
+   VSS   north, 5/6  3813.00 to 3823.00  1487.56 to 1497.56  19.14          23.92            13.5%
+   VSS   south, 1/6  758.60 to 768.60    47.56 to 57.56      27.31          34.14            19.2%
+   VSS   south, 1/2  2285.80 to 2295.80  47.56 to 57.56      27.93          34.91            19.6%
+   VSS   south, 5/6  3813.00 to 3823.00  47.56 to 57.56      26.97          33.71            19.0%
+   VSS   all 6                                               142.17         177.72           100.0%
    ====  ==========  ==================  ==================  =============  ===============  ======
 
 The table is the output of ``python3 scripts/tap_currents.py build/signoff/rxbf_top --rst``. The script matches each
 pin box of the DEF that the run read to the nodes of the solved grid, adds the current of every segment that leaves the
-tap, and checks that the six taps carry the rail's whole current (143.02 mA, the workload's power over 1.2 V). It fails
+tap, and checks that the six taps carry the rail's whole current (142.17 mA, the workload's power over 1.2 V). It fails
 when a file, a column or a tap is missing or when the taps fall short of the rail's current, and
 ``tests/cases/tap_currents/expect_fail.sh`` shows it failing on each of these.
 
@@ -150,7 +150,7 @@ A rail may drop 2% of the supply (24 mV) at 1.25 times the peak power, counted f
 package and supply, up to the taps, come on top of these 2%. The top takes 1.4% and the partition 0.6%, and each
 level's sign-off limits judge the drop at the workload's own power, that is the share divided by 1.25.
 
-.. list-table:: Drop of each level, runs 2026-12-24-top-signoff-4103ec5 and 2026-12-24-partition-signoff-4103ec5 (estimate)
+.. list-table:: Drop of each level, runs 2026-12-24-top-signoff-00cd31d and 2026-12-24-partition-signoff-00cd31d (estimate)
    :header-rows: 1
 
    * - Level
@@ -160,7 +160,7 @@ level's sign-off limits judge the drop at the workload's own power, that is the 
    * - Top, from the taps to its cells and the partitions' pins
      - 1.4%
      - 1.12%
-     - 6.29 / 6.15 mV (0.524% / 0.512%)
+     - 5.68 / 5.76 mV (0.473% / 0.480%)
    * - Partition, from its pins to its cells
      - 0.6%
      - 0.48%
@@ -168,8 +168,8 @@ level's sign-off limits judge the drop at the workload's own power, that is the 
 
 A partition cell sees the top's drop to its partition plus the partition's own. ``make hierarchy-drop`` adds the top's
 worst drop to the partition's worst, which bounds any cell of any partition, and judges the sum at 1.25 times against
-2%. On these runs it gives 8.59 mV (0.716%) on ``VDD`` and 8.53 mV (0.711%) on ``VSS``, both PASS. At the node where
-the top's solver joins ``u_part0``, the partitions' worst, the top drops 4.39 and 4.42 mV at the workload.
+2%. On these runs it gives 7.83 mV (0.652%) on ``VDD`` and 8.04 mV (0.670%) on ``VSS``, both PASS. At the node where
+the top's solver joins ``u_part0``, the partitions' worst, the top drops 4.36 and 4.39 mV at the workload.
 
 Clocks
 ------
@@ -179,16 +179,20 @@ Clocks
    ============  ===================  ==============  ==============  ==============================================
    Clock         Registers            Slow            Fast            Run
    ============  ===================  ==============  ==============  ==============================================
-   ``clk``       the top's own 1,380  4.673           1.961           run 2026-12-24-top-signoff-4103ec5
-   ``clk``       all 19,348, flat     4.422 to 5.033  1.817 to 2.054  ``make clock-skew``, layouts of commit 4103ec5
-   ``axi_aclk``  the top's own 92     4.829           2.047           run 2026-12-24-top-signoff-4103ec5
-   ``tck``       the top's own 146    0.535           0.221           run 2026-12-24-top-signoff-4103ec5
+   ``clk``       the top's own 1,380  2.506           1.062           run 2026-12-24-top-signoff-00cd31d
+   ``clk``       all 19,348, flat     2.395 to 2.615  1.009 to 1.115  ``make clock-skew``, layouts of commit 00cd31d
+   ``axi_aclk``  the top's own 92     2.451           1.032           run 2026-12-24-top-signoff-00cd31d
+   ``tck``       the top's own 146    0.570           0.229           run 2026-12-24-top-signoff-00cd31d
    ============  ===================  ==============  ==============  ==============================================
 
 ``clk`` runs at 150 MHz, ``axi_aclk`` at 75 MHz and ``tck`` at up to 20 MHz. Flat, the means of the four partition
-copies lie at 4.560 to 4.694 ns at slow and 1.922 to 1.963 ns at fast. The sign-off gives the top's
-``clock_latency_ns`` as 4.829 ns and its ``clock_skew_ns`` as 0.628 ns, and the flat register skew is 0.611 ns at slow
-and 0.237 ns at fast, against a limit of 0.7 ns.
+copies lie at 2.465 to 2.495 ns at slow and 1.044 to 1.067 ns at fast. The sign-off gives the top's
+``clock_latency_ns`` as 2.506 ns and its ``clock_skew_ns`` as 0.132 ns, and the flat register skew is 0.219 ns at slow
+and 0.107 ns at fast, against a limit of 0.7 ns. Inside the block the partitions hang on a spine of their own and the
+top's registers are delayed to meet them (*Proustite-RXBF timing*, section *How the top's tree is built*), so the
+insertion no longer grows with the partition's view. Release 1.0 had 4.83 ns of insertion and 0.611 ns of skew at
+slow. Nothing in your chip depends on the insertion except the latency of the block's outputs, which the timing views
+carry.
 
 ``clk`` and ``axi_aclk`` must come from one source with their rising edges aligned, and ``tck`` is asynchronous to both.
 The block's constraints create both clocks at their pins with no source latency and time the paths between them as
@@ -202,18 +206,19 @@ those 0.3 ns, and in the slack of the paths between the two clocks:
    ========================================================  =====  =====  ===========================================
    Figure                                                    Slow   Fast   Run
    ========================================================  =====  =====  ===========================================
-   Worst of the 246 register pairs                           0.121  0.054  the ECO stage's clock windows, run
-                                                                           2026-12-24-eco-stage-4103ec5, and flat timing
-   Room left of 0.3 ns, either way                           0.179  0.246
-   Hold slack, ``clk`` to ``axi_aclk``, bounds a late one    0.578  0.155  run 2026-12-24-top-signoff-4103ec5, endpoint
+   Worst of the 246 register pairs                           0.095  0.054  flat timing on the layouts of commit 00cd31d,
+                                                                           run 2026-12-24-top-clock-00cd31d
+   Room left of 0.3 ns, either way                           0.205  0.246
+   Hold slack, ``clk`` to ``axi_aclk``, bounds a late one    0.490  0.178  run 2026-12-24-top-signoff-00cd31d, endpoint
                                                                            table of ``func``
-   Hold slack, ``axi_aclk`` to ``clk``, bounds an early one  0.941  0.351  same
+   Hold slack, ``axi_aclk`` to ``clk``, bounds an early one  0.873  0.301  same
    ========================================================  =====  =====  ===========================================
 
 You must therefore deliver the rising edges of ``clk`` and ``axi_aclk`` to the block's pins within 0.15 ns of each
-other, at every corner and in both modes (0.155 ns for a late ``axi_aclk`` and 0.179 ns for an early one, rounded down).
+other, at every corner and in both modes (0.178 ns for a late ``axi_aclk`` and 0.205 ns for an early one, rounded down
+to the figure of release 1.0, which stands).
 The hold slacks are those of endpoints whose worst path crosses between the clocks, so a crossing path to an endpoint
-whose worst path is another one is not counted (the top's worst hold slack at fast is 0.110 ns). ``tck`` has no skew
+whose worst path is another one is not counted (the top's worst hold slack at fast is 0.114 ns). ``tck`` has no skew
 requirement.
 
 Port budgets
@@ -326,11 +331,10 @@ Hand-off views
 ``make views`` writes the views of each level into ``build/handoff/LEVEL/`` with a ``MANIFEST.txt`` of each file's
 checksum and source, and ``make signoff`` writes them as well. You need those of ``rxbf_top``. Those of
 ``rxbf_partition`` serve a hierarchical reading of the top, such as flat timing, which links the partition's netlist
-once and reads its parasitics once for each copy. Every view is written from the release layouts that the runs
-2026-12-24-partition-signoff-4103ec5 and 2026-12-24-top-signoff-4103ec5 judged, and none is committed. The windows in
-the abstracts below and the chip route trial came after the release (run 2026-12-24-abstract-routing). The top was
-laid out again on the partition's new abstract, the partition's layout stayed byte for byte the same, and the new top
-has not been signed off.
+once and reads its parasitics once for each copy. Every view is written from the release 1.1 layouts that the runs
+2026-12-24-partition-signoff-00cd31d and 2026-12-24-top-signoff-00cd31d judged, and none is committed. The windows in
+the abstracts below and the chip route trial are new in release 1.1 (run 2026-12-24-abstract-routing, repeated by
+``make signoff`` on the release layouts).
 
 .. list-table::
    :header-rows: 1
@@ -489,6 +493,26 @@ with Metal3 obstructed whole. The top's own route stage stops in the same way on
 reach only through the partition's obstructions, and ``make check-pin-entry`` shows that on a partition abstract with
 its ``clk`` pin covered.
 
+Changes against release 1.0
+---------------------------
+
+Release 1.1 keeps the block's ports, pin shapes, pin order and outline. The sign-off's ``frozen`` check compared the
+top's final layout with release 1.0's, rebuilt from its commit (``make release-1.0``), with ``keep`` set to ports,
+pins, pin order and outline, and found no change in any of them (``make frozen``, run 2026-12-24-frozen-00cd31d). The
+partition's final DEF is byte for byte release 1.0's. Inside the outline the top was laid out again (2,595 cells added,
+3,146 removed, 1,499 resized and 7,931 moved against release 1.0, and 12,580 nets rerouted), so every view of
+``rxbf_top`` except the ports is new:
+
+- The GDS, the LVS and simulation netlists and the SPEF are those of the new layout.
+- The LEF cuts a window of TopMetal2's spacing round each of the twelve taps and of each layer's spacing round each
+  signal pin (*Power taps* and *Routing over the block*). The taps and pins themselves did not move.
+- The timing views come as a late and an early file for each mode and corner, ``rxbf_top_MODE_CORNER_max.lib`` and
+  ``rxbf_top_MODE_CORNER_min.lib``, in place of one file a corner of the functional mode, and must be read as
+  *Timing views of the top* says.
+- The ``clk`` insertion fell from 4.83 to 2.51 ns at slow (sign-off ``clock_latency_ns``), which the views carry in the
+  outputs' clock-to-output arcs. The skew that you must hold between ``clk`` and ``axi_aclk`` stays 0.15 ns.
+- The workload power fell from 171.62 to 170.61 mW, and each tap's current by up to 0.2 mA.
+
 Functional changes
 ------------------
 
@@ -546,4 +570,7 @@ What is not covered
   showed, and ``make handoff-readback`` judges it again on every layout.
 - The views hold no path inside the block, so the ``tck`` to ``clk`` crossings are timed through them only as part of
   the block, and judged by its own sign-off or by flat timing with the netlist, SPEF and SDC.
+- The block's clock insertion rests on a tree that the clock tree stage aligns on trial routes, which differ from the
+  final routes by up to 0.05 ns. ``make clock-trial`` shows how far it moves when the partition's view changes, and
+  only on the top's own layout: no run has changed the partition itself.
 - No test patterns for faults have been generated, and no capture cycle has been simulated (*Proustite-RXBF test*).

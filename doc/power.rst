@@ -13,8 +13,8 @@ each level, ranks them, and shows where the drop was worst and how the grid and 
 Power and drop at hand-off
 --------------------------
 
-The table gives each level's power and drop on the release layouts (the flow of commit 4103ec5). Workload power and
-drop come from the sign-off runs 2026-12-24-partition-signoff-4103ec5 and 2026-12-24-top-signoff-4103ec5, shift power
+The table gives each level's power and drop on the release 1.1 layouts (the flow of commit 00cd31d). Workload power and
+drop come from the sign-off runs 2026-12-24-partition-signoff-00cd31d and 2026-12-24-top-signoff-00cd31d, shift power
 from the shift run of *Shift power* on the same layouts. The top's figures are the whole block's, its four partitions
 included. All of them rest on the typical corner without glitches, so they are estimates.
 
@@ -34,26 +34,28 @@ included. All of them rest on the typical corner without glitches, so they are e
      - 0.58 / 0.68
      - 0.070% of 0.6%
    * - Top's own logic and table SRAMs
-     - 16.17
-     - 6.57 (window 2)
+     - 15.15
+     - 6.34 (window 2)
      -
      -
      -
    * - Whole block (top with four partitions)
-     - 171.62
-     - 75.66
-     - 0.441
-     - 6.29 / 6.15, from the taps
-     - 0.655% of 1.4%
+     - 170.61
+     - 75.50
+     - 0.443
+     - 5.68 / 5.76, from the taps
+     - 0.600% of 1.4%
    * - Across the hierarchy, the worst partition cell
      -
      -
      -
-     - 6.87 / 6.83
-     - 0.716% of 2% (``make hierarchy-drop``)
+     - 6.26 / 6.44
+     - 0.670% of 2% (``make hierarchy-drop``)
 
 The workload sets the peak at both levels. The worst drop of each hot spot before and after the fixes of the closure,
-and on the release layouts, is in *Hot spots and fixes*.
+and on the layouts of both releases, is in *Hot spots and fixes*. Against release 1.0 (171.62 mW, 6.29 / 6.15 mV from
+the taps, 0.716% across the hierarchy) the top's new clock tree took 1.0 mW off the workload, since the builder's tree
+of 524 buffers became one of 310 with a spine of nine.
 
 Drop limits
 -----------
@@ -92,7 +94,7 @@ power check runs it on the final netlist of the level with extracted parasitics 
 the whole run. The partition is measured as ``dut.u_part0``, and at the top each of the four partitions counts with that
 figure. Glitches are not counted, since the activity comes from a run without cell delays.
 
-.. list-table:: Workload power, from the sign-off runs 2026-12-24-partition-signoff-4103ec5 and 2026-12-24-top-signoff-4103ec5
+.. list-table:: Workload power, from the sign-off runs 2026-12-24-partition-signoff-00cd31d and 2026-12-24-top-signoff-00cd31d
    :header-rows: 1
 
    * - Level
@@ -102,10 +104,11 @@ figure. Glitches are not counted, since the activity comes from a run without ce
      - 38.86
      - 38.86 mW for ``dut.u_part0``, the four echo FIFO SRAMs included
    * - Top
-     - 171.62
-     - four partitions at 38.86 mW each, and 16.17 mW for the top's own logic and table SRAMs
+     - 170.61
+     - four partitions at 38.86 mW each, and 15.15 mW for the top's own logic and table SRAMs
 
-The layouts of commit 365a25d gave 38.84 mW and 172.50 mW, and those of commit 7c9e3ff 38.96 mW and 172.57 mW. As a
+Release 1.0 (commit 4103ec5) gave 38.86 mW and 171.62 mW, with 16.17 mW for the top's own, of which the new clock
+tree saved 1.0 mW. The layouts of commit 365a25d gave 38.84 mW and 172.50 mW, and those of commit 7c9e3ff 38.96 mW and 172.57 mW. As a
 cross-check on the layouts of 7c9e3ff,
 ``tools/shift_power.sh workload`` ran the same test on the top's routed netlist around the partitions' RTL and reported
 the top's own power in the layout tool as 13.62 mW, 19% less than the sign-off's 16.75 mW for the same part.
@@ -130,9 +133,9 @@ runs of each window, ranks the windows and writes the tables below against the s
 .. code-block:: sh
 
    LAYOUT_DIR=build/layout POWER_DIR=build/power/shift SIGNOFF_DIR=build/signoff \
-       LAYOUTS="the final layouts of commit 4103ec5" THREADS=4 tools/shift_power.sh
+       LAYOUTS="the final layouts of commit 00cd31d" THREADS=4 tools/shift_power.sh
 
-The partition's run takes about 4 minutes and the top's about 45 at 4 threads.
+The partition's run takes about 4 minutes and the top's about 45 at 3 to 4 threads.
 
 The weighted transition metric (WTM) of *Reduction of Testing Power with Pulsed Scan Flip-flop for Scan Based Testing*,
 section V, weights each transition of a vector by the number of flops it passes while the vector is loaded. Its
@@ -140,7 +143,7 @@ normalized form is the WTM over its largest value, and for a vector loaded into 
 flops that toggle in a cycle (*Proustite-RXBF test*, section *Weighted transition metric*). The tables give the WTM of
 the vector that the partition chains load in each window, and the measured share of flop outputs that toggle in a cycle.
 
-.. list-table:: Partition shift power by window, the final layouts of commit 4103ec5
+.. list-table:: Partition shift power by window, the final layouts of commit 00cd31d (byte for byte those of 4103ec5)
    :header-rows: 1
 
    * - Window
@@ -220,7 +223,7 @@ At the top, the windows follow the partition chains, which are the longest. The 
 flops) load all six vectors within the first 2,760 cycles and shift zeros after that, so the top's own power is largest
 in windows 0 to 2.
 
-.. list-table:: Top shift power by window, the final layouts of commit 4103ec5
+.. list-table:: Top shift power by window, the final layouts of commit 00cd31d
    :header-rows: 1
 
    * - Window
@@ -233,54 +236,54 @@ in windows 0 to 2.
    * - 0
      - pseudo-random
      - 0.506
-     - 0.249
+     - 0.250
      - 36.30
-     - 4.45
-     - 40.75
+     - 4.27
+     - 40.57
    * - 1
      - zeros
      - 0
      - 0.243
-     - 41.50
-     - 5.61
-     - 47.11
+     - 41.60
+     - 5.44
+     - 47.04
    * - 2
      - ones
      - 0
      - 0.033
      - 25.01
-     - 6.57
-     - 31.58
+     - 6.34
+     - 31.35
    * - 3
      - zeros then ones
      - 0.001
      - 0.001
      - 34.21
-     - 1.92
-     - 36.13
+     - 1.77
+     - 35.98
    * - 4
      - alternating
      - 1.000
      - 0.459
      - 61.30
-     - 2.22
-     - 63.52
+     - 2.06
+     - 63.36
    * - 5
      - pseudo-random
      - 0.507
      - 0.691
      - 73.20
-     - 2.46
-     - 75.66
+     - 2.30
+     - 75.50
    * - 6
      - flush (zeros)
      - 0
      - 0.230
      - 41.20
-     - 2.12
-     - 43.32
+     - 1.96
+     - 43.16
 
-.. list-table:: Shift power against workload power, the final layouts of commit 4103ec5
+.. list-table:: Shift power against workload power, the final layouts of commit 00cd31d
    :header-rows: 1
 
    * - Level
@@ -294,15 +297,15 @@ in windows 0 to 2.
      - 18.00 (window 5)
      - 0.463
    * - Top
-     - 171.62
-     - 48.29
-     - 75.66 (window 5)
-     - 0.441
+     - 170.61
+     - 48.14
+     - 75.50 (window 5)
+     - 0.443
 
 The worst window of 1,123 cycles (44.9 us) is long enough to count as a static load, so it is the shift figure that is
 compared with the workload. At both levels the workload is the greater, by more than twice, so the drop is signed off at
-1.25 times the workload power. The layouts of commit 365a25d gave 0.463 and 0.439 in the last column, and those of
-commit 7c9e3ff 0.460 and 0.435.
+1.25 times the workload power. Release 1.0 (commit 4103ec5) gave 0.463 and 0.441 in the last column, with the top at
+75.66 of 171.62 mW, the layouts of commit 365a25d 0.463 and 0.439, and those of commit 7c9e3ff 0.460 and 0.435.
 
 Ranking
 -------
@@ -316,7 +319,7 @@ unloads it. Ranked by WTM the windows go 4, 5, 0, 3, and then 1, 2 and 6 alike, 
 of the 21 pairs of the partition as their power does (windows 1 and 6, within 1% of each other, swap), and 18 of 21 at
 the top. The SRAMs add to that, since their enables follow whatever the chains happen to hold.
 
-.. list-table:: Partition runs ranked by power, the final layouts of commit 4103ec5
+.. list-table:: Partition runs ranked by power, the final layouts of commit 00cd31d (byte for byte those of 4103ec5)
    :header-rows: 1
 
    * - Rank
@@ -573,10 +576,12 @@ overflow rose by 7 gcells, far below the stage's limit of 100.
      - Hot spot
      - Before (7c9e3ff)
      - After (365a25d)
-     - Release (4103ec5)
+     - Release 1.0 (4103ec5)
+     - Release 1.1 (00cd31d)
    * - Partition
      - Band A, west end (x below 60 um)
      - 1.220 / 1.688
+     - no cells
      - no cells
      - no cells
    * - Partition
@@ -584,31 +589,37 @@ overflow rose by 7 gcells, far below the stage's limit of 100.
      - 1.027 / 0.799
      - no cells
      - no cells
+     - no cells
    * - Partition
      - Band A, rows along SRAM 1's pins (y = 762.7 to 802.7 um)
      - 1.173 / 1.144
      - 0.708 / 0.617
+     - 0.707 / 0.617
      - 0.707 / 0.617
    * - Partition
      - Band B, rows along SRAM 2's pins (y = 483.2 to 523.2 um)
      - 0.889 / 1.154
      - 0.529 / 0.506
      - 0.519 / 0.505
+     - 0.519 / 0.505
    * - Partition
      - Band B, rows along SRAM 3's pins (y = 122.6 to 162.6 um)
      - 0.995 / 0.877
      - 0.475 / 0.390
+     - 0.473 / 0.389
      - 0.473 / 0.389
    * - Top
      - West column (x below 69.12 um)
      - 10.05 / 11.21
      - 7.44 / 7.62
      - 7.86 / 7.68
+     - 7.10 / 7.20
    * - Top
      - North strip (y above 1296.5 um)
      - 9.20 / 9.74
      - 6.46 / 6.84
      - 6.26 / 6.09
+     - 6.13 / 6.11
 
 .. figure:: images/ir_partition_before.png
 
@@ -647,7 +658,10 @@ Each map has its own colour scale, from zero to its worst drop. The before and a
 and 2026-12-23-top-signoff-365a25d (after). The release column comes from maps of the release layouts with the power
 of the runs 2026-12-24-partition-signoff-4103ec5 and 2026-12-24-top-signoff-4103ec5 (``OUT=build/power/ir/LEVEL_release``
 in the commands above, ``BLOCK_MW=38.864``), whose worst drops are 0.725 / 0.843 mV (partition) and 7.86 / 7.68 mV
-(top). Their pictures are not drawn here. The feed points of the release layouts are the same 645.
+(top). The release 1.1 column comes from the same commands on the release 1.1 layouts with the power of the runs
+2026-12-24-partition-signoff-00cd31d and 2026-12-24-top-signoff-00cd31d (``OUT=build/power/ir/top_release11``). The
+partition is the same layout at the same power, so its column repeats release 1.0's, and the top's worst drops are
+7.10 / 7.20 mV. Their pictures are not drawn here. The feed points of both releases are the same 645.
 
 Drop across the hierarchy
 -------------------------
@@ -657,7 +671,7 @@ levels' sign-off runs and adds the top's worst drop to the partition's worst, wh
 and judges the sum at 1.25 times against 2% a rail (``make hierarchy-drop``). It also gives the top's drop at the node
 where its solver joins each partition.
 
-.. list-table:: Drop across the hierarchy, sign-off runs 2026-12-24-partition-signoff-4103ec5 and 2026-12-24-top-signoff-4103ec5 (mV)
+.. list-table:: Drop across the hierarchy, sign-off runs 2026-12-24-partition-signoff-00cd31d and 2026-12-24-top-signoff-00cd31d (mV)
    :header-rows: 1
 
    * - Rail
@@ -667,23 +681,24 @@ where its solver joins each partition.
      - Sum at 1.25 times
      - Limit at 1.25 times
    * - ``VDD``
-     - 6.29
+     - 5.68
      - 0.58
-     - 6.87
-     - 8.59 (0.716%)
+     - 6.26
+     - 7.83 (0.652%)
      - 24 (2%)
    * - ``VSS``
-     - 6.15
+     - 5.76
      - 0.68
-     - 6.83
-     - 8.53 (0.711%)
+     - 6.44
+     - 8.04 (0.670%)
      - 24 (2%)
 
-At the nodes of the partitions the top drops 4.39 mV (``VDD``) and 4.42 mV (``VSS``) at the workload, so a partition
-cell sees at most 6.21 and 6.37 mV at 1.25 times. Because static drop is linear in the load, the figures at 1.25 times
+At the nodes of the partitions the top drops 4.36 mV (``VDD``) and 4.39 mV (``VSS``) at the workload, so a partition
+cell sees at most 6.18 and 6.34 mV at 1.25 times. Because static drop is linear in the load, the figures at 1.25 times
 are exact for the same model. That model has its own limits: the power is the typical corner's and leaves out glitches,
 and at the top each partition is one load of its own run's power, which the top's solver joins at one node. The
-layouts of commit 365a25d gave 0.680% and 0.705%, and those of commit 7c9e3ff 0.946% and 1.085% at 1.25 times.
+layouts of release 1.0 (commit 4103ec5) gave 0.716% and 0.711%, those of commit 365a25d 0.680% and 0.705%, and those
+of commit 7c9e3ff 0.946% and 1.085% at 1.25 times.
 
 Checks that must fail
 ---------------------

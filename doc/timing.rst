@@ -162,15 +162,45 @@ whole tree is faster and the lead shrinks with it, so only a lead at or below 0 
 counted as leaves, because the registers behind them are. Each arrival is the mean of the early and the late arrival,
 so the derates do not count as skew.
 
+How the top's tree is built
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's ``clk`` tree is built by the clock tree stage for the floorplan, not left to the tree builder. The builder
+takes a block's clock pin as a sink with the insertion of its timing view, and makes up that latency for every other
+sink with chains of small buffers. On the release 1.0 layouts that gave 37 levels and 4.8 ns of insertion, and a
+change of 0.1 ns in the partition's view moved the whole tree by 0.8 ns (run 2026-12-24-top-clock-00cd31d).
+
+The stage therefore takes the partitions' ``clk`` pins and the table SRAMs off the clock, lets the builder build the
+trees of the top's own registers (repeaters every 600 um, since the top's tree spans 4.6 mm from the port), and then
+builds the rest itself.
+
+- The partitions hang on a spine along the north strip: an H-tree of ``sg13g2_buf_16`` from a root beside the ``clk``
+  port, a trunk to the middle of the four pins, a branch to the middle of each pair and an ``sg13g2_buf_8`` beside each
+  pin. Every copy sees five cells and the same wire, and the pins lie within 0.03 ns of each other.
+- A partition's registers arrive at its pin plus the longest clock path of its view, less the spread of its own
+  registers, which ``flow/partition/sinks.tcl`` measures on the partition's final layout (``clock_sinks.tcl``).
+- A chain of delay cells and trim buffers goes ahead of the top tree's root, or ahead of the spine's root when the
+  top's tree is the later one, until the mean of the top's registers meets the partitions' mean. ``axi_aclk`` gets a
+  chain of its own, aimed at the middle of the ``clk`` registers that it exchanges data with.
+- Placement parasitics read the top's tree about 0.3 ns early against extraction, so the chains are set on the
+  extraction of trial routes, whose wires are then taken out. On the first two trial routes the stage also delays the
+  subtrees that end more than 0.1 ns (then 0.05 ns) before their latest sibling, never past that sibling. The table
+  SRAMs are hung after the first balancing, each behind a buffer beside its tree net.
+
+The floor of the insertion is the partition's own longest clock path plus the spine's delay to the farthest copy. On
+the layouts of commit 00cd31d it is 2.535 ns at slow, and the latest ``clk`` register arrives at 2.615 ns.
+``make clock-report`` prints these figures, and ``make clock-trial`` lays the top out again on a partition view whose
+``clk`` pin is 30% heavier and whose insertion is 0.1 ns longer, and fails when the insertion moves more than 0.1 ns
+beyond the view's own change, the skew more than 0.1 ns, or global routing more than 20 gcells over capacity.
+
 Clock windows
 ~~~~~~~~~~~~~
 
-The top's clock tree stage clocks the four table SRAMs early and delays the ``axi_aclk`` tree, and then checks the
-result at the slow and the fast corner as the stage times it (placement parasitics, propagated clocks). Routing,
-extraction and the later repairs still move every one of these figures, so the stage holds each one inside a window
-that is narrower than the flat limit, and stops (make stops with it) when one leaves its window. The stage prints one
-PASS or FAIL line for each item and adds it to ``cts_checks.rpt`` as ``window/NAME VALUE:LOW:HIGH``, and
-``scripts/flow_gate.py`` judges those lines whatever the last stage reached.
+The top's clock tree stage ends with a trial route of the saved database and checks the result at the slow and the
+fast corner on its extraction. Routing and the later repairs still move every figure a little, so the stage holds each
+one inside a window that is narrower than the flat limit, and stops (make stops with it) when one leaves its window.
+The stage prints one PASS or FAIL line for each item and adds it to ``cts_checks.rpt`` as ``window/NAME
+VALUE:LOW:HIGH``, and ``scripts/flow_gate.py`` judges those lines whatever the last stage reached.
 
 .. list-table::
    :header-rows: 1
@@ -188,60 +218,27 @@ PASS or FAIL line for each item and adds it to ``cts_checks.rpt`` as ``window/NA
      - not gated, listed as ``macro_clock_ahead`` in the partition's check report
      - above 0 and at most 0.6 ns
    * - ``clk`` to ``axi_aclk``, worst register pair
-     - ``axi_aclk`` mean within 0.025 ns of the middle of its 93 ``clk`` registers at slow, at the tree stage and
-       again on the global routes
-     - -0.20 to 0.20 ns
+     - ``axi_aclk`` mean within 0.05 ns of the middle of its 93 ``clk`` registers at slow, on trial routes
+     - -0.25 to 0.25 ns
      - -0.3 to 0.3 ns
+   * - The top's registers against the partitions'
+     - means within 0.05 ns at slow, on trial routes
+     - not gated, judged by the flat register skew
+     - 0.7 ns over every register
    * - Core register skew
-     - each tree built to a skew of 0.15 ns
-     - 0.30 ns over the top's ``clk`` registers
+     - subtrees balanced within 0.1 ns on trial routes
+     - 0.50 ns over the top's ``clk`` registers
      - 0.7 ns over every register, flat
 
-The windows leave room for what later stages moved. On the signed-off layouts of run 2026-12-23-both-route-7c9e3ff the
-table SRAM leads fell by up to 0.161 ns at slow from the tree stage to the final layout, and rose by at most 0.012 ns,
-so the lower edge lies 0.20 ns above zero and the upper 0.05 ns below the limit. The skew window of 0.30 ns leaves
-0.40 ns for routing and for the partition copies, which added up to 0.366 ns and 0.043 ns there.
-
-Two changes of this flow moved the figures after the tree stage more than that run showed. The extraction now takes the
-technology LEF's via resistances and each corner's capacitance (see *Timer correlation*), and on it the routed ``clk``
-tree came out 0.35 ns later at slow than its placement estimate, while the ``axi_aclk`` delay cells moved by 0.1 ns. The
-route stage therefore balances ``axi_aclk`` again on the global routes, with the same aim, before the repairs there, and
-three delay cells went in. The clock tree stage's pair window still catches a tree that is balanced wrongly, but it no
-longer bounds the final pairs, which the route stage and the flat check judge. The SRAM hanging also moved to the mean
-of the top's own registers, the set that the flat check uses, and its aim came down from 0.5 to 0.40 ns because the
-repairs after the hanging added up to 0.08 ns and routing up to 0.12 ns.
-
-.. list-table:: Clock figures of the flow of this commit at the tree stage and flat on the final layout (ns)
-   :header-rows: 1
-
-   * - Figure
-     - Tree stage, slow
-     - Tree stage, fast
-     - Final, flat, slow
-     - Final, flat, fast
-   * - Table SRAM leads
-     - 0.401 to 0.466
-     - 0.156 to 0.220
-     - 0.378 to 0.498
-     - 0.159 to 0.229
-   * - Worst ``clk`` to ``axi_aclk`` pair
-     - -0.055
-     - -0.049
-     - -0.197
-     - 0.033
-   * - Register skew
-     - 0.158 (top only)
-     - 0.105 (top only)
-     - 0.516
-     - 0.207
+Trial routes of the same cells differ by up to 0.05 ns in either gap, which sets the aims. The skew window of 0.5 ns
+leaves 0.2 ns under the flat limit for a later change. On the layouts of commit 00cd31d the stage's last trial route
+gave table SRAM leads of 0.415 to 0.460 ns at slow, pairs within 0.053 ns and 0.159 ns of skew over the top's
+registers, and the routed layout gave 0.095 ns on the pairs and 0.219 ns of skew flat.
 
 The ECO stage measures the same items again on the extracted routes and stops when one leaves its flat limit (a
-lead above 0 and at most 0.6 ns, a pair within 0.3 ns, the top's own register skew within 0.7 ns), so that a flow change
-that breaks them stops the layout where CI runs it, not only the flat checks of ``make signoff``. On run
-2026-12-23-both-route-365a25d the route stage, which then held the repair, gave the same leads and pairs as the flat
-checks, and 0.503 ns of skew over the top's own registers at slow. On run 2026-12-24-eco-stage-4103ec5 the ECO stage
-gave leads of 0.320 to 0.458 ns at slow and 0.124 to 0.213 ns at fast, pairs of 0.121 and 0.054 ns, and 0.611 and
-0.237 ns of skew, and the flat checks the same pairs and skew. The flow gate reads these lines as ``rxbf_top eco ...``.
+lead above 0 and at most 0.6 ns, a pair within 0.3 ns, the top's own register skew within 0.7 ns), so that a flow
+change that breaks them stops the layout where CI runs it, not only the flat checks of ``make signoff``. The flow gate
+reads these lines as ``rxbf_top eco ...``.
 
 ``make check-cts-gate`` runs the stage on the placed top with ``SRAM_CLOCK_OFFSET=1.5``, which replaces the planned
 offset for that run. It passes only if the stage fails, all four table SRAMs fail their lead at slow, and the flow gate
@@ -315,16 +312,21 @@ The bad-input cases run each check on a broken input and pass only if the expect
    * - ``tests/cases/timer_correlation/expect_fail.sh``
      - A sign-off endpoint table with one slack changed, one line spoiled, cut short or missing, and a run of another DEF
      - ``FAIL  timer correlation ...`` for each
+   * - ``tests/cases/clock_trial/expect_fail.sh``
+     - A trial whose skew moved by 0.25 ns and whose global route overflowed by 86 gcells, and a figure that can't be
+       read
+     - ``FAIL  hierarchy_skew/slow moved ...``, ``FAIL  global route on the trial view ...`` and a stop on the
+       unparsed line
 
-Run them with ``make check-flat-timing``, ``make check-clock-skew``, ``make check-cts-gate`` and
-``make check-timer-correlation``. The flat scripts scale the extracted capacitance to the session's corner (1.12 at
+Run them with ``make check-flat-timing``, ``make check-clock-skew``, ``make check-cts-gate``,
+``make check-timer-correlation`` and ``make check-clock-trial``. The flat scripts scale the extracted capacitance to the session's corner (1.12 at
 slow, 0.88 at fast), as the sign-off does.
 
 Latest results
 --------------
 
-The figures below come from run 2026-12-23-both-route-365a25d: the final databases of both levels, with parasitics
-extracted from the routed wires and scaled to each corner, built by the flow of commit 365a25d.
+The figures below come from run 2026-12-24-top-clock-00cd31d: the final databases of both levels, with parasitics
+extracted from the routed wires and scaled to each corner, built by the flow of commit 00cd31d.
 
 .. list-table:: Flat timing (ns)
    :header-rows: 1
@@ -340,41 +342,42 @@ extracted from the routed wires and scaled to each corner, built by the flow of 
    * - func, slow
      - 0.203
      - 0
-     - 0.201
+     - 0.286
      - 0
-     - 0.928 / 0.479
-     - 1.124 / 0.943
-     - -0.197
+     - 0.684 / 0.695
+     - 0.774 / 1.074
+     - 0.095
    * - func, fast
-     - 2.446
+     - 2.640
      - 0
-     - 0.089
+     - 0.092
      - 0
-     - 2.735 / 0.146
-     - 2.819 / 0.283
-     - 0.033
+     - 2.809 / 0.216
+     - 2.888 / 0.373
+     - 0.054
    * - shift, slow
-     - 8.436
+     - 8.072
      - 0
-     - 0.201
+     - 0.286
      - 0
-     - 34.812 / 0.479
-     - 34.458 / 0.943
-     - -0.197
+     - 34.348 / 0.695
+     - 34.108 / 1.074
+     - 0.095
    * - shift, fast
-     - 9.250
+     - 9.135
      - 0
-     - 0.089
+     - 0.092
      - 0
-     - 36.069 / 0.146
-     - 36.154 / 0.283
-     - 0.033
+     - 36.143 / 0.216
+     - 36.222 / 0.373
+     - 0.054
 
 Every item passes. The worst setup path at the slow corner lies inside a partition. The flat timing reads it 0.14 ns
-worse than the partition's sign-off (0.342 ns), because its extraction reads more capacitance on small nets than the
+worse than the partition's sign-off (0.343 ns), because its extraction reads more capacitance on small nets than the
 sign-off's (*Timer correlation*). The ``scan_en`` path into each copy is bounded in two halves: each partition bounds
-its own half of the period, from its pin to its flops, and the top bounds the whole from its port, against a timing
-view whose setup at the pin already has the partition's clock insertion taken off.
+its own half of the period, from its pin to its flops, the top's layout stages hold the other half to the partitions'
+pins, and the flat timing judges the whole from the port. Through the partition's view alone the whole read 1.7 ns too
+well, and before the top held its half the flat timing found a path to ``u_part3`` 0.037 ns over the bound.
 
 .. list-table:: Clock skew (ns)
    :header-rows: 1
@@ -385,26 +388,17 @@ view whose setup at the pin already has the partition's clock insertion taken of
      - Partition copies, mean
      - SRAM lead
    * - slow
-     - 0.516
-     - 4.310
-     - 4.091 to 4.212
-     - 0.378 to 0.560
+     - 0.219
+     - 2.543
+     - 2.465 to 2.495
+     - 0.421 to 0.560
    * - fast
-     - 0.207
-     - 1.851
-     - 1.757 to 1.812
-     - 0.159 to 0.229
+     - 0.107
+     - 1.074
+     - 1.044 to 1.067
+     - 0.154 to 0.226
 
-At the slow corner the earliest register is ``u_part1/coef_load.weight[3].quad[34]`` (4.022 ns) and the latest is
-``u_aligner.chan_mark[2]`` (4.538 ns). The ``axi_aclk`` tree took 14 delay cells at its port in the clock tree stage
-and three more on the global routes. Both bad-input cases failed as expected (``make check-flat-timing
-check-clock-skew``). Neither check has run at a typical corner.
-
-The top's ``clk`` tree is 0.77 ns longer than on the layouts of commit 7c9e3ff (mean 4.310 against 3.545 ns at slow). At
-the clock tree stage, before any extraction, it was already 0.54 ns longer (4.06 against 3.52 ns), and the ``tck`` tree,
-whose registers did not change, 0.08 ns longer. A trial of the tree stage alone traced most of it to the partition's new
-timing view, whose ``clk`` pin capacitance fell from 32 to 11 fF and whose insertion delay rose by 0.05 ns. On the old
-placement the new view alone made the builder's tree 1.1 ns longer (latency 2.96 to 4.65 ns against 1.84 to 3.55 ns),
-and the new placement with the old view 0.2 ns longer. Why the builder answers the view so strongly was not traced
-further. The corner capacitance and via resistance that the extraction now takes add the rest. The latency itself is not
-a target, and the hold slack and the pairs leave room for it.
+At the slow corner the earliest register is ``u_part2/coef_load.weight[3].quad[34]`` (2.395 ns) and the latest is
+``u_regs.step_flags[54]`` (2.615 ns). Both bad-input cases failed as expected (``make check-flat-timing
+check-clock-skew``). Neither check has run at a typical corner. On the release 1.0 layouts the skew was 0.611 ns at
+slow, with the top's registers at a mean of 4.736 ns.

@@ -396,6 +396,51 @@ that decided something.
      -
      -
      - `Partition testbench and the surviving mutants <2026-12-24-partition-bench.rst>`_
+   * - 2026-12-24-top-clock-00cd31d, top (partition unchanged, byte for byte release 1.0's)
+     - ECO
+     - 0.650
+     - 0
+     - 0.107
+     - 6
+     - 0
+     - 188,745
+     - `Top clock tree built for the floorplan <2026-12-24-top-clock-00cd31d.rst>`_
+   * - 2026-12-24-clock-trial-00cd31d (top on a trial partition view, not shipped)
+     - ECO
+     -
+     -
+     -
+     - 11
+     -
+     -
+     - same
+   * - 2026-12-24-partition-signoff-00cd31d
+     - sign-off, SIGNOFF PASS
+     - 0.343
+     - 0
+     - 0.094
+     -
+     - 0
+     - 556,881
+     - `Release 1.1 <2026-12-24-release-1.1.rst>`_
+   * - 2026-12-24-top-signoff-00cd31d
+     - sign-off, SIGNOFF PASS
+     - 0.652
+     - 0
+     - 0.114
+     -
+     - 0
+     - 188,745
+     - same
+   * - 2026-12-24-frozen-00cd31d (``make frozen`` against release 1.0)
+     - frozen check, 4 of 4 items passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - `The chip's view against release 1.0 <2026-12-24-frozen-00cd31d.rst>`_
 
 The stopped runs ended at the global route's judge, which stops a stage before detailed routing when more than 100
 gcells exceed their capacity or the slack is below -0.2 ns. Their WNS and hold are those of the global routes.

@@ -16,17 +16,17 @@ rxbf_partition,timed_endpoints,23940
 rxbf_partition,wire_length_um,1.76443e+06
 rxbf_top,bench_latency_cycles,34
 rxbf_top,bench_sample_cycles,5
-rxbf_top,cell_area_um2,195904
+rxbf_top,cell_area_um2,188745
 rxbf_top,core_area_um2,6.90415e+06
 rxbf_top,die_area_um2,6.99665e+06
 rxbf_top,die_aspect,3.00016
 rxbf_top,excepted_endpoints,4386
 rxbf_top,exceptions,15
-rxbf_top,hold_slack_ns,0.110349
+rxbf_top,hold_slack_ns,0.114041
 rxbf_top,max_delays_ns,96.666
 rxbf_top,period_ns,6.666
-rxbf_top,power_mw,171.625
-rxbf_top,setup_slack_ns,0.348266
+rxbf_top,power_mw,170.607
+rxbf_top,setup_slack_ns,0.652264
 rxbf_top,synth_cells,5219
 rxbf_top,timed_endpoints,12436
-rxbf_top,wire_length_um,1.45345e+06
+rxbf_top,wire_length_um,1.44475e+06

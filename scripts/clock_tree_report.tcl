@@ -49,8 +49,9 @@ foreach scene [sta::scenes] {
             set ahead [clock_rise_arrival [get_pins [$inst getName]/A] clk $corner]
         }
     }
+    # Count the floor from the port on a layout without a spine, such as release 1.0's
     if {$ahead eq ""} {
-        error "clock tree report: no clk arrival at the spine's root"
+        set ahead 0.0
     }
     set insertion [expr {max($top_last, $part_last)}]
     lappend lines [list insertion/$corner $insertion "latest clk register, top or partition (through its view)"]
