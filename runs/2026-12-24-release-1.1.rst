@@ -85,4 +85,25 @@ trial and its bad inputs, the frozen check against release 1.0 (run 2026-12-24-f
 Clean checkout
 --------------
 
-The two runs from a clean checkout of the release commit are recorded after it.
+A clean clone of the release commit 7b8dc2c in ``/tmp/ci`` (``git clone``, with ``build/`` a plain folder) ran
+``.ci/run`` with an empty environment (``env -i PATH=... CI=true HOME=``) and then ``make THREADS=8 signoff`` in the
+same clone:
+
+.. code-block:: text
+
+   ci: 17 passed, 0 failed                                       11 min 38 s
+   SIGNOFF PASS rxbf_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS rxbf_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   clock trial: every item passed
+   frozen: rxbf_partition final DEF equals release 1.0's, sha256 606645614a06c954
+   PASS  frozen       4 of 4 items passed, 18 s
+   make signoff: exit 0, no project check failed                 39 min 56 s
+
+Every project check of ``make signoff`` passed: scan shift and the four-state check, flat timing and skew with their
+bad inputs, the floorplan check (``top_utilization`` pending), the clock windows gate, the route stage's stop on a
+covered partition pin, the power scripts, the timer correlation, the drop across the hierarchy, the tap currents, the
+hand-off read-back with its bad views, the chip route trial with its bad abstract, the clock trial with its bad inputs,
+release 1.0 rebuilt from its commit and the frozen check against it. The final DEFs and GDS of both levels equal byte
+for byte the ones that the sign-off runs above judged, and the clock trial repeated its figures exactly. The lock
+check is not applicable in a clone outside the project's own folder, where the specification's locked limits are not
+beside it; ``signoff lock`` passed in the project's folder.

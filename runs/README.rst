@@ -441,6 +441,33 @@ that decided something.
      -
      -
      - `The chip's view against release 1.0 <2026-12-24-frozen-00cd31d.rst>`_
+   * - 2026-12-24-release-partition-00cd31d (``signoff run --release``)
+     - release, SIGNOFF PASS
+     - 0.343
+     - 0
+     - 0.094
+     -
+     - 0
+     - 556,881
+     - `Release 1.1 <2026-12-24-release-1.1.rst>`_
+   * - 2026-12-24-release-top-00cd31d (``signoff run --release``)
+     - release, SIGNOFF PASS
+     - 0.652
+     - 0
+     - 0.114
+     -
+     - 0
+     - 188,745
+     - same
+   * - 2026-12-24-make-signoff-7b8dc2c (clean clone of release 1.1, ``make signoff``)
+     - sign-off, SIGNOFF PASS at both levels, every project check passed
+     - 0.343 / 0.652
+     - 0
+     - 0.094 / 0.114
+     -
+     - 0
+     - 556,881 / 188,745
+     - same
 
 The stopped runs ended at the global route's judge, which stops a stage before detailed routing when more than 100
 gcells exceed their capacity or the slack is below -0.2 ns. Their WNS and hold are those of the global routes.
