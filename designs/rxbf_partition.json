@@ -22,7 +22,7 @@
       "rtl/rxbf_jtag_tap.v", "rtl/rxbf_regs.v", "rtl/rxbf_sequencer.v", "rtl/rxbf_output_stage.v", "rtl/rxbf_top.v",
       "tb/rxbf_tb.sv"
     ],
-    "inc": [],
+    "inc": ["tb"],
     "data": ["tests/cases"],
     "instance": "dut.u_part0",
     "plusargs": ["+test=workload", "+test=lines", "+test=switches", "+test=framing", "+test=reset_phase", "+test=registers", "+test=tap", "+test=resets", "+test=reset_sweep", "+test=arm_first", "+test=trigger", "+test=saturation"]

@@ -36,7 +36,7 @@
   "bench": {
     "top": "rxbf_tb",
     "files": ["tb/rxbf_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": ["tests/cases"],
     "plusargs": ["+test=workload", "+test=lines", "+test=switches", "+test=framing", "+test=reset_phase", "+test=registers", "+test=tap", "+test=resets", "+test=reset_sweep", "+test=arm_first", "+test=trigger", "+test=saturation"]
   },
