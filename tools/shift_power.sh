@@ -168,6 +168,7 @@ workload_top() {
         echo "-nospecify"
         echo "+define+FUNCTIONAL"
         echo "+define+DUMP_SCOPE=rxbf_tb.dut"
+        echo "+incdir+tb"
         echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
         echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
         python3 -c 'import json; print("\n".join(json.load(open("designs/rxbf_partition.json"))["files"]))'
