@@ -2,6 +2,7 @@
 """Floorplan check for the partition and top layouts."""
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -15,7 +16,13 @@ MACROS = set()
 def read_settings(path):
     settings = {}
     with open(path) as handle:
-        for line in handle:
+        lines = iter(handle)
+        for line in lines:
+            if re.match(r"\s*set\s+\S+\s+\{\s*$", line):
+                for more in lines:
+                    line = line.rstrip("\n") + " " + more.strip()
+                    if more.strip().endswith("}"):
+                        break
             match = re.match(r"\s*set\s+(\S+)\s+(.*?)\s*$", line)
             if not match:
                 continue
@@ -384,6 +391,86 @@ def check_top(check, design, sizes, settings, partition):
 
 
 
+# Kinds of spare gate that every cluster holds, each matched by the cell's master
+SPARE_KINDS = [
+    ("NAND2", ("sg13g2_nand2_",)),
+    ("NOR2", ("sg13g2_nor2_",)),
+    ("inverter", ("sg13g2_inv_",)),
+    ("buffer", ("sg13g2_buf_",)),
+    ("MUX2", ("sg13g2_mux2_",)),
+    ("XOR2 or XNOR2", ("sg13g2_xor2_", "sg13g2_xnor2_")),
+    ("AOI or OAI", ("sg13g2_a21oi_", "sg13g2_o21ai_", "sg13g2_a22oi_")),
+]
+SPARE_FLOPS = ("sg13g2_sdfrbp", "sg13g2_dfrbp")
+SPARE_GATES_MIN = 10
+SPARE_FLOPS_MIN = 2
+
+
+def spare_clusters(design, sizes):
+    """Group the spare cells by cluster, with each cluster's centre and span."""
+    members = {}
+    for component in design.components:
+        match = re.match(r"(spare_\d+)_", component[0])
+        if match and component[2] is not None and not component[1].startswith("sg13g2_tie"):
+            members.setdefault(match.group(1), []).append(component)
+    clusters = {}
+    for name, cells in members.items():
+        centres = []
+        for cell in cells:
+            box = box_of(cell, sizes)
+            centres.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+        x = sum(c[0] for c in centres) / len(centres)
+        y = sum(c[1] for c in centres) / len(centres)
+        span = max(math.hypot(cx - x, cy - y) for cx, cy in centres)
+        flops = sum(1 for cell in cells if cell[1].startswith(SPARE_FLOPS))
+        missing = [kind for kind, prefixes in SPARE_KINDS
+                   if not any(cell[1].startswith(prefixes) for cell in cells)]
+        clusters[name] = {"x": x, "y": y, "span": span, "flops": flops, "gates": len(cells) - flops,
+                          "missing": missing}
+    return clusters
+
+
+def check_spares(check, level, design, sizes, settings):
+    """Every placed cell lies within reach of a complete spare cluster."""
+    reach = settings["spare_reach"]
+    span_max = settings["spare_span_max"]
+    clusters = spare_clusters(design, sizes)
+    check.item("%s spare clusters" % level, len(clusters) > 0, "%d found" % len(clusters))
+    if not clusters:
+        return
+    complete = {name: c for name, c in clusters.items()
+                if not c["missing"] and c["flops"] >= SPARE_FLOPS_MIN and c["gates"] >= SPARE_GATES_MIN
+                and c["span"] <= span_max}
+    short = sorted(set(clusters) - set(complete), key=lambda n: int(n.split("_")[1]))
+    detail = "; ".join("%s: %d flops, %d gates, span %.0f um%s" % (
+        name, clusters[name]["flops"], clusters[name]["gates"], clusters[name]["span"],
+        ", no " + ", ".join(clusters[name]["missing"]) if clusters[name]["missing"] else "") for name in short[:4])
+    check.item("%s spare clusters complete" % level, not short,
+               "%d of %d hold %d flops, %d gates, one of each kind, within %.0f um%s" % (
+                   len(complete), len(clusters), SPARE_FLOPS_MIN, SPARE_GATES_MIN, span_max,
+                   " (" + detail + ")" if detail else ""))
+    centres = [(c["x"], c["y"]) for c in complete.values()]
+    worst = 0.0
+    worst_cell = None
+    outside = 0
+    counted = 0
+    for component in design.components:
+        name, master, x, y, orient = component
+        if x is None or master in MACROS or master == "rxbf_partition" or \
+                master.startswith(("sg13g2_fill", "sg13g2_decap")):
+            continue
+        box = box_of(component, sizes)
+        cx, cy = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        nearest = min((math.hypot(cx - sx, cy - sy) for sx, sy in centres), default=float("inf"))
+        counted += 1
+        if nearest > worst:
+            worst, worst_cell = nearest, name
+        if nearest > reach:
+            outside += 1
+    check.item("%s cells within %.0f um of a spare cluster" % (level, reach), outside == 0,
+               "%d of %d cells outside, farthest %.1f um (%s)" % (outside, counted, worst, worst_cell))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     layout = os.path.join(ROOT, "build", "layout")
@@ -391,10 +478,13 @@ def main():
     parser.add_argument("--top", help="top DEF", default=None)
     parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "settings.tcl"))
     parser.add_argument("--lef", action="append", default=[], help="further LEF files")
+    parser.add_argument("--spares", action="append", default=None,
+                        help="final DEF whose spare clusters are checked (default: both levels' final DEFs)")
     parser.add_argument("--pending", default=os.path.join(ROOT, "signoff", "pending"),
                         help="pending list, whose rows keep a failed item from counting")
     args = parser.parse_args()
-    if not args.partition and not args.top:
+    default_layout = not args.partition and not args.top and args.spares is None
+    if default_layout:
         args.partition = os.path.join(layout, "rxbf_partition", "place.def")
         args.top = os.path.join(layout, "rxbf_top", "place.def")
 
@@ -432,6 +522,22 @@ def main():
                 check.item("partition size", False, "no partition DEF or LEF")
             else:
                 check_top(check, Def(args.top), sizes, settings, partition)
+    if args.spares is None:
+        args.spares = [] if (args.partition or args.top) and not default_layout else \
+            [os.path.join(layout, level, "final.def") for level in ("rxbf_partition", "rxbf_top")]
+    for path in args.spares:
+        print("spares: %s" % path)
+        if not os.path.exists(path):
+            check.item("spares layout", False, "%s missing" % path)
+            continue
+        design = Def(path)
+        level = re.search(r"^DESIGN (\S+) ;", open(path).read(), re.M).group(1)
+        if level == "rxbf_top" and "rxbf_partition" not in sizes:
+            part_def = os.path.join(os.path.dirname(os.path.dirname(path)), "rxbf_partition", "final.def")
+            if os.path.exists(part_def):
+                part = Def(part_def)
+                sizes["rxbf_partition"] = (part.width(), part.height())
+        check_spares(check, level, design, sizes, settings)
     print("%d failed" % check.failed)
     return 1 if check.failed else 0
 

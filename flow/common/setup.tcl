@@ -14,6 +14,8 @@ set ::out_dir [env_or OUT $::layout_dir]
 set ::common_dir [file dirname [file normalize [info script]]]
 file mkdir $::out_dir
 
+source [file join $::common_dir spares.tcl]
+
 # Read the router's own commands
 if {[info exists ::env(LAYOUT_COMMANDS)]} {
     source $::env(LAYOUT_COMMANDS)
@@ -552,7 +554,11 @@ proc set_layer_adjustments {adjustments} {
 proc place_design {density {options {}}} {
     set split_ties [expr {"split_ties" in $options}]
     global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.9 -density $density
+
+    # Lay the spares before the chains are stitched, so that the chains take in their flops
+    insert_spare_cells clk
     stitch_scan_chains
+    hold_spare_cells
 
     # Give each tied pin its own tie cell beside it
     # Otherwise one tie cell can feed registers far apart through a chain of
@@ -563,7 +569,7 @@ proc place_design {density {options {}}} {
         set tie_buffers {}
         set nets {}
         foreach inst [[ord::get_db_block] getInsts] {
-            if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+            if {[string match sg13g2_tie* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
                 foreach iterm [$inst getITerms] {
                     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
                         lappend nets [$iterm getNet]

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] .. common setup.tcl]
 load_stage rxbf_partition place $repair_corners
+spare_flops_free 1
 set_routing_layers -signal $partition_signal_layers
 
 # Take the SRAMs off the clock before the tree
@@ -24,4 +25,5 @@ time_with_tree placement
 hang_clock_pins $fifos A_CLK clk $sram_clock_offset $sram_clock_window $sram_clock_reach
 
 # Repair setup, then hold with a margin for the SRAM inputs
+spare_flops_free 0
 finish_cts rxbf_partition

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] .. common setup.tcl]
 source [file join [file dirname [info script]] .. common clock_windows.tcl]
 load_stage rxbf_top place $repair_corners
+spare_flops_free 1
 set_max_transition $top_repair_slew [current_design]
 set_routing_layers -signal $top_signal_layers
 set block [ord::get_db_block]
@@ -475,6 +476,7 @@ estimate_parasitics -placement
 
 # Repair setup, then hold with a margin for the SRAM inputs
 detailed_placement
+spare_flops_free 0
 finish_cts rxbf_top
 
 # Hold the clock windows on a trial route of the saved stage
