@@ -360,34 +360,76 @@ xcheck: scan-shift
 # Hand-off views of both levels, and their read-back
 include handoff.mk
 
-# Release 1.0 rebuilt from its commit, and the chip's view of the final layouts held to it by the sign-off's frozen
-# check (ports, pin shapes, pin order and outline), each level in a configuration of its own
-RELEASE_1_0 := c3a1be4
-RELEASE_1_0_DIR := build/release-1.0
-.PHONY: release-1.0 frozen
-release-1.0:
-	rm -rf $(RELEASE_1_0_DIR) && mkdir -p $(RELEASE_1_0_DIR)
-	git archive $(RELEASE_1_0) | tar -x -C $(RELEASE_1_0_DIR)
-	$(MAKE) --no-print-directory -C $(RELEASE_1_0_DIR) THREADS=$(THREADS) gds
-# The sign-off refuses a start equal to the final layout, so a level whose final DEF is byte for byte release 1.0's
+# Earlier releases rebuilt from their commits, and the chip's view of the final layouts held to release 1.1 by the
+# sign-off's frozen check (ports, pin shapes, pin order and outline), each level in a configuration of its own
+RELEASES := 1.0 1.1
+RELEASE_COMMIT_1.0 := c3a1be4
+RELEASE_COMMIT_1.1 := 7b8dc2c
+define release_rule
+.PHONY: release-$(1)
+release-$(1):
+	rm -rf build/release-$(1) && mkdir -p build/release-$(1)
+	git archive $$(RELEASE_COMMIT_$(1)) | tar -x -C build/release-$(1)
+	$$(MAKE) --no-print-directory -C build/release-$(1) THREADS=$$(THREADS) gds
+endef
+$(foreach release,$(RELEASES),$(eval $(call release_rule,$(release))))
+# The sign-off refuses a start equal to the final layout, so a level whose final DEF is byte for byte the release's
 # is reported as such instead.
+FROZEN_RELEASE := 1.1
+.PHONY: frozen
 frozen: gds
 	@for level in rxbf_partition rxbf_top; do \
-	    start=$(RELEASE_1_0_DIR)/build/layout/$$level/final.def; \
-	    test -f $$start || { echo "frozen: $$start is missing, run make release-1.0 first"; exit 1; }; \
+	    start=build/release-$(FROZEN_RELEASE)/build/layout/$$level/final.def; \
+	    test -f $$start || { echo "frozen: $$start is missing, run make release-$(FROZEN_RELEASE) first"; exit 1; }; \
 	    if cmp -s $$start $(LAYOUT_DIR)/$$level/final.def; then \
-	        echo "frozen: $$level final DEF equals release 1.0's, sha256 $$(sha256sum < $$start | cut -c1-16)"; \
+	        echo "frozen: $$level final DEF equals release $(FROZEN_RELEASE)'s, sha256 $$(sha256sum < $$start | cut -c1-16)"; \
 	    else \
 	        $(signoff_run) signoff/$${level}_frozen.toml --only frozen --out $(SIGNOFF_DIR)/$$level-frozen || exit 1; \
 	    fi; \
 	done
+
+# Functional change in metal alone: the patch in eco/ applied to a copy of the repository, which synthesizes the
+# patched RTL and maps the change onto the spare cells of this build's final top by the script in eco/; the partition
+# and the top's base layout are copied in unchanged, and the copy is signed off in a configuration of its own. It
+# takes the layouts as they are, so that a different THREADS does not lay them out again.
+ECO_NAME := beam_sat
+ECO_DIR := build/eco/$(ECO_NAME)
+ECO_REF ?= HEAD
+.PHONY: eco-metal eco-metal-signoff
+eco-metal:
+	@for file in $(LAYOUT_DIR)/rxbf_top/final.odb $(LAYOUT_DIR)/rxbf_top/final.gds $(LAYOUT_DIR)/rxbf_partition/final.gds \
+	        $(LAYOUT_DIR)/rxbf_partition/rxbf_partition_fast.lib; do \
+	    test -f $$file || { echo "eco-metal: $$file is missing, run make gds views first"; exit 1; }; \
+	done
+	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
+	git archive $(ECO_REF) | tar -x -C $(ECO_DIR)
+	patch -d $(ECO_DIR) -p1 --no-backup-if-mismatch --quiet < eco/$(ECO_NAME).patch
+	mkdir -p $(ECO_DIR)/build/layout/rxbf_partition $(ECO_DIR)/build/layout/rxbf_top $(ECO_DIR)/build/base/rxbf_top
+	cp $(LAYOUT_DIR)/plan.tcl $(ECO_DIR)/build/layout/
+	cp $(LAYOUT_DIR)/rxbf_partition/rxbf_partition.lef $(LAYOUT_DIR)/rxbf_partition/rxbf_partition_*.lib \
+	    $(LAYOUT_DIR)/rxbf_partition/final.gds $(LAYOUT_DIR)/rxbf_partition/final.def $(ECO_DIR)/build/layout/rxbf_partition/
+	cp $(LAYOUT_DIR)/rxbf_top/final.odb $(LAYOUT_DIR)/rxbf_top/final.def $(LAYOUT_DIR)/rxbf_top/final.gds \
+	    $(ECO_DIR)/build/base/rxbf_top/
+	$(MAKE) -C $(ECO_DIR) --no-print-directory THREADS=$(THREADS) synth-top
+	@echo "eco-metal: eco/$(ECO_NAME).tcl, log in $(ECO_DIR)/build/layout/rxbf_top/eco_metal.log"
+	@cd $(ECO_DIR) && $(call layout_env,top) BASE_ODB=build/base/rxbf_top/final.odb $(layout_run) eco/$(ECO_NAME).tcl \
+	    > build/layout/rxbf_top/eco_metal.log 2>&1 || { tail -n 30 build/layout/rxbf_top/eco_metal.log; exit 1; }
+	@grep -E '^beam_sat: [0-9]|rerouted|worst slack|DRT-0199|ANT-000' $(ECO_DIR)/build/layout/rxbf_top/eco_metal.log | tail -n 12
+	@cd $(ECO_DIR) && $(KLAYOUT) -zz -r flow/common/merge_gds.py -rd def=build/layout/rxbf_top/final.def \
+	    -rd out=build/layout/rxbf_top/final.gds \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(foreach macro,$(macros_top),$(call sram_lef,$(macro))) build/layout/rxbf_partition/rxbf_partition.lef" \
+	    -rd gds="$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(macros_top),$(KIT)/sg13g2_sram/gds/$(macro).gds) build/layout/rxbf_partition/final.gds" \
+	    -rd tech=$(PLATFORM)/sg13g2.lyt > build/layout/rxbf_top/gds.log 2>&1 || { tail -n 30 build/layout/rxbf_top/gds.log; exit 1; }
+	python3 scripts/eco_layers.py $(ECO_DIR)/build/base/rxbf_top/final.def $(ECO_DIR)/build/layout/rxbf_top/final.def
+eco-metal-signoff:
+	cd $(ECO_DIR) && $(signoff_run) signoff/rxbf_top_eco.toml --out build/signoff/rxbf_top_eco
 
 # Every level to GDS, the whole sign-off run of each level (partition first, since the top needs its verdict), and the
 # project's own checks of what sign-off does not measure
 PROJECT_CHECKS := scan-shift xcheck flat-timing clock-skew check-flat-timing check-clock-skew check-floorplan check-cts-gate \
     check-pin-entry check-power timer-correlation check-timer-correlation hierarchy-drop check-hierarchy-drop tap-currents \
     check-tap-currents handoff-readback check-handoff chip-route-trial check-chip-route clock-trial check-clock-trial \
-    release-1.0 frozen
+    release-1.0 release-1.1 frozen
 signoff: gds views
 	$(signoff_run) signoff/rxbf_partition.toml --out $(SIGNOFF_DIR)/rxbf_partition
 	$(signoff_run) signoff/rxbf_top.toml --out $(SIGNOFF_DIR)/rxbf_top

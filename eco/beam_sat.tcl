@@ -1,0 +1,272 @@
+# BEAM_SAT on the top's spare cells
+
+source [file join [file dirname [info script]] .. flow common setup.tcl]
+start_session
+read_libraries rxbf_top $repair_corners
+read_db [env_or BASE_ODB $::layout_dir/rxbf_top/final.odb]
+read_constraints
+set block [ord::get_db_block]
+
+# Start an incremental global route of the base layout
+set_routing_layers -signal $top_signal_layers
+set_layer_adjustments $route_adjustments_top
+global_route -start_incremental
+
+proc inst_of {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "beam_sat: no instance $name"
+    }
+    return $inst
+}
+
+# Find the net on a pin of the base layout, checking the cell's master
+proc net_at {name pin master} {
+    set inst [inst_of $name]
+    if {[[$inst getMaster] getName] ne $master} {
+        error "beam_sat: $name is [[$inst getMaster] getName], not $master"
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+        error "beam_sat: $name/$pin has no net"
+    }
+    return $net
+}
+
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Take the free spare of a kind nearest a place
+# A spare is free while every input is still on one of its cluster's tie nets.
+set ::used_spares {}
+proc take_spare {kind place} {
+    lassign $place x y
+    set best ""
+    set best_distance 1e30
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![string match spare_*_${kind}_* $name] || $name in $::used_spares} {
+            continue
+        }
+        lassign [centre_of $inst] cx cy
+        set distance [expr {hypot($cx - $x, $cy - $y)}]
+        if {$distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "beam_sat: no free spare $kind"
+    }
+    lappend ::used_spares [$best getName]
+    $best setDoNotTouch 0
+    puts [format "beam_sat: %-28s %s, %.0f um from its loads" [$best getName] $kind [microns $best_distance]]
+    return $best
+}
+
+# Connect a spare's pin, freeing it from its tie net
+set ::touched_nets {}
+proc hook {inst pin net} {
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        $old setDoNotTouch 0
+        lappend ::touched_nets $old
+        $iterm disconnect
+    }
+    $iterm connect $net
+    lappend ::touched_nets $net
+}
+
+proc new_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    lappend ::touched_nets $net
+    return $net
+}
+
+# Drive a new net from a spare's output
+proc drive {inst pin name} {
+    set net [new_net $name]
+    [$inst findITerm $pin] connect $net
+    return $net
+}
+
+# Move a functional pin onto another net
+proc move_pin {inst_name pin net} {
+    set iterm [[inst_of $inst_name] findITerm $pin]
+    lappend ::touched_nets [$iterm getNet] $net
+    $iterm disconnect
+    $iterm connect $net
+}
+
+# Find the nets of the base layout
+set clamp_carry [net_at u_output_stage._256_ A sg13g2_nor2b_1]
+set clamp_sign [net_at u_output_stage._256_ B_N sg13g2_nor2b_1]
+set sum_valid [net_at {u_output_stage.round_valid$_DFF_PP0_} D sg13g2_sdfrbpq_1]
+set output_reset [net_at {u_output_stage.round_valid$_DFF_PP0_} RESET_B sg13g2_sdfrbpq_1]
+set write_data6 [net_at {u_regs.write_data[6]$_DFFE_PP_} Q sg13g2_sdfrbpq_1]
+set strobe0 [net_at {u_regs.strobe[0]$_DFFE_PP_} Q sg13g2_sdfrbpq_1]
+set events_keep [net_at u_regs._1966_ A1 sg13g2_o21ai_1]
+set events_reset [net_at {u_regs.events[5]$_DFF_PP0_} RESET_B sg13g2_sdfrbpq_1]
+set enable_keep [net_at u_regs._1980_ A1 sg13g2_o21ai_1]
+set enable_reset [net_at {u_regs.irq_enable[5]$_DFFE_PP0P_} RESET_B sg13g2_sdfrbpq_1]
+set irq_next [net_at {u_regs.irq$_DFF_PP0_} D sg13g2_sdfrbpq_1]
+set read_events [net_at u_regs._1564_ A2 sg13g2_a22oi_1]
+set read_enable [net_at u_regs._1562_ B2 sg13g2_a22oi_1]
+set read_bit6_n [net_at u_regs._1582_ Y sg13g2_a21oi_1]
+foreach {name pin} {u_regs._1584_ A1 u_regs._2453_ A1} {
+    if {[[[inst_of $name] findITerm $pin] getNet] ne $read_bit6_n} {
+        error "beam_sat: $name/$pin is not on [$read_bit6_n getName]"
+    }
+}
+
+# Register the clamp at the output stage
+set output_place [centre_of [inst_of {u_output_stage.round_valid$_DFF_PP0_}]]
+set clamp_gate [take_spare nand2 $output_place]
+set clamp_or [take_spare nor2 $output_place]
+set clamp_flop [take_spare sdfrbpq $output_place]
+hook $clamp_gate A $clamp_carry
+hook $clamp_gate B $sum_valid
+set clamp_valid_n [drive $clamp_gate Y beam_sat_valid_n]
+hook $clamp_or A $clamp_valid_n
+hook $clamp_or B $clamp_sign
+hook $clamp_flop D [drive $clamp_or Y beam_sat_clamp_next]
+hook $clamp_flop RESET_B $output_reset
+set clamp [[$clamp_flop findITerm Q] getNet]
+lappend ::touched_nets $clamp
+
+# Repeat the clamp flag to the register file
+# The flop sits 2.5 mm from the register file, so spare buffers on the way
+# carry the flag, each taken near the next step along the wire.
+set beam_sat_repeat_um 450
+set regs_place [centre_of [inst_of {u_regs.events[5]$_DFF_PP0_}]]
+lassign $output_place x0 y0
+lassign $regs_place x1 y1
+set path_length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+set steps [expr {int(ceil($path_length / [um $beam_sat_repeat_um]))}]
+set flag $clamp
+for {set step 1} {$step < $steps} {incr step} {
+    set along [expr {double($step) / $steps * $path_length}]
+    set rise [expr {abs($y1 - $y0)}]
+    if {$along <= $rise} {
+        set place [list $x0 [expr {$y0 + ($y1 > $y0 ? 1 : -1) * $along}]]
+    } else {
+        set place [list [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $rise)}] $y1]
+    }
+    set repeater [take_spare buf_2 $place]
+    hook $repeater A $flag
+    set flag [drive $repeater X beam_sat_clamp_$step]
+}
+
+# Set the sticky bit, a clamp winning over a clear
+set ones6_gate [take_spare nand2 $regs_place]
+hook $ones6_gate A $write_data6
+hook $ones6_gate B $strobe0
+set ones6_n [drive $ones6_gate Y beam_sat_ones_n]
+set keep_gate [take_spare o21ai $regs_place]
+set events_flop [take_spare sdfrbpq $regs_place]
+set events6 [[$events_flop findITerm Q] getNet]
+lappend ::touched_nets $events6
+hook $keep_gate A1 $events_keep
+hook $keep_gate A2 $ones6_n
+hook $keep_gate B1 $events6
+set kept_n [drive $keep_gate Y beam_sat_kept_n]
+set flag_inverter [take_spare inv $regs_place]
+hook $flag_inverter A $flag
+set flag_n [drive $flag_inverter Y beam_sat_flag_n]
+set set_gate [take_spare nand2 $regs_place]
+hook $set_gate A $flag_n
+hook $set_gate B $kept_n
+hook $events_flop D [drive $set_gate Y beam_sat_events_next]
+hook $events_flop RESET_B $events_reset
+
+# Write the enable as bit 5 is written
+set enable_flop [take_spare sdfrbpq $regs_place]
+set enable6 [[$enable_flop findITerm Q] getNet]
+lappend ::touched_nets $enable6
+set hold_gate [take_spare o21ai $regs_place]
+hook $hold_gate A1 $write_data6
+hook $hold_gate A2 $enable_keep
+hook $hold_gate B1 $enable6
+set held_n [drive $hold_gate Y beam_sat_enable_held_n]
+set enable_gate [take_spare o21ai $regs_place]
+hook $enable_gate A1 $enable_keep
+hook $enable_gate A2 $ones6_n
+hook $enable_gate B1 $held_n
+hook $enable_flop D [drive $enable_gate Y beam_sat_enable_next]
+hook $enable_flop RESET_B $enable_reset
+
+# Add the enabled bit to the interrupt
+set irq_gate [take_spare a21oi $regs_place]
+hook $irq_gate A1 $events6
+hook $irq_gate A2 $enable6
+hook $irq_gate B1 $irq_next
+set irq_n [drive $irq_gate Y beam_sat_irq_n]
+set irq_inverter [take_spare inv $regs_place]
+hook $irq_inverter A $irq_n
+move_pin {u_regs.irq$_DFF_PP0_} D [drive $irq_inverter Y beam_sat_irq_next]
+
+# Read both bits back in bit 6
+set read_gate [take_spare a22oi $regs_place]
+hook $read_gate A1 $events6
+hook $read_gate A2 $read_events
+hook $read_gate B1 $enable6
+hook $read_gate B2 $read_enable
+set read_new_n [drive $read_gate Y beam_sat_read_n]
+set read_join [take_spare nand2 $regs_place]
+hook $read_join A $read_bit6_n
+hook $read_join B $read_new_n
+set read_bit6 [drive $read_join Y beam_sat_read]
+set read_inverter [take_spare inv $regs_place]
+hook $read_inverter A $read_bit6
+set read_bit6_new_n [drive $read_inverter Y beam_sat_read_bit6_n]
+move_pin u_regs._1584_ A1 $read_bit6_new_n
+move_pin u_regs._2453_ A1 $read_bit6_new_n
+
+# Hold the used spares again
+foreach name $::used_spares {
+    [inst_of $name] setDoNotTouch 1
+}
+puts "beam_sat: [llength $::used_spares] spares used: [join $::used_spares {, }]"
+
+# Reroute the touched nets on the metal and via layers
+# Their old wires are taken out, and the router lays them again between the
+# cells, which stay where they are. The fill stays too.
+set touched {}
+foreach net [lsort -unique $::touched_nets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    lappend touched $net
+}
+foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+detailed_route -output_drc $::out_dir/eco_metal_drc.rpt -verbose 1
+set report [open $::out_dir/eco_metal_nets.rpt w]
+foreach net $touched {
+    puts $report [$net getName]
+}
+close $report
+puts "beam_sat: [llength $touched] nets rerouted"
+
+save_stage final
+write_verilog -remove_cells $fill_cells $::out_dir/final.v
+
+# Report the changed layout
+check_antennas
+time_with_tree extracted
+foreach corner $::timing_corners {
+    foreach delay {max min} {
+        set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack -group_path_count 1] 0]
+        puts [format "beam_sat: %s %s worst slack %.3f ns" $corner $delay [get_property $path slack]]
+    }
+}
+report_checks -path_delay max -through [get_nets beam_sat_*] -format full_clock_expanded -fields {capacitance slew} > $::out_dir/eco_metal_paths.rpt
+report_checks -path_delay min -through [get_nets beam_sat_*] -format full_clock_expanded >> $::out_dir/eco_metal_paths.rpt
