@@ -421,8 +421,11 @@ eco-metal:
 	    -rd gds="$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(macros_top),$(KIT)/sg13g2_sram/gds/$(macro).gds) build/layout/rxbf_partition/final.gds" \
 	    -rd tech=$(PLATFORM)/sg13g2.lyt > build/layout/rxbf_top/gds.log 2>&1 || { tail -n 30 build/layout/rxbf_top/gds.log; exit 1; }
 	python3 scripts/eco_layers.py $(ECO_DIR)/build/base/rxbf_top/final.def $(ECO_DIR)/build/layout/rxbf_top/final.def
+	CASE_DIR=build/cases tests/cases/eco_layers/expect_fail.sh $(ECO_DIR)/build/base/rxbf_top/final.def \
+	    $(ECO_DIR)/build/layout/rxbf_top/final.def
 eco-metal-signoff:
 	cd $(ECO_DIR) && $(signoff_run) signoff/rxbf_top_eco.toml --out build/signoff/rxbf_top_eco
+	cd $(ECO_DIR) && STAGE=final PNR="$(PNR)" SIM="$(SIM)" THREADS=$(THREADS) tools/scan_shift.sh
 
 # Every level to GDS, the whole sign-off run of each level (partition first, since the top needs its verdict), and the
 # project's own checks of what sign-off does not measure
