@@ -407,9 +407,12 @@ eco-metal:
 	mkdir -p $(ECO_DIR)/build/layout/rxbf_partition $(ECO_DIR)/build/layout/rxbf_top $(ECO_DIR)/build/base/rxbf_top
 	cp $(LAYOUT_DIR)/plan.tcl $(ECO_DIR)/build/layout/
 	cp $(LAYOUT_DIR)/rxbf_partition/rxbf_partition.lef $(LAYOUT_DIR)/rxbf_partition/rxbf_partition_*.lib \
-	    $(LAYOUT_DIR)/rxbf_partition/final.gds $(LAYOUT_DIR)/rxbf_partition/final.def $(ECO_DIR)/build/layout/rxbf_partition/
+	    $(LAYOUT_DIR)/rxbf_partition/final.gds $(LAYOUT_DIR)/rxbf_partition/final.def $(LAYOUT_DIR)/rxbf_partition/final.odb \
+	    $(ECO_DIR)/build/layout/rxbf_partition/
 	cp $(LAYOUT_DIR)/rxbf_top/final.odb $(LAYOUT_DIR)/rxbf_top/final.def $(LAYOUT_DIR)/rxbf_top/final.gds \
 	    $(ECO_DIR)/build/base/rxbf_top/
+	if [ -f $(SIGNOFF_DIR)/rxbf_partition/report.json ]; then mkdir -p $(ECO_DIR)/build/signoff/rxbf_partition && \
+	    cp $(SIGNOFF_DIR)/rxbf_partition/report.json $(ECO_DIR)/build/signoff/rxbf_partition/; fi
 	$(MAKE) -C $(ECO_DIR) --no-print-directory THREADS=$(THREADS) synth-top
 	@echo "eco-metal: eco/$(ECO_NAME).tcl, log in $(ECO_DIR)/build/layout/rxbf_top/eco_metal.log"
 	@cd $(ECO_DIR) && $(call layout_env,top) BASE_ODB=build/base/rxbf_top/final.odb $(layout_run) eco/$(ECO_NAME).tcl \
