@@ -66,9 +66,66 @@ proc take_spare {kind place} {
     return $best
 }
 
+proc loads_of {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Give a full design net a tap behind a spare buffer
+# A net that already drives the library's fanout limit takes the new loads
+# through a buffer, which takes over the loads hooked so far and, where the
+# net's own loads fill the limit, the one nearest the buffer.
+set ::tap_count 0
+proc tap_of {net near} {
+    if {[info exists ::taps($net)]} {
+        return $::taps($net)
+    }
+    set buffer [take_spare buf_2 [centre_of $near]]
+    set tap [new_net beam_sat_tap_[incr ::tap_count]]
+    [$buffer findITerm X] connect $tap
+    foreach iterm [lsort -unique [lindex [array get ::hooked $net] 1]] {
+        $iterm disconnect
+        $iterm connect $tap
+    }
+    if {[loads_of $net] >= $::fanout_limit} {
+        lassign [centre_of $buffer] bx by
+        set nearest ""
+        set nearest_distance 1e30
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            lassign [centre_of [$iterm getInst]] x y
+            set distance [expr {hypot($x - $bx, $y - $by)}]
+            if {$distance < $nearest_distance} {
+                set nearest $iterm
+                set nearest_distance $distance
+            }
+        }
+        $nearest disconnect
+        $nearest connect $tap
+    }
+    hook $buffer A $net
+    set ::taps($net) $tap
+    return $tap
+}
+
 # Connect a spare's pin, freeing it from its tie net
 set ::touched_nets {}
+set ::fanout_limit 8
 proc hook {inst pin net} {
+    if {![info exists ::created($net)] && ![info exists ::tapping($net)] && [loads_of $net] >= $::fanout_limit} {
+        set ::tapping($net) 1
+        set full $net
+        set net [tap_of $full $inst]
+        unset ::tapping($full)
+    }
+    lappend ::hooked($net) [$inst findITerm $pin]
     set iterm [$inst findITerm $pin]
     set old [$iterm getNet]
     if {$old ne "NULL"} {
@@ -82,6 +139,7 @@ proc hook {inst pin net} {
 
 proc new_net {name} {
     set net [odb::dbNet_create [ord::get_db_block] $name]
+    set ::created($net) 1
     lappend ::touched_nets $net
     return $net
 }
@@ -101,17 +159,32 @@ proc move_pin {inst_name pin net} {
     $iterm connect $net
 }
 
+# Take the least loaded of the reset nets of a few registers on one reset
+proc reset_net {names} {
+    set best ""
+    foreach name $names {
+        set net [net_at $name RESET_B [[[inst_of $name] getMaster] getName]]
+        if {$best eq "" || [loads_of $net] < [loads_of $best]} {
+            set best $net
+        }
+    }
+    return $best
+}
+
 # Find the nets of the base layout
 set clamp_carry [net_at u_output_stage._256_ A sg13g2_nor2b_1]
 set clamp_sign [net_at u_output_stage._256_ B_N sg13g2_nor2b_1]
 set sum_valid [net_at {u_output_stage.round_valid$_DFF_PP0_} D sg13g2_sdfrbpq_1]
-set output_reset [net_at {u_output_stage.round_valid$_DFF_PP0_} RESET_B sg13g2_sdfrbpq_1]
+set output_reset [reset_net {{u_output_stage.round_valid$_DFF_PP0_} {u_output_stage.beam_valid$_DFF_PP0_}}]
 set write_data6 [net_at {u_regs.write_data[6]$_DFFE_PP_} Q sg13g2_sdfrbpq_1]
 set strobe0 [net_at {u_regs.strobe[0]$_DFFE_PP_} Q sg13g2_sdfrbpq_1]
 set events_keep [net_at u_regs._1966_ A1 sg13g2_o21ai_1]
-set events_reset [net_at {u_regs.events[5]$_DFF_PP0_} RESET_B sg13g2_sdfrbpq_1]
+set core_resets {}
+foreach bit {0 1 2 3 4 5} {
+    lappend core_resets "u_regs.events\[$bit\]\$_DFF_PP0_" "u_regs.irq_enable\[$bit\]\$_DFFE_PP0P_"
+}
+lappend core_resets {u_regs.irq$_DFF_PP0_}
 set enable_keep [net_at u_regs._1980_ A1 sg13g2_o21ai_1]
-set enable_reset [net_at {u_regs.irq_enable[5]$_DFFE_PP0P_} RESET_B sg13g2_sdfrbpq_1]
 set irq_next [net_at {u_regs.irq$_DFF_PP0_} D sg13g2_sdfrbpq_1]
 set read_events [net_at u_regs._1564_ A2 sg13g2_a22oi_1]
 set read_enable [net_at u_regs._1562_ B2 sg13g2_a22oi_1]
@@ -180,7 +253,7 @@ set set_gate [take_spare nand2 $regs_place]
 hook $set_gate A $flag_n
 hook $set_gate B $kept_n
 hook $events_flop D [drive $set_gate Y beam_sat_events_next]
-hook $events_flop RESET_B $events_reset
+hook $events_flop RESET_B [reset_net $core_resets]
 
 # Write the enable as bit 5 is written
 set enable_flop [take_spare sdfrbpq $regs_place]
@@ -196,7 +269,7 @@ hook $enable_gate A1 $enable_keep
 hook $enable_gate A2 $ones6_n
 hook $enable_gate B1 $held_n
 hook $enable_flop D [drive $enable_gate Y beam_sat_enable_next]
-hook $enable_flop RESET_B $enable_reset
+hook $enable_flop RESET_B [reset_net $core_resets]
 
 # Add the enabled bit to the interrupt
 set irq_gate [take_spare a21oi $regs_place]
