@@ -411,8 +411,6 @@ eco-metal:
 	    $(ECO_DIR)/build/layout/rxbf_partition/
 	cp $(LAYOUT_DIR)/rxbf_top/final.odb $(LAYOUT_DIR)/rxbf_top/final.def $(LAYOUT_DIR)/rxbf_top/final.gds \
 	    $(ECO_DIR)/build/base/rxbf_top/
-	if [ -f $(SIGNOFF_DIR)/rxbf_partition/report.json ]; then mkdir -p $(ECO_DIR)/build/signoff/rxbf_partition && \
-	    cp $(SIGNOFF_DIR)/rxbf_partition/report.json $(ECO_DIR)/build/signoff/rxbf_partition/; fi
 	$(MAKE) -C $(ECO_DIR) --no-print-directory THREADS=$(THREADS) synth-top
 	@echo "eco-metal: eco/$(ECO_NAME).tcl, log in $(ECO_DIR)/build/layout/rxbf_top/eco_metal.log"
 	@cd $(ECO_DIR) && $(call layout_env,top) BASE_ODB=build/base/rxbf_top/final.odb $(layout_run) eco/$(ECO_NAME).tcl \
@@ -426,8 +424,11 @@ eco-metal:
 	python3 scripts/eco_layers.py $(ECO_DIR)/build/base/rxbf_top/final.def $(ECO_DIR)/build/layout/rxbf_top/final.def
 	CASE_DIR=build/cases tests/cases/eco_layers/expect_fail.sh $(ECO_DIR)/build/base/rxbf_top/final.def \
 	    $(ECO_DIR)/build/layout/rxbf_top/final.def
+# The partition's sign-off reads every RTL file and the top's testbench, so its verdict is taken again in the copy on
+# its unchanged layout before the top's
 eco-metal-signoff:
-	cd $(ECO_DIR) && $(signoff_run) signoff/rxbf_top_eco.toml --out build/signoff/rxbf_top_eco
+	cd $(ECO_DIR) && $(signoff_run) signoff/rxbf_partition.toml --out build/signoff/rxbf_partition
+	cd $(ECO_DIR) && $(signoff_run) signoff/rxbf_top_eco.toml --record --out build/signoff/rxbf_top_eco
 	cd $(ECO_DIR) && STAGE=final PNR="$(PNR)" SIM="$(SIM)" THREADS=$(THREADS) tools/scan_shift.sh
 
 # Every level to GDS, the whole sign-off run of each level (partition first, since the top needs its verdict), and the
