@@ -475,6 +475,89 @@ one, within the 0.7 ns budget, and setup and hold pass in both modes at both cor
 ``scan_en`` to half a period from its pin. The top puts an antenna diode beside each partition input that its own cells
 drive (583 in all), gives every tied pin its own tie cell, and repairs its wires to a slew of 1 ns.
 
+Spare cells
+-----------
+
+Both levels carry spare cells in the base layers, so that a small functional change after tapeout can be made by
+rewiring them on the metal and via layers alone (*Proustite-RXBF integration*, section *Functional changes*). The spares
+come in clusters, each of the same cells:
+
+.. list-table:: Cells of one spare cluster
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs
+   * - ``sg13g2_sdfrbpq_1``, scan flip-flop with reset
+     - 2
+     - ``CLK`` on ``clk``, ``SCE`` on ``scan_en``, ``SCD`` in a scan chain, ``D`` tied low, ``RESET_B`` tied high
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 2 each
+     - tied low
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 2 each
+     - tied low
+   * - ``sg13g2_buf_2``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``, ``sg13g2_a22oi_1``, ``sg13g2_dlygate4sd3_1``
+     - 1 each
+     - tied low
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 5 and 1
+     - none, at most 8 pins on each
+
+A cluster can therefore take a change of two flip-flops and sixteen gates. The buffer drives a long wire, and the delay
+cell holds a new short path. The cells of a cluster are laid in one line at its site and stay within 60 um of its
+centre.
+
+The placement stage lays the clusters right after the first global placement (``flow/common/spares.tcl``), before the
+scan chains are stitched. The sites are spread over the rows, not over any change already known. Points every 20 um
+along every fifth row, outside the macros, stand for every place where a cell can land, now or in a later repair. A
+site is the point nearest each node of a 250 um grid, and each point that no site reaches within 150 um gets a site of
+its own. The margin of 50 um to the 200 um that the floorplan check holds covers the cells that legalization moves and
+the cells that the clock tree and the repairs add later. The clusters are then legalized and set ``FIRM``, so that no
+later legalization pulls them apart, and every spare is ``dont_touch``, so that the repairs neither size nor remove
+one. The flip-flops are freed for the clock tree stage alone, since the tree builder stops on a ``dont_touch`` sink.
+
+The spare flip-flops are clocked by ``clk`` and sit in the scan chains like every other register. A flip-flop taken
+into a change is then already clocked, balanced and scanned, and only its ``D`` and ``RESET_B`` are rewired. The cost is
+small:
+
+.. list-table:: Cost of the spares, layouts of this release
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - Clusters
+     - 44
+     - 45
+   * - Cells (flip-flops)
+     - 1,056 (88)
+     - 1,080 (90)
+   * - Cell area
+     - 14,530 um2, 1.6% of the placed cell area
+     - 14,860 um2, 1.1 points of utilization over the top's own area
+   * - Placed utilization
+     - 65.2% (release 1.1: 64.1%)
+     - 34.9% of its own area (release 1.1: 33.9%)
+   * - Leakage, typical corner
+     - 0.18 uW
+     - 0.18 uW
+   * - Clock pins added (2.94 fF each)
+     - 88, 1.9% of the sinks, about 0.06 mW at 150 MHz before the wire
+     - 90 on the top's own tree, 6% of its sinks
+   * - Scan chain length
+     - 1,145 a chain (was 1,123)
+     - 490 on each ``clk`` chain (was 460)
+
+A spare flip-flop's stuck-at faults on ``D`` cannot be tested while it is unused, and its ``D`` captures 0 in every
+capture cycle. The shift through it is tested with the rest of the chain.
+
+``scripts/check_floorplan.py`` reads the final DEF of each level and checks that every cluster holds two flip-flops,
+at least ten gates and one of each kind (NAND2, NOR2, inverter, buffer, MUX2, XOR2 or XNOR2, AOI or OAI) within 60 um
+of its centre, and that every placed cell other than fill lies within 200 um of the centre of such a cluster.
+``tests/cases/check_floorplan/expect_fail.sh`` takes out of the final top the cluster that the most cells depend on and
+passes only if the check fails.
+
 Stages
 ------
 

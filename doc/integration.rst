@@ -312,7 +312,7 @@ chain reports that the layout writes (``build/layout/LEVEL/scan_chains.rpt``).
 ========  ============  =========  ============
 Chains    Clock         Flops      Shift cycles
 ========  ============  =========  ============
-0 to 15   ``clk``       1123 each  1123
+0 to 15   ``clk``       1145 each  1145
 16 to 18  ``clk``       460 each   460
 19        ``axi_aclk``  92         92
 20        ``tck``       146        145
@@ -322,7 +322,7 @@ To shift, hold ``test_mode`` and ``scan_en`` at 1 and the three resets released,
 ``tck`` from one 25 MHz source. ``test_mode`` bypasses the reset synchronizers and enables every clock gate. Drive
 ``scan_in`` after a rising edge and strobe ``scan_out`` before the next one. Chain 20 needs one cycle less than it has
 flops, because the TAP's ``tdo`` flop takes the falling edge of ``tck`` and leads the chain. A load of the longest
-chains takes 1123 cycles (44.9 us). In functional operation hold ``test_mode`` and ``scan_en`` at 0.
+chains takes 1145 cycles (45.8 us). In functional operation hold ``test_mode`` and ``scan_en`` at 0.
 *Proustite-RXBF test* describes how the chains are stitched and shifted in simulation.
 
 Hand-off views
@@ -493,6 +493,44 @@ with Metal3 obstructed whole. The top's own route stage stops in the same way on
 reach only through the partition's obstructions, and ``make check-pin-entry`` shows that on a partition abstract with
 its ``clk`` pin covered.
 
+Changes against release 1.1
+---------------------------
+
+Release 1.2 keeps the block's ports, pin shapes, pin order and outline. The sign-off's ``frozen`` check compared the
+final layouts of both levels with release 1.1's, rebuilt from its commit (``make release-1.1``), with ``keep`` set to
+ports, pins, pin order and outline, and found no change in any of them (``make frozen``). Inside the outline both levels
+were laid out again with the spare cells (*Functional changes*):
+
+.. list-table:: Changes inside the outline, from the frozen check
+   :header-rows: 1
+
+   * - Level
+     - Cells added
+     - Removed
+     - Resized
+     - Moved
+     - Nets rerouted
+   * - ``rxbf_partition``
+     - 2,971
+     - 1,688
+     - 1,775
+     - 30,824
+     - 35,478
+   * - ``rxbf_top``
+     - 5,357
+     - 4,608
+     - 868
+     - 5,918
+     - 13,195
+
+- Every view of ``rxbf_top`` except the ports is new: the GDS, the netlists, the SPEF and the timing views.
+- The ``clk`` insertion rose from 2.51 to 2.70 ns at slow (sign-off ``clock_latency_ns``), which the views carry in the
+  outputs' clock-to-output arcs. The skew that you must hold between ``clk`` and ``axi_aclk`` stays 0.15 ns.
+- The workload power rose from 170.61 to 177.83 mW, and the static drop at the workload from 0.480% to 0.535% at the
+  top (run 2026-12-24-top-signoff-620f9d2). Read each tap's current from ``make tap-currents`` again.
+- The netlists hold the spare cells (``spare_*``), whose outputs are unconnected and whose inputs are tied. The spare
+  flip-flops sit in the scan chains, so the chains on ``clk`` are longer (*Scan*).
+
 Changes against release 1.0
 ---------------------------
 
@@ -521,11 +559,31 @@ layout scripts stay as they are, so that ``make`` still rebuilds the released da
 a patch in ``eco/``, which ``make`` applies to a copy of the repository, and the copy is built and signed off by targets
 of its own.
 
-In the copy, the edit goes into the flow's ECO stage (``flow/LEVEL/eco.tcl``). The stage reads the routed database,
-takes the fill out, makes its changes and repairs timing and hold on the extracted routes, reroutes the nets it changed,
-lays the fill again and writes ``eco.odb``, from which the final stage and the views are written. It also writes
-``eco_changes.rpt`` with the cells added, removed, resized and moved and the nets rerouted, fill left out. The block has
-no spare cells, so a functional change adds cells and cannot be made in metal alone.
+From release 1.2 on, both levels carry spare cells in the base layers, so that a small change can be made in metal
+alone. Each level holds clusters of two scan flip-flops with reset and sixteen gates (two each of NAND2, NOR2, inverter,
+AOI21 and OAI21, and one each of buffer, MUX2, XOR2, XNOR2, AOI22 and delay cell), named ``spare_N_CELL_I``, with
+their inputs on the cluster's own tie cells (``spare_N_tieI``). The partition holds 44 clusters and the top 45, and
+every placed cell of either level lies within 200 um of a whole cluster (*Proustite-RXBF floorplan*, section *Spare
+cells*, gives the sites and the cost). The spare flip-flops are clocked by ``clk`` and sit in the scan chains, so a
+flip-flop taken into a change is already on the clock tree and scanned.
+
+A change in metal alone is written as a script in ``eco/`` that reads the released final database, takes the free
+spare of each kind nearest the logic it joins (a spare is free while its inputs are tied), rewires its inputs from the
+tie net to the design's nets, moves the few design pins that must take the new logic, takes the old wires of every
+touched net out and routes them again, incrementally, with every cell and the fill left in place. ``make eco-metal``
+applies the patch in ``eco/`` to a copy of the repository under ``build/eco/NAME``, synthesizes the patched RTL there,
+copies the released partition and the top's final layout in, runs the script and merges the GDS.
+``scripts/eco_layers.py`` then compares the changed layout with the base one: it fails if any cell was added, removed,
+resized or moved, and lists the spares rewired, the nets rerouted and the layers whose wires or vias changed. Nets
+found by instance name in the script are checked against the cell's master, so the script stops on a base layout
+other than the one that it was written for.
+
+A change that the spares cannot take, because it needs more cells near one place than the clusters hold or cells of
+a kind that they lack, goes into the flow's ECO stage (``flow/LEVEL/eco.tcl``) instead. That stage reads the routed
+database, takes the fill out, makes its changes and repairs timing and hold on the extracted routes, reroutes the nets
+it changed, lays the fill again and writes ``eco.odb``, from which the final stage and the views are written. It also
+writes ``eco_changes.rpt`` with the cells added, removed, resized and moved and the nets rerouted, fill left out. Such
+a change needs new masks for every layer.
 
 The ECO has its own sign-off configuration. It includes the same ``signoff/LEVEL.limits.toml``, so its limits are those
 of the release, and its ``equiv`` and ``rtl`` checks compare the ECO's netlist with the patched RTL and its synthesis. A

@@ -468,6 +468,51 @@ that decided something.
      - 0
      - 556,881 / 188,745
      - same
+   * - 2026-12-24-shared-stimulus (both benches with the shared stimulus include)
+     - bench, unchanged results and mutant counts
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Shared stimulus <2026-12-24-shared-stimulus.rst>`_
+   * - spares, first try (sites from placed cells, 4 threads, placement only)
+     - placement, floorplan check failed (136 and 239 cells out of reach)
+     - 0.352 / 0.411
+     - 0
+     -
+     -
+     -
+     -
+     - `Spare cells <2026-12-24-spares-1.2.rst>`_
+   * - 2026-12-24-partition-signoff-620f9d2
+     - sign-off, SIGNOFF PASS
+     - 0.315
+     - 0
+     - 0.088
+     - 40
+     - 0
+     - 572,788
+     - `Spare cells <2026-12-24-spares-1.2.rst>`_, `Release 1.2 <2026-12-24-release-1.2.rst>`_
+   * - 2026-12-24-top-signoff-620f9d2
+     - sign-off, SIGNOFF PASS
+     - 0.804
+     - 0
+     - 0.112
+     - 45
+     - 0
+     - 201,159
+     - same
+   * - 2026-12-24-eco-beam-sat, first sign-off of the changed top
+     - sign-off, SIGNOFF FAIL (bench, coverage, mutants, gatesim, electrical, levels, record)
+     - 0.804
+     - 0
+     - 0.113
+     -
+     - 0
+     - 201,159
+     - `BEAM_SAT in metal alone <2026-12-24-eco-beam-sat.rst>`_
 
 The stopped runs ended at the global route's judge, which stops a stage before detailed routing when more than 100
 gcells exceed their capacity or the slack is below -0.2 ns. Their WNS and hold are those of the global routes.
