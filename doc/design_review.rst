@@ -4,8 +4,9 @@ Design review
 The architecture was reviewed before design work by reading it against the requirements and working concrete cases through
 it. Each finding below gives the failing case, its severity, the fix now in *Proustite-RXBF specification* (or the reason for
 none), and the test or run that covers it. Bench results are from the twelve runs on commit a9fa786, and layout results
-from run 2026-12-24-top-clock-00cd31d (release 1.1) and the sign-off runs recorded with it, with the release 1.0
-figures where they differ.
+from the release 1.2 layouts (flow of commit 620f9d2, with spare cells) and the sign-off runs recorded with them,
+2026-12-24-partition-signoff-620f9d2 and 2026-12-24-top-signoff-620f9d2, with the release 1.1 figures where they
+differ.
 
 First review
 ------------
@@ -88,24 +89,24 @@ First review
        of hold padding.
      - medium
      - The ``axi_aclk`` tree is balanced to the ``clk`` registers that it talks to, within 0.3 ns at both corners.
-     - Flat timing on the routed levels of run 2026-12-24-top-clock-00cd31d: worst pair 0.095 ns at slow, 0.054 ns at fast,
-       with the ``axi_aclk`` chain set on trial routes of the clock tree stage and the partitions on a spine of their own.
-       Passes (release 1.0: 0.121 and 0.054 ns; earlier databases reached -0.389 ns before the balance aimed at the
-       middle of the exchange registers).
+     - Flat timing on the routed levels of release 1.2: worst pair 0.126 ns at slow, 0.061 ns at fast, with the
+       ``axi_aclk`` chain set on trial routes of the clock tree stage and the partitions on a spine of their own.
+       Passes (release 1.1: 0.095 and 0.054 ns; release 1.0: 0.121 and 0.054 ns; earlier databases reached -0.389 ns
+       before the balance aimed at the middle of the exchange registers).
    * - R13
      - The outline has 3% to spare under 7 mm2, and raising the utilization relaxes a target.
      - medium
      - The first synthesis reports area by unit, and a misfit is recorded with its figures before the outline is frozen.
-     - First synthesis and floorplan: the die fits (6.997 mm2), but the top's own area is used at 31.2% against 64% (33.9%
-       placed in release 1.1). Listed as a miss.
+     - First synthesis and floorplan: the die fits (6.997 mm2), but the top's own area is used at 31.2% against 64% (34.9%
+       placed in release 1.2 with the spare cells, 33.9% in release 1.1). Listed as a miss.
    * - R14
      - The SRAM's clock-to-output of about 5.2 ns leaves 0.7 ns for wire and skew, and its inputs need about 1 ns of hold, so a
        late SRAM clock fails both.
      - medium
      - Read data is registered at the SRAM pins, inputs come from registers, the SRAM is clocked early, and hold padding is
        counted in the band area.
-     - SRAMs lead by 0.421 to 0.560 ns after routing (run 2026-12-24-top-clock-00cd31d, slow corner, flat); routed setup
-       and hold pass at both levels in sign-off and flat. The table SRAMs hang behind a buffer at their tree net, since
+     - SRAMs lead by 0.466 to 0.580 ns after routing (release 1.2, slow corner, flat; release 1.1: 0.421 to 0.560 ns);
+       routed setup and hold pass at both levels in sign-off and flat. The table SRAMs hang behind a buffer at their tree net, since
        one hung straight on a tree net made its branch 0.27 ns later.
 
 Second review
