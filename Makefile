@@ -411,7 +411,7 @@ eco-metal:
 	    $(ECO_DIR)/build/layout/rxbf_partition/
 	cp $(LAYOUT_DIR)/rxbf_top/final.odb $(LAYOUT_DIR)/rxbf_top/final.def $(LAYOUT_DIR)/rxbf_top/final.gds \
 	    $(ECO_DIR)/build/base/rxbf_top/
-	$(MAKE) -C $(ECO_DIR) --no-print-directory THREADS=$(THREADS) synth-top
+	$(MAKE) -C $(ECO_DIR) --no-print-directory THREADS=$(THREADS) synth
 	@echo "eco-metal: eco/$(ECO_NAME).tcl, log in $(ECO_DIR)/build/layout/rxbf_top/eco_metal.log"
 	@cd $(ECO_DIR) && $(call layout_env,top) BASE_ODB=build/base/rxbf_top/final.odb $(layout_run) eco/$(ECO_NAME).tcl \
 	    > build/layout/rxbf_top/eco_metal.log 2>&1 || { tail -n 30 build/layout/rxbf_top/eco_metal.log; exit 1; }
