@@ -408,7 +408,8 @@ eco-metal:
 	cp $(LAYOUT_DIR)/plan.tcl $(ECO_DIR)/build/layout/
 	cp $(LAYOUT_DIR)/rxbf_partition/rxbf_partition.lef $(LAYOUT_DIR)/rxbf_partition/rxbf_partition_*.lib \
 	    $(LAYOUT_DIR)/rxbf_partition/final.gds $(LAYOUT_DIR)/rxbf_partition/final.def $(LAYOUT_DIR)/rxbf_partition/final.odb \
-	    $(ECO_DIR)/build/layout/rxbf_partition/
+	    $(LAYOUT_DIR)/rxbf_partition/scan_chains.rpt $(ECO_DIR)/build/layout/rxbf_partition/
+	cp $(LAYOUT_DIR)/rxbf_top/scan_chains.rpt $(ECO_DIR)/build/layout/rxbf_top/
 	cp $(LAYOUT_DIR)/rxbf_top/final.odb $(LAYOUT_DIR)/rxbf_top/final.def $(LAYOUT_DIR)/rxbf_top/final.gds \
 	    $(ECO_DIR)/build/base/rxbf_top/
 	$(MAKE) -C $(ECO_DIR) --no-print-directory THREADS=$(THREADS) synth
