@@ -65,6 +65,38 @@ side of the patch was in and before two fixes of the mapping:
   copy (commit 9273516).
 - record: the changed top had no recorded figures; ``make eco-metal-signoff`` now records them.
 
-``placement``, ``base_layers`` and the four top layers held, the proofs and the timing passed, and the scan shift was
-not run on this layout. The whole sign-off of the copy after these fixes and with the patch's testbench was not run
-before this record, so the change is not signed off.
+``placement``, ``base_layers`` and the four top layers held, and the proofs and the timing passed.
+
+Second sign-off of the copy
+---------------------------
+
+With the fixes and the patch's whole testbench side (commit ce4d553), ``make eco-metal`` made the copy again and the
+mapping gave the same spares, now 22 with the tap buffer, and 0 router and antenna violations. The partition was
+signed off in the copy on its unchanged layout, SIGNOFF PASS with 29 checks (18 min 27 s). A run of the changed top
+that started before the partition's had finished failed only its LVS item on the partition (``nothing shows that this
+macro is clean``), because the partition's verdict was not written yet, and was stopped. The top was then run again
+alone:
+
+.. code-block:: text
+
+   SIGNOFF PASS rxbf_top-eco: 30 passed; not applicable: lock, rebuilt, faults, record
+   frozen  ports, pins, pin_order, outline, placement, base_layers, layer/TopVia1 .. layer/TopMetal2: 0 changes
+           cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 53
+   equiv, rtl  1621 of 1621 registers proved equal to the patched synthesis and RTL
+   slack   setup/func/slow +0.80398 ns, hold/func/fast +0.11365 ns, setup/shift/slow +8.0458 ns, hold/shift/fast +0.11365 ns
+   ir      0.53475 % (at most 1.12); power 177.83 mW; skew 0.215 ns
+   mutants 30 of 30 and 20 of 20 caught
+
+The run took 14 min 53 s at ``-j 12`` and recorded its figures as ``rxbf_top-eco`` in ``runs/signoff.csv``. Setup,
+hold, drop and power are those of the base layout within 0.002 ns and 0.01 mW, since the new paths are short of the
+worst ones (flow timer: +0.82 ns setup, +0.29 ns hold).
+
+The testbench side of the patch passes on the patched RTL (bench 17 of 17, mutants 30 of 30 and 20 of 20) and fails on
+the unpatched RTL (``registers`` and ``saturation,beam_sat``). The sign-off allows at most 12 bench runs, so the new
+case runs in the twelfth run with ``saturation``. The clear racing a clamp is checked by the testbench itself, which
+times 44 write-1-to-clear attempts against clamps 21 cycles apart; two landed in the cycle of a clamp and left the bit
+set.
+
+The scan shift of the changed top (``tools/scan_shift.sh`` in the copy) passes on all 21 chains. The three flip-flops
+taken into the change are scan flops of the top's ``clk`` chains, so they are scanned, and the chains kept their
+lengths (490 flops each).

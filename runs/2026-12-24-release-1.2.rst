@@ -90,6 +90,9 @@ Left out
 
 - ``make THREADS=8 signoff`` was not run as one command from a clean checkout of the release commit. Its parts ran as
   above on the same layouts, which ``make gds views`` had rebuilt at 8 threads with the DEFs of the first build.
-- ``.ci/run`` ran on a clean clone of the release commit (see the README's *Release 1.2* section for the figures).
+- ``.ci/run`` ran on a clean clone of commit 35c28f6, whose content is the release's but for the ECO targets of the
+  Makefile, the ECO patch and the documents, none of which ``make ci`` reads: 17 of 17 steps passed in 19 min 14 s,
+  beside two sign-off runs of the copy.
 - The shift power windows (*Proustite-RXBF power*) were not measured again on these layouts.
-- The metal-only change was not signed off whole (``runs/2026-12-24-eco-beam-sat.rst``).
+- The metal-only change was signed off (SIGNOFF PASS, 30 checks, ``runs/2026-12-24-eco-beam-sat.rst``), but
+  ``signoff run --release`` was not run on it.

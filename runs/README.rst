@@ -513,6 +513,15 @@ that decided something.
      - 0
      - 201,159
      - `BEAM_SAT in metal alone <2026-12-24-eco-beam-sat.rst>`_
+   * - 2026-12-24-eco-beam-sat, second sign-off of the changed top
+     - sign-off, SIGNOFF PASS (30 checks), recorded as ``rxbf_top-eco``
+     - 0.804
+     - 0
+     - 0.114
+     -
+     - 0
+     - 201,159
+     - `BEAM_SAT in metal alone <2026-12-24-eco-beam-sat.rst>`_
 
 The stopped runs ended at the global route's judge, which stops a stage before detailed routing when more than 100
 gcells exceed their capacity or the slack is below -0.2 ns. Their WNS and hold are those of the global routes.
