@@ -195,20 +195,29 @@ foreach {name pin} {u_regs._1584_ A1 u_regs._2453_ A1} {
     }
 }
 
+# Wire a spare gate: take it near a place, hook its inputs and drive a new net from its output
+proc gate {kind place output pins} {
+    set inst [take_spare $kind $place]
+    foreach {pin net} $pins {
+        hook $inst $pin $net
+    }
+    return [drive $inst [expr {$kind eq "buf_2" ? "X" : "Y"}] $output]
+}
+
+# Hook a spare flip-flop's data and reset, and give its output net
+proc flop {inst next reset} {
+    hook $inst D $next
+    hook $inst RESET_B $reset
+    set net [[$inst findITerm Q] getNet]
+    lappend ::touched_nets $net
+    return $net
+}
+
 # Register the clamp at the output stage
 set output_place [centre_of [inst_of {u_output_stage.round_valid$_DFF_PP0_}]]
-set clamp_gate [take_spare nand2 $output_place]
-set clamp_or [take_spare nor2 $output_place]
-set clamp_flop [take_spare sdfrbpq $output_place]
-hook $clamp_gate A $clamp_carry
-hook $clamp_gate B $sum_valid
-set clamp_valid_n [drive $clamp_gate Y beam_sat_valid_n]
-hook $clamp_or A $clamp_valid_n
-hook $clamp_or B $clamp_sign
-hook $clamp_flop D [drive $clamp_or Y beam_sat_clamp_next]
-hook $clamp_flop RESET_B $output_reset
-set clamp [[$clamp_flop findITerm Q] getNet]
-lappend ::touched_nets $clamp
+set clamp_valid_n [gate nand2 $output_place beam_sat_valid_n [list A $clamp_carry B $sum_valid]]
+set clamp_next [gate nor2 $output_place beam_sat_clamp_next [list A $clamp_valid_n B $clamp_sign]]
+set clamp [flop [take_spare sdfrbpq $output_place] $clamp_next $output_reset]
 
 # Repeat the clamp flag to the register file
 # The flop sits 2.5 mm from the register file, so spare buffers on the way
@@ -228,73 +237,36 @@ for {set step 1} {$step < $steps} {incr step} {
     } else {
         set place [list [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $rise)}] $y1]
     }
-    set repeater [take_spare buf_2 $place]
-    hook $repeater A $flag
-    set flag [drive $repeater X beam_sat_clamp_$step]
+    set flag [gate buf_2 $place beam_sat_clamp_$step [list A $flag]]
 }
 
-# Set the sticky bit, a clamp winning over a clear
-set ones6_gate [take_spare nand2 $regs_place]
-hook $ones6_gate A $write_data6
-hook $ones6_gate B $strobe0
-set ones6_n [drive $ones6_gate Y beam_sat_ones_n]
-set keep_gate [take_spare o21ai $regs_place]
+# Take the two new bits' flip-flops in the register file
 set events_flop [take_spare sdfrbpq $regs_place]
 set events6 [[$events_flop findITerm Q] getNet]
-lappend ::touched_nets $events6
-hook $keep_gate A1 $events_keep
-hook $keep_gate A2 $ones6_n
-hook $keep_gate B1 $events6
-set kept_n [drive $keep_gate Y beam_sat_kept_n]
-set flag_inverter [take_spare inv $regs_place]
-hook $flag_inverter A $flag
-set flag_n [drive $flag_inverter Y beam_sat_flag_n]
-set set_gate [take_spare nand2 $regs_place]
-hook $set_gate A $flag_n
-hook $set_gate B $kept_n
-hook $events_flop D [drive $set_gate Y beam_sat_events_next]
-hook $events_flop RESET_B [reset_net $core_resets]
-
-# Write the enable as bit 5 is written
 set enable_flop [take_spare sdfrbpq $regs_place]
 set enable6 [[$enable_flop findITerm Q] getNet]
-lappend ::touched_nets $enable6
-set hold_gate [take_spare o21ai $regs_place]
-hook $hold_gate A1 $write_data6
-hook $hold_gate A2 $enable_keep
-hook $hold_gate B1 $enable6
-set held_n [drive $hold_gate Y beam_sat_enable_held_n]
-set enable_gate [take_spare o21ai $regs_place]
-hook $enable_gate A1 $enable_keep
-hook $enable_gate A2 $ones6_n
-hook $enable_gate B1 $held_n
-hook $enable_flop D [drive $enable_gate Y beam_sat_enable_next]
-hook $enable_flop RESET_B [reset_net $core_resets]
+
+# Set the sticky bit, a clamp winning over a clear
+set ones6_n [gate nand2 $regs_place beam_sat_ones_n [list A $write_data6 B $strobe0]]
+set kept_n [gate o21ai $regs_place beam_sat_kept_n [list A1 $events_keep A2 $ones6_n B1 $events6]]
+set flag_n [gate inv $regs_place beam_sat_flag_n [list A $flag]]
+set events_next [gate nand2 $regs_place beam_sat_events_next [list A $flag_n B $kept_n]]
+flop $events_flop $events_next [reset_net $core_resets]
+
+# Write the enable as bit 5 is written
+set held_n [gate o21ai $regs_place beam_sat_enable_held_n [list A1 $write_data6 A2 $enable_keep B1 $enable6]]
+set enable_next [gate o21ai $regs_place beam_sat_enable_next [list A1 $enable_keep A2 $ones6_n B1 $held_n]]
+flop $enable_flop $enable_next [reset_net $core_resets]
 
 # Add the enabled bit to the interrupt
-set irq_gate [take_spare a21oi $regs_place]
-hook $irq_gate A1 $events6
-hook $irq_gate A2 $enable6
-hook $irq_gate B1 $irq_next
-set irq_n [drive $irq_gate Y beam_sat_irq_n]
-set irq_inverter [take_spare inv $regs_place]
-hook $irq_inverter A $irq_n
-move_pin {u_regs.irq$_DFF_PP0_} D [drive $irq_inverter Y beam_sat_irq_next]
+set irq_n [gate a21oi $regs_place beam_sat_irq_n [list A1 $events6 A2 $enable6 B1 $irq_next]]
+move_pin {u_regs.irq$_DFF_PP0_} D [gate inv $regs_place beam_sat_irq_next [list A $irq_n]]
 
 # Read both bits back in bit 6
-set read_gate [take_spare a22oi $regs_place]
-hook $read_gate A1 $events6
-hook $read_gate A2 $read_events
-hook $read_gate B1 $enable6
-hook $read_gate B2 $read_enable
-set read_new_n [drive $read_gate Y beam_sat_read_n]
-set read_join [take_spare nand2 $regs_place]
-hook $read_join A $read_bit6_n
-hook $read_join B $read_new_n
-set read_bit6 [drive $read_join Y beam_sat_read]
-set read_inverter [take_spare inv $regs_place]
-hook $read_inverter A $read_bit6
-set read_bit6_new_n [drive $read_inverter Y beam_sat_read_bit6_n]
+set read_new_n [gate a22oi $regs_place beam_sat_read_n \
+    [list A1 $events6 A2 $read_events B1 $enable6 B2 $read_enable]]
+set read_bit6 [gate nand2 $regs_place beam_sat_read [list A $read_bit6_n B $read_new_n]]
+set read_bit6_new_n [gate inv $regs_place beam_sat_read_bit6_n [list A $read_bit6]]
 move_pin u_regs._1584_ A1 $read_bit6_new_n
 move_pin u_regs._2453_ A1 $read_bit6_new_n
 
