@@ -100,3 +100,7 @@ set.
 The scan shift of the changed top (``tools/scan_shift.sh`` in the copy) passes on all 21 chains. The three flip-flops
 taken into the change are scan flops of the top's ``clk`` chains, so they are scanned, and the chains kept their
 lengths (490 flops each).
+
+After the sign-off, the mapping script was rewritten with one procedure for each spare gate and one for each flip-flop
+(commit 03b9f13). Run again on the same base layout, it gave a final DEF and netlist equal byte for byte to the
+signed-off ones, so the sign-off above stands for the script as committed.
