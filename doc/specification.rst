@@ -515,10 +515,85 @@ Clocks and modes
      - 25 MHz
 
 The timing modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en`` are 1 and every clock runs at 25 MHz.
-Clock gates sit behind the ``rxbf_clock_gate`` wrapper on sg13g2_slgcp_1, with ``scan_en`` on the test input, and ``test_mode``
-enables them too. They gate the coefficient shadow registers, the window of each channel, the lanes between lines, and the
-register file. Every SRAM sits behind a wrapper with its BIST inputs tied inactive and A_DLY tied to 1, and is clocked early
-against the registers around it.
+Every SRAM sits behind a wrapper with its BIST inputs tied inactive and A_DLY tied to 1, and is clocked early against the
+registers around it.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates sit behind the ``rxbf_clock_gate`` wrapper on sg13g2_slgcp_1. A gate passes the rising edge of ``clk`` at the end
+of each cycle in which its enable is 1, so the registers behind it load only at those edges and hold their value otherwise.
+``scan_en`` or ``test_mode`` at 1 opens every gate through its test input. Cycles P0 to P18 are those of *Partition pipeline
+and latency*, counted for each frame of the partition, and a frame is active or a run frame by the mode after its update
+(*Delay accumulators and tap window*). Channel 4j+q is served by lane j in slot q.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers, each gate
+     - Gates
+     - The gate opens at the end of
+   * - coefficient load
+     - delay shadow of one channel (32 bits)
+     - 16 a partition
+     - a cycle with a delay beat for that channel in the coefficient bus register
+   * - coefficient load
+     - weight shadows of four channels (64 bits)
+     - 4 a partition
+     - a cycle with a weight beat for those channels in the coefficient bus register
+   * - delay accumulators
+     - accumulator D of one channel (24 bits)
+     - 16 a partition
+     - P0 of a frame that changes D: a fill frame, a zone frame in run, or a step or none frame in run
+   * - delay accumulators
+     - active slope of one channel (16 bits)
+     - 16 a partition
+     - P0 of a fill frame, or of a zone frame in run
+   * - delay accumulators
+     - read copy of channels 11, 14 and 15 (integer delay, phase and window move, 12 bits)
+     - 3 a partition
+     - P2 of an active frame
+   * - echo FIFO j
+     - write word (56 bits)
+     - 4 a partition
+     - P0 of every frame, whatever its code and the mode
+   * - tap window
+     - window H of one channel (56 bits)
+     - 16 a partition
+     - P(4+j+q) of an active frame
+   * - lane j
+     - interpolation and weighting pipeline (about 270 bits)
+     - 4 a partition
+     - P(1+j) to P(12+j) of an active frame
+   * - lane j
+     - active weight of slot q (16 bits)
+     - 16 a partition
+     - P(1+j+q) of an active start, zone or step frame
+   * - partition sum
+     - ``sum_in`` data register (28 bits)
+     - 1 a partition
+     - a cycle with ``sum_in_valid`` at 1
+   * - partition sum
+     - ``sum_out`` data register (28 bits)
+     - 1 a partition
+     - P17 of a run frame
+   * - register file
+     - ``STEP_LEN`` and ``IRQ_ENABLE``
+     - 1
+     - a cycle with a register write to either word
+   * - register file
+     - step and range channel flags (128 bits)
+     - 1
+     - a cycle with a register write to a flag word, or with a flag pulse from a partition
+   * - sequencer
+     - write data and strobes of one table SRAM (36 or 40 bits)
+     - 4
+     - a cycle in which the host waits on that SRAM (its request is up and no access is in flight)
+
+The ``sum_in`` data register may therefore hold an older sum in a cycle whose ``sum_in_valid`` is 0, and the sum then takes
+zero for it as before. The channel bus register is not gated, because ``chan_out_*`` must repeat ``chan_in_*`` of the cycle
+before in every cycle.
 
 Size
 ----

@@ -6,6 +6,7 @@ module rxbf_cascade #(
 ) (
     input  wire                          clk,
     input  wire                          rst_n,
+    input  wire                          test_enable,
     input  wire signed [CHAIN_WIDTH-1:0] chain,
     input  wire [SLOTS-1:0]              slot_result,
     input  wire                          finish,
@@ -15,6 +16,8 @@ module rxbf_cascade #(
     output reg  [27:0]                   sum_out_data
 );
 
+    wire        west_clk;
+    wire        result_clk;
     reg         west_valid;
     reg  [27:0] west_sum;
     reg  [26:0] slot_sum;
@@ -36,7 +39,14 @@ module rxbf_cascade #(
             west_valid <= sum_in_valid;
     end
 
-    always @(posedge clk) begin
+    rxbf_clock_gate west_gate (
+        .clk         (clk),
+        .enable      (sum_in_valid),
+        .test_enable (test_enable),
+        .gated_clk   (west_clk)
+    );
+
+    always @(posedge west_clk) begin
         west_sum <= sum_in_data;
     end
 
@@ -53,9 +63,15 @@ module rxbf_cascade #(
             sum_out_valid <= finish;
     end
 
-    always @(posedge clk) begin
-        if (finish)
-            sum_out_data <= saturated;
+    rxbf_clock_gate result_gate (
+        .clk         (clk),
+        .enable      (finish),
+        .test_enable (test_enable),
+        .gated_clk   (result_clk)
+    );
+
+    always @(posedge result_clk) begin
+        sum_out_data <= saturated;
     end
 
 endmodule

@@ -11,6 +11,7 @@ module rxbf_delay_accum #(
 ) (
     input  wire                    clk,
     input  wire                    rst_n,
+    input  wire                    test_enable,
     input  wire                    frame_start,
     input  wire                    code_fill,
     input  wire                    code_start,
@@ -84,6 +85,8 @@ module rxbf_delay_accum #(
     genvar c;
     generate
         for (c = 0; c < CHANNELS; c = c + 1) begin : channel
+            wire        accumulator_clk;
+            wire        slope_clk;
             reg  [23:0] accumulator;
             reg  [15:0] slope;
             reg         shift;
@@ -96,17 +99,28 @@ module rxbf_delay_accum #(
             wire seed_same   = (seed[15:8] == delay);
             wire seed_next   = (seed[15:8] == delay + 8'd1);
 
+            // Clock the accumulator only in frames that change it, and the slope only on a load
+            rxbf_clock_gate accumulator_gate (
+                .clk         (clk),
+                .enable      (load || advance),
+                .test_enable (test_enable),
+                .gated_clk   (accumulator_clk)
+            );
+
+            rxbf_clock_gate slope_gate (
+                .clk         (clk),
+                .enable      (load),
+                .test_enable (test_enable),
+                .gated_clk   (slope_clk)
+            );
+
             // Update the accumulator
-            always @(posedge clk) begin
-                if (load)
-                    accumulator <= {seed, 8'd0};
-                else if (advance)
-                    accumulator <= sum[23:0];
+            always @(posedge accumulator_clk) begin
+                accumulator <= load ? {seed, 8'd0} : sum[23:0];
             end
 
-            always @(posedge clk) begin
-                if (load)
-                    slope <= shadow_slope[16*c +: 16];
+            always @(posedge slope_clk) begin
+                slope <= shadow_slope[16*c +: 16];
             end
 
             // Decide how the window moves. The accumulator changes only in active frames, each of which
@@ -120,16 +134,22 @@ module rxbf_delay_accum #(
             assign range_pulse[c] = advance && sum[24];
 
             if (1 + c / SLOTS + c % SLOTS > FRAME) begin : late
+                wire      copy_clk;
                 reg [7:0] delay_copy;
                 reg [2:0] phase_copy;
                 reg       shift_copy;
 
-                always @(posedge clk) begin
-                    if (active_line[COPY_STAGE]) begin
-                        delay_copy <= delay;
-                        phase_copy <= accumulator[15:13];
-                        shift_copy <= shift;
-                    end
+                rxbf_clock_gate copy_gate (
+                    .clk         (clk),
+                    .enable      (active_line[COPY_STAGE]),
+                    .test_enable (test_enable),
+                    .gated_clk   (copy_clk)
+                );
+
+                always @(posedge copy_clk) begin
+                    delay_copy <= delay;
+                    phase_copy <= accumulator[15:13];
+                    shift_copy <= shift;
                 end
 
                 assign read_delay[8*c +: 8] = delay_copy;

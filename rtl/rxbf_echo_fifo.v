@@ -5,6 +5,7 @@ module rxbf_echo_fifo #(
 ) (
     input  wire                  clk,
     input  wire                  rst_n,
+    input  wire                  test_enable,
     input  wire                  capture,
     input  wire [14*SLOTS-1:0]   beat_data,
     input  wire                  write_request,
@@ -16,6 +17,7 @@ module rxbf_echo_fifo #(
 
     localparam SPARE = 64 - 14 * SLOTS;
 
+    wire                write_word_clk;
     reg  [7:0]          write_pointer;
     reg                 sram_enable;
     reg  [7:0]          sram_address;
@@ -34,9 +36,15 @@ module rxbf_echo_fifo #(
     end
 
     // Take the own beat
-    always @(posedge clk) begin
-        if (capture)
-            write_word <= beat_data;
+    rxbf_clock_gate write_word_gate (
+        .clk         (clk),
+        .enable      (capture),
+        .test_enable (test_enable),
+        .gated_clk   (write_word_clk)
+    );
+
+    always @(posedge write_word_clk) begin
+        write_word <= beat_data;
     end
 
     // Drive the memory from registers

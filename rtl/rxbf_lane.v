@@ -29,7 +29,7 @@ module rxbf_lane #(
     reg  [11:0]        phase_pipe;
     reg  [2:0]         shift_pipe;
     reg  [SLOTS-1:0]   tap_select;
-    reg  [16*SLOTS-1:0] active_weight;
+    wire [16*SLOTS-1:0] active_weight;
     reg  signed [7:0]  coefficient0;
     reg  signed [11:0] coefficient1;
     reg  signed [10:0] coefficient2;
@@ -71,11 +71,27 @@ module rxbf_lane #(
     assign window_shift = shift_pipe[2];
 
     // Take each channel's weight from its shadow on a switch
-    always @(posedge lane_clk) begin
-        for (q = 0; q < SLOTS; q = q + 1)
-            if (weight_load[q])
-                active_weight[16*q +: 16] <= shadow_weight[16*q +: 16];
-    end
+    // A switch frame is active, so the weight gates need not sit behind the lane gate.
+    genvar s;
+    generate
+        for (s = 0; s < SLOTS; s = s + 1) begin : slot
+            wire        weight_clk;
+            reg  [15:0] slot_weight;
+
+            rxbf_clock_gate weight_gate (
+                .clk         (clk),
+                .enable      (weight_load[s]),
+                .test_enable (test_enable),
+                .gated_clk   (weight_clk)
+            );
+
+            always @(posedge weight_clk) begin
+                slot_weight <= shadow_weight[16*s +: 16];
+            end
+
+            assign active_weight[16*s +: 16] = slot_weight;
+        end
+    endgenerate
 
     // Register the window select in the lane, so that its wide fan-out stays local
     always @(posedge lane_clk) begin

@@ -133,6 +133,7 @@ module rxbf_partition #(
     ) delay_accum (
         .clk          (clk),
         .rst_n        (rst_n),
+        .test_enable  (test_enable),
         .frame_start  (frame_start),
         .code_fill    (code_fill),
         .code_start   (code_start),
@@ -163,6 +164,7 @@ module rxbf_partition #(
             ) echo_fifo (
                 .clk           (clk),
                 .rst_n         (rst_n),
+                .test_enable   (test_enable),
                 .capture       (frame_start),
                 .beat_data     (chan_out_data[14*SLOTS*j +: 14*SLOTS]),
                 .write_request (sram_write[j]),
@@ -235,6 +237,7 @@ module rxbf_partition #(
     ) cascade (
         .clk           (clk),
         .rst_n         (rst_n),
+        .test_enable   (test_enable),
         .chain         (lane[LANES-1].chain_out),
         .slot_result   (run_line[SLOT_RESULT +: SLOTS]),
         .finish        (run_line[RUN_LAST]),

@@ -3,6 +3,7 @@
 module rxbf_sequencer (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_enable,
 
     input  wire        launch_start,
     input  wire        launch_trigger,
@@ -359,22 +360,41 @@ module rxbf_sequencer (
         else if (host_ready[3])
             apod1_address <= table_address;
 
-        if (host_ready[0]) begin
-            delay0_data   <= table_write_data;
-            delay0_strobe <= table_strobe;
+    end
+
+    // Clock the write data of each bank only while the host waits on it
+    wire [3:0] write_data_clk;
+
+    genvar b;
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : bank
+            rxbf_clock_gate write_data_gate (
+                .clk         (clk),
+                .enable      (host_ready[b]),
+                .test_enable (test_enable),
+                .gated_clk   (write_data_clk[b])
+            );
         end
-        if (host_ready[1]) begin
-            delay1_data   <= table_write_data;
-            delay1_strobe <= table_strobe;
-        end
-        if (host_ready[2]) begin
-            apod0_data   <= table_write_data;
-            apod0_strobe <= host_strobe;
-        end
-        if (host_ready[3]) begin
-            apod1_data   <= table_write_data;
-            apod1_strobe <= host_strobe;
-        end
+    endgenerate
+
+    always @(posedge write_data_clk[0]) begin
+        delay0_data   <= table_write_data;
+        delay0_strobe <= table_strobe;
+    end
+
+    always @(posedge write_data_clk[1]) begin
+        delay1_data   <= table_write_data;
+        delay1_strobe <= table_strobe;
+    end
+
+    always @(posedge write_data_clk[2]) begin
+        apod0_data   <= table_write_data;
+        apod0_strobe <= host_strobe;
+    end
+
+    always @(posedge write_data_clk[3]) begin
+        apod1_data   <= table_write_data;
+        apod1_strobe <= host_strobe;
     end
 
     // Table SRAMs

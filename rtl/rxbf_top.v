@@ -234,6 +234,7 @@ module rxbf_top (
     rxbf_sequencer u_sequencer (
         .clk              (clk),
         .rst_n            (core_rst_n),
+        .test_enable      (scan_en || test_mode),
         .launch_start     (launch_start),
         .launch_trigger   (launch_trigger),
         .next_mark        (next_mark),
