@@ -8,7 +8,7 @@ SHELL := /bin/bash
 .PHONY: all synth lint validate bench early floorplan place cts route eco final gds images ci clean FORCE \
         $(foreach level,partition top,synth-$(level) lint-$(level) bench-$(level) early-$(level) floorplan-$(level) \
             place-$(level) cts-$(level) route-$(level) eco-$(level) final-$(level) gds-$(level)) \
-        plan views-partition flow-gate check-floorplan partition-bench
+        plan views-partition flow-gate check-floorplan partition-bench gating-bench
 
 # build/ is a link to a cache on the team's machines; a clean checkout gets a plain folder
 $(shell if [ -L build ] && [ ! -e build ]; then mkdir -p "$$(readlink -f build)"; elif [ ! -e build ]; then mkdir build; fi)
@@ -95,6 +95,11 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
 # The partition testbench built on its own, and its bad input
 partition-bench:
 	THREADS=$(THREADS) tests/run_partition_bench.sh
+
+# The clock gate testbenches of the partition and the top, then a copy of the RTL with the slope gate held open,
+# which they must refuse
+gating-bench:
+	tests/run_gating_bench.sh
 
 bench: $(foreach level,$(LEVELS),bench-$(level)) partition-bench
 early: $(foreach level,$(LEVELS),early-$(level))
@@ -360,11 +365,12 @@ xcheck: scan-shift
 # Hand-off views of both levels, and their read-back
 include handoff.mk
 
-# Earlier releases rebuilt from their commits, and the chip's view of the final layouts held to release 1.1 by the
+# Earlier releases rebuilt from their commits, and the chip's view of the final layouts held to release 1.2 by the
 # sign-off's frozen check (ports, pin shapes, pin order and outline), each level in a configuration of its own
-RELEASES := 1.0 1.1
+RELEASES := 1.0 1.1 1.2
 RELEASE_COMMIT_1.0 := c3a1be4
 RELEASE_COMMIT_1.1 := 7b8dc2c
+RELEASE_COMMIT_1.2 := c9c972d
 define release_rule
 .PHONY: release-$(1)
 release-$(1):
@@ -375,7 +381,7 @@ endef
 $(foreach release,$(RELEASES),$(eval $(call release_rule,$(release))))
 # The sign-off refuses a start equal to the final layout, so a level whose final DEF is byte for byte the release's
 # is reported as such instead.
-FROZEN_RELEASE := 1.1
+FROZEN_RELEASE := 1.2
 .PHONY: frozen
 frozen: gds
 	@for level in rxbf_partition rxbf_top; do \
@@ -437,7 +443,7 @@ eco-metal-signoff:
 PROJECT_CHECKS := scan-shift xcheck flat-timing clock-skew check-flat-timing check-clock-skew check-floorplan check-cts-gate \
     check-pin-entry check-power timer-correlation check-timer-correlation hierarchy-drop check-hierarchy-drop tap-currents \
     check-tap-currents handoff-readback check-handoff chip-route-trial check-chip-route clock-trial check-clock-trial \
-    release-1.0 release-1.1 frozen
+    release-1.0 release-1.1 release-1.2 frozen gating-bench
 signoff: gds views
 	$(signoff_run) signoff/rxbf_partition.toml --out $(SIGNOFF_DIR)/rxbf_partition
 	$(signoff_run) signoff/rxbf_top.toml --out $(SIGNOFF_DIR)/rxbf_top
@@ -450,7 +456,7 @@ signoff: gds views
 # pinned, so that run times compare between runs.
 CI_THREADS := 8
 CI_STEPS := lint synth validate bench final flow-gate check-cts-gate check-pin-entry equiv scan-shift xcheck early \
-    check-floorplan check-power check-hierarchy-drop check-tap-currents check-clock-trial
+    check-floorplan check-power check-hierarchy-drop check-tap-currents check-clock-trial gating-bench
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
