@@ -24,6 +24,10 @@ set die_aspect_min 2.97
 set die_aspect_max 3.03
 set die_fit exact
 set die_area_max 7.0e6
+# Outline, grid pitch and west column of release 1.2, held because the chip's
+# floorplan takes them as fixed; with an empty list the plan sizes them from
+# the synthesized areas
+set plan_frozen_outline {tm1_pitch 74.4 part_w 1095.84 part_h 1288.98 west_w 61.44 die_w 4581.6 die_h 1527.12}
 set top_area_estimate 1.0e6
 
 # Floorplan: grids (site 0.48 x 3.78, tracks 0.48 in x and 0.42 in y)
@@ -120,6 +124,9 @@ set sram_clock_reach 300
 # to the pin loads only that buffer and a farther net may serve
 set top_sram_clock_reach 2000
 set hold_margin 0.1
+# Sign-off holds the partition to 0.3 ns of setup slack, and the flow's timer
+# read up to 0.11 ns worse than sign-off on the same layout
+set setup_margin 0.3
 set axi_clock_window 0.1
 set clock_delay_cell sg13g2_dlygate4sd3_1
 set clock_trim_cell sg13g2_buf_1

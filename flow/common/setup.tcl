@@ -895,7 +895,7 @@ proc exchange_middle {pins corner} {
 proc finish_cts {level} {
     estimate_parasitics -placement
     repair_design
-    repair_timing -setup
+    repair_timing -setup -setup_margin $::setup_margin
     repair_timing -hold -hold_margin $::hold_margin
     detailed_placement
     check_placement
@@ -921,7 +921,7 @@ proc route_level {level adjustments {on_global_routes ""}} {
     # Repair timing on the global routes
     estimate_parasitics -global_routing
     repair_design
-    repair_timing -setup
+    repair_timing -setup -setup_margin $::setup_margin
     repair_timing -hold -hold_margin $::hold_margin
     detailed_placement
     global_route -allow_congestion -congestion_report_file $report

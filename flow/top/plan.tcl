@@ -125,6 +125,13 @@ if {$die_fit eq "least"} {
 } else {
     error "die fit $die_fit is neither exact nor least"
 }
+
+# Hold the outline of the release that the chip's floorplan was made with
+if {[llength $plan_frozen_outline]} {
+    dict with plan_frozen_outline {}
+    set east_w [expr {$die_w - 2 * $top_core_x - $west_w - 4 * $part_w - 3 * $channel_width}]
+    set case frozen
+}
 set extra_w [expr {$die_w - 2 * $top_core_x - $west_w - 4 * $part_w - 3 * $channel_width - $east_w}]
 while {$extra_w < 0} {
     set die_h [expr {$die_h + $row_height}]
@@ -196,7 +203,7 @@ foreach {label value} [list \
     "channel, um" $channel_width \
     "north strip, um" [format %.2f $north_h] \
     "north logic band, um" [format %.2f $north_logic_h] \
-    "outline set by" [expr {$case eq "area" ? "the areas" : "the aspect (top below its target)"}] \
+    "outline set by" [dict get {area "the areas" aspect "the aspect (top below its target)" frozen "the release held"} $case] \
     "fits" [expr {$fits ? "yes" : "NO"}]] {
     regsub -all {([0-9]+\.[0-9]{3})[0-9]{3,}} $value {\1} value
     puts $report [format "%-40s %s" $label $value]
