@@ -101,6 +101,40 @@ sign-off command runs ``restart``, ``codes`` and ``gaps`` as an extra bench of t
 they count for the coverage and mutant checks, and it uses the counting SRAM model in every run of the partition's
 configuration, the twelve through the top included.
 
+Clock gate runs
+~~~~~~~~~~~~~~~
+
+Two more testbenches in ``tests/gating/`` check the gates of *Proustite-RXBF specification*, section *Clock gating*. They
+compute from the ports the cycles in which each gate must pass an edge and compare every gate's clock after each rising
+edge of ``clk``, in functional mode and with ``scan_en`` or ``test_mode`` at 1. The partition testbench runs the
+``restart``, ``codes`` and ``gaps`` cases. The top-level testbench runs a whole line and two aborted ones through
+``rxbf_top`` with random host table accesses, at seeds 1 and 2.
+
+The top-level testbench also checks when each coefficient load begins (section *Line sequencing*). It takes the launch of
+each frame from the aligner's channel bus register and the reads from the pins of the table SRAMs. The load of the first
+line waits only for FIFO_READY, and its first read gives the sequencer's read latency (2 cycles). After each start, zone
+or step frame, the first read of the next load must follow exactly 20 cycles plus that latency after the launch. In the
+armed state the load must begin that latency after the latest of the arm, the 256th frame and the 20 cycles after the
+last code. The third line is armed about 12 cycles after the end frame of the second, so that the last of these cases
+occurs. The cycle of the coefficient bus beat after its read is not checked, because the specification leaves it open.
+
+You run both testbenches with ``tests/run_gating_bench.sh`` (``make gating-bench``). The runner also builds two copies of
+``rtl/`` with one line changed and passes each only if its testbench fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Change
+     - Run that must fail
+   * - slope gate
+     - the slope gate of every channel held open
+     - partition, ``codes``
+   * - switch wait
+     - bit 3 of ``SWITCH_WAIT`` inverted where the wait starts, so the sequencer waits 28 cycles (mutant 107 of the top's
+       sign-off run, which the top's bench runs let pass)
+     - top, seed 1
+
 Results
 -------
 

@@ -162,6 +162,53 @@ judge its gate: the accumulator enable without its advance term, the read copy o
 any slot's load, the write word only on an SRAM write, ``sum_in`` also on the frame's finish, ``sum_out`` at P16, and
 the table write data gate on the raw request without the in-flight term.
 
+Coefficient load timing
+-----------------------
+
+Mutant 107 of the top's sign-off run inverts bit 3 of ``SWITCH_WAIT`` where the sequencer starts its wait after a code
+(line 213 of ``rtl/rxbf_sequencer.v``), so it waits 28 cycles instead of 20 before reading the next coefficients. The
+loads still end well inside the shortest step, the beam and every gate stay right, and no run failed. The top-level
+testbench now checks the first table SRAM read of each load against *Proustite-RXBF specification*, section *Line
+sequencing*. It also arms a third line about 12 cycles after the end frame of the aborted second one, with the stream
+held while ABORT lands, so that an armed load waits on the last code.
+
+The specification gives the 20-cycle wait but not the cycles from the end of a wait to the read at the SRAM pins. The
+testbench measures that latency on the first line's load, which waits only for FIFO_READY, and requires it of every
+later load. It is 2 cycles in both seeds, so each load after a code is read 22 cycles after the launch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Top run, seed 1
+     - Coded frames
+     - Loads checked: after a code, armed after a code, armed on FIFO_READY, armed on ARM
+   * - as in the working tree
+     - ``GATING PASS top``
+     - 38 (fill 3, start 1, zone 7, step 24, end 3)
+     - 34: 31, 1, 1, 1
+   * - switch wait of 28 cycles
+     - ``GATING FAIL top, 33 mismatches``
+     - 38
+     - 2: 0, 0, 1, 1
+
+Seed 2 gives the same counts on the working tree. The copy fails with these lines:
+
+.. code-block:: text
+
+   GATING FAIL top, 33 mismatches
+   MISMATCH load timing: step 1 load after the start frame launched in cycle 2076 read first in cycle 2106, 30 cycles after the launch; expected in cycle 2098, 22 after
+   MISMATCH load timing: zone 1 and step 4 load after the step frame launched in cycle 2556 read first in cycle 2586, 30 cycles after the launch; expected in cycle 2578, 22 after
+   MISMATCH load timing: armed load read first in cycle 6694; armed in cycle 6673, last code (end) launched in cycle 6664, so expected in cycle 6686
+
+The 33 mismatches are the 31 loads after a code, the third line's armed load and the final count. The testbench prints
+only the first 30, so the armed line was taken from a scratch build of the same copy with a larger print limit.
+
+The runner builds the copy as a second bad case. ``make gating-bench`` from an empty ``build/gating_bench`` then gives
+``gating bench: 7 passed, 0 failed`` (five runs and the two bad cases) in 110 s. The third line raises the top's gate
+counts a little above those in the table of openings, for example 49,280 accumulator openings instead of 49,216 in both
+seeds.
+
 What was not checked
 --------------------
 
@@ -169,3 +216,7 @@ The testbenches judge whether each gate passes the edge that ends a cycle, not g
 in two states, so an unknown enable goes unseen. The in-flight span of a host access (the three cycles up to
 ``table_done``) is the testbench's reading of the specification, which gives no count. No host access met a core
 reset or a test input. The top's partition 0 never sees ``sum_in_valid``, which the partition runs drive at random.
+
+The load timing check does not see the coefficient bus beats, whose cycle after the read the specification leaves
+open, nor a load that meets a core reset. It identifies the first read of a weight load by its APOD0 address alone, so
+a host read of that word in exactly the expected cycle would hide a missing load.

@@ -67,7 +67,7 @@ if build_bench rxbf_top_gating_tb tests/gating/rxbf_top_gating_tb.f "$build/top"
     for seed in 1 2; do
         run_test "top seed $seed" "$build/top_$seed.log" "$build/top/rxbf_top_gating_tb" "+seed=$seed"
         judge $?
-        grep -E "^gating top: .*(openings checked|gate edges passed|table SRAM)" "$build/top_$seed.log" \
+        grep -E "^gating top: .*(openings checked|gate edges passed|table SRAM|load timing)" "$build/top_$seed.log" \
             | sed 's/^/    /'
     done
 else
@@ -102,6 +102,39 @@ else
         passed=$((passed + 1))
     else
         echo "bad case: FAIL, the bench did not refuse the open slope gate, log in $log"
+        failed=$((failed + 1))
+    fi
+fi
+
+# Wait 28 cycles instead of 20 after each code in a second copy, which the top bench must refuse
+switch=$build/switch_wait
+rm -rf "$switch"
+mkdir -p "$switch"
+cp -r rtl "$switch/rtl"
+pattern='s/^\( *wait_count <= \)SWITCH_WAIT;$/\1SWITCH_WAIT ^ 5'"'"'d8;/'
+sed -i "$pattern" "$switch/rtl/rxbf_sequencer.v"
+changed=$(diff rtl/rxbf_sequencer.v "$switch/rtl/rxbf_sequencer.v" | grep -c '^>')
+echo "bad case: bit 3 of the switch wait inverted in $switch/rtl/rxbf_sequencer.v ($changed line changed)"
+diff rtl/rxbf_sequencer.v "$switch/rtl/rxbf_sequencer.v" | sed 's/^/    /'
+sed "s|^rtl/|$switch/rtl/|" tests/gating/rxbf_top_gating_tb.f > "$switch/rxbf_top_gating_tb.f"
+if [ "$changed" -ne 1 ]; then
+    echo "bad case: FAIL, the edit changed $changed lines instead of one"
+    failed=$((failed + 1))
+elif ! build_bench rxbf_top_gating_tb "$switch/rxbf_top_gating_tb.f" "$switch/top"; then
+    echo "bad case: FAIL, the bench did not build on the copy"
+    failed=$((failed + 1))
+else
+    log=$switch/top_1.log
+    timeout 60 "$switch/top/rxbf_top_gating_tb" +seed=1 +verilator+quiet > "$log" 2>&1
+    if grep -q '^GATING FAIL' "$log" && grep -q '^MISMATCH load timing: ' "$log" \
+            && ! grep -q '^GATING PASS' "$log"; then
+        echo "bad case: pass, the top bench refused the late coefficient loads, log in $log"
+        grep -m 1 '^GATING FAIL' "$log" | sed 's/^/    /'
+        grep -m 3 '^MISMATCH load timing: ' "$log" | sed 's/^/    /'
+        grep -E '^gating top: load timing, ' "$log" | sed 's/^/    /'
+        passed=$((passed + 1))
+    else
+        echo "bad case: FAIL, the top bench did not refuse the late coefficient loads, log in $log"
         failed=$((failed + 1))
     fi
 fi

@@ -26,4 +26,5 @@ rtl/rxbf_cascade.v
 rtl/rxbf_partition.v
 rtl/rxbf_top.v
 tests/gating/rxbf_gating_check.sv
+tests/gating/rxbf_load_timing_check.sv
 tests/gating/rxbf_top_gating_tb.sv

@@ -66,6 +66,18 @@ module rxbf_top_gating_tb;
         assign write_data_clk[b] = dut.u_sequencer.bank[b].write_data_gate.gated_clk;
     end
 
+    rxbf_load_timing_check load_check (
+        .clk(clk), .rst_n(dut.u_sequencer.rst_n),
+        .launch_valid(dut.launch_valid), .launch_beat(dut.launch_beat), .launch_mark(dut.launch_mark),
+        .line_state(dut.line_state),
+        .delay0_enable(dut.u_sequencer.u_delay0.enable), .delay0_write(dut.u_sequencer.u_delay0.write),
+        .delay0_address(dut.u_sequencer.u_delay0.address),
+        .delay1_enable(dut.u_sequencer.u_delay1.enable), .delay1_write(dut.u_sequencer.u_delay1.write),
+        .delay1_address(dut.u_sequencer.u_delay1.address),
+        .apod0_enable(dut.u_sequencer.u_apod0.enable), .apod0_write(dut.u_sequencer.u_apod0.write),
+        .apod0_address(dut.u_sequencer.u_apod0.address)
+    );
+
     rxbf_gating_sequencer_check sequencer_check (
         .clk(clk), .rst_n(dut.u_sequencer.rst_n), .test_enable(scan_en || test_mode),
         .table_request(dut.u_sequencer.table_request), .table_done(dut.u_sequencer.table_done),
@@ -211,6 +223,7 @@ module rxbf_top_gating_tb;
 
     // Drive the ADC stream, samples mostly 5 cycles apart with some gaps, and a trigger sample every 40
     bit stream_on;
+    bit stream_hold;
     int samples;
 
     initial begin
@@ -221,6 +234,7 @@ module rxbf_top_gating_tb;
         samples = 0;
         wait (stream_on);
         forever begin
+            while (stream_hold) @(posedge clk);
             period = ($urandom % 8) == 0 ? 6 + $urandom % 4 : 5;
             if (($urandom % 64) == 0) period += 30;
             for (int b = 0; b < period; b++) begin
@@ -233,6 +247,32 @@ module rxbf_top_gating_tb;
             samples++;
         end
     end
+
+    // Poll the line state without table accesses until it reaches the one wanted
+    task automatic poll_until(input int wanted, input string what);
+        logic [31:0] status;
+        int state;
+        state = -1;
+        for (int k = 0; k < LINE_TIMEOUT / 8 && state != wanted; k++) begin
+            axi_read(STATUS, status);
+            state = line_state(status);
+        end
+        if (state != wanted)
+            mismatch($sformatf("%s never seen in line state %0d, state %0d", what, wanted, state));
+    endtask
+
+    // Wait for the launch of a frame that carries the end code
+    task automatic wait_end_launch();
+        int start;
+        start = cyc;
+        do begin
+            @(posedge clk);
+            if (cyc - start > LINE_TIMEOUT) begin
+                mismatch("no end frame launched after ABORT");
+                return;
+            end
+        end while (!(dut.launch_valid && dut.launch_beat == 2'd0 && dut.launch_mark == 3'd5));
+    endtask
 
     // Keep table accesses going until the line state reaches the one wanted
     task automatic accesses_until(input int wanted, output int state);
@@ -268,7 +308,6 @@ module rxbf_top_gating_tb;
     endtask
 
     initial begin
-        logic [31:0] status;
         int state;
         int failures;
         test_name = "top";
@@ -280,6 +319,7 @@ module rxbf_top_gating_tb;
         axi_writes = 0;
         axi_reads = 0;
         stream_on = 0;
+        stream_hold = 0;
         $display("gating %s: seed %0d, scan_en 0 and test_mode 0 (functional)", test_name, seed);
 
         // reset, with the TAP held in reset and tck stopped
@@ -324,16 +364,23 @@ module rxbf_top_gating_tb;
 
         // cut a second line short while it fills, polling without table accesses so as not to miss the fill
         axi_write(LINE_CMD, 32'h1);
-        state = -1;
-        for (int k = 0; k < LINE_TIMEOUT / 8 && state != 2; k++) begin
-            axi_read(STATUS, status);
-            state = line_state(status);
-        end
-        if (state != 2)
-            mismatch($sformatf("second line never seen filling, state %0d", state));
+        poll_until(2, "second line");
+
+        // Hold the stream while ABORT lands, so that the end frame leaves only when the bench is watching for it.
+        // The third line is then armed within the 20 cycles after that frame, and its load must wait on the end code.
+        stream_hold = 1;
+        repeat (10) @(posedge clk);
+        axi_write(LINE_CMD, 32'h2);
+        stream_hold = 0;
+        wait_end_launch();
+        $display("gating %s: second line aborted while filling, end frame launched at cycle %0d, sample %0d",
+                 test_name, cyc, samples);
+        axi_write(LINE_CMD, 32'h1);
+        $display("gating %s: third line armed by cycle %0d", test_name, cyc);
+        poll_until(2, "third line");
         axi_write(LINE_CMD, 32'h2);
         accesses_until(0, state);
-        $display("gating %s: second line aborted while filling, idle at cycle %0d, sample %0d", test_name, cyc,
+        $display("gating %s: third line aborted while filling, idle at cycle %0d, sample %0d", test_name, cyc,
                  samples);
         repeat (100) @(posedge clk);
 
@@ -345,6 +392,7 @@ module rxbf_top_gating_tb;
         test_segment("scan_en", 1, 0);
         test_segment("test_mode", 0, 1);
         sequencer_check.finish();
+        load_check.finish(test_name);
 
         // report by gate kind
         for (int code = 0; code < 8; code++)
