@@ -148,3 +148,54 @@ Second review
      - medium
      - A carry out of the accumulator pulses ``status_range`` for that channel, kept in RANGE_FLAGS and the RANGE event.
      - Bench ``switches``: a slope that runs one channel past the depth within a zone. Passes.
+
+Review of the clock gates of release 1.3
+----------------------------------------
+
+Release 1.3 gates the registers that the workload clocked in every cycle while they loaded at most once a frame
+(*Proustite-RXBF specification*, section *Clock gating*). The change was read against the specification and the
+pipeline table, cycle by cycle, before its layout was judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, result
+   * - G1
+     - A gate whose enable is stuck open changes no output, so every functional test passes on it and only the power
+       shows the fault.
+     - medium
+     - Each new gate has its opening cycles stated in the specification, and a testbench in files of its own judges the
+       gated clock against them from the ports.
+     - ``make gating-bench``: 6 runs pass; a copy with the slope gate held open fails with 68,288 mismatches.
+   * - G2
+     - The active weights take the free clock through their own gates, not the lane's gated clock, so a switch frame
+       while the lane is stopped would load a weight that the lane never uses.
+     - low
+     - None needed. A switch frame is active, and lane j runs from P(1+j) to P(12+j) of every active frame, which holds
+       the weight's cycle P(1+j+q).
+     - Gating bench, active weight openings; bench ``switches`` passes unchanged.
+   * - G3
+     - The ``sum_in`` data register now keeps an old sum while ``sum_in_valid`` is 0, so a partition that took it then
+       would add a stale sum.
+     - medium
+     - The partition sum adds zero unless the registered ``sum_in_valid`` is 1, as before, and the specification states
+       that the register may hold an older sum.
+     - Partition bench ``gaps`` and top bench ``workload`` pass unchanged.
+   * - G4
+     - The accumulator's register used to hold its value in frames that leave D unchanged, so an enable that missed a
+       case (fill, zone in run, step or none in run) would now load D + slope where D must stay.
+     - high
+     - The gate's enable is the load or the advance of the specification's table, and the register loads the seed on a
+       load and D + slope otherwise.
+     - Gating bench, accumulator openings in every mode and code; benches ``switches``, ``lines`` and ``workload`` pass.
+   * - G5
+     - The gated RTL is smaller, so the plan, which sizes the outline from the synthesized areas, shrank the partition
+       and moved its supply straps and pins away from the release that the chip's floorplan holds.
+     - high
+     - The plan holds release 1.2's outline, grid pitch and west column.
+     - Sign-off ``frozen`` against release 1.2 (ports, pins, pin order, outline) at both levels.
