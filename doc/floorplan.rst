@@ -490,7 +490,11 @@ come in clusters, each of the same cells:
      - Inputs
    * - ``sg13g2_sdfrbpq_1``, scan flip-flop with reset
      - 2
-     - ``CLK`` on ``clk``, ``SCE`` on ``scan_en``, ``SCD`` in a scan chain, ``D`` tied low, ``RESET_B`` tied high
+     - ``CLK`` on the cluster's clock gate, ``SCE`` on ``scan_en``, ``SCD`` in a scan chain, ``D`` tied low,
+       ``RESET_B`` tied high
+   * - ``sg13g2_slgcp_1``, clock gate
+     - 1
+     - ``CLK`` on ``clk``, ``SCE`` on ``scan_en``, ``GATE`` tied high
    * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
      - 2 each
      - tied low
@@ -501,62 +505,101 @@ come in clusters, each of the same cells:
      - 1 each
      - tied low
    * - ``sg13g2_tielo``, ``sg13g2_tiehi``
-     - 5 and 1
+     - 6 and 1
      - none, at most 8 pins on each
 
 A cluster can therefore take a change of two flip-flops and sixteen gates. The buffer drives a long wire, and the delay
-cell holds a new short path. The cells of a cluster are laid in one line at its site and stay within 60 um of its
-centre.
+cell holds a new short path. The cells of a cluster are laid in four rows, about 27 um wide, with each tie cell in the
+middle of the cells whose pins it holds, so that no tie net is longer than about 24 um.
 
-The placement stage lays the clusters right after the first global placement (``flow/common/spares.tcl``), before the
-scan chains are stitched. The sites are spread over the rows, not over any change already known. Points every 20 um
-along every fifth row, outside the macros, stand for every place where a cell can land, now or in a later repair. A
-site is the point nearest each node of a 250 um grid, and each point that no site reaches within 150 um gets a site of
-its own. The margin of 50 um to the 200 um that the floorplan check holds covers the cells that legalization moves and
-the cells that the clock tree and the repairs add later. The clusters are then legalized and set ``FIRM``, so that no
-later legalization pulls them apart, and every spare is ``dont_touch``, so that the repairs neither size nor remove
-one. The flip-flops are freed for the clock tree stage alone, since the tree builder stops on a ``dont_touch`` sink.
+Placement
+~~~~~~~~~
 
-The spare flip-flops are clocked by ``clk`` and sit in the scan chains like every other register. A flip-flop taken
-into a change is then already clocked, balanced and scanned, and only its ``D`` and ``RESET_B`` are rewired. The cost is
-small:
+The placement stage lays the clusters before its global placement (``flow/common/spares.tcl``), so that the placer
+spreads the logic round them. Points every 20 um along every fifth row, outside the macros, stand for every place where
+a cell can land, now or in a later repair. Sites are taken from the points that lie at least 30 um from every SRAM and
+partition and 20 um from every placement blockage: each site is the one that reaches the most points still farther than
+150 um from a site, and no two sites lie closer than 40 um along both axes. The rows along an SRAM's pin edge are kept
+clear because the SRAM's wires leave there, and a cluster in them doubled the global route overflow at the pin edges of
+``fifo[1]`` and ``fifo[2]``. The margin of 50 um to the 200 um that the floorplan check holds covers the cells that the
+clock tree and the repairs add later.
 
-.. list-table:: Cost of the spares, layouts of this release
+The clusters are laid ``FIRM``, so that no legalization pulls them apart, and every spare is ``dont_touch``, so that
+the repairs neither size nor remove one. The flip-flops and the clock gates are freed for the clock tree stage alone,
+since the tree builder stops on a ``dont_touch`` sink.
+
+Clocking
+~~~~~~~~
+
+The spare flip-flops are clocked through their cluster's clock gate, whose ``GATE`` is tied high, so the gate is open
+in every mode. The chains shift through them like through every other register, and the tree balances them as gated
+registers. A flip-flop taken into a change is then already clocked, balanced and scanned, and only its ``D`` and
+``RESET_B`` are rewired. The gate itself is spare logic as well: a change can gate its two flip-flops by moving
+``GATE`` to a new enable on metal alone.
+
+Note that the gate must not be tied low to save the spares' clock power. The sign-off's timer then takes the gate's
+output for a constant in both modes, and the ``constrained`` check fails on the scan inputs that follow each spare
+flip-flop in its chain (49 endpoints in the partition). On the layouts of this release a spare flip-flop behind its
+gate is clocked within 0.12 ns of the nearest register at the slow corner:
+
+.. list-table:: Clock arrival of the spare flip-flops, slow corner, final databases
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - Against the mean of the level's registers
+     - 0.025 ns early
+     - 0.015 ns early
+   * - Against the nearest register, mean
+     - 0.025 ns early
+     - 0.015 ns late
+   * - Against the nearest register, range
+     - 0.118 ns early to 0.036 ns late
+     - 0.033 ns early to 0.078 ns late
+
+Cost
+~~~~
+
+The partition's figures come from its layout with the gate tied high, the top's from the layout before that, with the
+same clusters (*Spare cells at lower cost*).
+
+.. list-table:: Cost of the spares, layouts of this change
    :header-rows: 1
 
    * - Figure
      - Partition
      - Top
    * - Clusters
-     - 44
-     - 45
+     - 34
+     - 37
    * - Cells (flip-flops)
-     - 1,056 (88)
-     - 1,080 (90)
+     - 884 (68)
+     - 962 (74)
    * - Cell area
-     - 14,530 um2, 1.6% of the placed cell area
-     - 14,860 um2, 1.1 points of utilization over the top's own area
+     - 12,523 um2
+     - 13,628 um2
    * - Placed utilization
-     - 65.2% (release 1.1: 64.1%)
-     - 34.9% of its own area (release 1.1: 33.9%)
-   * - Leakage, typical corner
-     - 0.18 uW
-     - 0.18 uW
-   * - Clock pins added (2.94 fF each)
-     - 88, 1.9% of the sinks, about 0.06 mW at 150 MHz before the wire
-     - 90 on the top's own tree, 6% of its sinks
-   * - Scan chain length
-     - 1,145 a chain (was 1,123)
-     - 490 on each ``clk`` chain (was 460)
+     - 65.0% (release 1.1: 64.1%)
+     - 34.8% of its own area (release 1.1: 33.9%)
+   * - Clock pins added
+     - 34 clock gate pins, 0.7% of the sinks
+     - 37 clock gate pins on the top's own tree
+   * - Tie nets, mean and longest half perimeter
+     - 10.8 and 23.7 um
+     - 10.8 and 23.7 um
+   * - Global route overflow (release 1.1)
+     - 13 gcells (20)
+     - 17 gcells (6)
 
 A spare flip-flop's stuck-at faults on ``D`` cannot be tested while it is unused, and its ``D`` captures 0 in every
 capture cycle. The shift through it is tested with the rest of the chain.
 
 ``scripts/check_floorplan.py`` reads the final DEF of each level and checks that every cluster holds two flip-flops,
-at least ten gates and one of each kind (NAND2, NOR2, inverter, buffer, MUX2, XOR2 or XNOR2, AOI or OAI) within 60 um
-of its centre, and that every placed cell other than fill lies within 200 um of the centre of such a cluster.
-``tests/cases/check_floorplan/expect_fail.sh`` takes out of the final top the cluster that the most cells depend on and
-passes only if the check fails.
+a clock gate, at least ten gates and one of each kind (NAND2, NOR2, inverter, buffer, MUX2, XOR2 or XNOR2, AOI or OAI)
+within 60 um of its centre, and that every placed cell other than fill lies within 200 um of the centre of such a
+cluster. ``tests/cases/check_floorplan/expect_fail.sh`` takes out of the final top the cluster that the most cells
+depend on, and then that cluster's clock gate alone, and passes only if the check fails on both.
 
 Stages
 ------

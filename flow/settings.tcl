@@ -89,18 +89,21 @@ set place_density_partition 0.70
 set place_density_top 0.70
 set hold_padding_sites 2
 
-# Placement: spare cells, in clusters on a grid of spare_pitch um, each cell
-# planned within spare_plan_reach um of a cluster so that legalization and the
-# later repairs keep it within the spare_reach that the floorplan check holds
+# Placement: spare cells, in as few clusters as leave every row point within
+# spare_plan_reach um of one, so that the repairs keep each cell within the
+# spare_reach that the floorplan check holds. A cluster lies in spare_rows rows,
+# at least spare_macro_clearance um from every SRAM and partition.
 set spare_cells {
-    sg13g2_sdfrbpq_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_buf_2 1 sg13g2_mux2_1 1
-    sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_a21oi_1 2 sg13g2_o21ai_1 2 sg13g2_a22oi_1 1 sg13g2_dlygate4sd3_1 1
+    sg13g2_sdfrbpq_1 2 sg13g2_slgcp_1 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_buf_2 1
+    sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_a21oi_1 2 sg13g2_o21ai_1 2 sg13g2_a22oi_1 1
+    sg13g2_dlygate4sd3_1 1
 }
-set spare_pitch 250.0
 set spare_plan_reach 150.0
 set spare_reach 200.0
 set spare_tie_fanout 8
 set spare_span_max 60.0
+set spare_rows 4
+set spare_macro_clearance 30.0
 set place_repair_timing 1
 set wns_target_placed -0.33
 set spread_end_width 60.0

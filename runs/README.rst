@@ -522,6 +522,42 @@ that decided something.
      - 0
      - 201,159
      - `BEAM_SAT in metal alone <2026-12-24-eco-beam-sat.rst>`_
+   * - 2026-12-24-spares-fixes, run F, partition (clock gate tied low)
+     - final; sign-off stopped, every finished check passed but constrained
+     - 0.302
+     - 0
+     - 0.121
+     - 16
+     - 0
+     - 571,355
+     - `Spare cells at lower cost <2026-12-24-spares-fixes.rst>`_
+   * - 2026-12-24-spares-fixes, run F, top (clock gate tied low)
+     - final
+     - 0.636
+     - 0
+     - 0.117
+     - 17
+     - 0
+     - 204,483
+     - `Spare cells at lower cost <2026-12-24-spares-fixes.rst>`_
+   * - 2026-12-24-spares-fixes, run H, partition (clock gate tied high)
+     - final
+     - 0.195
+     - 0
+     - 0.100
+     - 13
+     - 0
+     - 567,802
+     - `Spare cells at lower cost <2026-12-24-spares-fixes.rst>`_
+   * - 2026-12-24-spares-fixes, run H, top
+     - clock tree, stopped on the clock window of ``u_delay0`` (0.577 ns against 0.55 ns at slow)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Spare cells at lower cost <2026-12-24-spares-fixes.rst>`_
 
 The stopped runs ended at the global route's judge, which stops a stage before detailed routing when more than 100
 gcells exceed their capacity or the slack is below -0.2 ns. Their WNS and hold are those of the global routes.

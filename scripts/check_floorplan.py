@@ -402,6 +402,7 @@ SPARE_KINDS = [
     ("AOI or OAI", ("sg13g2_a21oi_", "sg13g2_o21ai_", "sg13g2_a22oi_")),
 ]
 SPARE_FLOPS = ("sg13g2_sdfrbp", "sg13g2_dfrbp")
+SPARE_CLOCK_GATES = ("sg13g2_slgcp_", "sg13g2_lgcp_")
 SPARE_GATES_MIN = 10
 SPARE_FLOPS_MIN = 2
 
@@ -423,10 +424,11 @@ def spare_clusters(design, sizes):
         y = sum(c[1] for c in centres) / len(centres)
         span = max(math.hypot(cx - x, cy - y) for cx, cy in centres)
         flops = sum(1 for cell in cells if cell[1].startswith(SPARE_FLOPS))
-        missing = [kind for kind, prefixes in SPARE_KINDS
+        clock_gates = sum(1 for cell in cells if cell[1].startswith(SPARE_CLOCK_GATES))
+        missing = [kind for kind, prefixes in SPARE_KINDS + [("clock gate", SPARE_CLOCK_GATES)]
                    if not any(cell[1].startswith(prefixes) for cell in cells)]
-        clusters[name] = {"x": x, "y": y, "span": span, "flops": flops, "gates": len(cells) - flops,
-                          "missing": missing}
+        clusters[name] = {"x": x, "y": y, "span": span, "flops": flops, "clock_gates": clock_gates,
+                          "gates": len(cells) - flops - clock_gates, "missing": missing}
     return clusters
 
 
@@ -446,7 +448,7 @@ def check_spares(check, level, design, sizes, settings):
         name, clusters[name]["flops"], clusters[name]["gates"], clusters[name]["span"],
         ", no " + ", ".join(clusters[name]["missing"]) if clusters[name]["missing"] else "") for name in short[:4])
     check.item("%s spare clusters complete" % level, not short,
-               "%d of %d hold %d flops, %d gates, one of each kind, within %.0f um%s" % (
+               "%d of %d hold %d flops, a clock gate, %d gates, one of each kind, within %.0f um%s" % (
                    len(complete), len(clusters), SPARE_FLOPS_MIN, SPARE_GATES_MIN, span_max,
                    " (" + detail + ")" if detail else ""))
     centres = [(c["x"], c["y"]) for c in complete.values()]

@@ -553,10 +553,9 @@ proc set_layer_adjustments {adjustments} {
 # Place, repair and legalize
 proc place_design {density {options {}}} {
     set split_ties [expr {"split_ties" in $options}]
-    global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.9 -density $density
-
-    # Lay the spares before the chains are stitched, so that the chains take in their flops
+    # Lay the spares first, so that the placement spreads round them and the chains take in their flops
     insert_spare_cells clk
+    global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.9 -density $density
     stitch_scan_chains
     hold_spare_cells
 
@@ -950,7 +949,7 @@ proc route_level {level adjustments {on_global_routes ""}} {
 # The fill is taken out and laid again around the repair, so that a later
 # change goes through this stage on the same terms. Extraction reads hold at
 # the SRAM inputs about 0.03 ns below the global routes' estimate, so the
-# margin is restored here.
+# margin is restored here, on the corners' own extraction.
 proc eco_level {level adjustments} {
     set drc_report $::out_dir/eco_drc.rpt
     file delete $drc_report
@@ -959,6 +958,20 @@ proc eco_level {level adjustments} {
 
     remove_fillers
     repair_on_routes $::hold_margin $::platform_dir/$::rules_file $drc_report
+
+    # Repair hold again where the corner's own extraction falls short
+    # The repair extracts at nominal capacitance for every corner, where the
+    # fast corner's copy and the sign-off's minimum RC take 0.88 of it. Data
+    # into the SRAMs then runs faster than the repair saw, and hold there came
+    # out up to 0.013 ns under the margin. The margin is raised by that
+    # shortfall for one more round.
+    time_with_tree extracted
+    set hold [lindex [corner_slack min fast] 0]
+    set shortfall [expr {$::hold_margin - $hold}]
+    puts [format "eco: hold %.3f ns on the fast corner's extraction, margin %.3f ns" $hold $::hold_margin]
+    if {$shortfall > 0.0} {
+        repair_on_routes [expr {$::hold_margin + $shortfall}] $::platform_dir/$::rules_file $drc_report
+    }
     filler_placement $::fill_cells
     global_connect
 

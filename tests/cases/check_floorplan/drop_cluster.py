@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Write a layout DEF with the spare cluster taken out that leaves the most cells out of reach."""
+"""Write a layout DEF with the spare cluster taken out that leaves the most cells out of reach, or with only its
+clock gate taken out (--clock-gate)."""
 
 import math
 import os
@@ -11,9 +12,11 @@ import check_floorplan as floorplan  # noqa: E402
 
 
 def main():
-    source, target, reach = sys.argv[1], sys.argv[2], float(sys.argv[3])
+    arguments = [argument for argument in sys.argv[1:] if argument != "--clock-gate"]
+    clock_gate = "--clock-gate" in sys.argv[1:]
+    source, target, reach = arguments[0], arguments[1], float(arguments[2])
     lefs = [os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef",
-                         "sg13g2_stdcell.lef")] + sys.argv[4:]
+                         "sg13g2_stdcell.lef")] + arguments[3:]
     sizes = floorplan.read_lef_sizes(lefs)
     design = floorplan.Def(source)
     clusters = floorplan.spare_clusters(design, sizes)
@@ -38,6 +41,8 @@ def main():
 
     # Write the DEF without it
     pattern = re.compile(r"^\s*- %s_\S+ " % re.escape(dropped))
+    if clock_gate:
+        pattern = re.compile(r"^\s*- %s_\S+ sg13g2_slgcp_" % re.escape(dropped))
     removed = 0
     with open(source) as handle, open(target, "w") as out:
         for line in handle:
@@ -45,7 +50,13 @@ def main():
                 removed += 1
                 continue
             out.write(line)
-    print("drop cluster: %s taken out (%d cells), %d cells reached by no other" % (dropped, removed, only[dropped]))
+    if clock_gate:
+        print("drop cluster: the clock gate of %s taken out (%d cells)" % (dropped, removed))
+    else:
+        print("drop cluster: %s taken out (%d cells), %d cells reached by no other" % (dropped, removed,
+                                                                                      only[dropped]))
+    if not removed:
+        sys.exit("drop cluster: nothing of %s found to take out" % dropped)
 
 
 if __name__ == "__main__":

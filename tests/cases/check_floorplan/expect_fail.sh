@@ -1,5 +1,6 @@
 #!/bin/sh
-# Bad floorplan checks: a hand-written partition floorplan, and the final top with one spare cluster taken out
+# Bad floorplan checks: a hand-written partition floorplan, and the final top with one spare cluster or one spare
+# clock gate taken out
 here="$(dirname "$0")"
 root="$here/../../.."
 cases="$root/build/cases"
@@ -24,4 +25,15 @@ if [ $status -eq 0 ] || ! echo "$output" | grep -q "^FAIL  rxbf_top cells within
     echo "check_floorplan passed the top with a spare cluster taken out"
     exit 1
 fi
-echo "check_floorplan failed both bad layouts, as it must"
+
+# Check the top with one cluster's clock gate taken out
+python3 "$here/drop_cluster.py" --clock-gate "$root/build/layout/rxbf_top/final.def" "$cases/top_gate_dropped.def" \
+    "$reach" "$lef" || exit 2
+output=$(python3 "$root/scripts/check_floorplan.py" --spares "$cases/top_gate_dropped.def" --lef "$lef")
+status=$?
+echo "$output"
+if [ $status -eq 0 ] || ! echo "$output" | grep -q "^FAIL  rxbf_top spare clusters complete.*no clock gate"; then
+    echo "check_floorplan passed the top with a spare clock gate taken out"
+    exit 1
+fi
+echo "check_floorplan failed all three bad layouts, as it must"
