@@ -178,18 +178,18 @@ set sum_valid [net_at {u_output_stage.round_valid$_DFF_PP0_} D sg13g2_sdfrbpq_1]
 set output_reset [reset_net {{u_output_stage.round_valid$_DFF_PP0_} {u_output_stage.beam_valid$_DFF_PP0_}}]
 set write_data6 [net_at {u_regs.write_data[6]$_DFFE_PP_} Q sg13g2_sdfrbpq_1]
 set strobe0 [net_at {u_regs.strobe[0]$_DFFE_PP_} Q sg13g2_sdfrbpq_1]
-set events_keep [net_at u_regs._1966_ A1 sg13g2_o21ai_1]
+set events_keep [net_at u_regs._1961_ A2 sg13g2_o21ai_1]
 set core_resets {}
 foreach bit {0 1 2 3 4 5} {
     lappend core_resets "u_regs.events\[$bit\]\$_DFF_PP0_" "u_regs.irq_enable\[$bit\]\$_DFFE_PP0P_"
 }
 lappend core_resets {u_regs.irq$_DFF_PP0_}
-set enable_keep [net_at u_regs._1980_ A1 sg13g2_o21ai_1]
+set enable_keep [net_at u_regs._1977_ A1 sg13g2_o21ai_1]
 set irq_next [net_at {u_regs.irq$_DFF_PP0_} D sg13g2_sdfrbpq_1]
-set read_events [net_at u_regs._1564_ A2 sg13g2_a22oi_1]
-set read_enable [net_at u_regs._1562_ B2 sg13g2_a22oi_1]
-set read_bit6_n [net_at u_regs._1582_ Y sg13g2_a21oi_1]
-foreach {name pin} {u_regs._1584_ A1 u_regs._2453_ A1} {
+set read_events [net_at u_regs._1494_ A1 sg13g2_a22oi_1]
+set read_enable [net_at u_regs._1499_ B2 sg13g2_a22oi_1]
+set read_bit6_n [net_at u_regs._1520_ X sg13g2_and3_1]
+foreach {name pin} {u_regs._1522_ A1 u_regs._2438_ A1} {
     if {[[[inst_of $name] findITerm $pin] getNet] ne $read_bit6_n} {
         error "beam_sat: $name/$pin is not on [$read_bit6_n getName]"
     }
@@ -267,8 +267,8 @@ set read_new_n [gate a22oi $regs_place beam_sat_read_n \
     [list A1 $events6 A2 $read_events B1 $enable6 B2 $read_enable]]
 set read_bit6 [gate nand2 $regs_place beam_sat_read [list A $read_bit6_n B $read_new_n]]
 set read_bit6_new_n [gate inv $regs_place beam_sat_read_bit6_n [list A $read_bit6]]
-move_pin u_regs._1584_ A1 $read_bit6_new_n
-move_pin u_regs._2453_ A1 $read_bit6_new_n
+move_pin u_regs._1522_ A1 $read_bit6_new_n
+move_pin u_regs._2438_ A1 $read_bit6_new_n
 
 # Hold the used spares again
 foreach name $::used_spares {
