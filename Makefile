@@ -107,7 +107,7 @@ early: $(foreach level,$(LEVELS),early-$(level))
 # Layout hooks: each stage is one run of a script under flow/, and reruns when the contents of its inputs change
 STAMPS ?= build/stamps
 layout_out = $(LAYOUT_DIR)/$(design_$(1))
-flow_common := $(filter-out flow/common/picture.tcl,$(wildcard flow/*.tcl flow/common/*.tcl)) $(LAYOUT_COMMANDS)
+flow_common := $(filter-out flow/common/picture.tcl,$(wildcard flow/*.tcl flow/common/*.tcl flow/pins/*.tcl)) $(LAYOUT_COMMANDS)
 layout_script = $(or $(wildcard flow/$(1)/$(2).tcl),flow/$(1)/run.tcl)
 
 # $(call layout_rule,NAME,SCRIPT,ENV,INPUTS,OUTPUTS,LOG)

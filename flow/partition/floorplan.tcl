@@ -53,4 +53,8 @@ place_pins -hor_layers $partition_pin_layer_we -ver_layers $partition_pin_layers
     -exclude left:* -exclude right:* -exclude bottom:* \
     -exclude top:0-$north_low -exclude top:$north_high-$plan_part_w
 
+# Hold the pins of release 1.2, which the chip's floorplan takes as fixed
+# The table is written from that release's final DEF by scripts/release_pins.py.
+source [file join $::common_dir .. pins rxbf_partition_release.tcl]
+
 save_stage floorplan

@@ -72,4 +72,8 @@ set_io_pin_constraint -pin_names $east_names -region right:$edge_low-[expr {$pla
 set_io_pin_constraint -pin_names $north_names -region top:$edge_low-[expr {$plan_die_w - $edge_low}]
 place_pins -hor_layers $top_pin_layer_we -ver_layers $top_pin_layers_north -exclude bottom:*
 
+# Hold the pins of release 1.2, which the chip's floorplan takes as fixed
+# The table is written from that release's final DEF by scripts/release_pins.py.
+source [file join $::common_dir .. pins rxbf_top_release.tcl]
+
 save_stage floorplan
