@@ -128,8 +128,11 @@ set sram_clock_reach 300
 set top_sram_clock_reach 2000
 set hold_margin 0.1
 # Sign-off holds the partition to 0.3 ns of setup slack, and the flow's timer
-# read up to 0.11 ns worse than sign-off on the same layout
-set setup_margin 0.3
+# read up to 0.11 ns worse than sign-off on the same layout.
+# The top holds 0.5 ns, and its scan input ports reach their first registers
+# over wires of up to 2 mm whose extracted delay came out 0.12 ns over the
+# global routes' estimate
+set setup_margin {rxbf_partition 0.3 rxbf_top 0.7}
 set axi_clock_window 0.1
 set clock_delay_cell sg13g2_dlygate4sd3_1
 set clock_trim_cell sg13g2_buf_1

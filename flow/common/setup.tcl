@@ -894,7 +894,7 @@ proc exchange_middle {pins corner} {
 proc finish_cts {level} {
     estimate_parasitics -placement
     repair_design
-    repair_timing -setup -setup_margin $::setup_margin
+    repair_timing -setup -setup_margin [dict get $::setup_margin $level]
     repair_timing -hold -hold_margin $::hold_margin
     detailed_placement
     check_placement
@@ -920,7 +920,7 @@ proc route_level {level adjustments {on_global_routes ""}} {
     # Repair timing on the global routes
     estimate_parasitics -global_routing
     repair_design
-    repair_timing -setup -setup_margin $::setup_margin
+    repair_timing -setup -setup_margin [dict get $::setup_margin $level]
     repair_timing -hold -hold_margin $::hold_margin
     detailed_placement
     global_route -allow_congestion -congestion_report_file $report
