@@ -1,35 +1,35 @@
 name,figure,value
 rxbf_partition,bench_latency_cycles,34
 rxbf_partition,bench_sample_cycles,5
-rxbf_partition,cell_area_um2,572788
+rxbf_partition,cell_area_um2,547615
 rxbf_partition,core_area_um2,1.39931e+06
 rxbf_partition,die_area_um2,1.41252e+06
-rxbf_partition,excepted_endpoints,9240
+rxbf_partition,excepted_endpoints,9382
 rxbf_partition,exceptions,5
-rxbf_partition,hold_slack_ns,0.088202
+rxbf_partition,hold_slack_ns,0.10039
 rxbf_partition,max_delays_ns,3.333
 rxbf_partition,period_ns,6.666
-rxbf_partition,power_mw,40.4368
-rxbf_partition,setup_slack_ns,0.31459
-rxbf_partition,synth_cells,27246
-rxbf_partition,timed_endpoints,24204
-rxbf_partition,wire_length_um,1.8027e+06
+rxbf_partition,power_mw,32.3877
+rxbf_partition,setup_slack_ns,0.48623
+rxbf_partition,synth_cells,24681
+rxbf_partition,timed_endpoints,24349
+rxbf_partition,wire_length_um,1.68178e+06
 rxbf_top,bench_latency_cycles,34
 rxbf_top,bench_sample_cycles,5
-rxbf_top,cell_area_um2,201159
+rxbf_top,cell_area_um2,199869
 rxbf_top,core_area_um2,6.90415e+06
 rxbf_top,die_area_um2,6.99665e+06
 rxbf_top,die_aspect,3.00016
-rxbf_top,excepted_endpoints,4568
+rxbf_top,excepted_endpoints,4616
 rxbf_top,exceptions,15
-rxbf_top,hold_slack_ns,0.111845
+rxbf_top,hold_slack_ns,0.101548
 rxbf_top,max_delays_ns,96.666
 rxbf_top,period_ns,6.666
-rxbf_top,power_mw,177.825
-rxbf_top,setup_slack_ns,0.803844
-rxbf_top,synth_cells,5219
+rxbf_top,power_mw,145.014
+rxbf_top,setup_slack_ns,0.675608
+rxbf_top,synth_cells,4828
 rxbf_top,timed_endpoints,12707
-rxbf_top,wire_length_um,1.47593e+06
+rxbf_top,wire_length_um,1.41555e+06
 rxbf_top-eco,bench_latency_cycles,34
 rxbf_top-eco,bench_sample_cycles,5
 rxbf_top-eco,cell_area_um2,201159
