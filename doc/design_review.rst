@@ -198,4 +198,15 @@ pipeline table, cycle by cycle, before its layout was judged.
        and moved its supply straps and pins away from the release that the chip's floorplan holds.
      - high
      - The plan holds release 1.2's outline, grid pitch and west column.
-     - Sign-off ``frozen`` against release 1.2 (ports, pins, pin order, outline) at both levels.
+     - Sign-off ``frozen`` against release 1.2 (ports, pins, pin order, outline): 4 of 4 at both levels, after the
+       flow also held the pins (run record *Clock gates of release 1.3*).
+   * - G6
+     - A clock gate tied shut in front of the spare flip-flops saves their clock power, but the timer then takes the
+       gate's output for a constant in both modes, so the scan input of the register after each spare flip-flop is
+       timed in neither mode.
+     - medium
+     - Each cluster's gate is tied open (``GATE`` high, ``SCE`` on ``scan_en``), so the spare flip-flops are clocked
+       as before and a later change in metal can gate them.
+     - Run F of *Spare cells at lower cost*: the partition's sign-off failed ``constrained`` on 49 scan inputs; with
+       the gate open, both levels pass ``constrained`` (runs 2026-12-24-partition-signoff-df30a15 and
+       2026-12-24-top-signoff-8b53bc7).

@@ -16,6 +16,13 @@ The outline is sized from the synthesized netlists of both levels. Each flop is 
 because the flops are swapped for scan flops right after the floorplan. The partition area is its cells and SRAMs at 62%
 utilization, and the top's own area (the die less the four partitions) is its cells and table SRAMs at 64%.
 
+From release 1.3 on, the outline, the TopMetal1 grid pitch and the west column are held at release 1.2's values
+(``plan_frozen_outline`` in the floorplan settings), and every signal pin of both levels is placed where release 1.2
+has it (``flow/pins``, written from that release's final DEFs by ``scripts/release_pins.py``), because the chip's
+floorplan takes them as fixed. The clock gates of release 1.3 took 20,900 um2 out of the synthesized partition, so it
+starts at 60.4% of the held outline instead of 62%. The tables below give the sizing as the plan derived it for release
+1.0, and an empty ``plan_frozen_outline`` derives it again from the areas.
+
 .. list-table:: Areas from synthesis
    :header-rows: 1
 

@@ -493,6 +493,46 @@ with Metal3 obstructed whole. The top's own route stage stops in the same way on
 reach only through the partition's obstructions, and ``make check-pin-entry`` shows that on a partition abstract with
 its ``clk`` pin covered.
 
+Changes against release 1.2
+---------------------------
+
+Release 1.3 keeps the block's ports, pin shapes, pin order and outline. The sign-off's ``frozen`` check compared the
+final layouts of both levels with release 1.2's, rebuilt from its commit (``make release-1.2``, both final DEFs byte for
+byte the released ones), with ``keep`` set to ports, pins, pin order and outline, and found no change in any of them
+(``make frozen``). The flow now places every signal pin where release 1.2 has it, from tables written from that
+release's final DEFs (``flow/pins``), and holds release 1.2's outline and grid pitch, because the gated logic is
+smaller and the plan would otherwise have shrunk the partition. Inside the outline both levels were laid out again:
+
+.. list-table:: Changes inside the outline, from the frozen check
+   :header-rows: 1
+
+   * - Level
+     - Cells added
+     - Removed
+     - Resized
+     - Moved
+     - Nets rerouted
+   * - ``rxbf_partition``
+     - 8,136
+     - 11,165
+     - 15,844
+     - 23,653
+     - 37,430
+   * - ``rxbf_top``
+     - 4,483
+     - 4,346
+     - 2,803
+     - 6,948
+     - 13,123
+
+- The function does not change. The RTL gates more registers (*Proustite-RXBF specification*, section *Clock
+  gating*), so the netlists hold more ``sg13g2_slgcp_1`` cells and fewer enable multiplexers.
+- The workload power fell from 177.83 to 145.01 mW (*Proustite-RXBF power*, section *Power recovery of release
+  1.3*). Read each tap's current from ``make tap-currents`` again.
+- The spare clusters are fewer and compact: 34 in the partition and 37 at the top, each in four rows with a clock gate
+  ahead of its two flip-flops (*Functional changes*).
+- Every view of both levels except the ports is new: the GDS, the netlists, the SPEF and the timing views.
+
 Changes against release 1.1
 ---------------------------
 
@@ -560,12 +600,15 @@ a patch in ``eco/``, which ``make`` applies to a copy of the repository, and the
 of its own.
 
 From release 1.2 on, both levels carry spare cells in the base layers, so that a small change can be made in metal
-alone. Each level holds clusters of two scan flip-flops with reset and sixteen gates (two each of NAND2, NOR2, inverter,
-AOI21 and OAI21, and one each of buffer, MUX2, XOR2, XNOR2, AOI22 and delay cell), named ``spare_N_CELL_I``, with
-their inputs on the cluster's own tie cells (``spare_N_tieI``). The partition holds 44 clusters and the top 45, and
-every placed cell of either level lies within 200 um of a whole cluster (*Proustite-RXBF floorplan*, section *Spare
-cells*, gives the sites and the cost). The spare flip-flops are clocked by ``clk`` and sit in the scan chains, so a
-flip-flop taken into a change is already on the clock tree and scanned.
+alone. Each level holds clusters of two scan flip-flops with reset, a clock gate and sixteen gates (two each of NAND2,
+NOR2, inverter, AOI21 and OAI21, and one each of buffer, MUX2, XOR2, XNOR2, AOI22 and delay cell), named
+``spare_N_CELL_I``, with their inputs on the cluster's own tie cells (``spare_N_tieI``). Release 1.3 holds 34 clusters
+in the partition and 37 at the top, each in four rows, and every placed cell of either level lies within 200 um of a
+whole cluster (*Proustite-RXBF floorplan*, section *Spare cells*, gives the sites and the cost). The spare flip-flops
+are clocked by ``clk`` through the cluster's gate (``spare_N_slgcp_1_0``, ``GATE`` tied high, ``SCE`` on ``scan_en``)
+and sit in the scan chains, so a flip-flop taken into a change is already on the clock tree and scanned. At the slow
+corner their clock arrives within 0.03 ns of the mean of the level's registers (run record *Spare cells at lower
+cost*).
 
 A change in metal alone is written as a script in ``eco/`` that reads the released final database, takes the free
 spare of each kind nearest the logic it joins (a spare is free while its inputs are tied), rewires its inputs from the

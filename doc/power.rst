@@ -13,10 +13,12 @@ each level, ranks them, and shows where the drop was worst and how the grid and 
 Power and drop at hand-off
 --------------------------
 
-The table gives each level's power and drop on the release 1.1 layouts (the flow of commit 00cd31d). Workload power and
-drop come from the sign-off runs 2026-12-24-partition-signoff-00cd31d and 2026-12-24-top-signoff-00cd31d, shift power
-from the shift run of *Shift power* on the same layouts. The top's figures are the whole block's, its four partitions
-included. All of them rest on the typical corner without glitches, so they are estimates.
+The table gives each level's power and drop on the release 1.3 layouts (the flow of commit 8b53bc7; the partition's
+layout is byte for byte that of commit df30a15). Workload power and drop come from the sign-off runs
+2026-12-24-partition-signoff-df30a15 and 2026-12-24-top-signoff-8b53bc7, shift power from shift run 2026-12-24-shift-1.3
+(*Shift power*), whose top layout is that of commit df30a15, before the top's last setup repair. The top's figures are
+the whole block's, its four partitions included. All of them rest on the typical corner without glitches, so they are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -25,37 +27,37 @@ included. All of them rest on the typical corner without glitches, so they are e
      - Workload (mW)
      - Worst shift window (mW)
      - Shift over workload
-     - Drop at the workload, ``VDD`` / ``VSS`` (mV)
+     - Drop at the workload, worst rail (mV)
      - Drop at 1.25 times against its share
    * - Partition, each copy
-     - 38.86
-     - 18.00
-     - 0.463
-     - 0.58 / 0.68
-     - 0.070% of 0.6%
+     - 32.39
+     - 17.70
+     - 0.547
+     - 0.635
+     - 0.066% of 0.6%
    * - Top's own logic and table SRAMs
-     - 15.15
-     - 6.34 (window 2)
+     - 15.46
+     -
      -
      -
      -
    * - Whole block (top with four partitions)
-     - 170.61
-     - 75.50
-     - 0.443
-     - 5.68 / 5.76, from the taps
-     - 0.600% of 1.4%
+     - 145.01
+     - 74.10
+     - 0.511
+     - 6.00, from the taps
+     - 0.625% of 1.4%
    * - Across the hierarchy, the worst partition cell
      -
      -
      -
-     - 6.26 / 6.44
-     - 0.670% of 2% (``make hierarchy-drop``)
+     - 6.63 (``VSS``)
+     - 0.690% of 2% (``make hierarchy-drop``)
 
-The workload sets the peak at both levels. The worst drop of each hot spot before and after the fixes of the closure,
-and on the layouts of both releases, is in *Hot spots and fixes*. Against release 1.0 (171.62 mW, 6.29 / 6.15 mV from
-the taps, 0.716% across the hierarchy) the top's new clock tree took 1.0 mW off the workload, since the builder's tree
-of 524 buffers became one of 310 with a spine of nine.
+The workload sets the peak at both levels, so the drop is signed off at 1.25 times the workload power. The worst drop
+of each hot spot before and after the fixes of the closure is in *Hot spots and fixes*, on the layouts of release 1.1;
+the maps were not drawn again for release 1.3. Release 1.2 drew 177.83 mW, with 0.535% at the top and 0.756% across the
+hierarchy, and release 1.1 170.61 mW.
 
 Drop limits
 -----------
@@ -94,36 +96,117 @@ power check runs it on the final netlist of the level with extracted parasitics 
 the whole run. The partition is measured as ``dut.u_part0``, and at the top each of the four partitions counts with that
 figure. Glitches are not counted, since the activity comes from a run without cell delays.
 
-.. list-table:: Workload power, from the sign-off runs 2026-12-24-partition-signoff-00cd31d and 2026-12-24-top-signoff-00cd31d
+.. list-table:: Workload power, from the sign-off runs 2026-12-24-partition-signoff-df30a15 and 2026-12-24-top-signoff-8b53bc7
    :header-rows: 1
 
    * - Level
      - Total (mW)
      - Of which
    * - Partition
-     - 38.86
-     - 38.86 mW for ``dut.u_part0``, the four echo FIFO SRAMs included
+     - 32.39
+     - 32.39 mW for ``dut.u_part0``, the four echo FIFO SRAMs (9.42 mW) included
    * - Top
-     - 170.61
-     - four partitions at 38.86 mW each, and 15.15 mW for the top's own logic and table SRAMs
+     - 145.01
+     - four partitions at 32.39 mW each, and 15.46 mW for the top's own logic and table SRAMs
 
+Release 1.2 gave 40.44 mW and 177.83 mW, and release 1.1 38.86 mW and 170.61 mW, with 15.15 mW for the top's own.
 Release 1.0 (commit 4103ec5) gave 38.86 mW and 171.62 mW, with 16.17 mW for the top's own, of which the new clock
 tree saved 1.0 mW. The layouts of commit 365a25d gave 38.84 mW and 172.50 mW, and those of commit 7c9e3ff 38.96 mW and 172.57 mW. As a
 cross-check on the layouts of 7c9e3ff,
 ``tools/shift_power.sh workload`` ran the same test on the top's routed netlist around the partitions' RTL and reported
 the top's own power in the layout tool as 13.62 mW, 19% less than the sign-off's 16.75 mW for the same part.
 
+Power recovery of release 1.3
+-----------------------------
+
+Release 1.2 drew 177.83 mW under the workload. Its power report, split by unit and cell kind with
+``scripts/power_split.py``, put the rise against release 1.1 in the spare flip-flops' clock pins and a larger
+partition clock tree, and showed 1,760 of the partition's 4,580 registers clocked in every cycle while loading at most
+once a frame (run record *Workload power of releases 1.1 and 1.2 traced*). ``scripts/gated_share.py`` gives the share
+of each unit's registers whose clock is gated off, averaged over the cycles of the workload.
+
+Each step below was judged on its layout through the clock tree stage and the global routes (setup, hold, overflow and
+cell area from the flow's reports), and its power was then taken by the sign-off's power check on the final layout of
+the same run, because no earlier stage carries the workload's activity. All powers are typical-corner estimates
+without glitches.
+
+.. list-table:: Steps of the recovery, sign-off power on each step's final layout
+   :header-rows: 1
+
+   * - Step
+     - Partition (mW)
+     - Top's own (mW)
+     - Block (mW)
+     - Partition setup / hold at sign-off (ns)
+     - Partition cell area (um2)
+   * - Release 1.2 (2026-12-24-partition-signoff-620f9d2, 2026-12-24-top-signoff-620f9d2)
+     - 40.44
+     - 16.08
+     - 177.83
+     - +0.315 / +0.088
+     - 572,788
+   * - 1. Clock gates on the delay accumulators, echo FIFO write words, lane weights and partition sum registers (RTL of
+       commit 3e2ccb3); the plan still sized the outline from the smaller area
+     - 32.35 (-8.09)
+     - 16.08
+     - 145.5
+     - +0.239 / +0.108
+     - 550,170 (flow)
+   * - 2. Clock gates on the sequencer's table write data (same commit)
+     - 32.35
+     - 15.13 (-0.95)
+     - 144.5
+     - as step 1
+     - as step 1
+   * - 3. Release 1.2's outline held, and the repairs aimed at 0.3 ns of setup (commit 7f3fb40)
+     - 33.05 (+0.70)
+     - 15.07
+     - 147.3
+     - +0.535 / +0.095
+     - 553,515
+   * - 4. Spare clusters laid before placement in four rows, each with a clock gate held open (commit 1fe36b8)
+     - 33.15 (+0.11)
+     - not signed off
+     -
+     - +0.447 / +0.100
+     - 549,021
+   * - 5. Release 1.2's pins held at both levels, and the top's repairs aimed at 0.7 ns (commits df30a15 and
+       8b53bc7, release 1.3; 2026-12-24-partition-signoff-df30a15, 2026-12-24-top-signoff-8b53bc7)
+     - 32.39 (-0.77)
+     - 15.46
+     - 145.01
+     - +0.486 / +0.100
+     - 547,615
+
+Step 1 took the synthesized partition from 27,246 to 24,681 cells and from 435,746 to 414,844 um2, since the hold
+multiplexers of 1,184 registers went, and the clock tree's power fell from 7.38 to 4.55 mW a partition because the
+gated branches stop below their gates. The registers clocked in every cycle fell from 1,760 to 784 a partition, and
+the gated share of its registers rose from 52.9% to 74.9%: the delay accumulators from 0% to 85.2%, the echo FIFOs to
+40.1%, the partition sum to 64.0%. Step 2 took the top's synthesized logic from 5,219 to 4,828 cells. The gates cost
+setup: the partition's sign-off setup fell to +0.239 ns, under the 0.30 ns that the partition holds, because the first
+gated layout shrank and the repairs stopped at zero slack. Step 3 bought the setup back for 0.7 mW a partition and
+3,300 um2 of larger cells. In the partition, step 5 only moved pins back, so its 0.77 mW show how much one layout's
+power moves with placement. Step 4 rearranged the spares (*Proustite-RXBF floorplan*, section *Spare cells*); a gate
+tied shut in front of the spare flip-flops would have saved about 0.57 mW a partition, but the sign-off's
+``constrained`` check then found the scan inputs behind them untimed, so the gate is held open.
+
+The clock tree itself (leaf buffer sizes and count, clock wire), cells sized beyond what their paths need, and the
+repair buffers were not worked on in this release, because the block was already 15 mW under its target of 160.0 mW.
+The largest remaining parts are the echo FIFO SRAMs (9.42 mW a partition), the clock network (5.03 mW) and the channel
+bus register (about 2.8 mW, 230 registers that must repeat ``chan_in_*`` in every cycle).
+
 Shift power
 -----------
 
 In shift mode ``test_mode`` and ``scan_en`` are held at 1 and every clock runs at 25 MHz (40 ns), so every scan flop
-shifts on every edge (*Proustite-RXBF test*, section *Shift mode*). The patterns are those of the shift test,
-``tests/scan/patterns.py``: each chain gets six vectors of its own length, a pseudo-random vector, all zeros, all ones, a
-run of zeros then ones, an alternating vector and a second pseudo-random vector, shifted back to back and followed by
-zeros until the last vector has come out.
+shifts on every edge (*Proustite-RXBF test*, section *Shift mode*). ``test_mode`` also holds every clock gate open, so
+the gates that cut the workload's clock power since release 1.3 save nothing in shift. The patterns are those of the
+shift test, ``tests/scan/patterns.py``: each chain gets six vectors of its own length, a pseudo-random vector, all
+zeros, all ones, a run of zeros then ones, an alternating vector and a second pseudo-random vector, shifted back to back
+and followed by zeros until the last vector has come out.
 
 ``tools/shift_power.sh`` writes the stitched netlist of each level from its routed layout, shifts the patterns through
-every chain at once in ``tests/scan/scan_shift_tb.sv``, and dumps one VCD for each vector of the longest chain (1,123
+every chain at once in ``tests/scan/scan_shift_tb.sv``, and dumps one VCD for each vector of the longest chain (1,140
 cycles) and one for the flush behind them. ``scripts/power_dump.sv`` does the dumping beside the bench. Each window is
 then reported by ``scripts/shift_power.tcl`` in the layout tool, with the level's shift-mode constraints, the typical
 corner and extracted parasitics. At the top, the top's own netlist and each of the four partitions are reported from the
@@ -132,18 +215,23 @@ runs of each window, ranks the windows and writes the tables below against the s
 
 .. code-block:: sh
 
-   LAYOUT_DIR=build/layout POWER_DIR=build/power/shift SIGNOFF_DIR=build/signoff \
-       LAYOUTS="the final layouts of commit 00cd31d" THREADS=4 tools/shift_power.sh
+   LAYOUT_DIR=build/layout13 POWER_DIR=build/power/shift13 SIGNOFF_DIR=build/signoff \
+       LAYOUTS="the final layouts of commit df30a15" THREADS=3 tools/shift_power.sh
 
-The partition's run takes about 4 minutes and the top's about 45 at 3 to 4 threads.
+The partition's run takes about 4 minutes and the top's about 40 at 3 threads. ``shift_power.tcl`` reads the
+level's ``final.odb`` and the partition's LEF and typical Liberty from ``LAYOUT_DIR`` again for every window. Point
+``LAYOUT_DIR`` at a copy of the layouts that no flow run writes to, because a layout rebuilt during the run is taken up
+without a warning and mixes two layouts in one result.
 
 The weighted transition metric (WTM) of *Reduction of Testing Power with Pulsed Scan Flip-flop for Scan Based Testing*,
 section V, weights each transition of a vector by the number of flops it passes while the vector is loaded. Its
 normalized form is the WTM over its largest value, and for a vector loaded into quiet flops it equals twice the share of
 flops that toggle in a cycle (*Proustite-RXBF test*, section *Weighted transition metric*). The tables give the WTM of
 the vector that the partition chains load in each window, and the measured share of flop outputs that toggle in a cycle.
+The figures come from shift run 2026-12-24-shift-1.3 on the final layouts of commit df30a15, and the workload from the
+sign-off runs of the same layouts. They are estimates at the typical corner without glitches.
 
-.. list-table:: Partition shift power by window, the final layouts of commit 00cd31d (byte for byte those of 4103ec5)
+.. list-table:: Partition shift power by window, shift run 2026-12-24-shift-1.3 on the final layouts of commit df30a15, estimates
    :header-rows: 1
 
    * - Window
@@ -159,71 +247,71 @@ the vector that the partition chains load in each window, and the measured share
      - pseudo-random
      - 0.498
      - 0.249
-     - 2.31
-     - 4.48
-     - 1.46
-     - 0.62
-     - 8.87
+     - 2.22
+     - 4.50
+     - 1.35
+     - 0.63
+     - 8.69
    * - 1
      - zeros
      - 0
-     - 0.251
-     - 2.31
-     - 4.52
-     - 1.56
-     - 1.91
-     - 10.30
+     - 0.252
+     - 2.22
+     - 4.56
+     - 1.48
+     - 1.73
+     - 9.99
    * - 2
      - ones
      - 0
      - 0.001
-     - 2.31
-     - 2.38
+     - 2.21
+     - 2.41
      - 0.01
-     - 1.45
-     - 6.15
+     - 1.78
+     - 6.42
    * - 3
      - zeros then ones
      - 0.001
      - 0.001
-     - 2.31
-     - 2.37
+     - 2.21
+     - 2.41
      - 0.02
-     - 3.86
-     - 8.55
+     - 3.53
+     - 8.16
    * - 4
      - alternating
      - 1.000
      - 0.500
-     - 2.31
-     - 6.69
-     - 2.56
-     - 3.59
-     - 15.10
+     - 2.22
+     - 6.64
+     - 2.43
+     - 3.68
+     - 15.00
    * - 5
      - pseudo-random
      - 0.509
      - 0.755
-     - 2.31
-     - 8.75
-     - 3.95
-     - 2.99
-     - 18.00
+     - 2.23
+     - 8.71
+     - 3.71
+     - 3.01
+     - 17.70
    * - 6
      - flush (zeros)
      - 0
-     - 0.251
-     - 2.31
-     - 4.53
-     - 1.55
-     - 1.83
-     - 10.20
+     - 0.252
+     - 2.22
+     - 4.57
+     - 1.48
+     - 1.66
+     - 9.92
 
-At the top, the windows follow the partition chains, which are the longest. The top's own chains (460, 92 and 146
-flops) load all six vectors within the first 2,760 cycles and shift zeros after that, so the top's own power is largest
-in windows 0 to 2.
+At the top, the windows follow the partition chains, which are the longest. The top's own chains (484, 485, 485, 92 and
+146 flops) load all six vectors within the first 2,910 cycles and shift zeros after that, so the top's own power is
+largest in windows 0 to 2.
 
-.. list-table:: Top shift power by window, the final layouts of commit 00cd31d
+.. list-table:: Top shift power by window, shift run 2026-12-24-shift-1.3 on the final layouts of commit df30a15, estimates
    :header-rows: 1
 
    * - Window
@@ -237,53 +325,58 @@ in windows 0 to 2.
      - pseudo-random
      - 0.506
      - 0.250
-     - 36.30
-     - 4.27
-     - 40.57
+     - 35.58
+     - 4.53
+     - 40.11
    * - 1
      - zeros
      - 0
-     - 0.243
-     - 41.60
-     - 5.44
-     - 47.04
+     - 0.239
+     - 40.24
+     - 5.40
+     - 45.64
    * - 2
      - ones
      - 0
-     - 0.033
-     - 25.01
-     - 6.34
-     - 31.35
+     - 0.039
+     - 26.06
+     - 7.43
+     - 33.49
    * - 3
      - zeros then ones
      - 0.001
      - 0.001
-     - 34.21
-     - 1.77
-     - 35.98
+     - 32.64
+     - 2.03
+     - 34.67
    * - 4
      - alternating
      - 1.000
-     - 0.459
-     - 61.30
-     - 2.06
-     - 63.36
+     - 0.458
+     - 60.70
+     - 2.29
+     - 62.99
    * - 5
      - pseudo-random
      - 0.507
-     - 0.691
-     - 73.20
-     - 2.30
-     - 75.50
+     - 0.690
+     - 71.60
+     - 2.50
+     - 74.10
    * - 6
      - flush (zeros)
      - 0
      - 0.230
-     - 41.20
-     - 1.96
-     - 43.16
+     - 39.98
+     - 2.20
+     - 42.18
 
-.. list-table:: Shift power against workload power, the final layouts of commit 00cd31d
+The workload of the partition comes from its sign-off run 2026-12-24-partition-signoff-df30a15, on the same
+``final.def``. The top's comes from 2026-12-24-top-signoff-8b53bc7, whose top layout was laid out again after the shift
+run had taken its copy, with repairs aimed at more setup slack and the partition unchanged byte for byte. The top's
+workload figure is therefore that of the later top layout, in which the four partitions make up 129.55 mW.
+
+.. list-table:: Shift power against workload power, shift run 2026-12-24-shift-1.3 on the final layouts of commit df30a15, estimates
    :header-rows: 1
 
    * - Level
@@ -292,20 +385,21 @@ in windows 0 to 2.
      - Shift, worst window (mW)
      - Worst shift over workload
    * - Partition
-     - 38.86
-     - 11.02
-     - 18.00 (window 5)
-     - 0.463
+     - 32.39
+     - 10.84
+     - 17.70 (window 5)
+     - 0.547
    * - Top
-     - 170.61
-     - 48.14
-     - 75.50 (window 5)
-     - 0.443
+     - 145.01 (top layout of commit 8b53bc7)
+     - 47.60
+     - 74.10 (window 5)
+     - 0.511
 
-The worst window of 1,123 cycles (44.9 us) is long enough to count as a static load, so it is the shift figure that is
-compared with the workload. At both levels the workload is the greater, by more than twice, so the drop is signed off at
-1.25 times the workload power. Release 1.0 (commit 4103ec5) gave 0.463 and 0.441 in the last column, with the top at
-75.66 of 171.62 mW, the layouts of commit 365a25d 0.463 and 0.439, and those of commit 7c9e3ff 0.460 and 0.435.
+The worst window of 1,140 cycles (45.6 us) is long enough to count as a static load, so it is the shift figure that is
+compared with the workload. At both levels the workload is the greater, by 1.83 times at the partition and 1.96 times
+at the top, so the drop is signed off at 1.25 times the workload power, 40.48 mW for each partition and 181.27 mW for
+the top. Release 1.1 (commit 00cd31d) had worst windows of 18.00 and 75.50 mW against workloads of 38.86 and
+170.61 mW (0.463 and 0.443), so the clock gates brought the workload closer to the shift without reaching it.
 
 Ranking
 -------
@@ -314,12 +408,12 @@ The WTM counts only the transitions that a vector brings in. The shift test stre
 window also carries the transitions of the vector that leaves the chains. The alternating vector has the largest WTM,
 but the window after it is the worst, because the pseudo-random vector enters while the alternating one leaves and
 three flops in four toggle. In the same way the zeros window costs more than the first pseudo-random one, because it
-unloads it. Ranked by WTM the windows go 4, 5, 0, 3, and then 1, 2 and 6 alike, while their power goes 5, 4, 1, 6, 0,
-3, 2: 13 of the 18 pairs that the WTM tells apart are in the order of their power. The measured flop activity ranks 20
-of the 21 pairs of the partition as their power does (windows 1 and 6, within 1% of each other, swap), and 18 of 21 at
-the top. The SRAMs add to that, since their enables follow whatever the chains happen to hold.
+unloads it. At both levels, ranked by WTM the windows go 4, 5, 0, 3, and then 1, 2 and 6 alike, while their power goes
+5, 4, 1, 6, 0, 3, 2, and 13 of the 18 pairs that the WTM tells apart are in the order of their power. The measured flop
+activity ranks 20 of the 21 pairs of the partition as their power does (windows 1 and 6, within 1% of each other,
+swap), and 18 of 21 at the top. The SRAMs add to that, since their enables follow whatever the chains happen to hold.
 
-.. list-table:: Partition runs ranked by power, the final layouts of commit 00cd31d (byte for byte those of 4103ec5)
+.. list-table:: Partition runs ranked by power, shift run 2026-12-24-shift-1.3 on the final layouts of commit df30a15, estimates
    :header-rows: 1
 
    * - Rank
@@ -330,49 +424,50 @@ the top. The SRAMs add to that, since their enables follow whatever the chains h
    * - 1
      - Workload (150 MHz)
      -
-     - 10.6
-     - 38.86
+     - 10.4
+     - 32.39
    * - 2
      - Shift window 5, pseudo-random after alternating
      - 0.509
      - 18.9
-     - 18.00
+     - 17.70
    * - 3
      - Shift window 4, alternating after zeros then ones
      - 1.000
      - 12.5
-     - 15.10
+     - 15.00
    * - 4
      - Shift window 1, zeros after pseudo-random
      - 0
      - 6.3
-     - 10.30
+     - 9.99
    * - 5
      - Shift window 6, flush after pseudo-random
      - 0
      - 6.3
-     - 10.20
+     - 9.92
    * - 6
      - Shift window 0, pseudo-random
      - 0.498
      - 6.2
-     - 8.87
+     - 8.69
    * - 7
      - Shift window 3, zeros then ones after ones
      - 0.001
      - 0.03
-     - 8.55
+     - 8.16
    * - 8
      - Shift window 2, ones after zeros
      - 0
      - 0.02
-     - 6.15
+     - 6.42
 
-By flop activity the two worst shift windows exceed the workload, yet their power is less than half of it. The clock
-tree and the flops' clock pins, which run six times slower in shift, take most of the power, and the workload keeps the
-echo FIFO SRAMs busy. The WTM is therefore a fair ranking of shift patterns against each other, but it does not tell
-whether a shift exceeds the workload. The workload's flop activity is taken from the sign-off's own activity of every
-``Q`` pin (``activity/activity.tcl`` in the partition's sign-off run).
+By flop activity the two worst shift windows exceed the workload, yet the workload draws 1.83 times the power of the
+worst window at the partition and 1.96 times at the top (74.10 against 145.01 mW). In shift the clock tree and the
+flops' clock pins run six times slower than in the workload, and every clock gate is held open, while the workload
+keeps the echo FIFO SRAMs busy and its gates shut off idle registers. The WTM is therefore a fair ranking of shift
+patterns against each other, but it does not tell whether a shift exceeds the workload. The workload's flop activity is
+taken from the sign-off's own activity of every ``Q`` pin (``activity/activity.tcl`` in the partition's sign-off run).
 
 Feed points
 -----------

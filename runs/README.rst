@@ -558,6 +558,60 @@ that decided something.
      -
      -
      - `Spare cells at lower cost <2026-12-24-spares-fixes.rst>`_
+   * - 2026-12-24-clock-gates-3e2ccb3, partition, first gated layout
+     - final; sign-off power and slack only
+     - 0.239
+     - 0
+     - 0.108
+     - 12
+     - 0
+     - 550,170
+     - `Clock gates of release 1.3 <2026-12-24-clock-gates-1.3.rst>`_
+   * - 2026-12-24-clock-gates-7f3fb40, partition, outline held and setup margin
+     - sign-off, SIGNOFF FAIL (record)
+     - 0.535
+     - 0
+     - 0.095
+     - 15
+     - 0
+     - 553,515
+     - `Clock gates of release 1.3 <2026-12-24-clock-gates-1.3.rst>`_
+   * - 2026-12-24-partition-signoff-1fe36b8
+     - sign-off, SIGNOFF PASS (29 checks); frozen against release 1.2 failed on pins
+     - 0.447
+     - 0
+     - 0.100
+     - 15
+     - 0
+     - 549,021
+     - `Clock gates of release 1.3 <2026-12-24-clock-gates-1.3.rst>`_
+   * - 2026-12-24-partition-signoff-df30a15
+     - sign-off, SIGNOFF PASS (29 checks), recorded
+     - 0.486
+     - 0
+     - 0.100
+     - 11
+     - 0
+     - 547,615
+     - `Release 1.3 <2026-12-24-release-1.3.rst>`_
+   * - 2026-12-24-top-signoff-df30a15
+     - sign-off stopped after its timing: setup +0.449 ns on ``scan_in[17]`` against the +0.50 ns held
+     - 0.449
+     - 0
+     - 0.100
+     - 5
+     - 0
+     - 204,817
+     - `Release 1.3 <2026-12-24-release-1.3.rst>`_
+   * - 2026-12-24-top-signoff-8b53bc7
+     - sign-off, SIGNOFF PASS (30 checks), recorded
+     - 0.676
+     - 0
+     - 0.102
+     - 10
+     - 0
+     - 199,869
+     - `Release 1.3 <2026-12-24-release-1.3.rst>`_
 
 The stopped runs ended at the global route's judge, which stops a stage before detailed routing when more than 100
 gcells exceed their capacity or the slack is below -0.2 ns. Their WNS and hold are those of the global routes.

@@ -1,0 +1,113 @@
+Release 1.3, 2026-12-24
+=======================
+
+Release 1.3 cuts the block's workload power with clock gates in the RTL, lays the spare cells out again at the causes
+of release 1.2's overflow, and holds release 1.2's outline and pins. Its layouts are built by the flow of commit
+8b53bc7 at 8 threads; the partition's final DEF (sha256 457937fb2a857014) is byte for byte that of commit df30a15, on
+which its sign-off ran. The runs of the release are recorded here; the records of the steps are *Workload power of
+releases 1.1 and 1.2 traced*, *Cost of the spare cells, traced*, *Spare cells at lower cost*, *Clock gates of release
+1.3*, *Clock gate testbenches* and *Shift power of release 1.3*.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Time
+   * - ``signoff run signoff/rxbf_partition.toml --record`` (2026-12-24-partition-signoff-df30a15)
+     - SIGNOFF PASS, 29 checks; setup +0.486 ns, hold +0.100 ns, 32.39 mW, drop 0.053%
+     - 13 min 56 s at ``-j 12``
+   * - ``signoff run signoff/rxbf_top.toml --record`` (2026-12-24-top-signoff-8b53bc7)
+     - SIGNOFF PASS, 30 checks; setup +0.676 ns, hold +0.102 ns, 145.01 mW, drop 0.500%
+     - 16 min 39 s at ``-j 10``, beside other runs
+   * - ``signoff run signoff/rxbf_partition.toml --release``
+     - running at this commit
+     -
+   * - ``signoff run signoff/rxbf_top.toml --release``
+     - running at this commit
+     -
+
+A first ``signoff run ... --release --record`` of the top was refused by the command (a release compares with the
+record, so the record is written in a run of its own). The partition's figures were recorded a second time by
+``signoff run ... --record --only bench,size,placement,routing,power,slack,constrained,exceptions,sdc`` on the same
+layout, after the first record had been overwritten in the working copy; the figures were the same.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Workload power, partition / top's own / block (mW)
+     - 40.44 / 16.08 / 177.83
+     - 32.39 / 15.46 / 145.01
+   * - Partition setup / hold at sign-off (ns)
+     - +0.315 / +0.088
+     - +0.486 / +0.100
+   * - Top setup / hold at sign-off (ns)
+     - +0.804 / +0.112
+     - +0.676 / +0.102
+   * - Global route, gcells over, partition / top
+     - 40 / 45
+     - 11 / 10
+   * - Drop at the workload, partition / top; across the hierarchy at 1.25 times
+     - 0.070% / 0.535%; 0.756%
+     - 0.053% / 0.500%; 0.690% (``VSS``)
+   * - Registers clocked in every cycle, partition / top
+     - 1,760 / 1,558
+     - 784 / 1,390
+   * - Spare clusters, partition / top
+     - 44 / 45
+     - 34 / 37
+
+Project checks
+--------------
+
+The project's checks of ``make signoff`` ran one by one at 8 threads on the same layouts, after the sign-off runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``scan-shift``, ``xcheck``
+     - pass: every chain shifts; the four-state reset check gives its expected results
+   * - ``flat-timing``, ``clock-skew`` and their bad inputs
+     - pass: setup +0.383 ns (func, slow), hold +0.105 ns (func, fast); register skew 0.297 ns slow, 0.164 ns fast over
+       19,694 registers
+   * - ``check-floorplan``, ``check-cts-gate``, ``check-pin-entry``
+     - pass, with ``top_utilization`` pending (34.7% placed); spares 34 and 37 clusters, every cell within 200 um
+   * - ``check-power``
+     - pass: every bad input of the power scripts refused, the two new ones included
+   * - ``timer-correlation`` and its bad input
+     - pass: worst 0.110 ns (top, shift, slow) and 0.103 ns (partition, slow)
+   * - ``hierarchy-drop``, ``tap-currents`` and their bad inputs
+     - pass: 0.633% (``VDD``) and 0.690% (``VSS``) at 1.25 times across the hierarchy; 120.85 mA a rail over the six
+       taps
+   * - ``handoff-readback``, ``chip-route-trial`` and their bad inputs
+     - pass: read-back 0 failed; the chip route trial 0 router violations, 0 rule check violations
+   * - ``clock-trial`` and its bad inputs
+     - pass: insertion 0.026 ns and skew 0.033 ns beyond the trial view's own change, 10 and 5 gcells over
+   * - ``gating-bench``
+     - pass: 5 runs, and both bad copies of the RTL refused
+   * - ``release-1.0``, ``release-1.1``, ``release-1.2``
+     - pass: each rebuilt from its commit into ``build/release-N`` (2 min 2 s, 3 min 51 s, 3 min 8 s); release 1.1's
+       partition DEF sha256 606645614a06c954 as released, release 1.2's final DEFs byte for byte the signed-off ones
+   * - ``frozen``
+     - pass: 4 of 4 items at both levels against release 1.2
+
+Left out
+--------
+
+- ``make THREADS=8 signoff`` was not run as one command from a clean checkout of the release. Its parts ran one by one
+  on the same layouts, as above.
+- The shift run measured the top of commit df30a15, before the top's last setup repair of commit 8b53bc7; the
+  partition is the same layout (*Shift power of release 1.3*).
+- The drop maps of *Proustite-RXBF power*, section *Hot spots and fixes*, and the timing guide's figures are those of
+  release 1.1 and were not made again.
