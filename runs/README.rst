@@ -612,6 +612,15 @@ that decided something.
      - 0
      - 199,869
      - `Release 1.3 <2026-12-24-release-1.3.rst>`_
+   * - 2026-12-24-eco-beam-sat-1.3, sign-off of the changed top
+     - sign-off, SIGNOFF PASS (30 checks), recorded as ``rxbf_top-eco``
+     - 0.364
+     - 0
+     - 0.102
+     -
+     - 0
+     - 199,869
+     - `BEAM_SAT on the release 1.3 top <2026-12-24-eco-beam-sat-1.3.rst>`_
 
 The stopped runs ended at the global route's judge, which stops a stage before detailed routing when more than 100
 gcells exceed their capacity or the slack is below -0.2 ns. Their WNS and hold are those of the global routes.

@@ -32,17 +32,17 @@ rxbf_top,timed_endpoints,12707
 rxbf_top,wire_length_um,1.41555e+06
 rxbf_top-eco,bench_latency_cycles,34
 rxbf_top-eco,bench_sample_cycles,5
-rxbf_top-eco,cell_area_um2,201159
+rxbf_top-eco,cell_area_um2,199869
 rxbf_top-eco,core_area_um2,6.90415e+06
 rxbf_top-eco,die_area_um2,6.99665e+06
 rxbf_top-eco,die_aspect,3.00016
-rxbf_top-eco,excepted_endpoints,4574
+rxbf_top-eco,excepted_endpoints,4622
 rxbf_top-eco,exceptions,15
-rxbf_top-eco,hold_slack_ns,0.113652
+rxbf_top-eco,hold_slack_ns,0.101665
 rxbf_top-eco,max_delays_ns,96.666
 rxbf_top-eco,period_ns,6.666
-rxbf_top-eco,power_mw,177.827
-rxbf_top-eco,setup_slack_ns,0.803981
-rxbf_top-eco,synth_cells,5257
+rxbf_top-eco,power_mw,145.016
+rxbf_top-eco,setup_slack_ns,0.363843
+rxbf_top-eco,synth_cells,4960
 rxbf_top-eco,timed_endpoints,12719
-rxbf_top-eco,wire_length_um,1.48194e+06
+rxbf_top-eco,wire_length_um,1.42227e+06
