@@ -74,70 +74,51 @@ else
     failed=$((failed + 2))
 fi
 
-# Hold the slope gate of every channel open in a copy of the RTL, which the partition bench must refuse
-bad=$build/bad
-rm -rf "$bad"
-mkdir -p "$bad"
-cp -r rtl "$bad/rtl"
-pattern='s/^\( *\.enable *\)(load),$/\1(1'"'"'b1),/'
-sed -i "$pattern" "$bad/rtl/rxbf_delay_accum.v"
-changed=$(diff rtl/rxbf_delay_accum.v "$bad/rtl/rxbf_delay_accum.v" | grep -c '^>')
-echo "bad case: slope gate enable replaced by 1'b1 in $bad/rtl/rxbf_delay_accum.v ($changed line changed)"
-diff rtl/rxbf_delay_accum.v "$bad/rtl/rxbf_delay_accum.v" | sed 's/^/    /'
-sed "s|^rtl/|$bad/rtl/|" tests/gating/rxbf_partition_gating_tb.f > "$bad/rxbf_partition_gating_tb.f"
-if [ "$changed" -ne 1 ]; then
-    echo "bad case: FAIL, the edit changed $changed lines instead of one"
-    failed=$((failed + 1))
-elif ! build_bench rxbf_partition_gating_tb "$bad/rxbf_partition_gating_tb.f" "$bad/partition"; then
-    echo "bad case: FAIL, the bench did not build on the copy"
-    failed=$((failed + 1))
-else
-    log=$bad/partition_codes.log
-    timeout 60 "$bad/partition/rxbf_partition_gating_tb" +test=codes +verilator+quiet > "$log" 2>&1
-    if grep -q '^GATING FAIL' "$log" && grep -q '^MISMATCH partition delay_accum.channel\[[0-9]*\]\.slope_gate' "$log" \
-            && ! grep -q '^GATING PASS' "$log"; then
-        echo "bad case: pass, the bench refused the open slope gate, log in $log"
+# Run a bench on a copy of the RTL with one line edited, and require that it fails
+# bad_copy FOLDER FILE SED WHAT BENCH FILELIST LOG_NAME RUN_ARGS MISMATCH_PATTERN
+bad_copy() {
+    local folder=$1 file=$2 pattern=$3 what=$4 bench=$5 list=$6 log_name=$7 run_args=$8 mismatch=$9
+    rm -rf "$folder"
+    mkdir -p "$folder"
+    cp -r rtl "$folder/rtl"
+    sed -i "$pattern" "$folder/rtl/$file"
+    local changed
+    changed=$(diff "rtl/$file" "$folder/rtl/$file" | grep -c '^>')
+    echo "bad case: $what in $folder/rtl/$file ($changed line changed)"
+    diff "rtl/$file" "$folder/rtl/$file" | sed 's/^/    /'
+    sed "s|^rtl/|$folder/rtl/|" "tests/gating/$list" > "$folder/$list"
+    if [ "$changed" -ne 1 ]; then
+        echo "bad case: FAIL, the edit changed $changed lines instead of one"
+        failed=$((failed + 1))
+        return
+    fi
+    if ! build_bench "$bench" "$folder/$list" "$folder/bench"; then
+        echo "bad case: FAIL, the bench did not build on the copy"
+        failed=$((failed + 1))
+        return
+    fi
+    local log=$folder/$log_name
+    timeout 60 "$folder/bench/$bench" $run_args +verilator+quiet > "$log" 2>&1
+    if grep -q '^GATING FAIL' "$log" && grep -q "$mismatch" "$log" && ! grep -q '^GATING PASS' "$log"; then
+        echo "bad case: pass, the bench refused the copy with $what, log in $log"
         grep -m 1 '^GATING FAIL' "$log" | sed 's/^/    /'
-        grep -m 3 '^MISMATCH' "$log" | sed 's/^/    /'
+        grep -m 3 "$mismatch" "$log" | sed 's/^/    /'
         passed=$((passed + 1))
     else
-        echo "bad case: FAIL, the bench did not refuse the open slope gate, log in $log"
+        echo "bad case: FAIL, the bench did not refuse the copy with $what, log in $log"
         failed=$((failed + 1))
     fi
-fi
+}
 
-# Wait 28 cycles instead of 20 after each code in a second copy, which the top bench must refuse
-switch=$build/switch_wait
-rm -rf "$switch"
-mkdir -p "$switch"
-cp -r rtl "$switch/rtl"
-pattern='s/^\( *wait_count <= \)SWITCH_WAIT;$/\1SWITCH_WAIT ^ 5'"'"'d8;/'
-sed -i "$pattern" "$switch/rtl/rxbf_sequencer.v"
-changed=$(diff rtl/rxbf_sequencer.v "$switch/rtl/rxbf_sequencer.v" | grep -c '^>')
-echo "bad case: bit 3 of the switch wait inverted in $switch/rtl/rxbf_sequencer.v ($changed line changed)"
-diff rtl/rxbf_sequencer.v "$switch/rtl/rxbf_sequencer.v" | sed 's/^/    /'
-sed "s|^rtl/|$switch/rtl/|" tests/gating/rxbf_top_gating_tb.f > "$switch/rxbf_top_gating_tb.f"
-if [ "$changed" -ne 1 ]; then
-    echo "bad case: FAIL, the edit changed $changed lines instead of one"
-    failed=$((failed + 1))
-elif ! build_bench rxbf_top_gating_tb "$switch/rxbf_top_gating_tb.f" "$switch/top"; then
-    echo "bad case: FAIL, the bench did not build on the copy"
-    failed=$((failed + 1))
-else
-    log=$switch/top_1.log
-    timeout 60 "$switch/top/rxbf_top_gating_tb" +seed=1 +verilator+quiet > "$log" 2>&1
-    if grep -q '^GATING FAIL' "$log" && grep -q '^MISMATCH load timing: ' "$log" \
-            && ! grep -q '^GATING PASS' "$log"; then
-        echo "bad case: pass, the top bench refused the late coefficient loads, log in $log"
-        grep -m 1 '^GATING FAIL' "$log" | sed 's/^/    /'
-        grep -m 3 '^MISMATCH load timing: ' "$log" | sed 's/^/    /'
-        grep -E '^gating top: load timing, ' "$log" | sed 's/^/    /'
-        passed=$((passed + 1))
-    else
-        echo "bad case: FAIL, the top bench did not refuse the late coefficient loads, log in $log"
-        failed=$((failed + 1))
-    fi
-fi
+# Hold the slope gate of every channel open, which the partition bench must refuse
+bad_copy "$build/bad" rxbf_delay_accum.v 's/^\( *\.enable *\)(load),$/\1(1'"'"'b1),/' \
+    "the slope gate enable replaced by 1'b1" rxbf_partition_gating_tb rxbf_partition_gating_tb.f \
+    partition_codes.log +test=codes '^MISMATCH partition delay_accum.channel\[[0-9]*\]\.slope_gate'
+
+# Wait 28 cycles instead of 20 after each code, which the top bench must refuse
+bad_copy "$build/switch_wait" rxbf_sequencer.v 's/^\( *wait_count <= \)SWITCH_WAIT;$/\1SWITCH_WAIT ^ 5'"'"'d8;/' \
+    "bit 3 of the switch wait inverted" rxbf_top_gating_tb rxbf_top_gating_tb.f top_1.log +seed=1 \
+    '^MISMATCH load timing: '
 
 echo "gating bench: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
