@@ -25,7 +25,7 @@
     "inc": ["tb"],
     "data": ["tests/cases"],
     "instance": "dut.u_part0",
-    "plusargs": ["+test=workload", "+test=lines", "+test=switches", "+test=framing", "+test=reset_phase", "+test=registers", "+test=tap", "+test=resets", "+test=reset_sweep", "+test=arm_first", "+test=trigger", "+test=saturation"]
+    "plusargs": ["+test=workload", "+test=lines", "+test=switches", "+test=framing", "+test=reset_phase", "+test=registers", "+test=tap", "+test=resets", "+test=reset_sweep", "+test=arm_first", "+test=trigger", "+test=saturation,beam_sat"]
   },
   "spec": "doc/interface.rst",
   "model": null,

@@ -235,12 +235,12 @@ AXI4-Lite and from the TAP reach the same registers.
      - EVENTS
      - W1C
      - 0
-     - Sticky events, cleared by writing 1: bit 0 FRAMING, bit 1 TRIGGER_EARLY, bit 2 RANGE, bit 3 SEED_STEP, bit 4 LINE_DONE, bit 5 ARM_IGNORED.
+     - Sticky events, cleared by writing 1: bit 0 FRAMING, bit 1 TRIGGER_EARLY, bit 2 RANGE, bit 3 SEED_STEP, bit 4 LINE_DONE, bit 5 ARM_IGNORED, bit 6 BEAM_SAT.
    * - 0x0014
      - IRQ_ENABLE
      - RW
      - 0
-     - Bits 5:0 enable the events of the same bits onto ``irq``.
+     - Bits 6:0 enable the events of the same bits onto ``irq``.
    * - 0x0018
      - LINE_COUNT
      - RO
@@ -283,6 +283,12 @@ value written.
 
 A write of 1 to a W1C bit clears it. When an event is raised in the same cycle as a write that clears it, the event wins and the
 bit stays set.
+
+BEAM_SAT is set when the output stage clamps a beam sample to the signed 24-bit range. The bit is set in the cycle in which
+``beam_valid`` presents the clamped sample, and ``irq`` follows one cycle later when bit 6 of IRQ_ENABLE is set. Only the
+upper bound can clamp, as *Proustite-RXBF specification*, section *Beam saturation*, explains, so the clamped sample is always
+0x7FFFFF. Note that 0x7FFFFF also results from a running sum of 2\ :sup:`27` − 24 to 2\ :sup:`27` − 9 without a clamp, and
+then leaves the bit clear.
 
 Tables
 ~~~~~~

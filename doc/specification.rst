@@ -92,6 +92,17 @@ In the normal case the window holds w0 = x[n − I + 1], w1 = x[n − I], w2 = x
 so the interpolation point lies f/8 of a sample before w1, which lies I samples behind the output position. The exact rules,
 which also define the window after a seed step, are in *Delay accumulators and tap window*.
 
+Beam saturation
+~~~~~~~~~~~~~~~
+
+The beam is clamped only at the top of its range. Because s\ :sub:`3` is already saturated to 28 bits, (s\ :sub:`3` + 8) >>> 4
+lies between −2\ :sup:`23` and 2\ :sup:`23`, so of the two bounds of sat24 only the upper one can act. It acts for
+s\ :sub:`3` from 2\ :sup:`27` − 8 to 2\ :sup:`27` − 1, where (s\ :sub:`3` + 8) >>> 4 is 2\ :sup:`23`. A running sum of
+2\ :sup:`27` − 9 gives the largest beam sample, 2\ :sup:`23` − 1, without a clamp, and the lowest running sum, −2\ :sup:`27`,
+gives the lowest beam sample, −2\ :sup:`23`, also without one. A negative clamp therefore never occurs.
+
+Every clamped sample sets the BEAM_SAT event, whose timing is given with the register map in *Proustite-RXBF interface*.
+
 Interpolator coefficients
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -12,7 +12,9 @@ accesses.
 Runs
 ----
 
-You run the top-level runs with ``tests/run_bench.sh``. The sign-off command runs the same twelve runs (``make bench``).
+You run the top-level runs with ``tests/run_bench.sh``. The sign-off command runs the same thirteen in its limit of twelve
+runs (``make bench``), the last of which runs ``saturation`` and then ``beam_sat`` (``+test=saturation,beam_sat``). The
+testbench takes a comma-separated list of runs and puts the block through the same start-up resets before each.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +47,19 @@ You run the top-level runs with ``tests/run_bench.sh``. The sign-off command run
    * - ``trigger``
      - The line start at the trigger sample wherever the ARM write lands, early triggers, ABORT.
    * - ``saturation``
-     - Overshooting full-scale input at phase 4, saturating the running sum and the beam both ways.
+     - Overshooting full-scale input at phase 4, saturating the running sum both ways and the beam at its upper bound.
+   * - ``beam_sat``
+     - The BEAM_SAT event: beams at the smallest running sum that clamps and at the one below it, the lowest beam
+       (which never clamps), W1C in the same cycle as a clamp, ``irq`` with bit 6 of IRQ_ENABLE set and clear, and
+       EVENTS and IRQ_ENABLE over AXI4-Lite and the TAP.
+
+A register program cannot place a write in a given ``clk`` cycle, so ``beam_sat`` leaves the W1C against a clamp to the
+testbench. While the beam clamps every 21 cycles and only BEAM_SAT is enabled, the testbench writes 1 to the bit 44 times,
+each one cycle later after a clamp than the one before. The clears that drop ``irq`` give the cycles from a write's
+acceptance to its clear, and so the cycle in which every clear lands. The check fails when a clear that lands with a clamp
+drops ``irq``, when a clear between clamps leaves it high, when ``irq`` does not return in the cycle after the next clamp,
+and when no clear lands with a clamp. The clamps are 21 cycles apart (samples 5, 5, 5 and 6 cycles apart) because a write
+lands only in every other ``clk`` cycle, and an even spacing could miss every clamp.
 
 Partition runs
 ~~~~~~~~~~~~~~

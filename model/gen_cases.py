@@ -27,7 +27,7 @@ P_WRITE_LOST, P_READ_LOST = 0x19, 0x1A
 P_TAP_RESET, P_TAP_IR, P_TAP_DR, P_TAP_IDLE, P_TAP_DR_START, P_TAP_WAIT = 0x20, 0x21, 0x22, 0x23, 0x24, 0x25
 P_CORE_RESET, P_AXI_RESET, P_TAP_TRST, P_ALL_RESET, P_CORE_RESET_START = 0x30, 0x31, 0x32, 0x33, 0x34
 P_TEST_MODE = 0x35
-P_IRQ_CHECK, P_IRQ_EXPECT, P_IRQ_FREE = 0x40, 0x41, 0x42
+P_IRQ_CHECK, P_IRQ_EXPECT, P_IRQ_FREE, P_CLEAR_RACE = 0x40, 0x41, 0x42, 0x43
 P_SWEEP_BEGIN, P_SWEEP_END = 0x50, 0x51
 
 # REGACCESS fields
@@ -39,6 +39,7 @@ IR_IDCODE, IR_REGACCESS, IR_BYPASS = 0x1, 0x2, 0xF
 # slow-corner cycles of each program step, for the schedule
 AXI_SLOW = 40
 TAP_SCAN_SLOW = 760
+RACE_STEP_SLOW = 110
 
 
 class Scenario:
@@ -63,6 +64,8 @@ class Scenario:
         self.tap_ir = IR_IDCODE
         self.cost = 0
         self.irq_blind = []         # stream cycles where raw steps leave irq unknown to the model
+        self.race = None            # stream cycles of a clear race
+        self.verify = None          # check of what the model gives, for cases that need one
         self.prog_op(P_HEADER, 1, self.seed & m.MASK32, 0, 0)
 
     # stream
@@ -294,9 +297,23 @@ class Scenario:
         else:
             self.spend(length * 8 + 20)
 
+    def clear_race(self, steps, addr, data):
+        """W1C writes that the testbench times against clamped beams itself. Returns the stream cycles they may take."""
+        self.prog_op(P_CLEAR_RACE, steps, addr, data)
+        first = self.now()
+        self.spend(race_cost(steps))
+        last = first + race_cost(steps) + 30
+        self.irq_blind.append((first, last))
+        return first, last
+
     def read_cond(self, addr, mode, first, second, mask=m.MASK32):
         self.prog_op(P_READ_COND, addr | (mode << 16), first, second, mask)
         self.spend(TAP_SCAN_SLOW if mode == 3 else AXI_SLOW)
+
+
+def race_cost(steps):
+    # step k also waits k cycles
+    return steps * RACE_STEP_SLOW + steps * (steps - 1) // 2
 
 
 def op_cost(op, a, b):
@@ -323,6 +340,8 @@ def op_cost(op, a, b):
         return 4000
     if op in (P_WAIT, P_IRQ_CHECK):
         return a
+    if op == P_CLEAR_RACE:
+        return race_cost(a)
     return 0
 
 
@@ -1391,8 +1410,193 @@ def case_saturation():
     return sc, None
 
 
+# overshoot window (-8192, 8191, 8191, -8192) at phase 4, and the running sums around the positive clamp
+OVERSHOOT_PEAK = 10239
+CLAMP_FIRST = (1 << 27) - 8
+CLAMP_MISS = (1 << 27) - 9
+RACE_STEPS = 44
+
+
+def peak_product(weight):
+    return (OVERSHOOT_PEAK * weight) >> 8
+
+
+def split(rng, total, count, least, most):
+    """`count` random parts from `least` to `most` that add up to `total`."""
+    assert least * count <= total <= most * count
+    parts = [least] * count
+    remaining = total - least * count
+    while remaining:
+        k = rng.randrange(count)
+        step = min(remaining, most - parts[k], rng.randrange(1, 40))
+        parts[k] += step
+        remaining -= step
+    return parts
+
+
+def weights_for_sum(rng, target):
+    """64 weights whose products at the overshoot peak add up to `target` exactly.
+
+    With w = 256h - r (0 <= r < 256) the product is 40w - h, so the sums of h and of r fix the total."""
+    while True:
+        highs = rng.randrange(target // 10240, target // 10240 + 64)
+        if (target + highs) % 40:
+            continue
+        lows = 256 * highs - (target + highs) // 40
+        if not 0 <= lows <= 64 * 255:
+            continue
+        weights = [256 * h - r for h, r in zip(split(rng, highs, 64, 160, 256), split(rng, lows, 64, 0, 255))]
+        if all(0 <= w <= 0xFFFF for w in weights):
+            assert sum(peak_product(w) for w in weights) == target
+            return weights
+
+
+def beam_sat_tables(steps):
+    """One delay for every channel, 40.5 samples (phase 4) with no slope, and the weights of each step."""
+    seed = (40 << 8) | 0x80
+    delays = [[seed << 16] * 64 for _ in range(8)]
+    return make_tables(delays, steps)
+
+
+def arm_line(sc, step_len, mode):
+    sc.sync()
+    sc.write(m.REG_STEP_LEN, step_len)
+    sc.write(m.REG_LINE_CMD, 1)
+    sc.samples(74, mode=mode)
+    sc.samples(1, mode=mode, trigger=True)
+
+
+def case_beam_sat():
+    sc = Scenario("beam_sat", 0xD00D, "BEAM_SAT: clamp, near miss, clear against a clamp, irq, AXI and TAP")
+    rng = sc.rng
+    mode = m.DATA_OVERSHOOT
+    full = [0xFFFF] * 64
+    zero = [0] * 64
+    beam_sat = 1 << m.EV_BEAM_SAT
+
+    # line 0: sums one short of the clamp, then the first sum that clamps
+    miss = [weights_for_sum(rng, CLAMP_MISS) for _ in range(8)]
+    clamp = [weights_for_sum(rng, CLAMP_FIRST) for _ in range(8)]
+    first = beam_sat_tables(miss + [zero] * 8 + clamp + [zero] * 8)
+    start_with_tables(sc, first, irq_enable=beam_sat)
+    sc.samples(290, mode=mode)
+    arm_line(sc, 24, mode)
+    sc.irq_expect(0)
+    sc.samples(8 * 24 + 12, mode=mode)
+    sc.sync()
+    sc.read(m.REG_EVENTS)
+    sc.irq_check(4)
+    sc.irq_free()
+    sc.samples(8 * 24 - 12, mode=mode)
+    sc.samples(8 * 24 + 12, mode=mode)
+    sc.sync()
+    sc.read(m.REG_EVENTS)
+    sc.irq_check(4)
+    sc.samples(8 * 24 - 12 + 60, mode=mode)
+
+    # read it over the TAP and clear it there
+    sc.hold()
+    sc.read(m.REG_EVENTS)
+    sc.irq_check(2)
+    sc.tap_ir_load(IR_REGACCESS)
+    sc.tap_access(False, m.REG_EVENTS)
+    sc.tap_access(False, m.REG_IRQ_ENABLE)
+    sc.tap_access(True, m.REG_EVENTS, beam_sat)
+    sc.tap_access(False, m.REG_EVENTS)
+    sc.tap_flush()
+    sc.read(m.REG_EVENTS)
+    sc.irq_check(2)
+    second = beam_sat_tables([full] * 24 + [zero] * 8)
+    sc.write_block(m.APOD_BASE, second.apod[0] + second.apod[1])
+    sc.release()
+
+    # line 1: a clamp every fourth beam, 21 cycles apart, and the clears raced against them
+    def clamp_group():
+        sc.samples(3, period=5, mode=mode)
+        sc.samples(1, period=6, mode=mode)
+
+    sc.samples(8, mode=mode)
+    arm_line(sc, 64, mode)
+    groups = 16
+    for _ in range(groups):
+        clamp_group()
+    sc.sync()
+    sc.race = sc.clear_race(RACE_STEPS, m.REG_EVENTS, beam_sat)
+    while sc.now() < sc.race[1] + 100:
+        clamp_group()
+        groups += 1
+    assert 4 * groups <= 24 * 64, "clear race outlasts the clamping steps"
+    sc.samples(24 * 64 - 4 * groups + 12, mode=mode)
+    sc.sync()
+    sc.read(m.REG_EVENTS)
+    sc.irq_check(4)
+    sc.write(m.REG_EVENTS, m.EVENT_BITS & ~beam_sat)
+    sc.write(m.REG_EVENTS, beam_sat, 0xE)
+    sc.read(m.REG_EVENTS)
+    sc.write(m.REG_EVENTS, beam_sat)
+    sc.read(m.REG_EVENTS)
+    sc.irq_check(4)
+    sc.samples(8 * 64 - 12 + 60, mode=mode)
+
+    # line 2: clamps with BEAM_SAT alone disabled, then enabled over the TAP, and a core reset
+    sc.hold()
+    sc.write(m.REG_EVENTS, m.EVENT_BITS)
+    sc.write(m.REG_IRQ_ENABLE, m.EVENT_BITS & ~beam_sat)
+    sc.read(m.REG_IRQ_ENABLE)
+    third = beam_sat_tables([full] * 4 + [zero] * 28)
+    sc.write_block(m.APOD_BASE, third.apod[0] + third.apod[1])
+    sc.release()
+    sc.samples(8, mode=mode)
+    arm_line(sc, 24, mode)
+    sc.irq_expect(0)
+    sc.samples(32 * 24 - 20, mode=mode)
+    sc.sync()
+    sc.irq_free()
+    sc.samples(80, mode=mode)
+    sc.hold()
+    sc.read(m.REG_EVENTS)
+    sc.irq_check(2)
+    sc.write(m.REG_EVENTS, 1 << m.EV_LINE_DONE)
+    sc.irq_check(2)
+    sc.tap_last = None
+    sc.tap_access(True, m.REG_IRQ_ENABLE, beam_sat)
+    sc.tap_access(False, m.REG_IRQ_ENABLE)
+    sc.tap_flush()
+    sc.irq_check(2)
+    sc.read(m.REG_IRQ_ENABLE)
+    sc.read(m.REG_EVENTS)
+    sc.core_reset(4)
+    sc.read(m.REG_EVENTS)
+    sc.read(m.REG_IRQ_ENABLE)
+    sc.irq_check(2)
+    sc.release()
+    sc.verify = verify_beam_sat
+    sc.finish()
+    return sc, None
+
+
+def verify_beam_sat(sc, sims):
+    """Checks that the stimulus gives what the case is meant to show, at every corner."""
+    top, bottom = (1 << 23) - 1, -(1 << 23)
+    for sim, _ in sims:
+        lines = [[p for p in sim.pulses if p[3] == line] for line in range(3)]
+        missed = sum(1 for p in lines[0] if p[1] == top and not p[4])
+        clamped = sum(1 for p in lines[0] if p[4])
+        lowest = [p for p in lines[0] if p[1] == bottom]
+        assert missed == 8 * 6 and clamped == 8 * 6, (missed, clamped)
+        assert lowest and not any(p[4] for p in lowest)
+        first, last = sc.race
+        window = [p for p in lines[1] if first <= p[0] + m.BEAM_FROM_FRAME <= last + 60]
+        assert all(p[1] != top or p[4] for p in window)
+        race = [p[0] for p in window if p[4]]
+        assert all(b - a == 21 for a, b in zip(race, race[1:])), "clamps of the race are not 21 cycles apart"
+        assert any(p[4] for p in lines[2])
+    print("beam_sat     line 0: %d beams one short of the clamp, %d clamped at the first clamping sum; line 1: %d "
+          "clamps 21 cycles apart" % (missed, clamped, len(race)), flush=True)
+
+
 CASES = [case_workload, case_lines, case_switches, case_framing, case_reset_phase, case_registers,
-         case_tap, case_resets, case_reset_sweep, case_arm_first, case_trigger, case_saturation]
+         case_tap, case_resets, case_reset_sweep, case_arm_first, case_trigger, case_saturation, case_beam_sat]
 
 
 def main():
@@ -1403,6 +1607,8 @@ def main():
         if names and sc.name not in names:
             continue
         sims, pulses = compute(sc)
+        if sc.verify:
+            sc.verify(sc, sims)
         write_case(sc, pulses, figure_line)
         required = sum(1 for p in pulses if not p[2])
         covered = sum(end - start + 1 for start, end, _ in sc.irq_windows)

@@ -12,7 +12,8 @@ IDLE, FILLING, RUN = 0, 1, 2
 SEQ_IDLE, SEQ_ARMED, SEQ_FILLING, SEQ_RUNNING = 0, 1, 2, 3
 
 # event bits of EVENTS
-EV_FRAMING, EV_TRIGGER_EARLY, EV_RANGE, EV_SEED_STEP, EV_LINE_DONE, EV_ARM_IGNORED = range(6)
+EV_FRAMING, EV_TRIGGER_EARLY, EV_RANGE, EV_SEED_STEP, EV_LINE_DONE, EV_ARM_IGNORED, EV_BEAM_SAT = range(7)
+EVENT_BITS = 0x7F
 
 # register addresses
 REG_ID, REG_LINE_CMD, REG_STEP_LEN, REG_STATUS = 0x0000, 0x0004, 0x0008, 0x000C
@@ -61,6 +62,13 @@ def check_coefficients():
 def sat(value, bits):
     top = (1 << (bits - 1)) - 1
     return max(-top - 1, min(top, value))
+
+
+def round_beam(running):
+    """Beam sample of a running sum, and whether the output stage clamped it."""
+    rounded = (running + 8) >> 4
+    beam = sat(rounded, 24)
+    return beam, beam != rounded
 
 
 # sample data, shared bit for bit with the testbench
@@ -168,15 +176,17 @@ class Datapath:
         self.shadow_weight = None
 
     def frame(self, sample, x, code):
-        """Process frame `sample` with channel values x. Returns (beam or None, step mask, range mask)."""
+        """Process frame `sample` with channel values x.
+
+        Returns (beam or None, whether the beam was clamped, step mask, range mask)."""
         partial, step_mask, range_mask = self.partial_sums(sample, x, code)
         if partial is None:
-            return None, step_mask, range_mask
+            return None, False, step_mask, range_mask
         running = int(partial[0])
         for k in range(1, 4):
             running = sat(running + int(partial[k]), 28)
-        beam = sat((running + 8) >> 4, 24)
-        return beam, step_mask, range_mask
+        beam, clamped = round_beam(running)
+        return beam, clamped, step_mask, range_mask
 
     def partial_sums(self, sample, x, code):
         """Process frame `sample` with channel values x.
@@ -314,7 +324,7 @@ class Sim:
         self.seed = seed
         self.tables = tables.copy() if tables else Tables()
         self.datapath = Datapath()
-        self.pulses = []            # (stream cycle of the producing frame, beam, frame, line)
+        self.pulses = []            # (stream cycle of the producing frame, beam, frame, line, clamped)
         self.frames = []            # (stream cycle of beat 0, frame number, code)
         self.reset_times = []
         self.line_index = -1
@@ -360,15 +370,15 @@ class Sim:
     def irq(self):
         return 1 if self.events & self.irq_enable else 0
 
-    def later(self, time, change):
-        self.pending.append((time + self.corner.event, change))
+    def later(self, time, change, lag=None):
+        self.pending.append((time + (self.corner.event if lag is None else lag), change))
 
-    def raise_event(self, time, bit, step=0, range_=0):
+    def raise_event(self, time, bit, step=0, range_=0, lag=None):
         def change():
             self.events |= 1 << bit
             self.step_flags |= step
             self.range_flags |= range_
-        self.later(time, change)
+        self.later(time, change, lag)
 
     def apply_pending(self, now):
         due = [item for item in self.pending if item[0] <= now]
@@ -437,11 +447,11 @@ class Sim:
             self.step_len = (self.step_len & ~mask | data & mask) & 0xFFFF
             return RESP_OKAY
         if a == REG_EVENTS:
-            self.events &= ~(data & mask & 0x3F)
+            self.events &= ~(data & mask & EVENT_BITS)
             self.events_win()
             return RESP_OKAY
         if a == REG_IRQ_ENABLE:
-            self.irq_enable = (self.irq_enable & ~mask | data & mask) & 0x3F
+            self.irq_enable = (self.irq_enable & ~mask | data & mask) & EVENT_BITS
             return RESP_OKAY
         if a in (REG_STEP_FLAGS0, REG_STEP_FLAGS1, REG_RANGE_FLAGS0, REG_RANGE_FLAGS1):
             shift = 32 if a in (REG_STEP_FLAGS1, REG_RANGE_FLAGS1) else 0
@@ -703,14 +713,17 @@ class Sim:
 
     def launch_frame(self):
         frame = self.frame_count - 1
-        beam, step_mask, range_mask = self.datapath.frame(frame, self.frame_x, self.frame_code)
+        beam, clamped, step_mask, range_mask = self.datapath.frame(frame, self.frame_x, self.frame_code)
         t = self.frame_time
         if step_mask:
             self.raise_event(t, EV_SEED_STEP, step=step_mask)
         if range_mask:
             self.raise_event(t, EV_RANGE, range_=range_mask)
         if beam is not None:
-            self.pulses.append((t, beam, frame, self.line_index))
+            self.pulses.append((t, beam, frame, self.line_index, clamped))
+            # BEAM_SAT has no open latency: it is set with beam_valid of the clamped sample
+            if clamped:
+                self.raise_event(t, EV_BEAM_SAT, lag=BEAM_FROM_FRAME)
 
 
 def beam_at_position(x, seeds, slopes, weights, start, outputs):
@@ -754,7 +767,7 @@ def self_check(seed=5):
     for sample in range(frames):
         code = FILL if sample == fill else START if sample == start else NONE
         if sample < start + outputs:
-            beam, _, _ = path.frame(sample, x[:, sample], code)
+            beam, _, _, _ = path.frame(sample, x[:, sample], code)
             if beam is not None:
                 beams.append(beam)
     direct = beam_at_position(x, seeds, slopes, weights, start - 1, outputs)

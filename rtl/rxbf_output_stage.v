@@ -6,7 +6,8 @@ module rxbf_output_stage (
     input  wire        sum_valid,
     input  wire [27:0] sum_data,
     output reg         beam_valid,
-    output reg  [23:0] beam_data
+    output reg  [23:0] beam_data,
+    output reg         beam_clamp
 );
 
     // Round half up and drop four bits
@@ -28,6 +29,14 @@ module rxbf_output_stage (
             round_valid <= sum_valid;
             beam_valid  <= round_valid;
         end
+    end
+
+    // Flag a sample that was clamped, in the cycle that it is rounded
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            beam_clamp <= 1'b0;
+        else
+            beam_clamp <= sum_valid && overflow;
     end
 
     // Hold the beam between pulses

@@ -35,6 +35,7 @@ module rxbf_regs (
     input  wire        trigger_early,
     input  wire        line_done,
     input  wire        arm_ignored,
+    input  wire        beam_clamp,
     input  wire [63:0] status_step,
     input  wire [63:0] status_range,
 
@@ -191,29 +192,29 @@ module rxbf_regs (
         .gated_clk   (config_clk)
     );
 
-    reg [5:0] irq_enable;
+    reg [6:0] irq_enable;
 
     always @(posedge config_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             step_length <= 16'd64;
-            irq_enable  <= 6'd0;
+            irq_enable  <= 7'd0;
         end
         else if (register_write) begin
             if (word == WORD_STEP_LEN)
                 step_length <= (step_length & ~write_mask[15:0]) | write_ones[15:0];
             if (word == WORD_IRQ_ENABLE)
-                irq_enable <= (irq_enable & ~write_mask[5:0]) | write_ones[5:0];
+                irq_enable <= (irq_enable & ~write_mask[6:0]) | write_ones[6:0];
         end
     end
 
     // Set events, which win over a clear in the same cycle
-    reg  [5:0] events;
-    wire [5:0] events_clear = (register_write && (word == WORD_EVENTS)) ? write_ones[5:0] : 6'd0;
-    wire [5:0] events_set   = {arm_ignored, line_done, |status_step, |status_range, trigger_early, framing};
+    reg  [6:0] events;
+    wire [6:0] events_clear = (register_write && (word == WORD_EVENTS)) ? write_ones[6:0] : 7'd0;
+    wire [6:0] events_set   = {beam_clamp, arm_ignored, line_done, |status_step, |status_range, trigger_early, framing};
 
     always @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n)
-            events <= 6'd0;
+            events <= 7'd0;
         else
             events <= (events & ~events_clear) | events_set;
     end
@@ -272,8 +273,8 @@ module rxbf_regs (
             WORD_ID:           register_data = BLOCK_ID;
             WORD_STEP_LEN:     register_data = {16'd0, step_length};
             WORD_STATUS:       register_data = {29'd0, fifo_ready, line_state};
-            WORD_EVENTS:       register_data = {26'd0, events};
-            WORD_IRQ_ENABLE:   register_data = {26'd0, irq_enable};
+            WORD_EVENTS:       register_data = {25'd0, events};
+            WORD_IRQ_ENABLE:   register_data = {25'd0, irq_enable};
             WORD_LINE_COUNT:   register_data = {16'd0, line_count};
             WORD_STEP_FLAGS0:  register_data = step_flags[31:0];
             WORD_STEP_FLAGS1:  register_data = step_flags[63:32];

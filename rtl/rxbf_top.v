@@ -169,6 +169,7 @@ module rxbf_top (
     wire        trigger_early;
     wire        line_done;
     wire        arm_ignored;
+    wire        beam_clamp;
     wire [63:0] status_step;
     wire [63:0] status_range;
     wire [3:0]  table_request;
@@ -212,6 +213,7 @@ module rxbf_top (
         .trigger_early    (trigger_early),
         .line_done        (line_done),
         .arm_ignored      (arm_ignored),
+        .beam_clamp       (beam_clamp),
         .status_step      (status_step),
         .status_range     (status_range),
         .table_request    (table_request),
@@ -402,7 +404,8 @@ module rxbf_top (
         .sum_valid  (sum3_valid),
         .sum_data   (sum3_data),
         .beam_valid (beam_valid),
-        .beam_data  (beam_data)
+        .beam_data  (beam_data),
+        .beam_clamp (beam_clamp)
     );
 
     // Tie off the top-level chains until they are stitched

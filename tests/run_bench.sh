@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 # take the tests named, else all of them
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-    tests=(workload lines switches framing reset_phase registers tap resets reset_sweep arm_first trigger saturation)
+    tests=(workload lines switches framing reset_phase registers tap resets reset_sweep arm_first trigger saturation beam_sat)
 fi
 period=${PERIOD_NS:-6.666}
 threads=${THREADS:-4}
