@@ -365,12 +365,13 @@ xcheck: scan-shift
 # Hand-off views of both levels, and their read-back
 include handoff.mk
 
-# Earlier releases rebuilt from their commits, and the chip's view of the final layouts held to release 1.2 by the
+# Earlier releases rebuilt from their commits, and the chip's view of the final layouts held to the previous release by the
 # sign-off's frozen check (ports, pin shapes, pin order and outline), each level in a configuration of its own
-RELEASES := 1.0 1.1 1.2
+RELEASES := 1.0 1.1 1.2 1.3
 RELEASE_COMMIT_1.0 := c3a1be4
 RELEASE_COMMIT_1.1 := 7b8dc2c
 RELEASE_COMMIT_1.2 := c9c972d
+RELEASE_COMMIT_1.3 := aff85da
 define release_rule
 .PHONY: release-$(1)
 release-$(1):
@@ -381,7 +382,7 @@ endef
 $(foreach release,$(RELEASES),$(eval $(call release_rule,$(release))))
 # The sign-off refuses a start equal to the final layout, so a level whose final DEF is byte for byte the release's
 # is reported as such instead.
-FROZEN_RELEASE := 1.2
+FROZEN_RELEASE := 1.3
 .PHONY: frozen
 frozen: gds
 	@for level in rxbf_partition rxbf_top; do \
@@ -443,7 +444,7 @@ eco-metal-signoff:
 PROJECT_CHECKS := scan-shift xcheck flat-timing clock-skew check-flat-timing check-clock-skew check-floorplan check-cts-gate \
     check-pin-entry check-power timer-correlation check-timer-correlation hierarchy-drop check-hierarchy-drop tap-currents \
     check-tap-currents handoff-readback check-handoff chip-route-trial check-chip-route clock-trial check-clock-trial \
-    release-1.0 release-1.1 release-1.2 frozen gating-bench
+    release-1.0 release-1.1 release-1.2 release-1.3 frozen gating-bench
 signoff: gds views
 	$(signoff_run) signoff/rxbf_partition.toml --out $(SIGNOFF_DIR)/rxbf_partition
 	$(signoff_run) signoff/rxbf_top.toml --out $(SIGNOFF_DIR)/rxbf_top

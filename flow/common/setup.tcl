@@ -959,19 +959,6 @@ proc eco_level {level adjustments} {
     remove_fillers
     repair_on_routes $::hold_margin $::platform_dir/$::rules_file $drc_report
 
-    # Repair hold again where the corner's own extraction falls short
-    # The repair extracts at nominal capacitance for every corner, where the
-    # fast corner's copy and the sign-off's minimum RC take 0.88 of it. Data
-    # into the SRAMs then runs faster than the repair saw, and hold there came
-    # out up to 0.013 ns under the margin. The margin is raised by that
-    # shortfall for one more round.
-    time_with_tree extracted
-    set hold [lindex [corner_slack min fast] 0]
-    set shortfall [expr {$::hold_margin - $hold}]
-    puts [format "eco: hold %.3f ns on the fast corner's extraction, margin %.3f ns" $hold $::hold_margin]
-    if {$shortfall > 0.0} {
-        repair_on_routes [expr {$::hold_margin + $shortfall}] $::platform_dir/$::rules_file $drc_report
-    }
     filler_placement $::fill_cells
     global_connect
 
