@@ -423,7 +423,7 @@ proc delay_pin {pin delay} {
 }
 
 set_layer_adjustments $route_adjustments_top
-for {set round 1} {$round <= 6} {incr round} {
+for {set round 1} {$round <= 8} {incr round} {
     detailed_placement
     route_trial
     lassign [clock_gaps $partitions $part_dir $core_registers $exchange] core_gap axi_gap
@@ -443,23 +443,25 @@ for {set round 1} {$round <= 6} {incr round} {
         [llength $spine_delays] $axi_gap [llength $axi_delays] $spread [llength $early]]
     remove_trial
     set core_aligned [expr {abs($core_gap) < $clock_spine_window / 2.0}]
-    if {$round > 1 && $core_aligned && abs($axi_gap) < $axi_clock_window / 2.0} {
+    if {$round > 2 && $core_aligned && abs($axi_gap) < $axi_clock_window / 2.0} {
         break
     }
     estimate_parasitics -placement
 
-    # Balance the subtrees, then hang the table SRAMs, on the first trial route
+    # Balance the subtrees, then hang the table SRAMs, on the second trial route
     # The SRAMs lead the mean of the top's registers, as the flat check judges
-    # them, so they are hung once the subtrees that move that mean are
-    # delayed, and before the chains are set, whose trial routes then carry
-    # their load. Each hangs behind a buffer beside its net's driver: hung
-    # straight on a tree net, one SRAM pin's wire made that net's registers
-    # 0.27 ns later.
+    # them, so they are hung once both rounds of subtree delays have moved
+    # that mean: hung after the first, one SRAM's lead grew by 0.13 ns to
+    # 0.562 ns when the second delayed a first-level buffer by 0.108 ns. The
+    # chains are set again on the later trial routes, which then carry their
+    # load. Each hangs behind a buffer beside its net's driver: hung straight
+    # on a tree net, one SRAM pin's wire made that net's registers 0.27 ns
+    # later.
     foreach entry $early {
         lassign $entry pin delay
         puts [format "clock trees: %s delayed by %.3f ns for %.3f ns" $pin [delay_pin $pin $delay] $delay]
     }
-    if {$round == 1} {
+    if {$round == 2} {
         hang_clock_pins $tables A_CLK clk $top_sram_clock_offset $sram_clock_window $top_sram_clock_reach \
             $sram_references 1 [[[[[ord::get_db_block] findInst $core_root] findITerm X] getNet] getName]
         continue
