@@ -107,7 +107,7 @@ early: $(foreach level,$(LEVELS),early-$(level))
 # Layout hooks: each stage is one run of a script under flow/, and reruns when the contents of its inputs change
 STAMPS ?= build/stamps
 layout_out = $(LAYOUT_DIR)/$(design_$(1))
-flow_common := $(filter-out flow/common/picture.tcl,$(wildcard flow/*.tcl flow/common/*.tcl flow/pins/*.tcl)) $(LAYOUT_COMMANDS)
+flow_common := $(filter-out flow/common/picture.tcl flow/common/eco_metal.tcl,$(wildcard flow/*.tcl flow/common/*.tcl flow/pins/*.tcl)) $(LAYOUT_COMMANDS)
 layout_script = $(or $(wildcard flow/$(1)/$(2).tcl),flow/$(1)/run.tcl)
 
 # $(call layout_rule,NAME,SCRIPT,ENV,INPUTS,OUTPUTS,LOG)
@@ -380,6 +380,34 @@ release-$(1):
 	$$(MAKE) --no-print-directory -C build/release-$(1) THREADS=$$(THREADS) gds
 endef
 $(foreach release,$(RELEASES),$(eval $(call release_rule,$(release))))
+
+# Release 1.3's metal-only change (BEAM_SAT) rebuilt by that commit's own targets on the rebuilt release 1.3, after
+# make release-1.3, and its final netlist proved equal to the RTL of this checkout with scan held off
+.PHONY: release-1.3-eco equiv-release-1.3-eco
+release-1.3-eco:
+	@test -f build/release-1.3/build/layout/rxbf_top/final.odb || { echo "release-1.3-eco: run make release-1.3 first"; exit 1; }
+	$(MAKE) --no-print-directory -C build/release-1.3 THREADS=$(THREADS) views
+	GIT_DIR=$(CURDIR)/.git $(MAKE) --no-print-directory -C build/release-1.3 THREADS=$(THREADS) eco-metal \
+	    ECO_REF=$(RELEASE_COMMIT_1.3)
+equiv-release-1.3-eco:
+	$(call equiv_command,top,build/release-1.3/build/eco/beam_sat/build/layout/rxbf_top/final.odb)
+
+# The mapping procedures of this checkout, seen to make release 1.3's change again: the release's mapping script, moved
+# onto them, run on the same base layout must write the same final DEF
+.PHONY: check-eco-metal
+ECO_1.3_DIR := build/release-1.3/build/eco/beam_sat
+ECO_CHECK_SCRIPT ?= tests/cases/eco_metal/beam_sat_1.3.tcl
+check-eco-metal:
+	@test -f $(ECO_1.3_DIR)/build/layout/rxbf_top/final.def || { echo "check-eco-metal: run make release-1.3-eco first"; exit 1; }
+	rm -rf build/cases/eco_metal && mkdir -p build/cases/eco_metal
+	cd $(ECO_1.3_DIR) && $(call layout_env,top) OUT=$(CURDIR)/build/cases/eco_metal BASE_ODB=build/base/rxbf_top/final.odb \
+	    $(layout_run) $(abspath $(ECO_CHECK_SCRIPT)) > $(CURDIR)/build/cases/eco_metal/eco_metal.log 2>&1 \
+	    || { tail -n 20 $(CURDIR)/build/cases/eco_metal/eco_metal.log; exit 1; }
+	@if cmp -s build/cases/eco_metal/final.def $(ECO_1.3_DIR)/build/layout/rxbf_top/final.def; then \
+	    echo "check-eco-metal: PASS, release 1.3's change made again on these procedures, final DEF equal"; \
+	else \
+	    echo "check-eco-metal: FAIL, the final DEF differs from release 1.3's change"; exit 1; \
+	fi
 # The sign-off refuses a start equal to the final layout, so a level whose final DEF is byte for byte the release's
 # is reported as such instead.
 FROZEN_RELEASE := 1.3
@@ -399,14 +427,16 @@ frozen: gds
 # patched RTL and maps the change onto the spare cells of this build's final top by the script in eco/; the partition
 # and the top's base layout are copied in unchanged, and the copy is signed off in a configuration of its own. It
 # takes the layouts as they are, so that a different THREADS does not lay them out again.
-ECO_NAME := beam_sat
+ECO_NAME ?= $(basename $(notdir $(wildcard eco/*.patch)))
 ECO_DIR := build/eco/$(ECO_NAME)
 ECO_REF ?= HEAD
 .PHONY: eco-metal eco-metal-signoff
 eco-metal:
-	@for file in $(LAYOUT_DIR)/rxbf_top/final.odb $(LAYOUT_DIR)/rxbf_top/final.gds $(LAYOUT_DIR)/rxbf_partition/final.gds \
-	        $(LAYOUT_DIR)/rxbf_partition/rxbf_partition_fast.lib; do \
-	    test -f $$file || { echo "eco-metal: $$file is missing, run make gds views first"; exit 1; }; \
+	@test -n "$(ECO_NAME)" || { echo "eco-metal: no change in eco/ (NAME.patch with its mapping script NAME.tcl), nothing to map"; exit 1; }
+	@test $(words $(ECO_NAME)) -eq 1 || { echo "eco-metal: eco/ holds $(words $(ECO_NAME)) changes ($(ECO_NAME)), name one with ECO_NAME"; exit 1; }
+	@for file in eco/$(ECO_NAME).patch eco/$(ECO_NAME).tcl $(LAYOUT_DIR)/rxbf_top/final.odb $(LAYOUT_DIR)/rxbf_top/final.gds \
+	        $(LAYOUT_DIR)/rxbf_partition/final.gds $(LAYOUT_DIR)/rxbf_partition/rxbf_partition_fast.lib; do \
+	    test -f $$file || { echo "eco-metal: $$file is missing (run make gds views first for a layout)"; exit 1; }; \
 	done
 	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
 	git archive $(ECO_REF) | tar -x -C $(ECO_DIR)
@@ -423,7 +453,7 @@ eco-metal:
 	@echo "eco-metal: eco/$(ECO_NAME).tcl, log in $(ECO_DIR)/build/layout/rxbf_top/eco_metal.log"
 	@cd $(ECO_DIR) && $(call layout_env,top) BASE_ODB=build/base/rxbf_top/final.odb $(layout_run) eco/$(ECO_NAME).tcl \
 	    > build/layout/rxbf_top/eco_metal.log 2>&1 || { tail -n 30 build/layout/rxbf_top/eco_metal.log; exit 1; }
-	@grep -E '^beam_sat: [0-9]|rerouted|worst slack|DRT-0199|ANT-000' $(ECO_DIR)/build/layout/rxbf_top/eco_metal.log | tail -n 12
+	@grep -E '^$(ECO_NAME): [0-9]|rerouted|worst slack|DRT-0199|ANT-000' $(ECO_DIR)/build/layout/rxbf_top/eco_metal.log | tail -n 12
 	@cd $(ECO_DIR) && $(KLAYOUT) -zz -r flow/common/merge_gds.py -rd def=build/layout/rxbf_top/final.def \
 	    -rd out=build/layout/rxbf_top/final.gds \
 	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(foreach macro,$(macros_top),$(call sram_lef,$(macro))) build/layout/rxbf_partition/rxbf_partition.lef" \
@@ -435,6 +465,7 @@ eco-metal:
 # The partition's sign-off reads every RTL file and the top's testbench, so its verdict is taken again in the copy on
 # its unchanged layout before the top's
 eco-metal-signoff:
+	@test -n "$(ECO_NAME)" -a -d $(ECO_DIR) || { echo "eco-metal-signoff: no change in eco/ mapped, run make eco-metal first"; exit 1; }
 	cd $(ECO_DIR) && $(signoff_run) signoff/rxbf_partition.toml --out build/signoff/rxbf_partition
 	cd $(ECO_DIR) && $(signoff_run) signoff/rxbf_top_eco.toml --record --out build/signoff/rxbf_top_eco
 	cd $(ECO_DIR) && STAGE=final PNR="$(PNR)" SIM="$(SIM)" THREADS=$(THREADS) tools/scan_shift.sh
@@ -444,7 +475,7 @@ eco-metal-signoff:
 PROJECT_CHECKS := scan-shift xcheck flat-timing clock-skew check-flat-timing check-clock-skew check-floorplan check-cts-gate \
     check-pin-entry check-power timer-correlation check-timer-correlation hierarchy-drop check-hierarchy-drop tap-currents \
     check-tap-currents handoff-readback check-handoff chip-route-trial check-chip-route clock-trial check-clock-trial \
-    release-1.0 release-1.1 release-1.2 release-1.3 frozen gating-bench
+    release-1.0 release-1.1 release-1.2 release-1.3 release-1.3-eco equiv-release-1.3-eco check-eco-metal frozen gating-bench
 signoff: gds views
 	$(signoff_run) signoff/rxbf_partition.toml --out $(SIGNOFF_DIR)/rxbf_partition
 	$(signoff_run) signoff/rxbf_top.toml --out $(SIGNOFF_DIR)/rxbf_top

@@ -610,16 +610,44 @@ and sit in the scan chains, so a flip-flop taken into a change is already on the
 corner their clock arrives within 0.03 ns of the mean of the level's registers (run record *Spare cells at lower
 cost*).
 
-A change in metal alone is written as a script in ``eco/`` that reads the released final database, takes the free
-spare of each kind nearest the logic it joins (a spare is free while its inputs are tied), rewires its inputs from the
-tie net to the design's nets, moves the few design pins that must take the new logic, takes the old wires of every
-touched net out and routes them again, incrementally, with every cell and the fill left in place. ``make eco-metal``
-applies the patch in ``eco/`` to a copy of the repository under ``build/eco/NAME``, synthesizes the patched RTL there,
-copies the released partition and the top's final layout in, runs the script and merges the GDS.
-``scripts/eco_layers.py`` then compares the changed layout with the base one: it fails if any cell was added, removed,
-resized or moved, and lists the spares rewired, the nets rerouted and the layers whose wires or vias changed. Nets
-found by instance name in the script are checked against the cell's master, so the script stops on a base layout
-other than the one that it was written for.
+A change in metal alone comes as two files in ``eco/`` with the same name: ``NAME.patch``, the change to the RTL,
+documents and testbench, and ``NAME.tcl``, which maps it onto the spares. The script sources
+``flow/common/eco_metal.tcl``, whose procedures do the work that every such change shares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Procedure
+     - What it does
+   * - ``eco_metal_start NAME``
+     - Reads the released final database and starts an incremental global route
+   * - ``net_at INSTANCE PIN MASTER``
+     - Finds a net of the base layout by a cell's pin, and stops if the cell's master is not the one named, so the
+       script stops on a base layout other than the one that it was written for
+   * - ``gate KIND PLACE NET PINS``, ``flop INSTANCE D RESET``
+     - Take the free spare of a kind nearest a place (a spare is free while its inputs are tied), move its inputs
+       from the tie net to the design's nets and drive a new net from its output; a net already at the fanout limit
+       takes the new loads through a spare buffer
+   * - ``move_pin INSTANCE PIN NET``
+     - Moves a design pin onto the new logic
+   * - ``eco_metal_finish``
+     - Takes the old wires of every touched net out and routes them again with every cell and the fill in place,
+       writes the final database and netlist, and reports antennas and the worst slacks
+
+You write the script in three parts: find the nets of the base layout with ``net_at``, build the new logic with
+``gate``, ``flop`` and ``move_pin``, and end with ``eco_metal_finish``. Synthesize the patched RTL first and map the
+registers and gates that changed, since gate and net names of a new synthesis differ from the base layout's.
+``make eco-metal`` applies the patch to a copy of the repository under ``build/eco/NAME``, synthesizes the patched RTL
+there, copies the released partition and the top's final layout in, runs the script and merges the GDS. It stops with
+a message when ``eco/`` holds no change. ``scripts/eco_layers.py`` then compares the changed layout with the base
+one: it fails if any cell was added, removed, resized or moved, and lists the spares rewired, the nets rerouted and
+the layers whose wires or vias changed. ``make eco-metal-signoff`` signs the copy off with the configuration
+described below.
+
+The procedures are checked against the one change made so far. Release 1.3's BEAM_SAT is rebuilt by that release's
+own targets (``make release-1.3 release-1.3-eco``), and ``make check-eco-metal`` runs its mapping, moved onto the
+procedures of your checkout, on the same base layout. The two final DEFs must be equal. ``make equiv-release-1.3-eco``
+proves the changed top's final netlist equal to the RTL of release 1.4, in which BEAM_SAT is part of the RTL.
 
 A change that the spares cannot take, because it needs more cells near one place than the clusters hold or cells of
 a kind that they lack, goes into the flow's ECO stage (``flow/LEVEL/eco.tcl``) instead. That stage reads the routed
