@@ -23,31 +23,96 @@ seconds_since() {
     awk -v a="$1" -v b="$(date +%s.%N)" 'BEGIN { printf "%.1f", b - a }'
 }
 
+# List the layout inputs of every step, which are read only from their copies in $inputs
+inputs=$out/inputs
+manifest=$inputs/manifest.tsv
+timing_corner=$(awk '$1 == "set" && $2 == "timing_corner" { print $3 }' flow/settings.tcl)
+if [ -z "$timing_corner" ]; then
+    echo "inputs: no timing_corner in flow/settings.tcl"
+    exit 1
+fi
+layout_files=("rxbf_partition/$partition_stage.odb" rxbf_partition/scan_chains.rpt rxbf_partition/rxbf_partition.lef
+    rxbf_partition/rxbf_partition_typ.lib "rxbf_top/$top_stage.odb" rxbf_top/scan_chains.rpt)
+if [ "$timing_corner" != typ ]; then
+    layout_files+=("rxbf_partition/rxbf_partition_$timing_corner.lib")
+fi
+constraint_files=(rxbf_partition_func.sdc rxbf_partition_shift.sdc rxbf_partition_common.sdc
+    rxbf_top_func.sdc rxbf_top_shift.sdc rxbf_top_common.sdc)
+
+# Copy one input and enter its checksum: copy_input SOURCE FILE
+copy_input() {
+    local source=$1 file=$2
+    if [ ! -f "$source" ]; then
+        echo "inputs: $source is missing"
+        exit 1
+    fi
+    cp "$source" "$inputs/$file"
+    printf '%s\t%s\t%s\n' "$(sha256sum < "$inputs/$file" | cut -d ' ' -f 1)" "$file" "$(realpath -s "$source")" \
+        >> "$manifest"
+}
+
+# Copy the inputs and write their manifest
+snapshot() {
+    local file
+    rm -rf "$inputs"
+    mkdir -p "$inputs/rxbf_partition" "$inputs/rxbf_top" "$inputs/constraints"
+    printf 'sha256\tfile\tsource\n' > "$manifest"
+    for file in "${layout_files[@]}"; do
+        copy_input "$layout/$file" "$file"
+    done
+    for file in "${constraint_files[@]}"; do
+        copy_input "constraints/$file" "constraints/$file"
+    done
+    echo "inputs: $(( $(wc -l < "$manifest") - 1 )) files of $layout and constraints/ copied, manifest $manifest"
+    awk -F '\t' '$2 ~ /\.odb$/ { print "inputs: " $2 " " substr($1, 1, 8) }' "$manifest"
+}
+
+# Refuse the run if a source no longer matches its copy: check_inputs WHEN
+# The results are then kept, but they describe layouts that are no longer on disk.
+check_inputs() {
+    local when=$1 sum file source now changed=0 count=0
+    while IFS=$'\t' read -r sum file source; do
+        [ "$sum" = sha256 ] && continue
+        count=$((count + 1))
+        if [ ! -f "$source" ]; then
+            echo "inputs: $file changed during the run, $source is gone"
+            changed=$((changed + 1))
+            continue
+        fi
+        now=$(sha256sum < "$source" | cut -d ' ' -f 1)
+        if [ "$now" != "$sum" ]; then
+            echo "inputs: $file changed during the run, $source is now ${now:0:8}, the copy ${sum:0:8}"
+            changed=$((changed + 1))
+        fi
+    done < "$manifest"
+    if [ $changed -gt 0 ]; then
+        echo "shift_power: REFUSED $when, because $changed of $count source files no longer match the copies" \
+            "that the results were computed from ($manifest)"
+        exit 1
+    fi
+    echo "inputs: $count source files unchanged $when"
+}
+
 # Write one level's stitched netlist from its layout: netlist LEVEL STAGE
 netlist() {
     local level=$1 stage=$2
     local dir=$out/$level
     mkdir -p "$dir"
-    for input in "$layout/$level/$stage.odb" "$layout/$level/scan_chains.rpt"; do
-        if [ ! -f "$input" ]; then
-            echo "netlist $level: $input is missing"
-            exit 1
-        fi
-    done
-    # Reuse the netlist only if it was written from these very files, since another layout folder's copy can be
-    # older than the netlist
+
+    # Reuse the netlist only if it was written from files with the same checksums
     local source
-    source=$(stat -L -c '%n %s %Y' "$layout/$level/$stage.odb" "$layout/$level/scan_chains.rpt")
+    source=$(awk -F '\t' -v odb="$level/$stage.odb" -v chains="$level/scan_chains.rpt" \
+        '$2 == odb || $2 == chains { print $1, $2 }' "$manifest")
     if [ -f "$dir/stitched.v" ] && [ "$(cat "$dir/source" 2>/dev/null)" = "$source" ]; then
         echo "netlist $level: up to date in $dir"
         return
     fi
     rm -f "$dir/source"
-    cp "$layout/$level/$stage.odb" "$dir/$stage.odb"
-    cp "$layout/$level/scan_chains.rpt" "$dir/scan_chains.rpt"
-    echo "netlist $level: from $layout/$level/$stage.odb, log in $dir/netlist.log"
-    if ! env LEVEL="$level" SCAN_SOURCE=flow STAGE="$stage" OUT="$dir" LAYOUT_DIR="$layout" \
-        PARTITION_DIR="$layout/rxbf_partition" THREADS="$THREADS" SDC="constraints/${level}_func.sdc" \
+    cp "$inputs/$level/$stage.odb" "$dir/$stage.odb"
+    cp "$inputs/$level/scan_chains.rpt" "$dir/scan_chains.rpt"
+    echo "netlist $level: from $inputs/$level/$stage.odb, log in $dir/netlist.log"
+    if ! env LEVEL="$level" SCAN_SOURCE=flow STAGE="$stage" OUT="$dir" LAYOUT_DIR="$inputs" \
+        PARTITION_DIR="$inputs/rxbf_partition" THREADS="$THREADS" SDC="$inputs/constraints/${level}_func.sdc" \
         "$PNR" -exit tests/scan/scan_netlist.tcl > "$dir/netlist.log" 2>&1; then
         tail -n 20 "$dir/netlist.log"
         echo "netlist $level: FAIL"
@@ -94,8 +159,8 @@ dump_window() {
 power_run() {
     local dir=$1 level=$2 stage=$3 scope=$4
     mkdir -p "$dir"
-    if ! env LEVEL="$level" STAGE="$stage" LAYOUT_DIR="$layout" PARTITION_DIR="$layout/rxbf_partition" \
-        VCD="$(dirname "$dir")/shift.vcd" SCOPE="$scope" SDC="constraints/${level}_shift.sdc" OUT="$dir" \
+    if ! env LEVEL="$level" STAGE="$stage" LAYOUT_DIR="$inputs" PARTITION_DIR="$inputs/rxbf_partition" \
+        VCD="$(dirname "$dir")/shift.vcd" SCOPE="$scope" SDC="$inputs/constraints/${level}_shift.sdc" OUT="$dir" \
         THREADS="$THREADS" "$PNR" -exit scripts/shift_power.tcl > "$dir/power.log" 2>&1; then
         grep -m 5 -E 'Error|ERROR' "$dir/power.log" | sed 's/^/    /' || true
         echo "power $level: FAIL, log in $dir/power.log"
@@ -128,7 +193,7 @@ shift_level() {
     vectors=$(awk '$1 == "chain" { if (count > most) most = count; count = 0 } $1 == "vector" { count++ }
                    END { if (count > most) most = count; print most }' "$patterns")
     local window
-    rm -rf "$dir"/window[0-9]* "$dir/summary.txt"
+    rm -rf "$dir"/window[0-9]* "$dir/summary.txt" "$dir/manifest.tsv"
     for ((window = 0; window <= vectors; window++)); do
         local window_dir=$dir/window$window
         mkdir -p "$window_dir"
@@ -151,10 +216,11 @@ shift_level() {
         [ "$keep_vcd" = 1 ] || rm -f "$window_dir/shift.vcd"
         echo "shift $level: window $window reported in $(seconds_since "$start") s"
     done
-    if ! python3 scripts/power_summary.py "$dir" > "$dir/summary.txt"; then
+    if ! python3 scripts/power_summary.py "$dir" --manifest "$manifest" > "$dir/summary.txt"; then
         rm -f "$dir/summary.txt"
         return 1
     fi
+    cp "$manifest" "$dir/manifest.tsv"
     cat "$dir/summary.txt"
 }
 
@@ -192,14 +258,15 @@ workload_top() {
     fi
     echo "workload rxbf_top: $(grep -m 1 '^workload:' "$dir/workload.log"), $(seconds_since "$start") s"
     mkdir -p "$dir/power"
-    if ! env LEVEL=rxbf_top STAGE="$top_stage" LAYOUT_DIR="$layout" PARTITION_DIR="$layout/rxbf_partition" \
-        VCD="$dir/workload.vcd" SCOPE=rxbf_tb/dut SDC=constraints/rxbf_top_func.sdc OUT="$dir/power" \
+    if ! env LEVEL=rxbf_top STAGE="$top_stage" LAYOUT_DIR="$inputs" PARTITION_DIR="$inputs/rxbf_partition" \
+        VCD="$dir/workload.vcd" SCOPE=rxbf_tb/dut SDC="$inputs/constraints/rxbf_top_func.sdc" OUT="$dir/power" \
         THREADS="$THREADS" "$PNR" -exit scripts/shift_power.tcl > "$dir/power.log" 2>&1; then
         grep -m 5 -E 'Error|ERROR' "$dir/power.log" | sed 's/^/    /' || true
         echo "workload rxbf_top: power FAIL, log in $dir/power.log"
         return 1
     fi
     [ "$keep_vcd" = 1 ] || rm -f "$dir/workload.vcd"
+    cp "$manifest" "$dir/manifest.tsv"
     python3 - "$dir/power" <<'SUMMARY'
 import json, sys
 folder = sys.argv[1]
@@ -217,24 +284,55 @@ tables() {
             echo "tables: $out/$level has no finished run"
             return 1
         fi
+        if [ ! -f "$out/$level/manifest.tsv" ]; then
+            echo "tables: $out/$level has no manifest of its inputs, so run its step again"
+            return 1
+        fi
+        if ! cmp -s <(cut -f 1,2 "$out/$level/manifest.tsv") <(cut -f 1,2 "$manifest"); then
+            echo "tables: $out/$level was run on other inputs than those of $manifest, so run its step again"
+            return 1
+        fi
     done
     rm -f "$out/tables.rst"
     python3 scripts/power_summary.py "$out/rxbf_partition" "$out/rxbf_top" --signoff "$signoff" \
-        --rst "$out/tables.rst" --layouts "$layouts" | tee "$out/tables.txt"
+        --rst "$out/tables.rst" --layouts "$layouts" --manifest "$manifest" | tee "$out/tables.txt"
 }
 
-failed=0
+# Check the step names
 for step in "${steps[@]}"; do
     case $step in
-        partition) shift_level rxbf_partition || failed=$((failed + 1)) ;;
-        top) shift_level rxbf_top || failed=$((failed + 1)) ;;
-        workload) workload_top || failed=$((failed + 1)) ;;
-        tables) tables || failed=$((failed + 1)) ;;
+        inputs | partition | top | workload | tables) ;;
         *)
-            echo "shift_power: unknown step $step (partition, top, tables or workload)"
+            echo "shift_power: unknown step $step (inputs, partition, top, workload or tables)"
             exit 2
             ;;
     esac
 done
+
+# Copy the layout inputs
+snapshot
+
+# Run the hook of the input check's test case, which changes a source file after the snapshot
+if [ -n "${SNAPSHOT_HOOK:-}" ]; then
+    echo "inputs: running SNAPSHOT_HOOK"
+    sh -c "$SNAPSHOT_HOOK"
+fi
+
+failed=0
+for step in "${steps[@]}"; do
+    case $step in
+        inputs) ;;
+        partition) shift_level rxbf_partition || failed=$((failed + 1)) ;;
+        top) shift_level rxbf_top || failed=$((failed + 1)) ;;
+        workload) workload_top || failed=$((failed + 1)) ;;
+        tables)
+            check_inputs "before the tables"
+            tables || failed=$((failed + 1))
+            ;;
+    esac
+done
+
+# Compare the sources with the manifest
+check_inputs "at the end of the run"
 echo "shift_power: $((${#steps[@]} - failed)) passed, $failed failed"
 [ $failed -eq 0 ]
