@@ -218,10 +218,24 @@ runs of each window, ranks the windows and writes the tables below against the s
    LAYOUT_DIR=build/layout13 POWER_DIR=build/power/shift13 SIGNOFF_DIR=build/signoff \
        LAYOUTS="the final layouts of commit df30a15" THREADS=3 tools/shift_power.sh
 
-The partition's run takes about 4 minutes and the top's about 40 at 3 threads. ``shift_power.tcl`` reads the
-level's ``final.odb`` and the partition's LEF and typical Liberty from ``LAYOUT_DIR`` again for every window. Point
-``LAYOUT_DIR`` at a copy of the layouts that no flow run writes to, because a layout rebuilt during the run is taken up
-without a warning and mixes two layouts in one result.
+The partition's run takes about 4 minutes and the top's about 40 at 3 threads. The netlists and every window's
+power are read from copies of the layout inputs, which the script takes in ``POWER_DIR/inputs/`` when it starts: both
+levels' ``final.odb`` and ``scan_chains.rpt``, the partition's LEF and its typical and slow Liberty views, and the
+shift and functional constraints. ``inputs/manifest.tsv`` gives each copy's SHA256 and its source path, and the
+summaries and the tables' titles name each level's ``final.odb`` by the first 8 digits of its checksum. Before the
+tables and at the end of the run, the sources are compared with the manifest. If a layout was rebuilt during the run,
+the script names the changed file and exits with ``REFUSED``, because the results then describe layouts that are no
+longer on disk:
+
+.. code-block:: text
+
+   inputs: rxbf_top/final.odb changed during the run, .../rxbf_top/final.odb is now 60679064, the copy 1e699b53
+   shift_power: REFUSED at the end of the run, because 1 of 13 source files no longer match the copies that the
+   results were computed from (.../inputs/manifest.tsv)
+
+The tables are written only from level folders whose own ``manifest.tsv`` gives the same checksums as the current
+run's. A level that was run on other layouts must be run again. You can run ``tools/shift_power.sh inputs`` to take
+the copies and compare them only, as a quick check of a layout folder before the long run.
 
 The weighted transition metric (WTM) of *Reduction of Testing Power with Pulsed Scan Flip-flop for Scan Based Testing*,
 section V, weights each transition of a vector by the number of flops it passes while the vector is loaded. Its
@@ -823,6 +837,10 @@ short script that passes only when the check fails with its message (``make chec
    * - ``no_flop_activity``
      - A sign-off activity file without one flop output
      - ``power_summary: .../activity.tcl: no activity for 1 of 2 flop outputs``
+   * - ``shift_inputs``
+     - A top ``final.odb`` rewritten after the shift power run took its copy (the run on the unchanged stand-in
+       layout must pass first)
+     - ``inputs: rxbf_top/final.odb changed during the run``
    * - ``hierarchy_drop``
      - A top run that drops 21 mV on ``VSS``
      - ``FAIL  VSS: top's worst 21.000 mV ...``

@@ -71,6 +71,26 @@ def read_block_power(path, master):
     return total
 
 
+def read_manifest(path):
+    """Checksums of the run's layout inputs, and a label naming each level's database by its short checksum."""
+    files = {}
+    try:
+        with open(path) as text:
+            if text.readline().rstrip("\n").split("\t") != ["sha256", "file", "source"]:
+                raise ReportError(f"{path}: not an input manifest")
+            for number, line in enumerate(text, 2):
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) != 3 or not re.fullmatch(r"[0-9a-f]{64}", fields[0]):
+                    raise ReportError(f"{path}, line {number}: not SHA256 FILE SOURCE")
+                files[fields[1]] = fields[0]
+    except OSError as error:
+        raise ReportError(f"{path}: {error.strerror}")
+    databases = sorted(name for name in files if name.endswith(".odb"))
+    if not databases:
+        raise ReportError(f"{path}: no layout database")
+    return ", ".join(f"{name} {files[name][:8]}" for name in databases)
+
+
 def run_dirs(window_dir):
     runs = sorted(name for name in os.listdir(window_dir)
                   if os.path.isdir(os.path.join(window_dir, name)))
@@ -182,7 +202,7 @@ def pairs_in_order(rows, key, reference):
     return same, compared
 
 
-def summarize(directory, virus_mw, signoff):
+def summarize(directory, virus_mw, signoff, inputs):
     """Read one level's windows and print them; return what the tables need."""
     level = os.path.basename(os.path.normpath(directory))
     chains = read_patterns(os.path.join(directory, "patterns.txt"))
@@ -207,6 +227,8 @@ def summarize(directory, virus_mw, signoff):
     # Print each window, then rank them by power and by WTM
     length = max(chain["length"] for chain in chains)
     print(f"{directory}: {len(rows)} windows of {length} shift cycles")
+    if inputs:
+        print(f"inputs: {inputs}")
     print(f"{'window':>6} {'vector':>9} {'WTM':>6} {'toggle':>7} {'seq_mw':>7} {'comb_mw':>7} {'clock_mw':>8} "
           f"{'macro_mw':>8} {'total_mw':>8}")
     for row in rows:
@@ -341,14 +363,17 @@ def main():
     parser.add_argument("--rst", help="write the tables of the levels to this file")
     parser.add_argument("--layouts", default="the layouts named in the run's log",
                         help="how the tables' titles name the layouts")
+    parser.add_argument("--manifest", help="the run's manifest of layout inputs (SHA256, file and source a line), "
+                                           "whose databases the summary and the tables' titles name")
     args = parser.parse_args()
     if args.virus_mw is not None and len(args.directories) > 1:
         parser.error("--virus-mw applies to one level; give --signoff for several")
 
     try:
-        levels = [summarize(directory, args.virus_mw, args.signoff) for directory in args.directories]
+        inputs = read_manifest(args.manifest) if args.manifest else None
+        levels = [summarize(directory, args.virus_mw, args.signoff, inputs) for directory in args.directories]
         if args.rst:
-            write_tables(args.rst, levels, args.layouts)
+            write_tables(args.rst, levels, f"{args.layouts}, {inputs}" if inputs else args.layouts)
     except (OSError, PatternError, ReportError) as error:
         print(f"power_summary: {error}", file=sys.stderr)
         return 1
