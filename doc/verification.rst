@@ -45,7 +45,8 @@ testbench takes a comma-separated list of runs and puts the block through the sa
    * - ``arm_first``
      - A line armed in the first cycle after the core reset with the largest seed.
    * - ``trigger``
-     - The line start at the trigger sample wherever the ARM write lands, early triggers, ABORT.
+     - The line start at the trigger sample wherever the ARM write lands, early triggers, ABORT, and the switch wait
+       after an end frame (below).
    * - ``saturation``
      - Overshooting full-scale input at phase 4, saturating the running sum both ways and the beam at its upper bound.
    * - ``beam_sat``
@@ -60,6 +61,23 @@ acceptance to its clear, and so the cycle in which every clear lands. The check 
 drops ``irq``, when a clear between clamps leaves it high, when ``irq`` does not return in the cycle after the next clamp,
 and when no clear lands with a clamp. The clamps are 21 cycles apart (samples 5, 5, 5 and 6 cycles apart) because a write
 lands only in every other ``clk`` cycle, and an even spacing could miss every clamp.
+
+The ``trigger`` run ends with a check of the 20-cycle switch wait of *Proustite-RXBF specification*, section *Line
+sequencing*, timed from the ports alone. It resets the core and arms a line in the same stream hold, so that the load of
+that line waits only for FIFO_READY, the launch of frame 256. It then aborts the line and writes ARM 8 to 20 cycles after
+the ABORT, which lands the ARM after the end frame and before the wait runs out. The second load therefore waits for the
+switch wait alone. Both loads carry zone 0 and step 0, so the second fill must follow the end frame by exactly 20 cycles
+more than the first fill followed frame 256. Every sample around the two fills carries the trigger, which starts each line
+on the third frame after its fill, and the testbench takes the fills and the end frame from the first and last beam pulse
+of each line. The zone 0 words have no slope, so a beam sample does not depend on the frame on which its line started, and
+the model gives the same beams at every latency corner.
+
+A fill is seen only to the frame, so the run repeats the pair of lines five times and holds the stream for 0 to 4 cycles
+after frame 256 and after the end frame. The earliest of the five fills of each kind then gives its time to the cycle.
+The check fails when the two earliest fills differ by anything but 20 cycles, and when the five fills of either kind do
+not fall on five different phases of the frame. The aborted first line leaves optional pulses that the second line's
+optional pulses follow, so the case marks the first pulse of the second line, and the beam checker lets that line begin
+late instead of taking its pulses for the cut-short line.
 
 Partition runs
 ~~~~~~~~~~~~~~
@@ -132,8 +150,13 @@ armed state the load must begin that latency after the latest of the arm, the 25
 last code. The third line is armed about 12 cycles after the end frame of the second, so that the last of these cases
 occurs. The cycle of the coefficient bus beat after its read is not checked, because the specification leaves it open.
 
-You run both testbenches with ``tests/run_gating_bench.sh`` (``make gating-bench``). The runner also builds two copies of
-``rtl/`` with one line changed and passes each only if its testbench fails:
+These testbenches are the only check of the gates' test inputs. With ``scan_en`` or ``test_mode`` at 1 every gate is
+open, and the registers behind the coefficient and channel bus then load those buses in cycles that carry no beat. The
+specification leaves the bus contents of such cycles open, so no beam or register value is defined in that state, and
+the top-level testbench cannot judge it.
+
+You run both testbenches with ``tests/run_gating_bench.sh`` (``make gating-bench``). The runner also builds three copies
+of ``rtl/`` with one line changed and passes each only if its testbench fails:
 
 .. list-table::
    :header-rows: 1
@@ -146,8 +169,12 @@ You run both testbenches with ``tests/run_gating_bench.sh`` (``make gating-bench
      - partition, ``codes``
    * - switch wait
      - bit 3 of ``SWITCH_WAIT`` inverted where the wait starts, so the sequencer waits 28 cycles (mutant 107 of the top's
-       sign-off run, which the top's bench runs let pass)
+       sign-off run, which the top's bench runs let pass up to release 1.3)
      - top, seed 1
+   * - weight gate test input
+     - the test input of the slot 2 weight gate of every lane tied low (mutant 6 of the partition's release 1.3 run
+       does this to lane 1 alone)
+     - partition, ``restart``
 
 Results
 -------
@@ -187,19 +214,44 @@ launches a new beat 0 at most once in 5 cycles. So no input within the specifica
 testbench asserts the rule on its own stimulus, and the ``close`` run shows that the assertion fails on frames 4 cycles
 apart. Inverting the value where the lane reads it is caught at once.
 
-Two mutants that survived the runs through the top are caught by the partition testbench. On scratch copies of the RTL
-(with the enable of every FIFO held high for the second) each failed all three of its runs:
+At release 1.3 the design's own bench let four mutants pass. Top mutant 107, bit 3 of ``SWITCH_WAIT`` inverted so that
+the sequencer waits 28 cycles, is now caught by the switch wait check of the ``trigger`` run. No input through the
+ports of the top can show the other three, all in the partition:
 
-- ``!code_start`` stuck at 1 in the accumulator's advance term makes a start code while running advance the
-  accumulators. The partition sums after it differ from the model's.
-- ``sram_enable`` of FIFO 3 stuck at 1 reads that SRAM in cycles whose data no window takes. The SRAM check finds one
-  read too many in the first cycle that it judges after the reset.
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why the ports of the top cannot show it
+     - Caught by
+   * - 6
+     - test input of the lane 1, slot 2 weight gate stuck at 0
+     - It differs only while ``scan_en`` or ``test_mode`` is 1, where no beam or register value is defined (section
+       *Clock gate runs*).
+     - the partition clock gate testbench, on a copy with this change in every lane
+   * - 17
+     - ``sram_enable`` of FIFO 3 stuck at 1
+     - The extra reads fall in cycles whose data no window takes, and a read changes no stored word, so only an access
+       count shows them. The top-level testbench may not look inside the design for one.
+     - the SRAM check of the partition testbench, one read too many in the first cycle that it judges after the reset
+   * - 99
+     - ``!code_start`` stuck at 1 in the accumulator's advance term
+     - It differs only on a start frame in a partition that is already running. The sequencer sends start only in the
+       filling state, after a fill that every partition takes in the same frame, and a core reset resets the sequencer
+       and the partitions together, so a start never reaches a running partition.
+     - the partition testbench, whose partition sums after a start while running differ from the model's
+
+The partition testbench caught mutants 17 and 99 on scratch copies of the RTL (with the enable of every FIFO held high
+for mutant 17), each in all three of its runs. It does not catch mutant 6, because it never raises the test inputs.
 
 What is not verified
 --------------------
 
 The bench does not cover ARM landing between an ABORT and its end frame, LINE_COUNT wrapping past 65,535, or capture
-cycles in scan mode. Scan shift and the four-state check are in *Proustite-RXBF test*.
+cycles in scan mode. Scan shift and the four-state check are in *Proustite-RXBF test*. The clock gate testbenches do not
+check the two gates of the register file (STEP_LEN and IRQ_ENABLE, and the channel flags), so the gate in front of bit 6
+of IRQ_ENABLE is checked only through the register reads of the top-level runs.
 
 The SRAM counts are judged only in the partition testbench. The runs through the top count the accesses of their sixteen
 SRAMs too, but judge only the beam. The partition testbench does not send coefficient beats closer to a coded frame than

@@ -29,6 +29,7 @@ P_CORE_RESET, P_AXI_RESET, P_TAP_TRST, P_ALL_RESET, P_CORE_RESET_START = 0x30, 0
 P_TEST_MODE = 0x35
 P_IRQ_CHECK, P_IRQ_EXPECT, P_IRQ_FREE, P_CLEAR_RACE = 0x40, 0x41, 0x42, 0x43
 P_SWEEP_BEGIN, P_SWEEP_END = 0x50, 0x51
+P_SWITCH_WATCH, P_SWITCH_REARM, P_SWITCH_MEASURE, P_SWITCH_JUDGE = 0x60, 0x61, 0x62, 0x63
 
 # REGACCESS fields
 RA_BITS = 49
@@ -310,6 +311,21 @@ class Scenario:
         self.prog_op(P_READ_COND, addr | (mode << 16), first, second, mask)
         self.spend(TAP_SCAN_SLOW if mode == 3 else AXI_SLOW)
 
+    def switch_watch(self):
+        self.prog_op(P_SWITCH_WATCH)
+
+    def rearm(self, gap):
+        """ABORT, then ARM accepted `gap` cycles after it, both timed by the testbench."""
+        self.prog_op(P_SWITCH_REARM, m.REG_LINE_CMD, gap)
+        self.action("write", AXI_SLOW, addr=m.REG_LINE_CMD, data=2, strb=0xF, chained=True)
+        self.action("write", AXI_SLOW + gap, addr=m.REG_LINE_CMD, data=1, strb=0xF, after=gap)
+
+    def switch_measure(self, ready_cycle):
+        self.prog_op(P_SWITCH_MEASURE, 0, ready_cycle)
+
+    def switch_judge(self):
+        self.prog_op(P_SWITCH_JUDGE)
+
 
 def race_cost(steps):
     # step k also waits k cycles
@@ -342,6 +358,8 @@ def op_cost(op, a, b):
         return a
     if op == P_CLEAR_RACE:
         return race_cost(a)
+    if op == P_SWITCH_REARM:
+        return 2 * AXI_SLOW + b
     return 0
 
 
@@ -451,8 +469,12 @@ def write_case(sc, pulses, figure_line=None):
             f.write("%064x\n" % word)
     with open(os.path.join(folder, "beams.hex"), "w") as f:
         f.write(HEADER % sc.title)
-        for t, value, optional, line in pulses:
+        for k, (t, value, optional, line) in enumerate(pulses):
             flags = 0x80 | (0x40 if optional else 0) | (0x20 if line == figure_line and figure_line is not None else 0)
+            # Mark an optional pulse that opens another line after an optional one, so that the testbench does
+            # not take it for the cut-short line before.
+            if k and optional and pulses[k - 1][2] and pulses[k - 1][3] != line:
+                flags |= 0x10
             f.write("%08x%02x%06x\n" % (t, flags, value & 0xFFFFFF))
         f.write("%016x\n" % 0)
     with open(os.path.join(folder, "irq.hex"), "w") as f:
@@ -1371,8 +1393,60 @@ def case_trigger():
     sc.samples(32 * 24 - 100 + 30)
     sc.sync()
     check_idle_regs(sc)
+    switch_wait(sc, rng)
     sc.finish()
     return sc, None
+
+
+def switch_wait_tables(sc, rng):
+    """Zone 0 without slopes and step 0 weights, so that no beam sample depends on when its line started."""
+    seeds = [rng.randrange(0x0800, 0xC800) for _ in range(64)]
+    weights = [rng.randrange(0x10000) for _ in range(64)]
+    for bank in range(2):
+        channels = range(32 * bank, 32 * bank + 32)
+        sc.write_block(m.DELAY_BASE + 0x400 * bank, [seeds[c] << 16 for c in channels])
+        sc.write_block(m.APOD_BASE + 0x800 * bank,
+                       [weights[c] | weights[c + 1] << 16 for c in channels if c % 2 == 0])
+
+
+def switch_wait(sc, rng):
+    """Five pairs of lines, each after a core reset. The first line of a pair loads on FIFO_READY, and the second is armed
+    within the wait after the first one's end frame. Every sample around the fills triggers, so each line starts on
+    the third frame after its fill. Pair k holds the stream for k cycles after frame 256 and after the end frame, so
+    that the five pairs put the fills at every phase of the frame."""
+    for phase in range(5):
+        sc.samples(20)
+        sc.hold()
+        sc.core_reset(4)
+        if phase == 0:
+            switch_wait_tables(sc, rng)
+        sc.write(m.REG_LINE_CMD, 1)
+        sc.switch_watch()
+        sc.release()
+        ready = sc.now() + 255 * 5
+        sc.samples(245)
+        for _ in range(11):
+            sc.samples(1, trigger=True)
+        sc.idle(phase)
+        for _ in range(34):
+            sc.samples(1, trigger=True)
+        sc.samples(10)
+
+        # ABORT, then ARM about 10 cycles later, which lands between the end frame and the end of its wait
+        sc.sync()
+        sc.rearm(10)
+        sc.samples(9)
+        sc.idle(phase)
+        for _ in range(40):
+            sc.samples(1, trigger=True)
+        sc.sync()
+        sc.write(m.REG_LINE_CMD, 2)
+        sc.switch_measure(ready)
+        sc.samples(10)
+    sc.sync()
+    sc.switch_judge()
+    sc.read(m.REG_STATUS)
+    sc.read(m.REG_EVENTS)
 
 
 def case_saturation():

@@ -280,7 +280,7 @@ class Action:
             return 0
         if self.kind == "irq_free":
             return 2
-        return corner.axi
+        return corner.axi + self.args.get("after", 0)
 
     def duration(self, corner):
         if self.kind == "wait":
@@ -288,6 +288,9 @@ class Action:
         if self.kind == "irq":
             return self.args.get("cycles", 1)
         if self.kind in ("irq_watch", "irq_free"):
+            return 0
+        if self.args.get("chained"):
+            # Let the next step land a fixed distance after this one, as the testbench times it.
             return 0
         if self.kind == "core_reset":
             return self.args["length"] + corner.reset + 1

@@ -120,5 +120,11 @@ bad_copy "$build/switch_wait" rxbf_sequencer.v 's/^\( *wait_count <= \)SWITCH_WA
     "bit 3 of the switch wait inverted" rxbf_top_gating_tb rxbf_top_gating_tb.f top_1.log +seed=1 \
     '^MISMATCH load timing: '
 
+# Take the test input off the slot 2 weight gate of every lane, which the partition bench must refuse in its test
+# segments. Sign-off mutant 6 of release 1.3 does this to lane 1 alone, and no port of the top can show it.
+bad_copy "$build/weight_test" rxbf_lane.v '/weight_gate (/,/test_enable/ s/(test_enable)/(test_enable \&\& s != 2)/' \
+    "the test input of the slot 2 weight gates tied low" rxbf_partition_gating_tb rxbf_partition_gating_tb.f \
+    partition_restart.log +test=restart '^MISMATCH partition lane\[1\]\.datapath\.slot\[2\]\.weight_gate'
+
 echo "gating bench: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
