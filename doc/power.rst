@@ -54,10 +54,9 @@ estimates.
      - 6.63 (``VSS``)
      - 0.690% of 2% (``make hierarchy-drop``)
 
-The workload sets the peak at both levels, so the drop is signed off at 1.25 times the workload power. The worst drop
-of each hot spot before and after the fixes of the closure is in *Hot spots and fixes*, on the layouts of release 1.1;
-the maps were not drawn again for release 1.3. Release 1.2 drew 177.83 mW, with 0.535% at the top and 0.756% across the
-hierarchy, and release 1.1 170.61 mW.
+The workload sets the peak at both levels, so the drop is signed off at 1.25 times the workload power. The worst drop of
+each hot spot before and after the fixes of the closure is in *Hot spots and fixes*, with the maps of the release 1.4
+layouts. Release 1.2 drew 177.83 mW, with 0.535% at the top and 0.756% across the hierarchy, and release 1.1 170.61 mW.
 
 Drop limits
 -----------
@@ -519,15 +518,15 @@ each partition instance its own run's power. The power tables are those of each 
        OUT=build/power/ir/partition_after IMAGE_WIDTH=480 ZOOM="band_a 0 740 240 900 band_b 140 430 380 560" \
        openroad -no_splash -exit scripts/ir_map.tcl
    QT_QPA_PLATFORM=offscreen LEVEL=rxbf_top DEF=build/layout/rxbf_top/final.def \
-       SOURCES=build/power/top_sources.txt POWER=build/signoff/rxbf_top/power/instances.tsv BLOCK_MW=38.844 \
+       SOURCES=build/power/top_sources.txt POWER=build/signoff/rxbf_top/power/instances.tsv BLOCK_MW=32.388 \
        OUT=build/power/ir/top_after IMAGE_WIDTH=640 openroad -no_splash -exit scripts/ir_map.tcl
 
 Each run takes under a minute. Note that the session reads no Liberty. With Liberty loaded, the solver adds a power of
 its own to every cell on top of the power that is set, which gave the partition 2.8 mV of drop with every cell set to 0
 W. The maps in this guide were reduced to 64 colours with ``magick IN -colors 64 PNG8:OUT``. The workload is the greater
 power at both levels, so every map is at 1.25 times the workload. Static drop is linear in the load, so each map equals
-its sign-off run's drop times 1.25. The maps agree with the sign-off times 1.25 to within 1.2% (the top's feeds are 6 um
-squares in the map and the 10 um tap pins in the sign-off).
+its sign-off run's drop times 1.25. On the release 1.4 layouts the maps agree with their sign-off runs times 1.25 to
+within 0.1% on both rails of both levels (*Hot spots and fixes*).
 
 Hot spots and fixes
 -------------------
@@ -687,9 +686,11 @@ overflow rose by 7 gcells, far below the stage's limit of 100.
      - After (365a25d)
      - Release 1.0 (4103ec5)
      - Release 1.1 (00cd31d)
+     - Release 1.4 (flow of 4413a36)
    * - Partition
      - Band A, west end (x below 60 um)
      - 1.220 / 1.688
+     - no cells
      - no cells
      - no cells
      - no cells
@@ -699,36 +700,42 @@ overflow rose by 7 gcells, far below the stage's limit of 100.
      - no cells
      - no cells
      - no cells
+     - no cells
    * - Partition
      - Band A, rows along SRAM 1's pins (y = 762.7 to 802.7 um)
      - 1.173 / 1.144
      - 0.708 / 0.617
      - 0.707 / 0.617
      - 0.707 / 0.617
+     - 0.665 / 0.562
    * - Partition
      - Band B, rows along SRAM 2's pins (y = 483.2 to 523.2 um)
      - 0.889 / 1.154
      - 0.529 / 0.506
      - 0.519 / 0.505
      - 0.519 / 0.505
+     - 0.493 / 0.601
    * - Partition
      - Band B, rows along SRAM 3's pins (y = 122.6 to 162.6 um)
      - 0.995 / 0.877
      - 0.475 / 0.390
      - 0.473 / 0.389
      - 0.473 / 0.389
+     - 0.439 / 0.391
    * - Top
      - West column (x below 69.12 um)
      - 10.05 / 11.21
      - 7.44 / 7.62
      - 7.86 / 7.68
      - 7.10 / 7.20
+     - 8.17 / 6.53
    * - Top
      - North strip (y above 1296.5 um)
      - 9.20 / 9.74
      - 6.46 / 6.84
      - 6.26 / 6.09
      - 6.13 / 6.11
+     - 5.54 / 5.68
 
 .. figure:: images/ir_partition_before.png
 
@@ -736,7 +743,8 @@ overflow rose by 7 gcells, far below the stage's limit of 100.
 
 .. figure:: images/ir_partition_after.png
 
-   Partition, ``VSS`` drop at 1.25 times the workload, after (worst 0.841 mV).
+   Partition, ``VSS`` drop at 1.25 times the workload, after, on the release 1.4 layout with the power of run
+   2026-12-25-partition-signoff-1.4 (worst 0.785 mV, ``VDD`` 0.794 mV).
 
 .. figure:: images/ir_band_a_before.png
 
@@ -744,7 +752,8 @@ overflow rose by 7 gcells, far below the stage's limit of 100.
 
 .. figure:: images/ir_band_a_after.png
 
-   The same region after. The rows within 60 um of the edge hold no cells.
+   The same region after, from the same release 1.4 map, which has its worst ``VSS`` drop here. The rows within 60 um of
+   the edge hold no cells.
 
 .. figure:: images/ir_band_b_before.png
 
@@ -752,7 +761,7 @@ overflow rose by 7 gcells, far below the stage's limit of 100.
 
 .. figure:: images/ir_band_b_after.png
 
-   The same region after.
+   The same region after, from the same release 1.4 map.
 
 .. figure:: images/ir_top_before.png
 
@@ -760,17 +769,51 @@ overflow rose by 7 gcells, far below the stage's limit of 100.
 
 .. figure:: images/ir_top_after.png
 
-   Top, ``VSS`` drop at 1.25 times the workload, after (worst 7.62 mV).
+   Top, ``VSS`` drop at 1.25 times the workload, after, on the release 1.4 layouts with the power of run
+   2026-12-25-top-signoff-1.4 and 32.388 mW for each partition (worst 6.53 mV, ``VDD`` 8.17 mV).
 
-Each map has its own colour scale, from zero to its worst drop. The before and after maps come from the sign-off runs
-2026-12-23-partition-signoff-b37bb14 and 2026-12-23-top-signoff-7c9e3ff (before) and 2026-12-23-partition-signoff-365a25d
-and 2026-12-23-top-signoff-365a25d (after). The release column comes from maps of the release layouts with the power
-of the runs 2026-12-24-partition-signoff-4103ec5 and 2026-12-24-top-signoff-4103ec5 (``OUT=build/power/ir/LEVEL_release``
-in the commands above, ``BLOCK_MW=38.864``), whose worst drops are 0.725 / 0.843 mV (partition) and 7.86 / 7.68 mV
-(top). The release 1.1 column comes from the same commands on the release 1.1 layouts with the power of the runs
-2026-12-24-partition-signoff-00cd31d and 2026-12-24-top-signoff-00cd31d (``OUT=build/power/ir/top_release11``). The
-partition is the same layout at the same power, so its column repeats release 1.0's, and the top's worst drops are
-7.10 / 7.20 mV. Their pictures are not drawn here. The feed points of both releases are the same 645.
+Each map has its own colour scale, from zero to its worst drop. The before maps and column come from the sign-off runs
+2026-12-23-partition-signoff-b37bb14 and 2026-12-23-top-signoff-7c9e3ff. The after column comes from the runs
+2026-12-23-partition-signoff-365a25d and 2026-12-23-top-signoff-365a25d, whose maps are no longer shown. The release 1.0
+column comes from maps of the release layouts with the power of the runs 2026-12-24-partition-signoff-4103ec5 and
+2026-12-24-top-signoff-4103ec5 (``OUT=build/power/ir/LEVEL_release`` in the commands above, ``BLOCK_MW=38.864``), whose
+worst drops are 0.725 / 0.843 mV (partition) and 7.86 / 7.68 mV (top). The release 1.1 column comes from the same
+commands on the release 1.1 layouts with the power of the runs 2026-12-24-partition-signoff-00cd31d and
+2026-12-24-top-signoff-00cd31d (``OUT=build/power/ir/top_release11``). The partition is the same layout at the same
+power, so its column repeats release 1.0's, and the top's worst drops are 7.10 / 7.20 mV. Their pictures are not drawn
+here. The feed points of both releases are the same 645.
+
+The after maps and the release 1.4 column come from the commands in *Drop maps* on the release 1.4 final layouts, built
+by the flow of commit 4413a36. The partition's final DEF is byte for byte that of release 1.3. The power tables are
+those of the sign-off runs 2026-12-25-partition-signoff-1.4 (32.388 mW) and 2026-12-25-top-signoff-1.4 (144.73 mW, with
+``BLOCK_MW=32.388``). ``scripts/power_sources.py`` wrote the same 645 feed points of the partition and the same six taps
+a rail of the top from the release 1.4 DEFs. Like the sign-off, the maps rest on the typical corner without glitches, so
+they are estimates.
+
+.. list-table:: Release 1.4 maps against the sign-off, ``VDD`` / ``VSS`` (mV)
+   :header-rows: 1
+
+   * - Level
+     - Sign-off at the workload
+     - Sign-off times 1.25
+     - Map at 1.25 times the workload
+     - Worst rail at 1.25 times against its share
+   * - Partition (2026-12-25-partition-signoff-1.4)
+     - 0.635 / 0.628
+     - 0.794 / 0.785
+     - 0.794 / 0.785
+     - 0.066% of 0.6%
+   * - Top (2026-12-25-top-signoff-1.4)
+     - 6.53 / 5.22
+     - 8.17 / 6.53
+     - 8.17 / 6.53
+     - 0.681% of 1.4%
+
+The partition's worst drop lies in band A, 80 to 140 um from the west edge, among the channel bus registers
+(``chan_stage.chan_out_data``) just north of the rows along SRAM 1's pins. The top's worst ``VDD`` drop is confined to
+one row of the west column at y = 948.78 um, whose rail also feeds the clock tree buffer ``clkbuf_7_0_0_clk``
+(``sg13g2_buf_16``, 0.041 mW at the workload). That row drops 8.17 mV at 1.25 times, while no other pin of the top drops
+more than 6.62 mV on ``VDD``. Its rail reaches the grid through one via stack, as every rail of the west column does.
 
 Drop across the hierarchy
 -------------------------

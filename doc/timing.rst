@@ -325,10 +325,10 @@ slow, 0.88 at fast), as the sign-off does.
 Latest results
 --------------
 
-The figures below come from run 2026-12-24-top-clock-00cd31d: the final databases of both levels, with parasitics
-extracted from the routed wires and scaled to each corner, built by the flow of commit 00cd31d.
+The figures below come from flat timing and clock skew on the release 1.4 layouts (flow of commit 4413a36). The runs
+read the final databases of both levels, with parasitics extracted from the routed wires and scaled to each corner.
 
-.. list-table:: Flat timing (ns)
+.. list-table:: Flat timing on the release 1.4 layouts, flow of commit 4413a36 (ns)
    :header-rows: 1
 
    * - Mode, corner
@@ -340,46 +340,64 @@ extracted from the routed wires and scaled to each corner, built by the flow of 
      - Worst out of a copy, setup / hold
      - ``clk`` to ``axi_aclk``
    * - func, slow
-     - 0.203
+     - 0.383
      - 0
-     - 0.286
+     - 0.312
      - 0
-     - 0.684 / 0.695
-     - 0.774 / 1.074
-     - 0.095
+     - 0.830 / 0.658
+     - 1.074 / 0.985
+     - -0.052
    * - func, fast
-     - 2.640
+     - 2.543
      - 0
-     - 0.092
+     - 0.105
      - 0
-     - 2.809 / 0.216
-     - 2.888 / 0.373
-     - 0.054
+     - 2.779 / 0.197
+     - 2.922 / 0.379
+     - -0.031
    * - shift, slow
-     - 8.072
+     - 8.354
      - 0
-     - 0.286
+     - 0.312
      - 0
-     - 34.348 / 0.695
-     - 34.108 / 1.074
-     - 0.095
+     - 34.196 / 0.658
+     - 34.408 / 0.985
+     - -0.052
    * - shift, fast
-     - 9.135
+     - 9.247
      - 0
-     - 0.092
+     - 0.105
      - 0
-     - 36.143 / 0.216
-     - 36.222 / 0.373
-     - 0.054
+     - 36.113 / 0.197
+     - 36.256 / 0.379
+     - -0.031
 
-Every item passes. The worst setup path at the slow corner lies inside a partition. The flat timing reads it 0.14 ns
-worse than the partition's sign-off (0.343 ns), because its extraction reads more capacitance on small nets than the
-sign-off's (*Timer correlation*). The ``scan_en`` path into each copy is bounded in two halves: each partition bounds
-its own half of the period, from its pin to its flops, the top's layout stages hold the other half to the partitions'
-pins, and the flat timing judges the whole from the port. Through the partition's view alone the whole read 1.7 ns too
-well, and before the top held its half the flat timing found a path to ``u_part3`` 0.037 ns over the bound.
+Every item passes. The worst setup path of ``func`` at the slow corner lies inside the partition, from
+``lane[0].datapath.tap_select[0]`` to ``lane[0].datapath.product0[20]``, with the same 0.383 ns in all four copies. The
+flat timing reads it 0.103 ns worse than the partition's sign-off (+0.486 ns). The runs behind these tables did not
+include the timer correlation (*Timer correlation*), so the difference has not been traced on these layouts. The five
+worst setup paths at slow all lie in the partitions (0.383 to 0.396 ns), so every path of the top's own has more than
+0.396 ns, against +0.714 ns at the top's sign-off. The worst setup path into a copy is the release of the core reset
+into ``u_part0`` (0.830 ns), and the worst ``clk`` path into a copy is a scan input (1.761 ns into ``u_part1``).
 
-.. list-table:: Clock skew (ns)
+The worst hold path at both corners is the write data of echo FIFO 1 into its SRAM (``fifo[1].echo_fifo.write_word[6]``
+to ``A_DIN[6]``), alike in all four copies, with 0.105 ns at fast against +0.100 ns at the partition's sign-off. The
+five worst hold paths at fast all lie in the partitions (0.105 to 0.110 ns), and the worst of the other clocks is
+``s_axi_wdata[22]`` into ``u_axi_slave`` (0.118 ns, ``axi_aclk``), against +0.117 ns at the top's sign-off. The ``clk``
+and ``axi_aclk`` pairs are worst at ``u_axi_slave.core_address[5]`` to ``u_regs.address[5]`` at slow and
+``u_axi_slave.core_write_data[6]`` to ``u_regs.write_data[6]`` at fast.
+
+The figures of both tables are taken from the console lines of each session. The run behind them had ``make
+check-flat-timing`` write its bad-input case's paths over ``build/sta/flat_timing_func_slow.rpt``. The case now writes
+its report into ``build/sta/cases``.
+
+The ``scan_en`` path into each copy is bounded in two halves: each partition bounds its own half of the period, from its
+pin to its flops, the top's layout stages hold the other half to the partitions' pins, and the flat timing judges the
+whole from the port. Through the partition's view alone the whole read 1.7 ns too well, and before the top held its half
+the flat timing found a path to ``u_part3`` 0.037 ns over the bound. On the release 1.4 layouts the worst ``scan_en``
+path is one of the top's own (``u_sequencer.delay1_data[20]``, 1.432 ns at slow).
+
+.. list-table:: Clock skew on the release 1.4 layouts, flow of commit 4413a36 (ns)
    :header-rows: 1
 
    * - Corner
@@ -388,17 +406,20 @@ well, and before the top held its half the flat timing found a path to ``u_part3
      - Partition copies, mean
      - SRAM lead
    * - slow
-     - 0.219
-     - 2.543
-     - 2.465 to 2.495
-     - 0.421 to 0.560
+     - 0.294
+     - 2.556
+     - 2.502 to 2.511
+     - 0.432 to 0.561
    * - fast
-     - 0.107
-     - 1.074
-     - 1.044 to 1.067
-     - 0.154 to 0.226
+     - 0.115
+     - 1.112
+     - 1.088 to 1.097
+     - 0.193 to 0.257
 
-At the slow corner the earliest register is ``u_part2/coef_load.weight[3].quad[34]`` (2.395 ns) and the latest is
-``u_regs.step_flags[54]`` (2.615 ns). Both bad-input cases failed as expected (``make check-flat-timing
-check-clock-skew``). Neither check has run at a typical corner. On the release 1.0 layouts the skew was 0.611 ns at
-slow, with the top's registers at a mean of 4.736 ns.
+The skew covers 19,697 registers. At the slow corner the earliest register is the spare flip-flop
+``u_part0/spare_26_sdfrbpq_1_0`` (2.401 ns) and the latest is ``u_part2/tap_history.channel[10].tap0[8]`` (2.696 ns).
+The partitions' echo FIFO SRAMs lead their copy's registers by 0.508 to 0.561 ns at slow and the table SRAMs lead the
+top's by 0.432 to 0.517 ns, so the largest lead is 0.039 ns inside its limit of 0.6 ns. Both bad-input cases failed as
+expected (``make check-flat-timing check-clock-skew``): the cut parasitics left 117,544 drivers without parasitics, and
+the slowed clock wire to ``u_part2`` gave 2.859 ns of skew. Neither check has run at a typical corner. On the release
+1.0 layouts the skew was 0.611 ns at slow, with the top's registers at a mean of 4.736 ns.

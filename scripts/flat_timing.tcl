@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] flat_design.tcl]
 
 set mode [env_or MODE func]
 set corner [env_or CORNER slow]
-set report [file join $::flat_dir flat_timing_${mode}_$corner.rpt]
+set report [file join [env_or FLAT_REPORT_DIR $::flat_dir] flat_timing_${mode}_$corner.rpt]
 puts "flat timing: mode $mode, corner $corner"
 read_flat_design $corner $mode
 set note [estimate_note]
