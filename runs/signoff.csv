@@ -16,20 +16,20 @@ rxbf_partition,timed_endpoints,24349
 rxbf_partition,wire_length_um,1.68178e+06
 rxbf_top,bench_latency_cycles,34
 rxbf_top,bench_sample_cycles,5
-rxbf_top,cell_area_um2,199869
+rxbf_top,cell_area_um2,197577
 rxbf_top,core_area_um2,6.90415e+06
 rxbf_top,die_area_um2,6.99665e+06
 rxbf_top,die_aspect,3.00016
-rxbf_top,excepted_endpoints,4616
+rxbf_top,excepted_endpoints,4628
 rxbf_top,exceptions,15
-rxbf_top,hold_slack_ns,0.101548
+rxbf_top,hold_slack_ns,0.116912
 rxbf_top,max_delays_ns,96.666
 rxbf_top,period_ns,6.666
-rxbf_top,power_mw,145.014
-rxbf_top,setup_slack_ns,0.675608
-rxbf_top,synth_cells,4828
-rxbf_top,timed_endpoints,12707
-rxbf_top,wire_length_um,1.41555e+06
+rxbf_top,power_mw,144.725
+rxbf_top,setup_slack_ns,0.713904
+rxbf_top,synth_cells,4960
+rxbf_top,timed_endpoints,12728
+rxbf_top,wire_length_um,1.42313e+06
 rxbf_top-eco,bench_latency_cycles,34
 rxbf_top-eco,bench_sample_cycles,5
 rxbf_top-eco,cell_area_um2,199869
