@@ -209,4 +209,59 @@ pipeline table, cycle by cycle, before its layout was judged.
        as before and a later change in metal can gate them.
      - Run F of *Spare cells at lower cost*: the partition's sign-off failed ``constrained`` on 49 scan inputs; with
        the gate open, both levels pass ``constrained`` (runs 2026-12-24-partition-signoff-df30a15 and
-       2026-12-24-top-signoff-8b53bc7).
+       2026-12-24-top-signoff-8b53bc7). The check run again alone on run F's layout gave ``endpoints/func`` and
+       ``endpoints/shift`` each with 49 unconstrained ``SCD`` pins, and in the shift mode's session, with
+       ``scan_en`` and so ``SCE`` at 1, the timer set the gate's ``GCLK`` and the spare flip-flop's clock pin to the
+       constant 0 (run record *Release 1.4*, section *Spare clock gate tied low*).
+
+Review of release 1.4
+---------------------
+
+Release 1.4 takes BEAM_SAT into the RTL from the metal-only change of release 1.3 and lays out both levels again. The
+findings below came from its build, its testbench and the hand-off of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, result
+   * - H1
+     - RTL written again by hand for a change that was signed off as a patch could differ from the patched copy in a
+       way that no test sees.
+     - high
+     - The patch is applied unchanged, and the changed top's final netlist is proved equal to the new RTL.
+     - ``rtl/`` equals the signed-off copy's (empty diff); ``make equiv-release-1.3-eco`` EQUIVALENT with
+       ``scan_en`` at 0, and NOT-EQUIVALENT on release 1.3's base top (run record *Release 1.4*).
+   * - H2
+     - The table SRAMs were hung on the clock tree before the second round of subtree delays, which moved the mean
+       of the top's registers later by up to 0.13 ns, so an SRAM's clock lead left its window.
+     - medium
+     - The SRAMs are hung on the second trial route, after both rounds, and the loop runs at least three rounds.
+     - Top clock tree stage: u_apod1's lead 0.562 ns (fail) before, 0.516 ns after; all leads in their windows.
+   * - H3
+     - A repair round that never runs in any recorded layout cannot be shown to work.
+     - low
+     - The ECO stage's second hold round was taken out. Sign-off judges hold at the fast corner as before.
+     - Every recorded ECO log shows the hold after the first round at or above the margin; partition final DEF
+       unchanged by the removal.
+   * - H4
+     - The shift power script read the layout files in place, so a layout rebuilt during its 45-minute run would have
+       been mixed into its result.
+     - medium
+     - The script copies its inputs with a checksum manifest, runs on the copies and refuses when a source changed.
+     - Bad-input case ``shift_inputs`` in ``make check-power``: refused.
+   * - H5
+     - Top mutant 107 (a switch wait of 28 cycles) passed the main testbench, and only an extra testbench caught it.
+     - medium
+     - The ``trigger`` run times the switch wait from the ports.
+     - Mutant 107 fails ``trigger`` (waited 28 cycles, expected 20). Partition mutant 6 still survives the main
+       testbench, since no port shows it (*Proustite-RXBF verification*, section *Surviving mutants*).
+   * - H6
+     - With ``eco/`` empty, a metal-only target could pass on nothing.
+     - low
+     - ``make eco-metal`` and ``make eco-metal-signoff`` stop with a message when ``eco/`` holds no change.
+     - Both exit with an error on the empty folder.

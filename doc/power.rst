@@ -13,12 +13,11 @@ each level, ranks them, and shows where the drop was worst and how the grid and 
 Power and drop at hand-off
 --------------------------
 
-The table gives each level's power and drop on the release 1.3 layouts (the flow of commit 8b53bc7; the partition's
-layout is byte for byte that of commit df30a15). Workload power and drop come from the sign-off runs
-2026-12-24-partition-signoff-df30a15 and 2026-12-24-top-signoff-8b53bc7, shift power from shift run 2026-12-24-shift-1.3
-(*Shift power*), whose top layout is that of commit df30a15, before the top's last setup repair. The top's figures are
-the whole block's, its four partitions included. All of them rest on the typical corner without glitches, so they are
-estimates.
+The table gives each level's power and drop on the release 1.4 layouts (the flow of commit 4413a36; the partition's
+layout is byte for byte release 1.3's). Workload power and drop come from the sign-off runs
+2026-12-25-partition-signoff-1.4 and 2026-12-25-top-signoff-1.4, shift power from shift run 2026-12-25-shift-1.4 on the
+same layouts. The top's figures are the whole block's, its four partitions included. All of them rest on the typical
+corner without glitches, so they are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -36,27 +35,28 @@ estimates.
      - 0.635
      - 0.066% of 0.6%
    * - Top's own logic and table SRAMs
-     - 15.46
+     - 15.17
      -
      -
      -
      -
    * - Whole block (top with four partitions)
-     - 145.01
-     - 74.10
-     - 0.511
-     - 6.00, from the taps
-     - 0.625% of 1.4%
+     - 144.73
+     - 74.04
+     - 0.512
+     - 6.53, from the taps
+     - 0.681% of 1.4%
    * - Across the hierarchy, the worst partition cell
      -
      -
      -
-     - 6.63 (``VSS``)
-     - 0.690% of 2% (``make hierarchy-drop``)
+     - 7.17 (``VDD``)
+     - 0.746% of 2% (``make hierarchy-drop``)
 
 The workload sets the peak at both levels, so the drop is signed off at 1.25 times the workload power. The worst drop of
 each hot spot before and after the fixes of the closure is in *Hot spots and fixes*, with the maps of the release 1.4
-layouts. Release 1.2 drew 177.83 mW, with 0.535% at the top and 0.756% across the hierarchy, and release 1.1 170.61 mW.
+layouts. Release 1.3 drew 145.01 mW, with 0.500% at the top and 0.690% across the hierarchy, release 1.2 177.83 mW,
+with 0.535% and 0.756%, and release 1.1 170.61 mW.
 
 Drop limits
 -----------
@@ -413,6 +413,12 @@ compared with the workload. At both levels the workload is the greater, by 1.83 
 at the top, so the drop is signed off at 1.25 times the workload power, 40.48 mW for each partition and 181.27 mW for
 the top. Release 1.1 (commit 00cd31d) had worst windows of 18.00 and 75.50 mW against workloads of 38.86 and
 170.61 mW (0.463 and 0.443), so the clock gates brought the workload closer to the shift without reaching it.
+
+The tables above come from the release 1.3 layouts. Shift run 2026-12-25-shift-1.4 repeated them on the release 1.4
+layouts, with the script reading copies of its inputs (partition ``final.odb`` 53ffd83f, top ``final.odb`` defa6f44).
+The partition's average and worst window are the same, 10.84 and 17.70 mW. The top's are 47.49 and 74.04 mW (window 5)
+against a workload of 144.73 mW, a ratio of 0.512, and every top window lies within 0.3 mW of the table above. At both
+levels the WTM orders 13 of 18 window pairs as power does, and the toggle share 20 and 18 of 21, as on release 1.3.
 
 Ranking
 -------

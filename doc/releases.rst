@@ -11,6 +11,36 @@ commits of releases 1.0 to 1.3, and since commit 3cc3526 ``make frozen`` holds t
 Each release has a release record among the run records, which lists every run, verdict and time, and what was left
 out. The releases are given here newest first.
 
+Release 1.4
+-----------
+
+Release 1.4 is the commit whose message begins with "Release 1.4". It carries BEAM_SAT (EVENTS and IRQ_ENABLE bit 6)
+in the RTL, taken unchanged from the metal-only change of release 1.3 (commit a32deee), so that the RTL, its netlists
+and the layout with the metal-only change are one function. Its layouts are built by the flow of commit 4413a36 at 8
+threads. The partition's final DEF is byte for byte release 1.3's (sha256 457937fb), since its RTL and flow did not
+change. The runs 2026-12-25-partition-signoff-1.4 and 2026-12-25-top-signoff-1.4 signed them off, both SIGNOFF PASS
+with the record (29 and 30 checks). ``signoff run --release`` gave SIGNOFF PASS at both levels, with 30 checks for the
+partition and 31 for the top. The release record is run record *Release 1.4*.
+
+Changes against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- BEAM_SAT is part of the RTL, the specification (section *Beam saturation*), the interface's register map, the
+  verification plan, the model, the cases and the testbench. ``rtl/`` is byte for byte the RTL that was signed off as
+  ``rxbf_top-eco``, and ``make equiv-release-1.3-eco`` proves the final netlist of the release 1.3 top with the
+  metal-only change equal to it, with ``scan_en`` held at 0.
+- The top has 4,960 synthesized cells (4,828 at release 1.3). Its setup slack is +0.714 ns and hold +0.117 ns at
+  sign-off, the block's workload power 144.73 mW (145.01 mW at release 1.3), and the top's drop at the workload
+  0.545% (0.500%).
+- The top's clock tree stage hangs the table SRAMs after both rounds of subtree delays (commit 4413a36), and the ECO
+  stage's second hold repair round, which no layout needed, was taken out (commit 3cc3526).
+- The testbench times the switch wait from the ports in the ``trigger`` run, which catches top mutant 107.
+- ``eco/`` holds no change. The mapping procedures are in ``flow/common/eco_metal.tcl``, and release 1.3's change is
+  rebuilt from its commit by ``make release-1.3-eco`` (*Proustite-RXBF integration*, section *Functional changes*).
+- The shift power script reads copies of its inputs and refuses inputs that changed during its run.
+- Ports, pin shapes, pin order and outline are release 1.3's. The frozen check against release 1.3 rebuilt from its
+  commit passes at the top (4 of 4), and the partition's final DEF equals release 1.3's.
+
 Release 1.3
 -----------
 

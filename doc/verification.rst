@@ -179,10 +179,10 @@ of ``rtl/`` with one line changed and passes each only if its testbench fails:
 Results
 -------
 
-The top's figures are from the sign-off command's ``lock,design,bench,mutants`` and ``coverage`` runs on commit a9fa786.
-The partition's are from its ``lock,design,bench,coverage,mutants`` run of 2026-12-24 with the partition testbench
-(record *Partition testbench and the surviving mutants*). At a release only the design's own bench counts, which gives
-the partition 28 of 30 and 19 of 20 mutants (93.3% and 95%) and the same coverage.
+The figures are from the sign-off runs of release 1.4 with the record, 2026-12-25-top-signoff-1.4 and
+2026-12-25-partition-signoff-1.4, which run the twelve runs of the main testbench at both levels and the partition
+testbench as an extra bench of the partition. At a release only the design's own bench counts, which gives the
+partition 28 of 30 and 19 of 20 mutants (93.3% and 95%) and the same coverage.
 
 .. list-table::
    :header-rows: 1
@@ -197,11 +197,11 @@ the partition 28 of 30 and 19 of 20 mutants (93.3% and 95%) and the same coverag
      - 5, 34
      - 5, 34
    * - Coverage, lines and branches
-     - pass (397 of 398 branches)
-     - pass (189 of 189 lines, 87 of 87 branches)
+     - pass (100% of lines, 99.7% of branches)
+     - pass (100% of lines and branches)
    * - Mutants, all and control draws
-     - 30 of 30, 20 of 20
-     - 29 of 30 (1 proved equal), 20 of 20 (1 proved equal)
+     - 100% and 100% (mutant 107 caught by ``trigger``; 19 set aside by the sign-off's rule and drawn again)
+     - 96.7% and 100% with the partition testbench, 93.3% and 95% by the main testbench alone (mutant 6 survives)
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~

@@ -621,6 +621,33 @@ that decided something.
      - 0
      - 199,869
      - `BEAM_SAT on the release 1.3 top <2026-12-24-eco-beam-sat-1.3.rst>`_
+   * - 2026-12-25-top-cts-3cc3526, first build with BEAM_SAT in the RTL
+     - clock tree stage, stopped: u_apod1's clock lead 0.562 ns over its window
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.4 <2026-12-25-release-1.4.rst>`_
+   * - 2026-12-25-partition-signoff-1.4 (layouts of the flow of commit 4413a36)
+     - sign-off, SIGNOFF PASS (29 checks), recorded; final DEF equal to release 1.3's
+     - 0.486
+     - 0
+     - 0.100
+     - 11
+     - 0
+     - 547,615
+     - `Release 1.4 <2026-12-25-release-1.4.rst>`_
+   * - 2026-12-25-top-signoff-1.4 (layouts of the flow of commit 4413a36)
+     - sign-off, SIGNOFF PASS (30 checks), recorded
+     - 0.714
+     - 0
+     - 0.117
+     - 7
+     - 0
+     - 197,577
+     - `Release 1.4 <2026-12-25-release-1.4.rst>`_
 
 The stopped runs ended at the global route's judge, which stops a stage before detailed routing when more than 100
 gcells exceed their capacity or the slack is below -0.2 ns. Their WNS and hold are those of the global routes.
