@@ -83,9 +83,10 @@ BEAM_SAT as a metal-only change
 
 EVENTS bit 6 BEAM_SAT is set when the output stage clamps a beam sample, and its enable is IRQ_ENABLE bit 6. It is the
 first functional change after the RTL freeze, and release 1.3 carries it as a metal-only change on its top, by the ECO
-path that *Proustite-RXBF integration*, section *Functional changes*, describes. ``eco/beam_sat.patch`` holds the
-change to the RTL and its testbench side, and ``eco/beam_sat.tcl`` maps it onto the spare cells of the release 1.3
-top. The release's RTL and layouts stay as they are.
+path that *Proustite-RXBF integration*, section *Functional changes*, describes. In the release commit,
+``eco/beam_sat.patch`` holds the change to the RTL and its testbench side, and ``eco/beam_sat.tcl`` maps it onto the
+spare cells of the release 1.3 top. The release's RTL and layouts stay as they are. ``make release-1.3-eco`` builds
+the change again from that commit.
 
 ``make eco-metal`` applies the patch to a copy under ``build/eco/beam_sat`` and synthesizes the patched RTL there. It
 then copies the released partition and top in, rewires the spares, reroutes the touched nets and compares the result
