@@ -7,10 +7,12 @@ partition ``rxbf_partition``, the four table SRAMs and the top's own logic, and 
 views, and how a functional change is taken once it is frozen. Its ports and registers are described in
 *Proustite-RXBF interface*.
 
-Layout, timing and drop figures come from the sign-off runs 2026-12-24-top-signoff-00cd31d and
-2026-12-24-partition-signoff-00cd31d (both SIGNOFF PASS) on the release 1.1 layouts, built by the flow of commit
-00cd31d, and from ``make clock-skew`` on the same layouts. *Changes against release 1.0* lists what differs for you. Power,
-currents and static drop rest on the typical corner alone and are marked as estimates.
+Layout, timing and drop figures come from the sign-off runs 2026-12-25-top-signoff-1.4 and
+2026-12-25-partition-signoff-1.4 (both SIGNOFF PASS) on the release 1.4 layouts, built by the flow of commit 4413a36,
+and from ``make flat-timing``, ``make clock-skew``, ``make tap-currents``, ``make hierarchy-drop`` and
+``make clock-report`` on the same layouts. The partition's final DEF is byte for byte that of release 1.3. *Changes
+against release 1.3* lists what differs for you from the last release. Power, currents and static drop rest on the typical corner alone and
+are marked as estimates.
 
 Outline and pins
 ----------------
@@ -69,7 +71,7 @@ The block uses every layer up to TopMetal1 for signals and supplies over its who
 straps only (the top's sign-off routing limits and the flow's ``top_signal_layers``). Your chip must place no wire, via
 or fill of its own inside the outline, except the TopMetal2 connections that feed the taps.
 
-.. list-table:: Layers inside the outline, signal wire from run 2026-12-24-top-signoff-00cd31d
+.. list-table:: Layers inside the outline, signal wire from run 2026-12-25-top-signoff-1.4
    :header-rows: 1
 
    * - Layer
@@ -79,13 +81,13 @@ or fill of its own inside the outline, except the TopMetal2 connections that fee
      - cell wiring
      - rails of 0.44 um on every row
    * - Metal2, Metal3, Metal4
-     - 129.0, 460.6 and 157.5 mm
+     - 125.3, 485.0 and 151.6 mm
      - the SRAMs' supply pins on Metal4
    * - Metal5
-     - 666.1 mm, mostly in the north strip and in the band over each partition's SRAM 0
+     - 633.3 mm, mostly in the north strip and in the band over each partition's SRAM 0
      - straps of 2.0 um at a 12.0 um pitch over every SRAM
    * - TopMetal1
-     - 31.5 mm
+     - 28.0 mm
      - north-south straps of 4.0 um at a 74.40 um pitch, centred at x = 22.62 + 74.40 k um (``VDD``) and
        59.82 + 74.40 k um (``VSS``), and each partition's own 6.0 um straps between them
    * - TopMetal2
@@ -99,33 +101,33 @@ Power taps
 Each rail is fed at six taps, which are the block's supply pins: squares of 10 x 10 um on TopMetal2, on the northmost
 and the southmost strap of the rail, at 1/6, 1/2 and 5/6 of the die width. The sign-off takes them as ideal sources and
 solves the static drop of each rail at the power of the testbench's workload, the design's power virus, which is
-170.61 mW for the whole block (an estimate, from the typical corner without glitches). Because the static drop is
+144.73 mW for the whole block (an estimate, from the typical corner without glitches). Because the static drop is
 linear in the load, the currents and the drop at 1.25 times the workload are exactly 1.25 times those at the workload.
 
-.. table:: Current of each tap, run 2026-12-24-top-signoff-00cd31d (estimate)
+.. table:: Current of each tap, run 2026-12-25-top-signoff-1.4 (estimate)
 
    ====  ==========  ==================  ==================  =============  ===============  ======
    Rail  Tap         x (um)              y (um)              Workload (mA)  1.25 times (mA)  Share
    ====  ==========  ==================  ==================  =============  ===============  ======
-   VDD   north, 1/6  758.60 to 768.60    1457.56 to 1467.56  21.81          27.26            15.3%
-   VDD   north, 1/2  2285.80 to 2295.80  1457.56 to 1467.56  20.76          25.95            14.6%
-   VDD   north, 5/6  3813.00 to 3823.00  1457.56 to 1467.56  20.09          25.12            14.1%
-   VDD   south, 1/6  758.60 to 768.60    17.56 to 27.56      27.09          33.86            19.1%
-   VDD   south, 1/2  2285.80 to 2295.80  17.56 to 27.56      26.37          32.96            18.5%
-   VDD   south, 5/6  3813.00 to 3823.00  17.56 to 27.56      26.04          32.55            18.3%
-   VDD   all 6                                               142.17         177.71           100.0%
-   VSS   north, 1/6  758.60 to 768.60    1487.56 to 1497.56  20.21          25.26            14.2%
-   VSS   north, 1/2  2285.80 to 2295.80  1487.56 to 1497.56  20.62          25.78            14.5%
-   VSS   north, 5/6  3813.00 to 3823.00  1487.56 to 1497.56  19.14          23.92            13.5%
-   VSS   south, 1/6  758.60 to 768.60    47.56 to 57.56      27.31          34.14            19.2%
-   VSS   south, 1/2  2285.80 to 2295.80  47.56 to 57.56      27.93          34.91            19.6%
-   VSS   south, 5/6  3813.00 to 3823.00  47.56 to 57.56      26.97          33.71            19.0%
-   VSS   all 6                                               142.17         177.72           100.0%
+   VDD   north, 1/6  758.60 to 768.60    1457.56 to 1467.56  18.73          23.42            15.5%
+   VDD   north, 1/2  2285.80 to 2295.80  1457.56 to 1467.56  17.68          22.10            14.7%
+   VDD   north, 5/6  3813.00 to 3823.00  1457.56 to 1467.56  17.06          21.33            14.1%
+   VDD   south, 1/6  758.60 to 768.60    17.56 to 27.56      22.95          28.69            19.0%
+   VDD   south, 1/2  2285.80 to 2295.80  17.56 to 27.56      22.23          27.79            18.4%
+   VDD   south, 5/6  3813.00 to 3823.00  17.56 to 27.56      21.95          27.43            18.2%
+   VDD   all 6                                               120.61         150.76           100.0%
+   VSS   north, 1/6  758.60 to 768.60    1487.56 to 1497.56  17.36          21.70            14.4%
+   VSS   north, 1/2  2285.80 to 2295.80  1487.56 to 1497.56  17.57          21.97            14.6%
+   VSS   north, 5/6  3813.00 to 3823.00  1487.56 to 1497.56  16.24          20.31            13.5%
+   VSS   south, 1/6  758.60 to 768.60    47.56 to 57.56      23.15          28.94            19.2%
+   VSS   south, 1/2  2285.80 to 2295.80  47.56 to 57.56      23.55          29.44            19.5%
+   VSS   south, 5/6  3813.00 to 3823.00  47.56 to 57.56      22.72          28.40            18.8%
+   VSS   all 6                                               120.60         150.75           100.0%
    ====  ==========  ==================  ==================  =============  ===============  ======
 
 The table is the output of ``python3 scripts/tap_currents.py build/signoff/rxbf_top --rst``. The script matches each
 pin box of the DEF that the run read to the nodes of the solved grid, adds the current of every segment that leaves the
-tap, and checks that the six taps carry the rail's whole current (142.17 mA, the workload's power over 1.2 V). It fails
+tap, and checks that the six taps carry the rail's whole current (120.60 mA, the workload's power over 1.2 V). It fails
 when a file, a column or a tap is missing or when the taps fall short of the rail's current, and
 ``tests/cases/tap_currents/expect_fail.sh`` shows it failing on each of these.
 
@@ -150,7 +152,7 @@ A rail may drop 2% of the supply (24 mV) at 1.25 times the peak power, counted f
 package and supply, up to the taps, come on top of these 2%. The top takes 1.4% and the partition 0.6%, and each
 level's sign-off limits judge the drop at the workload's own power, that is the share divided by 1.25.
 
-.. list-table:: Drop of each level, runs 2026-12-24-top-signoff-00cd31d and 2026-12-24-partition-signoff-00cd31d (estimate)
+.. list-table:: Drop of each level, runs 2026-12-25-top-signoff-1.4 and 2026-12-25-partition-signoff-1.4 (estimate)
    :header-rows: 1
 
    * - Level
@@ -160,16 +162,16 @@ level's sign-off limits judge the drop at the workload's own power, that is the 
    * - Top, from the taps to its cells and the partitions' pins
      - 1.4%
      - 1.12%
-     - 5.68 / 5.76 mV (0.473% / 0.480%)
+     - 6.534 / 5.221 mV (0.545% / 0.435%)
    * - Partition, from its pins to its cells
      - 0.6%
      - 0.48%
-     - 0.58 / 0.675 mV (0.048% / 0.056%)
+     - 0.635 / 0.628 mV (0.053% / 0.052%)
 
 A partition cell sees the top's drop to its partition plus the partition's own. ``make hierarchy-drop`` adds the top's
 worst drop to the partition's worst, which bounds any cell of any partition, and judges the sum at 1.25 times against
-2%. On these runs it gives 7.83 mV (0.652%) on ``VDD`` and 8.04 mV (0.670%) on ``VSS``, both PASS. At the node where
-the top's solver joins ``u_part0``, the partitions' worst, the top drops 4.36 and 4.39 mV at the workload.
+2%. On these runs it gives 8.96 mV (0.746%) on ``VDD`` and 7.31 mV (0.609%) on ``VSS``, both PASS. At the node where
+the top's solver joins ``u_part0``, the partitions' worst, the top drops 3.70 and 3.73 mV at the workload.
 
 Clocks
 ------
@@ -179,20 +181,22 @@ Clocks
    ============  ===================  ==============  ==============  ==============================================
    Clock         Registers            Slow            Fast            Run
    ============  ===================  ==============  ==============  ==============================================
-   ``clk``       the top's own 1,380  2.506           1.062           run 2026-12-24-top-signoff-00cd31d
-   ``clk``       all 19,348, flat     2.395 to 2.615  1.009 to 1.115  ``make clock-skew``, layouts of commit 00cd31d
-   ``axi_aclk``  the top's own 92     2.451           1.032           run 2026-12-24-top-signoff-00cd31d
-   ``tck``       the top's own 146    0.570           0.229           run 2026-12-24-top-signoff-00cd31d
+   ``clk``       the top's own 1,457  2.535           1.105           run 2026-12-25-top-signoff-1.4
+   ``clk``       all 19,697, flat     2.401 to 2.696  1.054 to 1.168  ``make clock-skew``, layouts of commit 4413a36
+   ``axi_aclk``  the top's own 92     2.536           1.097           run 2026-12-25-top-signoff-1.4
+   ``tck``       the top's own 146    0.406           0.187           run 2026-12-25-top-signoff-1.4
    ============  ===================  ==============  ==============  ==============================================
 
 ``clk`` runs at 150 MHz, ``axi_aclk`` at 75 MHz and ``tck`` at up to 20 MHz. Flat, the means of the four partition
-copies lie at 2.465 to 2.495 ns at slow and 1.044 to 1.067 ns at fast. The sign-off gives the top's
-``clock_latency_ns`` as 2.506 ns and its ``clock_skew_ns`` as 0.132 ns, and the flat register skew is 0.219 ns at slow
-and 0.107 ns at fast, against a limit of 0.7 ns. Inside the block the partitions hang on a spine of their own and the
-top's registers are delayed to meet them (*Proustite-RXBF timing*, section *How the top's tree is built*), so the
-insertion no longer grows with the partition's view. Release 1.0 had 4.83 ns of insertion and 0.611 ns of skew at
-slow. Nothing in your chip depends on the insertion except the latency of the block's outputs, which the timing views
-carry.
+copies lie at 2.502 to 2.511 ns at slow and 1.088 to 1.097 ns at fast. The sign-off gives the top's
+``clock_latency_ns`` as 2.536 ns (the ``axi_aclk`` mean, 0.001 ns above that of ``clk``) and its ``clock_skew_ns`` as
+0.169 ns, and the flat register skew is 0.294 ns at slow and 0.115 ns at fast, against a limit of 0.7 ns. Inside the
+block the partitions hang on a spine of their own and the top's registers are delayed to meet them (*Proustite-RXBF
+timing*, section *How the top's tree is built*), so the insertion no longer grows with the partition's view. Through
+that view ``make clock-report`` puts the latest ``clk`` register 0.036 ns at slow and 0.017 ns at fast above its floor,
+the partition pin's arrival plus the view's longest clock path. Release 1.0 had 4.83 ns of insertion and 0.611 ns of
+skew at slow. Nothing in your chip depends on the insertion except the latency of the block's outputs, which the timing
+views carry.
 
 ``clk`` and ``axi_aclk`` must come from one source with their rising edges aligned, and ``tck`` is asynchronous to both.
 The block's constraints create both clocks at their pins with no source latency and time the paths between them as
@@ -206,19 +210,19 @@ those 0.3 ns, and in the slack of the paths between the two clocks:
    ========================================================  =====  =====  ===========================================
    Figure                                                    Slow   Fast   Run
    ========================================================  =====  =====  ===========================================
-   Worst of the 246 register pairs                           0.095  0.054  flat timing on the layouts of commit 00cd31d,
-                                                                           run 2026-12-24-top-clock-00cd31d
-   Room left of 0.3 ns, either way                           0.205  0.246
-   Hold slack, ``clk`` to ``axi_aclk``, bounds a late one    0.490  0.178  run 2026-12-24-top-signoff-00cd31d, endpoint
+   Worst of the 246 register pairs                           0.052  0.031  ``make flat-timing``, layouts of commit
+                                                                           4413a36
+   Room left of 0.3 ns, either way                           0.248  0.269
+   Hold slack, ``clk`` to ``axi_aclk``, bounds a late one    0.608  0.191  run 2026-12-25-top-signoff-1.4, endpoint
                                                                            table of ``func``
-   Hold slack, ``axi_aclk`` to ``clk``, bounds an early one  0.873  0.301  same
+   Hold slack, ``axi_aclk`` to ``clk``, bounds an early one  0.689  0.248  same
    ========================================================  =====  =====  ===========================================
 
 You must therefore deliver the rising edges of ``clk`` and ``axi_aclk`` to the block's pins within 0.15 ns of each
-other, at every corner and in both modes (0.178 ns for a late ``axi_aclk`` and 0.205 ns for an early one, rounded down
+other, at every corner and in both modes (0.191 ns for a late ``axi_aclk`` and 0.248 ns for an early one, rounded down
 to the figure of release 1.0, which stands).
 The hold slacks are those of endpoints whose worst path crosses between the clocks, so a crossing path to an endpoint
-whose worst path is another one is not counted (the top's worst hold slack at fast is 0.114 ns). ``tck`` has no skew
+whose worst path is another one is not counted (the top's worst hold slack at fast is 0.117 ns). ``tck`` has no skew
 requirement.
 
 Port budgets
@@ -227,8 +231,9 @@ Port budgets
 Every port budget is the chip's share of the period, counted from the mean clock arrival at the block's own registers
 (*Clocks*), not from the clock pin. An input delay is the time after that arrival by which the input must be stable at
 the pin, and an output delay is the time that your chip needs after the pin before the next edge. Every minimum delay
-is 0, so each side keeps its own hold margin. The registers behind the ports lie within 0.336 ns (``clk``), 0.005 ns
-(``axi_aclk``) and 0.010 ns (``tck``) of their mean at slow (sign-off ``clocks``), and the budgets already hold that.
+is 0, so each side keeps its own hold margin. The registers behind the ports lie within 0.070 ns (``clk``), 0.005 ns
+(``axi_aclk``) and 0.005 ns (``tck``) of their mean at slow (``clocks`` check of run 2026-12-25-top-signoff-1.4), and
+the budgets already hold that.
 
 .. list-table:: Port budgets of ``rxbf_top`` in both modes (ns)
    :header-rows: 1
@@ -312,8 +317,9 @@ chain reports that the layout writes (``build/layout/LEVEL/scan_chains.rpt``).
 ========  ============  =========  ============
 Chains    Clock         Flops      Shift cycles
 ========  ============  =========  ============
-0 to 15   ``clk``       1145 each  1145
-16 to 18  ``clk``       460 each   460
+0 to 15   ``clk``       1140 each  1140
+16        ``clk``       485        485
+17, 18    ``clk``       486 each   486
 19        ``axi_aclk``  92         92
 20        ``tck``       146        145
 ========  ============  =========  ============
@@ -322,7 +328,7 @@ To shift, hold ``test_mode`` and ``scan_en`` at 1 and the three resets released,
 ``tck`` from one 25 MHz source. ``test_mode`` bypasses the reset synchronizers and enables every clock gate. Drive
 ``scan_in`` after a rising edge and strobe ``scan_out`` before the next one. Chain 20 needs one cycle less than it has
 flops, because the TAP's ``tdo`` flop takes the falling edge of ``tck`` and leads the chain. A load of the longest
-chains takes 1145 cycles (45.8 us). In functional operation hold ``test_mode`` and ``scan_en`` at 0.
+chains takes 1140 cycles (45.6 us). In functional operation hold ``test_mode`` and ``scan_en`` at 0.
 *Proustite-RXBF test* describes how the chains are stitched and shifted in simulation.
 
 Hand-off views
@@ -331,8 +337,8 @@ Hand-off views
 ``make views`` writes the views of each level into ``build/handoff/LEVEL/`` with a ``MANIFEST.txt`` of each file's
 checksum and source, and ``make signoff`` writes them as well. You need those of ``rxbf_top``. Those of
 ``rxbf_partition`` serve a hierarchical reading of the top, such as flat timing, which links the partition's netlist
-once and reads its parasitics once for each copy. Every view is written from the release 1.1 layouts that the runs
-2026-12-24-partition-signoff-00cd31d and 2026-12-24-top-signoff-00cd31d judged, and none is committed. The windows in
+once and reads its parasitics once for each copy. Every view is written from the release 1.4 layouts that the runs
+2026-12-25-partition-signoff-1.4 and 2026-12-25-top-signoff-1.4 judged, and none is committed. The windows in
 the abstracts below and the chip route trial are new in release 1.1 (run 2026-12-24-abstract-routing, repeated by
 ``make signoff`` on the release layouts).
 
@@ -370,11 +376,11 @@ the abstracts below and the chip route trial are new in release 1.1 (run 2026-12
      - The top's own flow and sign-off, which read them
    * - Netlist for simulation and equivalence
      - ``LEVEL.v``
-     - The final netlist without fill cells and antenna diodes (11,108 cells at the top)
+     - The final netlist without fill cells and antenna diodes (11,035 cells at the top)
      - Sign-off ``equiv``, ``rtl`` and ``gatesim`` judge the same netlist with fill
    * - Netlist for LVS
      - ``LEVEL_lvs.v``
-     - The final netlist with every cell and the supply pins (58,706 cells at the top)
+     - The final netlist with every cell and the supply pins (59,004 cells at the top)
      - Sign-off ``lvs`` judges the layout against the same cells
    * - Parasitics
      - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
@@ -423,9 +429,9 @@ clock latency and with no hold check (6.666 ns in ``func``, 40 ns in ``shift``).
 a port of the block in either mode, so no arc of the views depends on these bounds, and ``make handoff-readback``
 fails if one ever does. The SDC of each mode carries the bounds as the project's constraints set them, so your timer
 applies them when it times the block flat with its netlist and SPEF. Through the views you time only the ports, and
-the crossings stay the block's own. In ``func`` their worst setup slack in the layout is 3.962 ns at slow and
-5.593 ns at fast on the 52 paths from ``tck`` to ``clk``, and 5.369 ns and 6.178 ns on the 35 from ``clk`` to ``tck``.
-In ``shift`` it is at least 37.296 ns.
+the crossings stay the block's own. In ``func`` their worst setup slack in the layout is 4.762 ns at slow and
+5.920 ns at fast on the 52 paths from ``tck`` to ``clk``, and 5.405 ns and 6.193 ns on the 35 from ``clk`` to ``tck``
+(run 2026-12-25-top-signoff-1.4, endpoint table). In ``shift`` it is at least 38.096 ns.
 
 Read-back
 ~~~~~~~~~
@@ -492,6 +498,21 @@ obstruction of its layer within the layer's spacing, and ``make check-chip-route
 with Metal3 obstructed whole. The top's own route stage stops in the same way on a partition pin that its wires could
 reach only through the partition's obstructions, and ``make check-pin-entry`` shows that on a partition abstract with
 its ``clk`` pin covered.
+
+Changes against release 1.3
+---------------------------
+
+Release 1.4 adds BEAM_SAT to the register map: EVENTS bit 6 is set when the output stage clamps a beam sample, and
+IRQ_ENABLE bit 6 enables it onto ``irq`` (*Proustite-RXBF interface*, section *Register map*). Release 1.3 carried the
+same change in metal only, so software written for that top sees no difference. A top of release 1.3 without the
+metal-only change reads bit 6 of both registers as 0.
+
+The block's ports, pin shapes, pin order and outline are release 1.3's. The sign-off's ``frozen`` check against release
+1.3, rebuilt from its commit, found no change at the top, and the partition's final DEF is byte for byte release 1.3's.
+Inside the top's outline, the frozen check counts 3,499 cells added, 3,728 removed, 3,146 resized, 6,551 moved and
+13,216 nets rerouted, because the top was synthesized and laid out again. Every hand-off view of the top is written
+anew, so take all of them together. The block's workload power is 144.73 mW (145.01 mW at release 1.3) and the top's
+own drop at the workload is 0.545% (0.500%), each from run 2026-12-25-top-signoff-1.4.
 
 Changes against release 1.2
 ---------------------------
