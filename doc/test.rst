@@ -27,24 +27,24 @@ balanced to within one flop. The lengths below are those of the placed layouts t
      - Wire (mm)
    * - ``scan_in[0]``, ``scan_out[0]``
      - ``clk``
-     - 1145
-     - 1145
-     - 21.4
+     - 1140
+     - 1140
+     - 21.0
    * - ``scan_in[1]``, ``scan_out[1]``
      - ``clk``
-     - 1145
-     - 1145
-     - 20.9
+     - 1140
+     - 1140
+     - 21.3
    * - ``scan_in[2]``, ``scan_out[2]``
      - ``clk``
-     - 1145
-     - 1145
-     - 18.6
+     - 1140
+     - 1140
+     - 18.9
    * - ``scan_in[3]``, ``scan_out[3]``
      - ``clk``
-     - 1145
-     - 1145
-     - 18.6
+     - 1140
+     - 1140
+     - 17.0
 
 .. list-table:: Top chains
    :header-rows: 1
@@ -56,40 +56,40 @@ balanced to within one flop. The lengths below are those of the placed layouts t
      - Wire (mm)
    * - ``scan_in[4k]`` to ``scan_in[4k+3]``, ``scan_out`` alike
      - ``clk``
-     - 1145 each, in partition k
-     - 1145
+     - 1140 each, in partition k
+     - 1140
      - as in the partition
    * - ``scan_in[16]``, ``scan_out[16]``
      - ``clk``
-     - 490
-     - 490
-     - 11.4
+     - 485
+     - 485
+     - 11.8
    * - ``scan_in[17]``, ``scan_out[17]``
      - ``clk``
-     - 490
-     - 490
-     - 20.3
+     - 486
+     - 486
+     - 17.0
    * - ``scan_in[18]``, ``scan_out[18]``
      - ``clk``
-     - 490
-     - 490
-     - 10.8
+     - 486
+     - 486
+     - 12.1
    * - ``scan_in[19]``, ``scan_out[19]``
      - ``axi_aclk``
      - 92
      - 92
-     - 3.6
+     - 4.1
    * - ``scan_in[20]``, ``scan_out[20]``
      - ``tck``
      - 146
      - 145
-     - 6.1
+     - 6.7
 
-The partition holds 4,580 scan flops, 88 of them spares, and the top 1,708 of its own, 90 of them spares
-(*Proustite-RXBF floorplan*, section *Spare cells*). The wire is the Manhattan length from ``scan_in`` through the flops
-to ``scan_out``, by cell centres. In location order the partition's chains take 79.5 mm and the top's 52.3 mm, against
-380.9 mm and 203.3 mm if the same flops were chained in name order. The spare flip-flops lie up to 250 um apart, so
-they lengthen the top's chains most.
+The partition holds 4,560 scan flops, 68 of them spares, and the top 1,695 of its own, 74 of them spares
+(*Proustite-RXBF floorplan*, section *Spare cells*). The figures are those of the release 1.4 layouts (flow of commit
+4413a36). The wire is the Manhattan length from ``scan_in`` through the flops to ``scan_out``, by cell centres. In
+location order the partition's chains take 78.2 mm and the top's 51.7 mm, against 308.7 mm and 228.0 mm if the same
+flops were chained in name order. The spare flip-flops lie up to 250 um apart, so they lengthen the top's chains most.
 
 Shift cycles are counted with the inputs driven just after a rising clock edge and the outputs strobed just before the
 next one. The TAP's ``tdo`` register takes the falling edge of ``tck`` and leads the ``tck`` chain, so that chain needs
