@@ -262,8 +262,68 @@ database during a run:
 Clean checkout
 --------------
 
-``.ci/run`` and ``make THREADS=8 signoff`` as one command run on clean checkouts of the release commit, each with an
-empty build folder, after the commit. Their results are added here in the commit that follows.
+Two fresh clones of the repository were checked out at the release commit 9aee8bd, each with an empty build folder,
+and run side by side from 03:46:48 UTC with an empty environment but ``PATH``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+     - Time
+   * - ``.ci/run`` (``HOME`` empty)
+     - ``ci: 18 passed, 0 failed``, exit 0
+     - 1,033 s (17 min 13 s)
+   * - ``make THREADS=8 signoff``
+     - exit 0
+     - 3,305 s (55 min 5 s), the first 17 min beside ``.ci/run``
+
+In the ``make THREADS=8 signoff`` run, both levels gave SIGNOFF PASS (29 and 30 checks, ``lock`` not applicable since
+a clean checkout has no locked list beside it, ``record`` passing against the figures committed here), and every
+project check passed, each bad input failing as it must:
+
+.. code-block:: text
+
+   SIGNOFF PASS rxbf_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS rxbf_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   equiv top: PASS, rxbf_top equal to its RTL, proof 6 s, whole run 10 s
+   check-eco-metal: PASS, release 1.3's change made again on these procedures, final DEF equal
+   frozen: rxbf_partition final DEF equals release 1.3's, sha256 457937fb2a857014
+   PASS  frozen       4 of 4 items passed, 16 s
+   gating bench: 8 passed, 0 failed
+
+The run built the same final DEFs (partition 457937fb, top 5cd54797), and its figures equal the README's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - README
+     - Clean run
+   * - Setup, partition / top (ns)
+     - +0.486 / +0.714
+     - +0.48623 / +0.7139
+   * - Hold, partition / top (ns)
+     - +0.100 / +0.117
+     - +0.10039 / +0.11691
+   * - Workload power, partition / block (mW)
+     - 32.39 / 144.73
+     - 32.388 / 144.73
+   * - Flat setup / hold (ns)
+     - +0.383 / +0.105
+     - +0.383 / +0.105
+   * - Register skew across the hierarchy, slow / fast (ns)
+     - 0.294 / 0.115
+     - 0.294 / 0.115
+   * - Drop across the hierarchy at 1.25 times
+     - 0.746% (``VDD``)
+     - 0.746% (``VDD``)
+   * - Clock trial: insertion beyond the view, gcells shipped / trial
+     - +0.016 ns, 7 / 10
+     - +0.016 ns, 7 / 10
+
+The test guide's chain table was brought to the release 1.4 layouts in a commit after the release, with no change to
+anything that the runs read.
 
 Not done
 --------
