@@ -6,7 +6,7 @@ flow commit and thread count that build its layouts, and the sign-off runs that 
 From release 1.1 on, a release keeps the ports, pin shapes, pin order and outline of the release before it, and the
 sign-off's frozen check confirms this against that release rebuilt from its commit. ``make release-N`` rebuilds
 release N into ``build/release-N`` (``git archive`` of its commit, then its own ``make gds``). The Makefile holds the
-commits of releases 1.0 to 1.3, and since commit 3cc3526 ``make frozen`` holds the layouts to release 1.3.
+commits of releases 1.0 to 1.4, and since commit 3cc3526 ``make frozen`` holds the layouts to release 1.3.
 
 Each release has a release record among the run records, which lists every run, verdict and time, and what was left
 out. The releases are given here newest first.
@@ -14,13 +14,15 @@ out. The releases are given here newest first.
 Release 1.4
 -----------
 
-Release 1.4 is the commit whose message begins with "Release 1.4". It carries BEAM_SAT (EVENTS and IRQ_ENABLE bit 6)
+Release 1.4 is commit 9aee8bd, whose message begins with "Release 1.4". It carries BEAM_SAT (EVENTS and IRQ_ENABLE bit 6)
 in the RTL, taken unchanged from the metal-only change of release 1.3 (commit a32deee), so that the RTL, its netlists
 and the layout with the metal-only change are one function. Its layouts are built by the flow of commit 4413a36 at 8
 threads. The partition's final DEF is byte for byte release 1.3's (sha256 457937fb), since its RTL and flow did not
 change. The runs 2026-12-25-partition-signoff-1.4 and 2026-12-25-top-signoff-1.4 signed them off, both SIGNOFF PASS
 with the record (29 and 30 checks). ``signoff run --release`` gave SIGNOFF PASS at both levels, with 30 checks for the
-partition and 31 for the top. The release record is run record *Release 1.4*.
+partition and 31 for the top. On clean checkouts of the release commit, ``.ci/run`` passed all 18 steps in 17 minutes
+13 seconds and ``make THREADS=8 signoff`` exited 0 in 55 minutes 5 seconds, with the same final DEFs and figures.
+``make release-1.4`` rebuilds both final DEFs byte for byte. The release record is run record *Release 1.4*.
 
 Changes against release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
