@@ -648,6 +648,24 @@ that decided something.
      - 0
      - 197,577
      - `Release 1.4 <2026-12-25-release-1.4.rst>`_
+   * - 2026-12-25-shift-1.4, scan shift power on copies of the release 1.4 layouts
+     - shift power, 7 windows a level: worst 17.70 mW partition, 74.04 mW block (0.547 and 0.512 of the workload)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.4 <2026-12-25-release-1.4.rst>`_
+   * - 2026-12-25-clean-1.4, ``.ci/run`` and ``make THREADS=8 signoff`` on clean checkouts of 9aee8bd
+     - 18 of 18 in 17 min 13 s; exit 0 in 55 min 5 s, both levels SIGNOFF PASS, same final DEFs
+     - 0.486 / 0.714
+     - 0
+     - 0.100 / 0.117
+     - 11 / 7
+     - 0
+     -
+     - same
 
 The stopped runs ended at the global route's judge, which stops a stage before detailed routing when more than 100
 gcells exceed their capacity or the slack is below -0.2 ns. Their WNS and hold are those of the global routes.
