@@ -33,8 +33,9 @@ CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
 DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlygate* sg13g2_dlh* sg13g2_dll* \
             sg13g2_ebufn* sg13g2_einvn*
 
-# Synthesis of one level: $(call synth_command,TOP,FILES,BLACKBOXES,MACROS,BLOCK_LIBS,OUT)
-synth_command = $(SYNTH) tools/synth.tcl top=$(1) out=$(6) sdc=constraints/$(1)_func.sdc \
+# Synthesis of one level: $(call synth_command,TOP,FILES,BLACKBOXES,MACROS,BLOCK_LIBS,OUT), at the speed grade
+# that the layouts are closed at (LAYOUT_GRADE, which the constraints read as RXBF_GRADE)
+synth_command = RXBF_GRADE=$(LAYOUT_GRADE) $(SYNTH) tools/synth.tcl top=$(1) out=$(6) sdc=constraints/$(1)_func.sdc \
     sdc_dir=$(SIGNOFF_HOME) files="$(2)" blackbox="$(3)" libs="$(CELL_LIB)" \
     macro_libs="$(foreach macro,$(4),$(call sram_lib,$(macro)))" block_libs="$(5)" \
     lefs="$(TECH_LEF) $(CELL_LEF) $(foreach macro,$(4),$(call sram_lef,$(macro)))" \
@@ -48,10 +49,11 @@ lint_command = $(SYNTH) lint --top $(1) $(foreach box,$(3),--blackbox $(box)) --
 verilator_lint_command = $(VERILATOR) --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
     -Wno-PINCONNECTEMPTY -Wno-SYNCASYNCNET --top-module $(1) tools/lint_cells.v $(2)
 
-# Layout stages, run by the layout scripts under flow/: $(call layout_env,LEVEL) gives their settings
+# Layout stages, run by the layout scripts under flow/: $(call layout_env,LEVEL) gives their settings, with the
+# constraints at the speed grade that the layouts are closed at
 LAYOUT_DIR ?= build/layout
 LAYOUT_COMMANDS := tools/layout_commands.tcl
-layout_env = LAYOUT_DIR=$(LAYOUT_DIR) OUT=$(LAYOUT_DIR)/$(design_$(1)) THREADS=$(THREADS) LAYOUT_COMMANDS=$(LAYOUT_COMMANDS) \
+layout_env = RXBF_GRADE=$(LAYOUT_GRADE) LAYOUT_DIR=$(LAYOUT_DIR) OUT=$(LAYOUT_DIR)/$(design_$(1)) THREADS=$(THREADS) LAYOUT_COMMANDS=$(LAYOUT_COMMANDS) \
     NETLIST=build/synth/$(design_$(1))/$(design_$(1)).v SDC=constraints/$(design_$(1))_func.sdc \
     PARTITION_DIR=$(LAYOUT_DIR)/rxbf_partition
 layout_run = $(PNR) -exit

@@ -36,7 +36,7 @@ layout_files=("rxbf_partition/$partition_stage.odb" rxbf_partition/scan_chains.r
 if [ "$timing_corner" != typ ]; then
     layout_files+=("rxbf_partition/rxbf_partition_$timing_corner.lib")
 fi
-constraint_files=(rxbf_partition_func.sdc rxbf_partition_shift.sdc rxbf_partition_common.sdc
+constraint_files=(rxbf_grade.tcl rxbf_partition_func.sdc rxbf_partition_shift.sdc rxbf_partition_common.sdc
     rxbf_top_func.sdc rxbf_top_shift.sdc rxbf_top_common.sdc)
 
 # Copy one input and enter its checksum: copy_input SOURCE FILE
