@@ -16,6 +16,13 @@ $(shell if [ -L build ] && [ ! -e build ]; then mkdir -p "$$(readlink -f build)"
 SYNTH_DIR := build/synth
 SIGNOFF_DIR := build/signoff
 
+# Speed grades (Proustite-RXBF timing, Speed grades): 150 MHz is the product and the sign-off of record, 165 MHz the
+# faster grade. The constraints take the grade's period from one file, by RXBF_GRADE. One set of layouts serves both:
+# synthesis and layout close them at LAYOUT_GRADE, and each grade is signed off on them.
+GRADES := 150 165
+LAYOUT_GRADE := 165
+GRADE_FILE := constraints/rxbf_grade.tcl
+
 # Levels: the partition first, since the top takes it as a block
 LEVELS := partition top
 design_partition := rxbf_partition
@@ -50,7 +57,7 @@ synth_out_$(1) := $$(SYNTH_DIR)/$$(design_$(1))
 synth_cmd_$(1) = $$(call synth_command,$$(design_$(1)),$$(synth_files_$(1)),$$(blackbox_$(1)),$$(macros_$(1)),$$(block_libs_$(1)),$$(synth_out_$(1)))
 
 $$(synth_out_$(1))/inputs.sha256: FORCE
-	$$(call content_stamp,$$(synth_files_$(1)) designs/$$(design_$(1)).json constraints/$$(design_$(1))_*.sdc tools/synth.tcl $$(block_libs_$(1)),$$(synth_cmd_$(1)))
+	$$(call content_stamp,$$(synth_files_$(1)) designs/$$(design_$(1)).json constraints/$$(design_$(1))_*.sdc $$(GRADE_FILE) tools/synth.tcl $$(block_libs_$(1)),$$(synth_cmd_$(1)))
 
 $$(synth_out_$(1))/$$(design_$(1)).v: $$(synth_out_$(1))/inputs.sha256
 	@echo "synth-$(1): $$(design_$(1)), log in $$(synth_out_$(1))/synth.log"
@@ -75,9 +82,19 @@ $(foreach level,$(LEVELS),$(eval $(call lint_level,$(level))))
 
 lint: $(foreach level,$(LEVELS),lint-$(level))
 
-# Sign-off configurations
-validate:
-	$(foreach level,$(LEVELS),$(signoff_validate) signoff/$(design_$(level)).toml && ) true
+# Each level's design description at the 165 MHz grade, which its sign-off configuration names: the level's own with
+# the grade's clock periods, so that the bench runs at 6.060 ns
+GRADE_DESIGNS := $(foreach level,$(LEVELS),build/grade/$(design_$(level))_165.json)
+.PHONY: grade-designs
+build/grade/%_165.json: designs/%.json scripts/grade_design.py
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py $< --grade 165 --out $@
+grade-designs: $(GRADE_DESIGNS)
+
+# Sign-off configurations of both grades
+validate: grade-designs
+	$(foreach level,$(LEVELS),$(signoff_validate) signoff/$(design_$(level)).toml && \
+	    $(signoff_validate) signoff/$(design_$(level))_165.toml && ) true
 
 # Sign-off checks: the design and bench checks on the RTL, and the early checks of constraints and taps, on the
 # placed DEF where there is one, else on the synthesized netlist
@@ -137,7 +154,7 @@ first_inputs_top := $(STAMPS)/plan.done $(STAMPS)/rxbf_partition.views.done
 layout_sdc_partition :=
 layout_sdc_top := LAYOUT_SDC=constraints/rxbf_top_layout.sdc
 define layout_level
-$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_rule,$(design_$(1)).$(stage),$(call layout_script,$(1),$(stage)),$(call layout_env,$(1)) $(layout_sdc_$(1)),$(SYNTH_DIR)/$(design_$(1))/$(design_$(1)).v constraints/$(design_$(1))_*.sdc $(if $(filter floorplan,$(stage)),$(first_inputs_$(1)),$(STAMPS)/$(design_$(1)).$(call stage_before,$(stage)).done),$(call layout_out,$(1))/$(stage).odb $(call layout_out,$(1))/$(stage).def,$(call layout_out,$(1))/$(stage).log)))
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_rule,$(design_$(1)).$(stage),$(call layout_script,$(1),$(stage)),$(call layout_env,$(1)) $(layout_sdc_$(1)),$(SYNTH_DIR)/$(design_$(1))/$(design_$(1)).v constraints/$(design_$(1))_*.sdc $(GRADE_FILE) $(if $(filter floorplan,$(stage)),$(first_inputs_$(1)),$(STAMPS)/$(design_$(1)).$(call stage_before,$(stage)).done),$(call layout_out,$(1))/$(stage).odb $(call layout_out,$(1))/$(stage).def,$(call layout_out,$(1))/$(stage).log)))
 floorplan-$(1): $(STAMPS)/$(design_$(1)).floorplan.done
 place-$(1): $(STAMPS)/$(design_$(1)).place.done
 cts-$(1): $(STAMPS)/$(design_$(1)).cts.done
@@ -159,8 +176,8 @@ $(foreach level,$(LEVELS),$(eval $(call layout_level,$(level))))
 # its own and from constraints without port drivers
 VIEW_CORNERS := slow typ fast
 $(eval $(call layout_rule,rxbf_partition.abstract,flow/partition/abstract.tcl,$(call layout_env,partition),$(STAMPS)/rxbf_partition.final.done,$(call layout_out,partition)/rxbf_partition.lef,$(call layout_out,partition)/abstract.log))
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call layout_rule,rxbf_partition.view_$(corner),flow/partition/abstract.tcl,$(call layout_env,partition) CORNER=$(corner) RXBF_VIEW_SDC=1,$(STAMPS)/rxbf_partition.final.done constraints/rxbf_partition_*.sdc,$(call layout_out,partition)/rxbf_partition_$(corner).lib,$(call layout_out,partition)/view_$(corner).log)))
-$(eval $(call layout_rule,rxbf_partition.sinks,flow/partition/sinks.tcl,$(call layout_env,partition) RXBF_VIEW_SDC=1,$(STAMPS)/rxbf_partition.final.done constraints/rxbf_partition_*.sdc,$(call layout_out,partition)/clock_sinks.tcl,$(call layout_out,partition)/sinks.log))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call layout_rule,rxbf_partition.view_$(corner),flow/partition/abstract.tcl,$(call layout_env,partition) CORNER=$(corner) RXBF_VIEW_SDC=1,$(STAMPS)/rxbf_partition.final.done constraints/rxbf_partition_*.sdc $(GRADE_FILE),$(call layout_out,partition)/rxbf_partition_$(corner).lib,$(call layout_out,partition)/view_$(corner).log)))
+$(eval $(call layout_rule,rxbf_partition.sinks,flow/partition/sinks.tcl,$(call layout_env,partition) RXBF_VIEW_SDC=1,$(STAMPS)/rxbf_partition.final.done constraints/rxbf_partition_*.sdc $(GRADE_FILE),$(call layout_out,partition)/clock_sinks.tcl,$(call layout_out,partition)/sinks.log))
 $(STAMPS)/rxbf_partition.views.done: $(STAMPS)/rxbf_partition.abstract.done $(foreach corner,$(VIEW_CORNERS),$(STAMPS)/rxbf_partition.view_$(corner).done) \
         $(STAMPS)/rxbf_partition.sinks.done
 	cat $^ > $@
@@ -411,7 +428,7 @@ check-eco-metal:
 	fi
 # The sign-off refuses a start equal to the final layout, so a level whose final DEF is byte for byte the release's
 # is reported as such instead.
-FROZEN_RELEASE := 1.3
+FROZEN_RELEASE := 1.4
 .PHONY: frozen
 frozen: gds
 	@for level in rxbf_partition rxbf_top; do \
@@ -477,9 +494,11 @@ PROJECT_CHECKS := scan-shift xcheck flat-timing clock-skew check-flat-timing che
     check-pin-entry check-power timer-correlation check-timer-correlation hierarchy-drop check-hierarchy-drop tap-currents \
     check-tap-currents handoff-readback check-handoff chip-route-trial check-chip-route clock-trial check-clock-trial \
     release-1.0 release-1.1 release-1.2 release-1.3 release-1.3-eco equiv-release-1.3-eco check-eco-metal frozen gating-bench
-signoff: gds views
+signoff: gds views grade-designs
 	$(signoff_run) signoff/rxbf_partition.toml --out $(SIGNOFF_DIR)/rxbf_partition
 	$(signoff_run) signoff/rxbf_top.toml --out $(SIGNOFF_DIR)/rxbf_top
+	$(signoff_run) signoff/rxbf_partition_165.toml --out $(SIGNOFF_DIR)/rxbf_partition-165
+	$(signoff_run) signoff/rxbf_top_165.toml --out $(SIGNOFF_DIR)/rxbf_top-165
 	@failed=0; for check in $(PROJECT_CHECKS); do \
 	    echo "=== signoff: $$check"; $(MAKE) -k --no-print-directory $$check || { failed=1; echo "=== signoff: $$check failed"; }; \
 	done; exit $$failed

@@ -25,7 +25,7 @@ view_names_top := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNER
 # without port drivers, as the partition's
 $(eval $(call layout_rule,rxbf_top.abstract,flow/top/abstract.tcl,$(call handoff_env,top),$(handoff_inputs_top),$(call layout_out,top)/rxbf_top.lef,$(call layout_out,top)/abstract.log))
 define top_view
-$(eval $(call layout_rule,rxbf_top.view_$(1)_$(2),flow/top/abstract.tcl,$(call handoff_env,top) MODE=$(1) CORNER=$(2) RXBF_VIEW_SDC=1,$(handoff_inputs_top) constraints/rxbf_top_*.sdc scripts/handoff_ports.tcl scripts/handoff_liberty.py,$(call layout_out,top)/rxbf_top_$(1)_$(2)_max.lib $(call layout_out,top)/rxbf_top_$(1)_$(2)_min.lib,$(call layout_out,top)/view_$(1)_$(2).log))
+$(eval $(call layout_rule,rxbf_top.view_$(1)_$(2),flow/top/abstract.tcl,$(call handoff_env,top) MODE=$(1) CORNER=$(2) RXBF_VIEW_SDC=1,$(handoff_inputs_top) constraints/rxbf_top_*.sdc $(GRADE_FILE) scripts/handoff_ports.tcl scripts/handoff_liberty.py,$(call layout_out,top)/rxbf_top_$(1)_$(2)_max.lib $(call layout_out,top)/rxbf_top_$(1)_$(2)_min.lib,$(call layout_out,top)/view_$(1)_$(2).log))
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call top_view,$(mode),$(corner)))))
 $(STAMPS)/rxbf_top.views.done: $(STAMPS)/rxbf_top.abstract.done \
@@ -56,14 +56,14 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_built,$(level))))
 # Netlists and parasitics of each level, written from its final layout
 define handoff_written
 $(eval $(call layout_rule,handoff.$(design_$(1)).netlist,scripts/handoff_netlist.tcl,$(call handoff_env,$(1)) LEVEL=$(design_$(1)) HANDOFF_DIR=$(call handoff_out,$(1)),$(handoff_inputs_$(1)),$(call handoff_out,$(1))/$(design_$(1)).v $(call handoff_out,$(1))/$(design_$(1))_lvs.v,$(call handoff_scratch,$(1))/netlist.log))
-$(eval $(call layout_rule,handoff.$(design_$(1)).spef,scripts/handoff_spef.tcl,$(call handoff_env,$(1)) LEVEL=$(design_$(1)) HANDOFF_DIR=$(call handoff_out,$(1)),$(handoff_inputs_$(1)) constraints/$(design_$(1))_*.sdc,$(foreach corner,$(VIEW_CORNERS),$(call handoff_out,$(1))/$(design_$(1))_$(corner).spef),$(call handoff_scratch,$(1))/spef.log))
+$(eval $(call layout_rule,handoff.$(design_$(1)).spef,scripts/handoff_spef.tcl,$(call handoff_env,$(1)) LEVEL=$(design_$(1)) HANDOFF_DIR=$(call handoff_out,$(1)),$(handoff_inputs_$(1)) constraints/$(design_$(1))_*.sdc $(GRADE_FILE),$(foreach corner,$(VIEW_CORNERS),$(call handoff_out,$(1))/$(design_$(1))_$(corner).spef),$(call handoff_scratch,$(1))/spef.log))
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_written,$(level))))
 
 # Constraints of each mode: written from the project's SDC on the final layout, read back in a session of their
 # own, and handed off once the reading is clean and gives the same port slacks
 define handoff_sdc
-$(eval $(call layout_rule,handoff.$(design_$(1)).sdc_$(2),scripts/handoff_sdc.tcl,$(call handoff_env,$(1)) LEVEL=$(design_$(1)) MODE=$(2) HANDOFF_SDC=$(call handoff_scratch,$(1))/$(design_$(1))_$(2).sdc SLACK_FILE=$(call handoff_scratch,$(1))/$(design_$(1))_$(2)_source.tsv,$(handoff_inputs_$(1)) constraints/$(design_$(1))_*.sdc $(SIGNOFF_HOME)/sdc.tcl scripts/handoff_ports.tcl,$(call handoff_scratch,$(1))/$(design_$(1))_$(2).sdc $(call handoff_scratch,$(1))/$(design_$(1))_$(2)_source.tsv,$(call handoff_scratch,$(1))/sdc_$(2).log))
+$(eval $(call layout_rule,handoff.$(design_$(1)).sdc_$(2),scripts/handoff_sdc.tcl,$(call handoff_env,$(1)) LEVEL=$(design_$(1)) MODE=$(2) HANDOFF_SDC=$(call handoff_scratch,$(1))/$(design_$(1))_$(2).sdc SLACK_FILE=$(call handoff_scratch,$(1))/$(design_$(1))_$(2)_source.tsv,$(handoff_inputs_$(1)) constraints/$(design_$(1))_*.sdc $(GRADE_FILE) $(SIGNOFF_HOME)/sdc.tcl scripts/handoff_ports.tcl,$(call handoff_scratch,$(1))/$(design_$(1))_$(2).sdc $(call handoff_scratch,$(1))/$(design_$(1))_$(2)_source.tsv,$(call handoff_scratch,$(1))/sdc_$(2).log))
 $(eval $(call layout_rule,handoff.$(design_$(1)).sdc_read_$(2),scripts/handoff_sdc_read.tcl,$(call handoff_env,$(1)) LEVEL=$(design_$(1)) HANDOFF_SDC=$(call handoff_scratch,$(1))/$(design_$(1))_$(2).sdc SLACK_FILE=$(call handoff_scratch,$(1))/$(design_$(1))_$(2)_handoff.tsv,$(STAMPS)/handoff.$(design_$(1)).sdc_$(2).done scripts/handoff_ports.tcl,$(call handoff_scratch,$(1))/$(design_$(1))_$(2)_handoff.tsv,$(call handoff_scratch,$(1))/sdc_read_$(2).log))
 
 $(call handoff_out,$(1))/$(design_$(1))_$(2).sdc: $(STAMPS)/handoff.$(design_$(1)).sdc_read_$(2).done scripts/handoff_sdc_check.py

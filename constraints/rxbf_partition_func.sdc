@@ -1,6 +1,7 @@
 # Proustite-RXBF partition, functional mode
 
-set clk_period 6.666
+# Clock period of the speed grade (6.666 ns at 150 MHz, 6.060 ns at 165 MHz)
+source [file join [file dirname [info script]] rxbf_grade.tcl]
 
 # Hold test_mode low, as it is in functional operation, so that the clock gates are timed as used.
 set_case_analysis 0 [get_ports test_mode]

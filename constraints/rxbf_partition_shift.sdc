@@ -1,5 +1,7 @@
 # Proustite-RXBF partition, scan shift mode
 
+# The port budgets follow the functional period of the grade (func_period); the clock shifts at 25 MHz.
+source [file join [file dirname [info script]] rxbf_grade.tcl]
 set clk_period 40.0
 
 # Hold the test controls at their shift values, so that only the scan chains are timed.

@@ -1,8 +1,7 @@
 # Proustite-RXBF top level, functional mode
 
-set clk_period 6.666
-set axi_period 13.332
-set tck_period 50.0
+# Clock periods of the speed grade (clk 6.666 ns at 150 MHz, 6.060 ns at 165 MHz; axi_aclk twice clk's; tck 50 ns)
+source [file join [file dirname [info script]] rxbf_grade.tcl]
 
 # Hold test_mode low, as it is in functional operation, so that the reset synchronizers and clock gates are timed as used.
 set_case_analysis 0 [get_ports test_mode]
