@@ -149,8 +149,12 @@ set clock_trim_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2
 set top_repair_slew 1.0
 
 # Routing
+# The top's horizontal layers keep 95% of their tracks: at 165 MHz its own logic
+# gathers round the north ports, and the routes to it across the via stacks of
+# the TopMetal1 straps at x 2664 and 2701 um overflowed by one or two tracks in
+# 24 gcells with 85% (3 gcells with 95%)
 set route_adjustments_partition {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set route_adjustments_top {Metal2 0.65 Metal3 0.15 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set route_adjustments_top {Metal2 0.65 Metal3 0.05 Metal4 0.15 Metal5 0.05 TopMetal1 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

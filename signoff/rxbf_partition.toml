@@ -5,6 +5,7 @@ design = "designs/rxbf_partition.json"
 [[mode]]
 name = "func"
 sdc = ["constraints/rxbf_partition_func.sdc"]
+vars = { RXBF_GRADE = "150" }
 
 [[mode]]
 name = "shift"

@@ -12,6 +12,7 @@ lib = { slow = "build/layout/rxbf_partition/rxbf_partition_slow.lib", typical = 
 [[mode]]
 name = "func"
 sdc = ["constraints/rxbf_top_func.sdc"]
+vars = { RXBF_GRADE = "150" }
 
 [[mode]]
 name = "shift"
