@@ -957,7 +957,7 @@ proc eco_level {level adjustments} {
     set before [layout_snapshot]
 
     remove_fillers
-    repair_on_routes $::hold_margin $::platform_dir/$::rules_file $drc_report
+    repair_on_routes $::eco_hold_margin $::platform_dir/$::rules_file $drc_report
 
     filler_placement $::fill_cells
     global_connect
