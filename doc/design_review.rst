@@ -265,3 +265,58 @@ findings below came from its build, its testbench and the hand-off of release 1.
      - low
      - ``make eco-metal`` and ``make eco-metal-signoff`` stop with a message when ``eco/`` holds no change.
      - Both exit with an error on the empty folder.
+
+Review of the 165 MHz speed grade
+---------------------------------
+
+The speed grade of 165 MHz (*Proustite-RXBF timing*, section *Speed grades*) was reviewed before its layouts were
+closed. The findings below are covered by the 165 MHz sign-off runs 2026-12-25-partition-signoff-165 and
+2026-12-25-top-signoff-165, the 150 MHz sign-off runs 2026-12-25-partition-signoff-1.5 and
+2026-12-25-top-signoff-1.5, and shift run 2026-12-25-shift-1.5, all on the same layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, result
+   * - S1
+     - The grade's power and drop were scaled from the 144.73 mW that the release 1.4 sign-off measured, while the
+       architecture's power budget still gave the estimate of 0.25 A to 0.35 A made before the first layout. Scaled
+       from that estimate, the top's drop at 165 MHz would be 1.25% to 1.74% against its 1.12%.
+     - medium
+     - The grade's budgets name the measured figure, and the estimate is marked as replaced (*Proustite-RXBF power*,
+       section *Drop limits*). Each grade's drop is judged on its own measured workload power, at 1.25 times the
+       greater of that and the measured shift power.
+     - ``power`` and ``ir`` of runs 2026-12-25-partition-signoff-165 and 2026-12-25-top-signoff-165, the drop across
+       the hierarchy at 165 MHz, and shift run 2026-12-25-shift-1.5 on the new layouts.
+   * - S2
+     - A 165 MHz run that reused the 150 MHz testbench at 6.666 ns would read its activity per second, and so its
+       power and drop, about 9% low.
+     - medium
+     - The 165 MHz configuration runs its testbench at 6.060 ns from a design description of its own
+       (``make grade-designs``), with the workload among its runs.
+     - The logs of runs 2026-12-25-partition-signoff-165 and 2026-12-25-top-signoff-165 must show the testbench at
+       ``clk`` 6.060 ns, and their workload power about 1.1 times that of runs 2026-12-25-partition-signoff-1.5 and
+       2026-12-25-top-signoff-1.5.
+   * - S3
+     - A reset's minimum length counted in cycles of one clock shrinks in nanoseconds when only ``clk`` speeds up. The
+       specification's ``rst_n`` minimum of 4 ``clk`` cycles clears only ``clk`` logic, and the core answers a TAP
+       request that it finds pending after its reset with the error response, so the rule holds as written, but no
+       testbench run had seen the ratio of ``tck`` to ``clk`` at 165 MHz.
+     - medium
+     - None needed in the specification. The 165 MHz testbench runs the reset and TAP cases at 6.060 ns.
+     - Bench runs ``resets``, ``reset_sweep``, ``reset_phase`` and ``tap`` at 6.060 ns in run
+       2026-12-25-top-signoff-165.
+   * - S4
+     - Every ``clk`` port path loses 0.606 ns. The beam output keeps 3.36 ns of the 6.060 ns period after its 2.7 ns
+       output delay, less the 0.2 ns of uncertainty, so a port path with less than about 0.65 ns of slack at 150 MHz
+       fails at 165 MHz.
+     - medium
+     - Port budgets count from the mean clock arrival at the registers. The port paths are read from the 150 MHz
+       sign-off first, and those under 0.65 ns are fixed at their cause (register placement near the pin,
+       repeaters).
+     - Port budget and setup items of runs 2026-12-25-partition-signoff-165 and 2026-12-25-top-signoff-165.

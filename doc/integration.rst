@@ -196,7 +196,7 @@ timing*, section *How the top's tree is built*), so the insertion no longer grow
 that view ``make clock-report`` puts the latest ``clk`` register 0.036 ns at slow and 0.017 ns at fast above its floor,
 the partition pin's arrival plus the view's longest clock path. Release 1.0 had 4.83 ns of insertion and 0.611 ns of
 skew at slow. Nothing in your chip depends on the insertion except the latency of the block's outputs, which the timing
-views carry.
+views carry. *Speed grade of 165 MHz* gives the clocks of the faster grade.
 
 ``clk`` and ``axi_aclk`` must come from one source with their rising edges aligned, and ``tck`` is asynchronous to both.
 The block's constraints create both clocks at their pins with no source latency and time the paths between them as
@@ -267,17 +267,18 @@ the budgets already hold that.
      - 3.0
      - 2.7
 
-In ``func`` the periods are 6.666 ns (``clk``), 13.332 ns (``axi_aclk``) and 50 ns (``tck``), and in ``shift`` every
-clock runs at 40 ns. Clock uncertainty is 0.2 ns for setup and 0.05 ns for hold, with derates of 0.95 and 1.05 on cell
-and net delays. The other inputs are not timed against a clock:
+In ``func`` the periods are 6.666 ns (``clk``), 13.332 ns (``axi_aclk``) and 50 ns (``tck``) at 150 MHz (*Speed grade of
+165 MHz* gives the faster grade), and in ``shift`` every clock runs at 40 ns. Clock uncertainty is 0.2 ns for setup and
+0.05 ns for hold, with derates of 0.95 and 1.05 on cell and net delays. The other inputs are not timed against a clock:
 
 ===============  ==========================================================  ================================
 Port             ``func``                                                    ``shift``
 ===============  ==========================================================  ================================
-``rst_n``        at most 6.666 ns from the pin, no hold check                at most 40 ns, no hold check
+``rst_n``        at most one ``clk`` period from the pin, no hold check      at most 40 ns, no hold check
 ``trst_n``       at most 50 ns, no hold check                                at most 40 ns, no hold check
 ``axi_aresetn``  as ``s_axi_*``                                              at most 40 ns, no removal check
-``scan_en``      at most 6.666 ns, no hold check, and static in operation    held at 1
+``scan_en``      at most one ``clk`` period, no hold check, and static in    held at 1
+                 operation
 ``test_mode``    held at 0                                                   held at 1
 ===============  ==========================================================  ================================
 
@@ -306,6 +307,115 @@ the block flat with its netlist and SPEF.
      - 4 ``tck`` cycles, or any length while ``tck`` is stopped
 
 Every clock must run while its own reset is asserted.
+
+Speed grade of 165 MHz
+----------------------
+
+The block is also rated at 165 MHz, for a 33 MS/s ADC. The grade rates the same design on the same layouts: one set of
+final layouts of each level is closed at 165 MHz and signed off twice, at 150 MHz (the product and the sign-off of
+record) and at 165 MHz, both against the specification's limits. The outline, pins, pin order and ports are those of
+release 1.4, which the sign-off's ``frozen`` check holds, so your chip's floorplan does not change with the grade. The
+cycle behaviour at every port is that of release 1.4 at both grades: 5 cycles a beam sample and 34 cycles of latency.
+The figures elsewhere in this guide are those of release 1.4 at 150 MHz, and no figure of the layouts closed at
+165 MHz is given here.
+
+.. list-table:: Clocks of each grade
+   :header-rows: 1
+
+   * - Clock
+     - 150 MHz grade
+     - 165 MHz grade
+   * - ``clk``
+     - 150 MHz (6.666 ns)
+     - 165 MHz (6.060 ns)
+   * - ``axi_aclk``
+     - 75 MHz (13.332 ns)
+     - 82.5 MHz (12.120 ns)
+   * - ``tck``
+     - up to 20 MHz (50 ns)
+     - up to 20 MHz (50 ns)
+   * - Scan shift, every clock
+     - 25 MHz (40 ns)
+     - 25 MHz (40 ns)
+
+At both grades ``axi_aclk`` must come from the same source as ``clk``, at half its frequency and with the rising edges
+aligned. The minimum lengths of the resets are counted in cycles of each reset's own clock (*Port budgets*), so
+``rst_n`` needs 4 ``clk`` cycles at either grade, 24.24 ns at 165 MHz.
+
+Your chip's share of each port path is the same at both grades, and the block keeps what the shorter period leaves.
+*Proustite-RXBF timing*, section *Speed grades*, derives these budgets.
+
+.. list-table:: Port budgets at the block's pins in ``func`` (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Your chip's budget, both grades
+     - Left to the block at 150 MHz
+     - Left to the block at 165 MHz
+   * - ``adc_valid``, ``adc_data``, ``adc_line_start``
+     - input delay 3.0
+     - 3.666
+     - 3.060
+   * - ``beam_valid``, ``beam_data``, ``irq``
+     - output delay 2.7
+     - 3.966
+     - 3.360
+   * - ``s_axi_*``, ``axi_aresetn``
+     - input and output delay 6.7
+     - 6.632
+     - 5.420
+   * - ``tms``, ``tdi``, ``tdo``
+     - 10.0 on ``tck``
+     - 15.0
+     - 15.0
+   * - ``rst_n``, ``scan_en``
+     - none, bounded inside the block
+     - at most 6.666 from the pin
+     - at most 6.060 from the pin
+   * - ``trst_n``
+     - none, bounded inside the block
+     - at most 50 from the pin
+     - at most 50 from the pin
+
+The block's figures for the clocked ports are the period less your chip's budget, before the setup uncertainty of
+0.2 ns. The scan ports keep their budgets of 3.0 and 2.7 ns on their chain's clock (*Scan*), and ``shift`` is the same
+at both grades.
+
+The GDS, the LEF, both netlists, the SPEF and the Liberty views serve both grades. They are written from the one final
+layout of each level, and no arc of a timing view depends on the period. The functional SDC is the only view that
+differs: each grade has its own, the project's constraints resolved with ``RXBF_GRADE`` at 150 or 165 (*Proustite-RXBF
+timing*, section *Speed grades*). The top's ``shift`` SDC is the same at both grades. Time your chip with the
+functional SDC of the grade that you run it at.
+
+.. list-table:: Figures of each grade
+   :header-rows: 1
+
+   * - Figure
+     - Grade
+     - From
+   * - Setup slack, port slack and the slack of the crossings
+     - its own at each grade
+     - the grade's sign-off run
+   * - Workload power, tap currents and static drop
+     - its own at each grade
+     - the grade's sign-off run, whose testbench runs the workload at the grade's ``clk`` period
+   * - Shift power
+     - the same
+     - the shift run, at 25 MHz
+   * - Hold slack
+     - the same
+     - either sign-off run, because hold does not depend on the period
+   * - Cycle behaviour: samples, latency, frames, events
+     - the same
+     - the testbench, which is the same at both grades
+   * - Cells, area, outline, pins, clock insertion and skew
+     - the same
+     - the one final layout of each level
+
+Each grade's drop is judged on its own workload power against the same limits (*Drop budget*), at 1.25 times the
+greater of that power and the shift power. The workload power scales about with the clock frequency, so expect about
+1.1 times the 150 MHz figure at 165 MHz (an estimate, from the 144.73 mW of run 2026-12-25-top-signoff-1.4). At
+150 MHz the block is held to at most 149.0 mW, release 1.4's 144.73 mW and 3%.
 
 Scan
 ----
@@ -425,13 +535,13 @@ from a plain timing model, so that no port reads better through them than in the
   interpolates the tables, which read up to 0.018 ns better than the full layout without this guard.
 
 The ``tck`` to ``clk`` crossings of the register access are bounded inside the block to one ``clk`` period, without
-clock latency and with no hold check (6.666 ns in ``func``, 40 ns in ``shift``). No path between the two clocks meets
-a port of the block in either mode, so no arc of the views depends on these bounds, and ``make handoff-readback``
-fails if one ever does. The SDC of each mode carries the bounds as the project's constraints set them, so your timer
-applies them when it times the block flat with its netlist and SPEF. Through the views you time only the ports, and
-the crossings stay the block's own. In ``func`` their worst setup slack in the layout is 4.762 ns at slow and
-5.920 ns at fast on the 52 paths from ``tck`` to ``clk``, and 5.405 ns and 6.193 ns on the 35 from ``clk`` to ``tck``
-(run 2026-12-25-top-signoff-1.4, endpoint table). In ``shift`` it is at least 38.096 ns.
+clock latency and with no hold check (6.666 ns in ``func`` at 150 MHz, 6.060 ns at 165 MHz, and 40 ns in ``shift``). No
+path between the two clocks meets a port of the block in either mode, so no arc of the views depends on these bounds,
+and ``make handoff-readback`` fails if one ever does. The SDC of each mode carries the bounds as the project's
+constraints set them, so your timer applies them when it times the block flat with its netlist and SPEF. Through the
+views you time only the ports, and the crossings stay the block's own. In ``func`` their worst setup slack in the layout
+is 4.762 ns at slow and 5.920 ns at fast on the 52 paths from ``tck`` to ``clk``, and 5.405 ns and 6.193 ns on the 35
+from ``clk`` to ``tck`` (run 2026-12-25-top-signoff-1.4, endpoint table). In ``shift`` it is at least 38.096 ns.
 
 Read-back
 ~~~~~~~~~
@@ -441,8 +551,8 @@ the flow's timer times the full top layout with the project's constraints. Anoth
 and top abstracts, places ``rxbf_top`` as a macro in a chip netlist, checks the placement and moves the hand-off
 budgets onto the chip's ports by the reference registers' clock arrival in the layout. OpenSTA then times the chip
 through the late and the early view with those budgets. Each port's setup and hold slack through the views must be
-no better than in the layout, no more than 2% of the ``clk`` period (0.133 ns) worse, and not negative. The abstract
-matched the final DEF in size, pins, layers and taps, and every view matched the abstract.
+no better than in the layout, no more than 2% of the ``clk`` period (0.133 ns at 150 MHz) worse, and not negative.
+The abstract matched the final DEF in size, pins, layers and taps, and every view matched the abstract.
 
 .. list-table:: Views against the full layout, run 2026-12-24-handoff-views-1.1 (ns)
    :header-rows: 1
@@ -724,3 +834,5 @@ What is not covered
   final routes by up to 0.05 ns. ``make clock-trial`` shows how far it moves when the partition's view changes, and
   only on the top's own layout: no run has changed the partition itself.
 - No test patterns for faults have been generated, and no capture cycle has been simulated (*Proustite-RXBF test*).
+- ``make views`` writes each level's functional SDC at the grade that the layouts are closed at, 165 MHz. The
+  150 MHz SDC is the same constraints resolved with ``RXBF_GRADE`` at 150, and the hand-off rules do not write it.

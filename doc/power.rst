@@ -86,14 +86,23 @@ If the shift power of a level exceeded its workload power, the shift would set t
 ``ir_drop_pct`` would have to shrink by the ratio of the two. Neither level's shift comes near its workload (below), so
 the locked limits stand.
 
+Before the first layout the workload was estimated at 0.25 A to 0.35 A at 1.2 V. That estimate is replaced by the power
+that the sign-off measures on the final layouts, and every budget in this guide rests on the measured power.
+
+The same limits hold at both speed grades (*Proustite-RXBF timing*, section *Speed grades*). Each grade's drop is judged
+on its own measured workload power, at 1.25 times the greater of that power and the measured shift power. The 165 MHz
+sign-off runs the workload at its own ``clk`` period, so its power and drop are measured, not scaled from the 150 MHz
+figures. Shift runs at 25 MHz at both grades, so its power does not change with the grade.
+
 Workload power
 --------------
 
 The workload is the testbench's ``+test=workload`` run: about 35,600 cycles of ``clk`` at 6.666 ns (237 us), with the
-tables written over AXI4-Lite, then lines of samples from all 64 channels and 2,048 beam samples checked. The sign-off's
-power check runs it on the final netlist of the level with extracted parasitics at the typical corner and averages over
-the whole run. The partition is measured as ``dut.u_part0``, and at the top each of the four partitions counts with that
-figure. Glitches are not counted, since the activity comes from a run without cell delays.
+tables written over AXI4-Lite, then lines of samples from all 64 channels and 2,048 beam samples checked. The 165 MHz
+sign-off runs the same cycles at 6.060 ns. The sign-off's power check runs it on the final netlist of the level with
+extracted parasitics at the typical corner and averages over the whole run. The partition is measured as
+``dut.u_part0``, and at the top each of the four partitions counts with that figure. Glitches are not counted, since the
+activity comes from a run without cell delays.
 
 .. list-table:: Workload power, from the sign-off runs 2026-12-24-partition-signoff-df30a15 and 2026-12-24-top-signoff-8b53bc7
    :header-rows: 1

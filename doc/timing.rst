@@ -4,13 +4,14 @@ Proustite-RXBF timing
 Proustite-RXBF is timed on two levels. The partition ``rxbf_partition`` is closed on its own against port budgets, and
 the top ``rxbf_top`` is closed with the partition as a hardened block. Because the four partition copies only meet each
 other and the top through those budgets, you also time the whole block flat, with every copy's own cells and wires, and
-measure the clock skew across the hierarchy. This guide describes the constraints of both levels, the flat checks and
-their latest results.
+measure the clock skew across the hierarchy. The block is rated at two speed grades, 150 MHz and 165 MHz, on one set of
+layouts. This guide describes the constraints of both levels at both grades, the flat checks and their latest results.
 
 Modes and clocks
 ----------------
 
-Each level has one constraint file for each mode, which sets the periods and sources the level's common file.
+Each level has one constraint file for each mode, which sets the periods and sources the level's common file. In
+``func`` the periods of ``clk`` and ``axi_aclk`` are those of the speed grade (*Speed grades*).
 
 .. list-table::
    :header-rows: 1
@@ -20,11 +21,11 @@ Each level has one constraint file for each mode, which sets the periods and sou
      - ``shift``
      - Levels
    * - ``clk``
-     - 6.666 ns
+     - by grade
      - 40 ns
      - top and partition
    * - ``axi_aclk``
-     - 13.332 ns
+     - twice ``clk``'s
      - 40 ns
      - top
    * - ``tck``
@@ -76,7 +77,9 @@ Port budgets
 ------------
 
 Every input delay and output delay counts from the mean clock arrival at the level's registers, so a budget does not
-move when the tree grows. Every minimum delay is 0, so each level keeps its own hold margin.
+move when the tree grows. Every minimum delay is 0, so each level keeps its own hold margin. The top's budgets below are
+the same at both grades. The partition's follow the period, and *Speed grades* derives them with what each budget leaves
+inside the block.
 
 .. list-table:: Top ports
    :header-rows: 1
@@ -125,17 +128,16 @@ move when the tree grows. Every minimum delay is 0, so each level keeps its own 
      - Input delay (ns)
      - Output delay (ns)
    * - ``part_index*``, ``chan_in_*``, ``sum_in_*``, ``coef_*``, ``rst_n``, ``scan_in*``
-     - 3.5
+     - the grade's external delay
      -
    * - ``chan_out_*``, ``sum_out_*``, ``status_*``, ``scan_out*``
      -
-     - 3.5
+     - the grade's external delay
 
 All partition ports are on ``clk``, and each one meets a register of the neighbour or of the top. A path between two
-partitions is therefore one partition's output part, the channel and the next partition's input part. With 3.5 ns of
-external delay, each part has 6.666 - 0.2 - 3.5 = 2.97 ns. Two parts and 0.5 ns for the channel wire and the clock
-skew between the copies come to 6.44 ns, which fits the 6.47 ns that the period leaves after the uncertainty. The flat
-timing below checks that this split holds on the real layout.
+partitions is therefore one partition's output part, the channel and the next partition's input part, and the external
+delay splits one period between them (*Speed grades*). In ``shift`` the partition keeps the external delay of the
+grade's functional period. The flat timing below checks that the split holds on the real layout.
 
 Clock trees
 -----------
@@ -158,7 +160,8 @@ Clock trees
 
 The SRAMs are clocked early on purpose, so they are left out of the register skew and judged by their lead. The layout
 aims at a lead of 0.5 ns within a window of 0.1 ns at the slow corner, so the limit is 0.6 ns. At the fast corner the
-whole tree is faster and the lead shrinks with it, so only a lead at or below 0 fails there. Clock gates are not
+whole tree is faster and the lead shrinks with it, so only a lead at or below 0 fails there. The leads and their limits
+are the same at both grades, and *Speed grades* derives what the read path needs of them. Clock gates are not
 counted as leaves, because the registers behind them are. Each arrival is the mean of the early and the late arrival,
 so the derates do not count as skew.
 
@@ -252,10 +255,214 @@ capacitance scaled as the sign-off does (1.12 at slow, 0.88 at fast). The platfo
 tenth of the LEF's resistance for the estimates, and the extraction read them from the same database, so routes up to
 TopMetal1 came out with a third of the sign-off's resistance. The flat timing scales its copies of the extracted
 parasitics by the same factors. ``make timer-correlation`` compares the flow's slack on the 20 worst setup and the 20
-worst hold endpoints of each level, mode and corner with the sign-off's reports of the same layouts, and fails beyond
-2% of the clock period (0.133 ns for ``clk``). On output ports whose delay counts from a reference register, the flow
-reads about a tenth of that register's clock latency worse than the sign-off, and these ports lie outside 2% but not
-among the worst 20.
+worst hold endpoints of each level, mode and corner with the 150 MHz sign-off's reports of the same layouts, and fails
+beyond 2% of the clock period (0.133 ns for ``clk``). On output ports whose delay counts from a reference register, the
+flow reads about a tenth of that register's clock latency worse than the sign-off, and these ports lie outside 2% but
+not among the worst 20.
+
+Speed grades
+------------
+
+The block is rated at two speed grades, which differ only in the periods of ``clk`` and ``axi_aclk``. At both grades
+``axi_aclk`` runs at half the frequency of ``clk``, from the same source with the rising edges aligned, ``tck`` runs at
+up to 20 MHz and every clock shifts at 25 MHz in ``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk``
+     - ``axi_aclk``
+     - ``tck``
+     - Use
+   * - 150 MHz
+     - 6.666 ns
+     - 13.332 ns (75 MHz)
+     - 50 ns
+     - the product, and the sign-off of record
+   * - 165 MHz
+     - 6.060 ns
+     - 12.120 ns (82.5 MHz)
+     - 50 ns
+     - for a 33 MS/s ADC
+
+Selecting a grade
+~~~~~~~~~~~~~~~~~
+
+Both levels' functional constraints, and the partition's shift constraints, source ``constraints/rxbf_grade.tcl``.
+The file reads the grade from the environment variable ``RXBF_GRADE``, 150 or 165, and sets the periods of the three
+clocks from it. An unset or empty ``RXBF_GRADE`` selects 150 MHz, and any other value stops the constraints with an
+error. Every budget that moves with the period is derived from these periods in the constraints themselves, so the two
+grades use the same constraint files.
+
+The layouts are closed at 165 MHz. Synthesis and every layout stage run with ``RXBF_GRADE`` set to ``LAYOUT_GRADE`` of
+the ``Makefile``, which is 165. ``make signoff`` then signs each level off twice on the same final layouts, against the
+specification's limits, whose ``period_ns`` is the longest period that each clock may have:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Configuration
+     - Results
+     - Testbench
+   * - 150 MHz
+     - ``signoff/LEVEL.toml``
+     - ``build/signoff/LEVEL``
+     - at 6.666 ns, from ``designs/LEVEL.json``
+   * - 165 MHz
+     - ``signoff/LEVEL_165.toml``
+     - ``build/signoff/LEVEL-165``
+     - at 6.060 ns, from ``build/grade/LEVEL_165.json``
+
+Both configurations include the level's limits and ``signoff/LEVEL_common.toml``. The 165 MHz one keeps the mode names
+``func`` and ``shift``, so that the limits' clock and port entries bind, and sets ``RXBF_GRADE`` to 165 in ``func``
+only, because ``shift`` is the same at both grades. The 150 MHz configuration sets it to 150 in ``func``, so that a
+grade left in your environment cannot move the sign-off of record. The 165 MHz design description is written by
+``make grade-designs`` (``scripts/grade_design.py``) from the level's own, with the grade's clock periods, so that the
+workload, the resets and the TAP runs of the testbench see the grade's ``clk`` and its ratio to ``tck``. The top's
+165 MHz run takes the partition's verdict from the partition's 165 MHz run. The flat checks of *Running the checks* and
+the timer correlation read ``RXBF_GRADE`` from the environment like the constraints, so they time the 150 MHz grade
+unless you set it.
+
+Budgets by grade
+~~~~~~~~~~~~~~~~
+
+The table gives every budget that the period moves. T is the ``clk`` period and d the partition's external delay. A
+figure left inside the block is the period less the port's budget, before the setup uncertainty.
+
+.. list-table:: Budgets of both grades (ns)
+   :header-rows: 1
+
+   * - Budget
+     - Rule
+     - 150 MHz
+     - 165 MHz
+   * - ``clk`` period, T
+     - the grade
+     - 6.666
+     - 6.060
+   * - Setup and hold uncertainty, early and late derates
+     - the constraints
+     - 0.2 and 0.05, 0.95 and 1.05
+     - 0.2 and 0.05, 0.95 and 1.05
+   * - ``clk`` period after the setup uncertainty
+     - T - 0.2
+     - 6.466
+     - 5.860
+   * - Partition external delay d, on every input and output
+     - (T - 0.2 + 0.5) / 2, rounded up to 10 ps
+     - 3.49
+     - 3.18
+   * - The partition's own part of a port path
+     - T - 0.2 - d
+     - 2.976
+     - 2.680
+   * - Left for the channel wire and the skew between copies, against an allowance of 0.5
+     - T - 0.2 - 2 (T - 0.2 - d)
+     - 0.514
+     - 0.500
+   * - ``clk`` to ``axi_aclk`` and ``axi_aclk`` to ``clk`` paths
+     - one ``clk`` period
+     - 6.666
+     - 6.060
+   * - ``tck`` to ``clk`` and ``clk`` to ``tck`` crossings, bound
+     - one ``clk`` period
+     - 6.666
+     - 6.060
+   * - ``rst_n`` from the top's port, bound
+     - one ``clk`` period
+     - 6.666
+     - 6.060
+   * - ``scan_en`` from the top's port, bound
+     - one ``clk`` period
+     - 6.666
+     - 6.060
+   * - ``scan_en``, each half: from the partition's pin to its flops, and from the top's port to the partition pins in
+       the top's layout stages
+     - T / 2
+     - 3.333
+     - 3.030
+   * - ``adc_*`` and ``scan_in[18:0]``, input delay 3.0, left inside the block
+     - T - 3.0
+     - 3.666
+     - 3.060
+   * - ``beam_*``, ``irq`` and ``scan_out[18:0]``, output delay 2.7, left inside the block
+     - T - 2.7
+     - 3.966
+     - 3.360
+   * - ``s_axi_*`` and ``axi_aresetn``, input and output delay 6.7, left inside the block on each side
+     - 2T - 6.7
+     - 6.632
+     - 5.420
+   * - ``scan_in[19]`` and ``scan_out[19]``, input delay 3.0 and output delay 2.7 on ``axi_aclk``, left inside the block
+     - 2T - 3.0, 2T - 2.7
+     - 10.332, 10.632
+     - 9.120, 9.420
+   * - Slowest SRAM read at slow, setup slack at its capture register without a clock lead (estimate)
+     - T - 0.2 - read - setup, with a read of about 5.5
+     - about 0.85
+     - about 0.25
+
+``tck`` and its ports (``tms``, ``tdi`` and ``tdo`` at 10 ns, ``trst_n`` bounded to 50 ns) are the same at both grades,
+and so is every budget of ``shift`` except the partition's external delay. Hold does not depend on the period, so it is
+the same check at both grades.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+A path between two partitions runs from one partition's output register through its output part, the channel and the
+next partition's input part to a register. Two parts, up to 0.5 ns for the 30 um channel wire and the clock skew
+between the copies, and the setup uncertainty must fit one period. With an external delay d on each side, each part
+has T - 0.2 - d, so d must be at least (T - 0.2 + 0.5) / 2. The constraints compute it from the grade's functional
+period and round it up to 10 ps, so that two parts always fit.
+
+Top ports
+~~~~~~~~~
+
+The top's port budgets are the chip's share of each path, and they are the same at both grades, so the block's own
+share of every ``clk`` port path shrinks by the full 0.606 ns. A beam output, for example, keeps 3.360 ns of the
+6.060 ns period after its output delay of 2.7 ns, and 3.160 ns after the uncertainty. Because the budgets count from
+the mean clock arrival at the registers, a ``clk`` port path with less than about 0.65 ns of setup slack in the 150 MHz
+sign-off fails at 165 MHz. Read the port paths of the 150 MHz sign-off first, and fix those under 0.65 ns at their
+cause, such as a register placed far from its pin or a missing repeater. The AXI4-Lite port paths lose 1.212 ns, twice
+as much, out of the larger share that ``axi_aclk`` leaves them.
+
+SRAM clock leads
+~~~~~~~~~~~~~~~~
+
+The read data of every SRAM is registered at its pins, and the SRAM's clock leads its capture register's (*Clock
+trees*). At the slow corner with the late derate, an SRAM read takes about 5.2 ns to 5.5 ns from the clock to the data
+(an estimate, from the SRAM's timing model). Without a lead, the slowest read leaves its capture register about
+0.85 ns of setup slack at 150 MHz and about 0.25 ns at 165 MHz, after the uncertainty and the register's setup time, and
+a lead adds its own length to that slack. The read path therefore needs no lead at 150 MHz. At 165 MHz it meets
+without one, but by less than the 0.3 ns of setup slack to which the partition's layout repairs (``setup_margin``), so
+it needs a lead of at least about 0.05 ns there.
+
+The flow sets the same leads at both grades, in ``flow/settings.tcl``, and the limits do not change with the grade:
+
+.. list-table:: SRAM clock leads, both grades (ns)
+   :header-rows: 1
+
+   * - SRAMs
+     - Flow setting, slow
+     - Window of the clock tree stage
+     - Flat limit
+     - Slowest read's slack at 165 MHz, slow (estimate)
+   * - The partition's echo FIFO SRAMs, against their copy's registers
+     - 0.5 (``sram_clock_offset``), within 0.1 (``sram_clock_window``)
+     - not gated
+     - above 0 and at most 0.6 at slow, above 0 at fast
+     - about 0.65 to 0.85
+   * - The top's table SRAMs, against the top's ``clk`` registers
+     - 0.40 (``top_sram_clock_offset``), within 0.1
+     - 0.20 to 0.55 at slow, 0.10 to 0.55 at fast
+     - above 0 and at most 0.6 at slow, above 0 at fast
+     - about 0.55 to 0.75
+
+At the fast corner the whole tree is faster and the lead shrinks with it, while the read is much faster than at slow,
+so only a lead at or below 0 fails there at either grade. The leads measured on the release 1.4 layouts, which were
+closed at 150 MHz, are in *Latest results*. No check has yet measured the leads of the layouts closed at 165 MHz.
 
 Running the checks
 ------------------
@@ -325,8 +532,9 @@ slow, 0.88 at fast), as the sign-off does.
 Latest results
 --------------
 
-The figures below come from flat timing and clock skew on the release 1.4 layouts (flow of commit 4413a36). The runs
-read the final databases of both levels, with parasitics extracted from the routed wires and scaled to each corner.
+The figures below come from flat timing and clock skew on the release 1.4 layouts (flow of commit 4413a36), which were
+closed at 150 MHz, and the runs timed them at 150 MHz. The runs read the final databases of both levels, with
+parasitics extracted from the routed wires and scaled to each corner.
 
 .. list-table:: Flat timing on the release 1.4 layouts, flow of commit 4413a36 (ns)
    :header-rows: 1

@@ -4,8 +4,8 @@ Sign-off of both levels, 2026-12-23, layouts of commit 365a25d
 Both levels' whole sign-off runs (``signoff run -j 8 --record``), the partition first, on the layouts of run
 2026-12-23-both-route-365a25d: SIGNOFF PASS at both, first time, and the figures written to ``runs/signoff.csv``. The
 partition took 17 minutes and the top 15. A run of the top without ``--record`` was stopped and restarted, because its
-``record`` check fails on the new ``die_aspect`` figure until it is recorded (the baseline's runs of this session failed
-that check alone for the same reason).
+``record`` check fails on the new ``die_aspect`` figure until it is recorded (the earlier sign-off runs of the
+baseline layouts failed that check alone, for the same reason).
 
 .. code-block:: text
 

@@ -11,8 +11,8 @@ BEAM_SAT in the RTL
 
 Commit a32deee applies the release 1.3 patch unchanged to the RTL, specification, interface, verification plan,
 model, cases and testbench. ``rtl/`` is byte for byte the ``rtl/`` of the patched copy that was signed off as
-``rxbf_top-eco``, both in last session's copy and in the copy that ``make release-1.3-eco`` rebuilt from commit
-aff85da:
+``rxbf_top-eco``, both in the copy that ``make eco-metal`` built for release 1.3 (run record *BEAM_SAT on the release
+1.3 top*) and in the copy that ``make release-1.3-eco`` rebuilt from commit aff85da:
 
 .. code-block:: text
 
