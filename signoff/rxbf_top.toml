@@ -8,6 +8,9 @@ name = "rxbf_partition"
 lef = "build/layout/rxbf_partition/rxbf_partition.lef"
 gds = "build/layout/rxbf_partition/final.gds"
 lib = { slow = "build/layout/rxbf_partition/rxbf_partition_slow.lib", typical = "build/layout/rxbf_partition/rxbf_partition_typ.lib", fast = "build/layout/rxbf_partition/rxbf_partition_fast.lib" }
+# The partition's verdict and power are its own 150 MHz run's, named here because the sign-off otherwise takes
+# whichever partition run it finds under build/signoff (the 165 MHz one was taken once)
+report = "build/signoff/rxbf_partition/report.json"
 
 [[mode]]
 name = "func"
