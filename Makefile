@@ -104,6 +104,9 @@ define signoff_level
 bench-$(1):
 	$$(signoff_run) signoff/$$(design_$(1)).toml --only lock,design,bench,coverage,mutants --out $$(SIGNOFF_DIR)/$$(design_$(1)).bench
 
+bench-$(1)-165: grade-designs
+	$$(signoff_run) signoff/$$(design_$(1))_165.toml --only design,bench --out $$(SIGNOFF_DIR)/$$(design_$(1))-165.bench
+
 early-$(1): synth-$(1)
 	$$(signoff_run) signoff/$$(design_$(1)).toml --early $$(call early_input,$(1)) --out $$(SIGNOFF_DIR)/$$(design_$(1)).early
 endef
@@ -118,7 +121,7 @@ partition-bench:
 gating-bench:
 	tests/run_gating_bench.sh
 
-bench: $(foreach level,$(LEVELS),bench-$(level)) partition-bench
+bench: $(foreach level,$(LEVELS),bench-$(level) bench-$(level)-165) partition-bench
 early: $(foreach level,$(LEVELS),early-$(level))
 
 # Layout hooks: each stage is one run of a script under flow/, and reruns when the contents of its inputs change
@@ -290,6 +293,8 @@ equiv-top: synth-top
 equiv: equiv-partition equiv-top
 
 # Flat timing and clock skew across the hierarchy, from each level's last layout stage
+# Both grades time the same netlists and parasitics. The reports of 150 MHz stay in FLAT_DIR, those of 165 MHz go
+# into a folder of their own below it.
 FLAT_DIR := build/sta
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
@@ -299,49 +304,62 @@ flat-inputs:
 	    $(timing_run) scripts/flat_export.tcl > $(FLAT_DIR)/export_$(design_$(level)).log 2>&1 && \
 	    tail -n 1 $(FLAT_DIR)/export_$(design_$(level)).log &&) true
 flat-timing: flat-inputs
-	@failed=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	    log=$(FLAT_DIR)/flat_timing_$${mode}_$$corner.log; \
-	    MODE=$$mode CORNER=$$corner FLAT_DIR=$(FLAT_DIR) $(timing_run) scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
-	    grep -E '^(PASS|FAIL|flat)' $$log; \
-	done; done; exit $$failed
+	@failed=0; for grade in $(GRADES); do for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	    dir=$(FLAT_DIR); [ $$grade = 150 ] || dir=$(FLAT_DIR)/$$grade; mkdir -p $$dir; \
+	    log=$$dir/flat_timing_$${mode}_$$corner.log; \
+	    RXBF_GRADE=$$grade MODE=$$mode CORNER=$$corner FLAT_DIR=$(FLAT_DIR) FLAT_REPORT_DIR=$$dir \
+	        $(timing_run) scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
+	    grep -E '^(PASS|FAIL|flat)' $$log || \
+	        { failed=1; echo "FAIL  $$grade MHz  flat timing $$mode $$corner printed no items, log in $$log"; }; \
+	done; done; done; exit $$failed
 clock-skew: flat-inputs
-	@failed=0; for corner in $(FLAT_CORNERS); do \
-	    log=$(FLAT_DIR)/clock_skew_$$corner.log; \
-	    CORNER=$$corner FLAT_DIR=$(FLAT_DIR) $(timing_run) scripts/clock_skew.tcl > $$log 2>&1 || failed=1; \
-	    grep -E '^(PASS|FAIL|clock skew)' $$log; \
-	done; exit $$failed
+	@failed=0; for grade in $(GRADES); do for corner in $(FLAT_CORNERS); do \
+	    dir=$(FLAT_DIR); [ $$grade = 150 ] || dir=$(FLAT_DIR)/$$grade; mkdir -p $$dir; \
+	    log=$$dir/clock_skew_$$corner.log; \
+	    RXBF_GRADE=$$grade CORNER=$$corner FLAT_DIR=$(FLAT_DIR) $(timing_run) scripts/clock_skew.tcl > $$log 2>&1 || failed=1; \
+	    grep -E '^(PASS|FAIL|clock skew)' $$log || \
+	        { failed=1; echo "FAIL  $$grade MHz  clock skew $$corner printed no items, log in $$log"; }; \
+	done; done; exit $$failed
 check-flat-timing: flat-inputs
-	TIMING_RUN="$(timing_run)" tests/cases/flat_timing/expect_fail.sh
+	GRADES="$(GRADES)" TIMING_RUN="$(timing_run)" tests/cases/flat_timing/expect_fail.sh
 check-clock-skew: flat-inputs
-	TIMING_RUN="$(timing_run)" tests/cases/clock_skew/expect_fail.sh
+	GRADES="$(GRADES)" TIMING_RUN="$(timing_run)" tests/cases/clock_skew/expect_fail.sh
 
-# Timer correlation: the flow's endpoint slacks on each final layout against the sign-off's reports of it
+# Timer correlation: the flow's endpoint slacks on each final layout against the sign-off's reports of it, at each
+# grade with the grade's constraints and sign-off run (LEVEL at 150 MHz, LEVEL-165 at 165 MHz). The tables of 165 MHz
+# go into a folder of their own below CORRELATION_DIR.
 .PHONY: timer-correlation check-timer-correlation
 CORRELATION_DIR ?= build/correlation
 CORRELATION_SIGNOFF ?= $(SIGNOFF_DIR)
 timer-correlation:
-	@mkdir -p $(CORRELATION_DIR)
-	@failed=0; for level in $(foreach level,$(LEVELS),$(design_$(level))); do for mode in $(FLAT_MODES); do \
-	    log=$(CORRELATION_DIR)/$${level}_$$mode.log; \
-	    if ! LEVEL=$$level MODE=$$mode LAYOUT_DIR=$(LAYOUT_DIR) OUT=$(CORRELATION_DIR) THREADS=$(THREADS) \
-	        PARTITION_DIR=$(LAYOUT_DIR)/rxbf_partition $(timing_run) scripts/timer_correlation.tcl > $$log 2>&1; then \
-	        failed=1; echo "FAIL  timer correlation $$level $$mode: the flow's timer stopped, log in $$log"; continue; \
-	    fi; \
-	    for corner in $(FLAT_CORNERS); do \
-	        python3 scripts/timer_correlation.py --level $$level --mode $$mode --corner $$corner \
-	            --flow $(CORRELATION_DIR)/$${level}_$${mode}_flow.tsv --signoff $(CORRELATION_SIGNOFF)/$$level \
-	            --def $(LAYOUT_DIR)/$$level/final.def --out $(CORRELATION_DIR)/$${level}_$${mode}_$$corner.txt \
-	            || failed=1; \
-	    done; \
-	done; done; exit $$failed
+	@failed=0; for grade in $(GRADES); do \
+	    dir=$(CORRELATION_DIR); run=; [ $$grade = 150 ] || { dir=$(CORRELATION_DIR)/$$grade; run=-$$grade; }; \
+	    mkdir -p $$dir; \
+	    for level in $(foreach level,$(LEVELS),$(design_$(level))); do for mode in $(FLAT_MODES); do \
+	        log=$$dir/$${level}_$$mode.log; \
+	        if ! RXBF_GRADE=$$grade LEVEL=$$level MODE=$$mode LAYOUT_DIR=$(LAYOUT_DIR) OUT=$$dir THREADS=$(THREADS) \
+	            PARTITION_DIR=$(LAYOUT_DIR)/rxbf_partition $(timing_run) scripts/timer_correlation.tcl > $$log 2>&1; then \
+	            failed=1; echo "FAIL  timer correlation $$grade MHz $$level $$mode: the flow's timer stopped, log in $$log"; \
+	            continue; \
+	        fi; \
+	        for corner in $(FLAT_CORNERS); do \
+	            python3 scripts/timer_correlation.py --grade $$grade --level $$level --mode $$mode --corner $$corner \
+	                --flow $$dir/$${level}_$${mode}_flow.tsv --signoff $(CORRELATION_SIGNOFF)/$$level$$run \
+	                --def $(LAYOUT_DIR)/$$level/final.def --out $$dir/$${level}_$${mode}_$$corner.txt || failed=1; \
+	        done; \
+	    done; done; \
+	done; exit $$failed
 check-timer-correlation:
-	CORRELATION_DIR=$(CORRELATION_DIR) CORRELATION_SIGNOFF=$(CORRELATION_SIGNOFF) LAYOUT_DIR=$(LAYOUT_DIR) \
+	GRADES="$(GRADES)" CORRELATION_DIR=$(CORRELATION_DIR) CORRELATION_SIGNOFF=$(CORRELATION_SIGNOFF) LAYOUT_DIR=$(LAYOUT_DIR) \
 	    CASE_DIR=$(CORRELATION_DIR)/cases tests/cases/timer_correlation/expect_fail.sh
 
-# Static drop across the hierarchy from both sign-off runs, and its bad input
+# Static drop across the hierarchy from both levels' sign-off runs at each grade, and its bad inputs
 .PHONY: hierarchy-drop check-hierarchy-drop
+signoff_run_dir = $(SIGNOFF_DIR)/$(1)$(if $(filter-out 150,$(2)),-$(2))
 hierarchy-drop:
-	python3 scripts/hierarchy_drop.py --partition $(SIGNOFF_DIR)/rxbf_partition --top $(SIGNOFF_DIR)/rxbf_top
+	@failed=0; $(foreach grade,$(GRADES),python3 scripts/hierarchy_drop.py --grade $(grade) \
+	    --partition $(call signoff_run_dir,rxbf_partition,$(grade)) --top $(call signoff_run_dir,rxbf_top,$(grade)) \
+	    || failed=1;) exit $$failed
 check-hierarchy-drop:
 	CASE_DIR=build/cases tests/cases/hierarchy_drop/expect_fail.sh
 

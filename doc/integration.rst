@@ -384,8 +384,9 @@ at both grades.
 The GDS, the LEF, both netlists, the SPEF and the Liberty views serve both grades. They are written from the one final
 layout of each level, and no arc of a timing view depends on the period. The functional SDC is the only view that
 differs: each grade has its own, the project's constraints resolved with ``RXBF_GRADE`` at 150 or 165 (*Proustite-RXBF
-timing*, section *Speed grades*). The top's ``shift`` SDC is the same at both grades. Time your chip with the
-functional SDC of the grade that you run it at.
+timing*, section *Speed grades*), in ``rxbf_top_func_150.sdc`` and ``rxbf_top_func_165.sdc``. The top's
+``rxbf_top_shift.sdc`` serves both grades. Time your chip with the functional SDC of the grade that you run it at. The
+``README.txt`` of each hand-off folder lists which file serves which grade and mode.
 
 .. list-table:: Figures of each grade
    :header-rows: 1
@@ -445,12 +446,12 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of each level into ``build/handoff/LEVEL/`` with a ``MANIFEST.txt`` of each file's
-checksum and source, and ``make signoff`` writes them as well. You need those of ``rxbf_top``. Those of
-``rxbf_partition`` serve a hierarchical reading of the top, such as flat timing, which links the partition's netlist
-once and reads its parasitics once for each copy. Every view is written from the release 1.4 layouts that the runs
-2026-12-25-partition-signoff-1.4 and 2026-12-25-top-signoff-1.4 judged, and none is committed. The windows in
-the abstracts below and the chip route trial are new in release 1.1 (run 2026-12-24-abstract-routing, repeated by
-``make signoff`` on the release layouts).
+checksum and source and a ``README.txt`` that tells which file serves which speed grade and mode, and ``make signoff``
+writes them as well. You need those of ``rxbf_top``. Those of ``rxbf_partition`` serve a hierarchical reading of the
+top, such as flat timing, which links the partition's netlist once and reads its parasitics once for each copy. Every
+view is written from the release 1.4 layouts that the runs 2026-12-25-partition-signoff-1.4 and
+2026-12-25-top-signoff-1.4 judged, and none is committed. The windows in the abstracts below and the chip route trial
+are new in release 1.1 (run 2026-12-24-abstract-routing, repeated by ``make signoff`` on the release layouts).
 
 .. list-table::
    :header-rows: 1
@@ -499,9 +500,12 @@ the abstracts below and the chip route trial are new in release 1.1 (run 2026-12
      - Read back without a warning. The flow's timer agrees with the sign-off's within 2% of the period on the 20
        worst endpoints (*Proustite-RXBF timing*, section *Timer correlation*)
    * - Constraints
-     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - The project's constraints applied to the final layout and written out resolved, with each exception's reason
-       kept as a comment. They source nothing
+     - ``LEVEL_func_150.sdc`` and ``LEVEL_func_165.sdc``, ``rxbf_top_shift.sdc`` for both grades,
+       ``rxbf_partition_shift_150.sdc`` and ``rxbf_partition_shift_165.sdc``
+     - The project's constraints applied to the final layout at the file's grade and written out resolved, with each
+       exception's reason kept as a comment. They source nothing and read no environment. The header names the grade
+       (``# Speed grade:``) and the clock periods. The partition's scan shift budgets follow the grade's functional
+       period, so its shift constraints come one file for each grade
      - Read back without a warning, with the same port slacks and the same worst slack between each two clocks as
        the project's constraints
 
@@ -546,13 +550,16 @@ from ``clk`` to ``tck`` (run 2026-12-25-top-signoff-1.4, endpoint table). In ``s
 Read-back
 ~~~~~~~~~
 
-``make handoff-readback`` reads the top's abstract and views as you would. For each mode and corner, one session of
-the flow's timer times the full top layout with the project's constraints. Another loads only the technology, cell
-and top abstracts, places ``rxbf_top`` as a macro in a chip netlist, checks the placement and moves the hand-off
-budgets onto the chip's ports by the reference registers' clock arrival in the layout. OpenSTA then times the chip
-through the late and the early view with those budgets. Each port's setup and hold slack through the views must be
-no better than in the layout, no more than 2% of the ``clk`` period (0.133 ns at 150 MHz) worse, and not negative.
-The abstract matched the final DEF in size, pins, layers and taps, and every view matched the abstract.
+``make handoff-readback`` reads the top's abstract and views as you would, at each speed grade: the functional SDC of
+150 MHz and of 165 MHz, and the shift SDC, which serves both. For each of these SDCs and each corner, one session of the
+flow's timer times the full top layout with the project's constraints at the SDC's grade. Another loads only the
+technology, cell and top abstracts, places ``rxbf_top`` as a macro in a chip netlist, checks the placement and moves the
+hand-off budgets onto the chip's ports by the reference registers' clock arrival in the layout. OpenSTA then times the
+chip through the late and the early view with those budgets. Each port's setup and hold slack through the views must be
+no better than in the layout, no more than 2% of the ``clk`` period worse (0.133 ns at 150 MHz, 0.121 ns at 165 MHz),
+and not negative. Each grade's set, its functional SDC and the shift SDC with the same views, is judged on its own
+(``build/h_views/readback/readback_GRADE.txt``), and every line names the grade. The abstract matched the final DEF in
+size, pins, layers and taps, and every view matched the abstract.
 
 .. list-table:: Views against the full layout, run 2026-12-24-handoff-views-1.1 (ns)
    :header-rows: 1
@@ -591,7 +598,8 @@ The abstract matched the final DEF in size, pins, layers and taps, and every vie
 Both modes give the same port figures, except for the ports that ``shift`` holds constant or bounds otherwise. The
 release 1.0 views, of ``func`` alone, read outputs up to 0.49 ns worse, 21 to 35 AXI4-Lite hold slacks negative and
 ``rst_n``, ``scan_en`` and ``trst_n`` up to 4.57 ns better than the layout. ``make check-handoff`` shows the checks
-failing on bad views, among them a late view whose ``irq`` arcs read 0.05 ns better than the layout. A timer that
+failing on bad views at each grade, among them a late view whose ``irq`` arcs read 0.05 ns better than the layout and
+the other grade's functional SDC, which both the read-back and the SDC check refuse. A timer that
 reads both views as one set of arcs, as the flow's own timer does, takes the longer arc for setup and the shorter for
 hold, and then reads outputs up to 0.99 ns worse at slow and 40 to 42 hold slacks negative, though never better.
 
@@ -834,5 +842,3 @@ What is not covered
   final routes by up to 0.05 ns. ``make clock-trial`` shows how far it moves when the partition's view changes, and
   only on the top's own layout: no run has changed the partition itself.
 - No test patterns for faults have been generated, and no capture cycle has been simulated (*Proustite-RXBF test*).
-- ``make views`` writes each level's functional SDC at the grade that the layouts are closed at, 165 MHz. The
-  150 MHz SDC is the same constraints resolved with ``RXBF_GRADE`` at 150, and the hand-off rules do not write it.

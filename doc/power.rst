@@ -836,7 +836,12 @@ Drop across the hierarchy
 A partition cell sees the top's drop to its partition plus the partition's own. ``scripts/hierarchy_drop.py`` reads both
 levels' sign-off runs and adds the top's worst drop to the partition's worst, which bounds any cell of any partition,
 and judges the sum at 1.25 times against 2% a rail (``make hierarchy-drop``). It also gives the top's drop at the node
-where its solver joins each partition.
+where its solver joins each partition. ``make hierarchy-drop`` does this at each speed grade, from the grade's own runs
+(``build/signoff/LEVEL`` at 150 MHz, ``build/signoff/LEVEL-165`` at 165 MHz), so each sum is judged at 1.25 times the
+grade's own workload. The script refuses a run whose workload ran ``clk`` at another period than the grade's, as its
+power check reports it. It also refuses a top run whose power check counts no partition run, because its drop then
+leaves out the partitions' current, and one that counts another power than the given partition run's. The top counts a
+partition run only where that run passed whole, so run the partition's sign-off in full before the top's.
 
 .. list-table:: Drop across the hierarchy, sign-off runs 2026-12-24-partition-signoff-00cd31d and 2026-12-24-top-signoff-00cd31d (mV)
    :header-rows: 1
@@ -900,8 +905,11 @@ short script that passes only when the check fails with its message (``make chec
        layout must pass first)
      - ``inputs: rxbf_top/final.odb changed during the run``
    * - ``hierarchy_drop``
-     - A top run that drops 21 mV on ``VSS``
-     - ``FAIL  VSS: top's worst 21.000 mV ...``
+     - A top run that drops 21 mV on ``VSS``, at each grade; a 165 MHz pair whose top run took the 150 MHz workload; a
+       top run that counts no partition power, and one that counts another partition run's
+     - ``FAIL  150 MHz VSS: top's worst 21.000 mV ...`` (and at 165 MHz), ``... the workload runs clk at 6.666 ns, not
+       the grade's 6.060 ns``, ``... counts no partition run's power ...``, ``... counts each partition with 36.17 mW,
+       but rxbf_partition gives 32.39 mW``
 
 ``shift_power.tcl`` also stops when the VCD leaves any flop output of the level without activity, and ``ir_map.tcl``
 when the power table names instances that the layout lacks, with more than 0.1% of the power.

@@ -255,10 +255,13 @@ capacitance scaled as the sign-off does (1.12 at slow, 0.88 at fast). The platfo
 tenth of the LEF's resistance for the estimates, and the extraction read them from the same database, so routes up to
 TopMetal1 came out with a third of the sign-off's resistance. The flat timing scales its copies of the extracted
 parasitics by the same factors. ``make timer-correlation`` compares the flow's slack on the 20 worst setup and the 20
-worst hold endpoints of each level, mode and corner with the 150 MHz sign-off's reports of the same layouts, and fails
-beyond 2% of the clock period (0.133 ns for ``clk``). On output ports whose delay counts from a reference register, the
-flow reads about a tenth of that register's clock latency worse than the sign-off, and these ports lie outside 2% but
-not among the worst 20.
+worst hold endpoints of each level, mode and corner with the sign-off's reports of the same layouts, and fails beyond 2%
+of the clock period (0.133 ns for ``clk`` at 150 MHz, 0.121 ns at 165 MHz). It does so at each speed grade, with the
+flow's timer reading the constraints at that grade (``RXBF_GRADE``) and the grade's own sign-off run
+(``build/signoff/LEVEL`` at 150 MHz, ``build/signoff/LEVEL-165`` at 165 MHz). A sign-off report whose clocks run at the
+other grade's periods is refused. The tables of 150 MHz go to ``build/correlation``, those of 165 MHz to
+``build/correlation/165``. On output ports whose delay counts from a reference register, the flow reads about a tenth of
+that register's clock latency worse than the sign-off, and these ports lie outside 2% but not among the worst 20.
 
 Speed grades
 ------------
@@ -318,12 +321,13 @@ specification's limits, whose ``period_ns`` is the longest period that each cloc
 Both configurations include the level's limits and ``signoff/LEVEL_common.toml``. The 165 MHz one keeps the mode names
 ``func`` and ``shift``, so that the limits' clock and port entries bind, and sets ``RXBF_GRADE`` to 165 in ``func``
 only, because ``shift`` is the same at both grades. The 150 MHz configuration sets it to 150 in ``func``, so that a
-grade left in your environment cannot move the sign-off of record. The 165 MHz design description is written by
-``make grade-designs`` (``scripts/grade_design.py``) from the level's own, with the grade's clock periods, so that the
-workload, the resets and the TAP runs of the testbench see the grade's ``clk`` and its ratio to ``tck``. The top's
-165 MHz run takes the partition's verdict from the partition's 165 MHz run. The flat checks of *Running the checks* and
-the timer correlation read ``RXBF_GRADE`` from the environment like the constraints, so they time the 150 MHz grade
-unless you set it.
+grade left in your environment cannot move the sign-off of record. The 165 MHz design description is written by ``make
+grade-designs`` (``scripts/grade_design.py``) from the level's own, with the grade's clock periods, so that the
+workload, the resets and the TAP runs of the testbench see the grade's ``clk`` and its ratio to ``tck``. The top's 165
+MHz run takes the partition's verdict from the partition's 165 MHz run. ``make flat-timing``, ``make clock-skew`` and
+``make timer-correlation`` run each grade in turn and set ``RXBF_GRADE`` for each session themselves (*Running the
+checks*). A session that you start by hand reads it from the environment like the constraints, so it times the 150 MHz
+grade unless you set it.
 
 Budgets by grade
 ~~~~~~~~~~~~~~~~
@@ -475,13 +479,17 @@ Every figure from estimated parasitics is reported with the note *placement esti
 .. code-block:: sh
 
    make flat-inputs     # netlist and parasitics of both levels
-   make flat-timing     # func and shift at the slow and the fast corner
-   make clock-skew      # register skew and SRAM leads at both corners
+   make flat-timing     # func and shift at the slow and the fast corner, at 150 and 165 MHz
+   make clock-skew      # register skew and SRAM leads at both corners, at 150 and 165 MHz
+
+Both speed grades time the same netlists and parasitics, with the constraints at the grade's periods. The reports and
+logs of 150 MHz go to ``build/sta``, those of 165 MHz to ``build/sta/165``, and every PASS or FAIL line names its
+grade. The limits are the same at both grades.
 
 Each script runs in the placer's timing engine, as the ``timing_run`` variable of ``tools/flow.mk`` gives it, one corner
-in each session. To run one session by hand, set ``MODE`` (``func`` or ``shift``) and ``CORNER`` (``slow`` or ``fast``)
-in the environment. ``FLAT_DIR`` moves the inputs, and ``FLAT_PARTITION_SPEF`` and ``FLAT_TOP_SPEF`` replace one
-parasitics file.
+in each session. To run one session by hand, set ``MODE`` (``func`` or ``shift``), ``CORNER`` (``slow`` or ``fast``)
+and ``RXBF_GRADE`` (150, the default, or 165) in the environment. ``FLAT_DIR`` moves the inputs,
+``FLAT_REPORT_DIR`` the reports, and ``FLAT_PARTITION_SPEF`` and ``FLAT_TOP_SPEF`` replace one parasitics file.
 
 ``scripts/flat_timing.tcl`` links the top's netlist with the partition's netlist as a module, reads the partition's
 parasitics once for each copy (``read_spef -path u_partK``) and the top's parasitics, and reads the top's constraints
@@ -495,11 +503,12 @@ arrival. It prints one line for each item, PASS or FAIL with its figure:
   to another group,
 * the ``clk`` to ``axi_aclk`` skew over every register pair.
 
-The worst paths in full go to ``build/sta/flat_timing_MODE_CORNER.rpt``. ``scripts/clock_skew.tcl`` prints the register
-skew with its earliest and latest register, the spread of each copy, and the lead of every SRAM. Both exit with 1 when
-an item fails and with 2 when an input can't be read.
+The worst paths in full go to ``build/sta/flat_timing_MODE_CORNER.rpt`` (``build/sta/165/`` at 165 MHz).
+``scripts/clock_skew.tcl`` prints the register skew with its earliest and latest register, the spread of each copy, and
+the lead of every SRAM. Both exit with 1 when an item fails and with 2 when an input can't be read.
 
-The bad-input cases run each check on a broken input and pass only if the expected item fails:
+The bad-input cases run each check on a broken input and pass only if the expected item fails, at each grade that
+the check runs at:
 
 .. list-table::
    :header-rows: 1
@@ -509,16 +518,17 @@ The bad-input cases run each check on a broken input and pass only if the expect
      - Expected line
    * - ``tests/cases/flat_timing/expect_fail.sh``
      - The partition's parasitics cut after their first net
-     - ``FAIL  parasitics on loaded nets``
+     - ``FAIL  150 MHz  parasitics on loaded nets`` and the same at 165 MHz
    * - ``tests/cases/clock_skew/expect_fail.sh``
      - The top's clock wire to ``u_part2`` with 2000 times its resistance
-     - ``FAIL  register skew``
+     - ``FAIL  150 MHz  register skew`` and the same at 165 MHz
    * - ``tests/cases/cts_gate/expect_fail.sh``
      - The top's clock tree stage with the table SRAMs hung 1.5 ns ahead
      - ``FAIL  ... clock lead at slow`` for each SRAM hung beyond the window
    * - ``tests/cases/timer_correlation/expect_fail.sh``
-     - A sign-off endpoint table with one slack changed, one line spoiled, cut short or missing, and a run of another DEF
-     - ``FAIL  timer correlation ...`` for each
+     - A sign-off endpoint table with one slack changed, one line spoiled, cut short or missing, and a run of another
+       DEF, at each grade; and the 165 MHz flow against the 150 MHz sign-off run
+     - ``FAIL  timer correlation 150 MHz ...`` or ``165 MHz ...`` for each
    * - ``tests/cases/clock_trial/expect_fail.sh``
      - A trial whose skew moved by 0.25 ns and whose global route overflowed by 86 gcells, and a figure that can't be
        read

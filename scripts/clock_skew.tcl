@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] flat_design.tcl]
 set corner [env_or CORNER slow]
 set skew_limit 0.7
 set lead_limit [expr {$sram_clock_offset + $sram_clock_window}]
-puts "clock skew: corner $corner"
+puts "clock skew: $::flat_grade MHz grade, corner $corner"
 read_flat_design $corner func
 set note [estimate_note]
 

@@ -6,9 +6,16 @@ set ::flat_dir [env_or FLAT_DIR build/sta]
 set ::flat_failures 0
 set ::flat_estimated 0
 
-# Print one item as PASS or FAIL with its figure
+# Resolve the speed grade as the constraints read it, which stops on a grade that isn't one
+proc speed_grade {} {
+    source constraints/rxbf_grade.tcl
+    return $rxbf_grade
+}
+set ::flat_grade [speed_grade]
+
+# Print one item as PASS or FAIL with its grade and figure
 proc flat_item {name pass figure} {
-    puts [format "%s  %-40s %s" [expr {$pass ? "PASS" : "FAIL"}] $name $figure]
+    puts [format "%s  %s MHz  %-40s %s" [expr {$pass ? "PASS" : "FAIL"}] $::flat_grade $name $figure]
     if {!$pass} {
         incr ::flat_failures
     }
@@ -25,10 +32,10 @@ proc flat_input {name script} {
 
 proc flat_finish {script} {
     if {$::flat_failures} {
-        puts "$script: $::flat_failures item(s) failed"
+        puts "$script at $::flat_grade MHz: $::flat_failures item(s) failed"
         exit 1
     }
-    puts "$script: every item passed"
+    puts "$script at $::flat_grade MHz: every item passed"
 }
 
 proc read_source {design} {

@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] flat_design.tcl]
 set mode [env_or MODE func]
 set corner [env_or CORNER slow]
 set report [file join [env_or FLAT_REPORT_DIR $::flat_dir] flat_timing_${mode}_$corner.rpt]
-puts "flat timing: mode $mode, corner $corner"
+puts "flat timing: $::flat_grade MHz grade, mode $mode, corner $corner"
 read_flat_design $corner $mode
 set note [estimate_note]
 
@@ -142,7 +142,7 @@ if {$worst_gap eq ""} {
 
 # Write the worst paths in full
 set file [open $report w]
-puts $file "Flat timing, mode $mode, corner $corner$note"
+puts $file "Flat timing at the $::flat_grade MHz grade, mode $mode, corner $corner$note"
 close $file
 foreach delay {max min} {
     report_checks -path_delay $delay -group_path_count 5 -format end >> $report

@@ -17,11 +17,12 @@ ORIENTATIONS = {
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, grade):
         self.failed = 0
+        self.grade = grade
 
     def check(self, ok, text):
-        print(f"{'PASS' if ok else 'FAIL'}  {text}", flush=True)
+        print(f"{'PASS' if ok else 'FAIL'}  {self.grade} MHz  {text}", flush=True)
         self.failed += not ok
         return ok
 
@@ -363,11 +364,14 @@ def compare_liberty_lef(report, liberty, lef, clock_ports, path):
 
 
 def read_sdc(path):
-    """Clock ports and periods, the number of budgets moved by a reference pin, and the bounds between clocks."""
+    """Grade, clock ports and periods, the number of budgets moved by a reference pin, and the bounds between clocks."""
     with open(path) as handle:
         lines = handle.read().splitlines()
-    clock_ports, periods, bounds, moved = set(), {}, {}, 0
+    clock_ports, periods, bounds, moved, grades = set(), {}, {}, 0, []
     for line in lines:
+        grade = re.match(r"# Speed grade: (both|\d+ MHz)\.", line)
+        if grade:
+            grades.append(grade.group(1).split()[0])
         ports = set()
         for group in re.findall(r"\[get_ports \{([^}]*)\}\]", line):
             ports.update(group.split())
@@ -382,7 +386,8 @@ def read_sdc(path):
         pair = re.search(r"-from \[get_clocks \{(\S+)\}\] -to \[get_clocks \{(\S+)\}\]", line)
         if pair and line.startswith(("set_max_delay", "set_false_path", "set_multicycle_path", "set_min_delay")):
             bounds.setdefault(pair.groups(), []).append(line.split(" -from")[0])
-    return {"clock_ports": clock_ports, "periods": periods, "bounds": bounds, "moved": moved}
+    return {"path": path, "grades": grades, "clock_ports": clock_ports, "periods": periods, "bounds": bounds,
+            "moved": moved}
 
 
 def read_table(path, columns):
@@ -513,8 +518,18 @@ def main():
     parser.add_argument("--timing", action="append", default=[],
                         help="MODE:CORNER:FLOW_SLACKS:MODEL_SLACKS, with the flow session's credit and crossing files "
                              "beside FLOW_SLACKS")
+    parser.add_argument("--grade", required=True, help="speed grade of the views, in MHz")
     args = parser.parse_args()
-    report = Report()
+    try:
+        return read_back(args)
+    except (OSError, ValueError, KeyError, IndexError) as error:
+        print(f"FAIL  {args.grade} MHz  {error}")
+        return 1
+
+
+def read_back(args):
+    report = Report(args.grade)
+    print(f"handoff read-back at {args.grade} MHz")
     if not args.liberty:
         report.check(False, "no Liberty given")
 
@@ -524,6 +539,11 @@ def main():
     for entry in args.sdc:
         mode, _, path = entry.partition(":")
         sdcs[mode] = read_sdc(path)
+
+    # Check that each SDC serves the grade
+    for mode, sdc in sdcs.items():
+        report.check(sdc["grades"] in ([args.grade], ["both"]),
+                     f"{mode}: {sdc['path']} serves the speed grade {', '.join(sdc['grades']) or 'none named'}")
     clock_ports = set().union(*(sdc["clock_ports"] for sdc in sdcs.values()))
     periods = [period for sdc in sdcs.values() for period in sdc["periods"].values()]
     if not periods:
@@ -550,6 +570,10 @@ def main():
         moved = sdcs[facts["mode"]]["moved"] if facts.get("mode") in sdcs else -1
         report.check(int(facts.get("moved_budgets", -1)) == moved,
                      f"{label}: {facts.get('moved_budgets')} budgets moved onto the chip's ports, of {moved}")
+        grades = sdcs[facts["mode"]]["grades"] if facts.get("mode") in sdcs else []
+        report.check([facts.get("grade")] == grades,
+                     f"{label}: the chip read the SDC of grade {facts.get('grade')}, the given SDC's is "
+                     f"{', '.join(grades) or 'none'}")
     for path in args.log:
         with open(path) as handle:
             noise = [line.rstrip() for line in handle if re.search(r"\[(WARNING|ERROR)|^(Error|Warning)", line)]
@@ -563,13 +587,9 @@ def main():
         compare_crossings(report, label, beside(flow_path, "crossing"), sdcs[mode])
     if not args.timing:
         print("      timing not compared: no sessions given")
-    print(f"handoff read-back: {report.failed} failed")
+    print(f"handoff read-back at {args.grade} MHz: {report.failed} failed")
     return 1 if report.failed else 0
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except (OSError, ValueError, KeyError, IndexError) as error:
-        print(f"FAIL  {error}")
-        sys.exit(1)
+    sys.exit(main())

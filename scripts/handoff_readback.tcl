@@ -13,7 +13,18 @@ if {$step ni {flow chip time} || $corner ni {slow typ fast} || $mode ni {func sh
 }
 set view [env_or VIEW $handoff_dir/rxbf_top_${mode}_$corner]
 set ::env(SDC) constraints/rxbf_top_$mode.sdc
-set tag ${mode}_$corner
+
+# Take the grade of the mode's hand-off SDC, or none where one SDC serves both grades
+# The timing views serve both grades, so only the constraints and the file names carry it.
+set grade [env_or GRADE ""]
+if {$grade ni {"" 150 165}} {
+    error "GRADE is '$grade', a grade is 150 or 165, or empty for the SDC that serves both"
+}
+set sdc_tag [expr {$grade eq "" ? $mode : "${mode}_$grade"}]
+if {$grade ne ""} {
+    set ::env(RXBF_GRADE) $grade
+}
+set tag ${sdc_tag}_$corner
 set chip_netlist $readback_dir/chip_$tag.v
 set moved_sdc $readback_dir/chip_$tag.sdc
 set cell_tags {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
@@ -176,7 +187,7 @@ if {$step eq "flow"} {
         dict set latency $clock,$edge [list $early $late]
     }
     close $handle
-    set handle [open $handoff_dir/rxbf_top_$mode.sdc]
+    set handle [open $handoff_dir/rxbf_top_$sdc_tag.sdc]
     set text [read $handle]
     close $handle
     set out [open $moved_sdc w]
@@ -202,6 +213,7 @@ if {$step eq "flow"} {
     set handle [open $readback_dir/facts_$tag.txt w]
     puts $handle "corner $corner"
     puts $handle "mode $mode"
+    puts $handle "grade [expr {$grade eq "" ? "both" : $grade}]"
     puts $handle "view $view"
     puts $handle "macro_size [format %.3f $width] [format %.3f $height]"
     puts $handle "macro_class [$master getType]"

@@ -5,6 +5,8 @@ import argparse
 import re
 import sys
 
+from grade_design import GRADES
+
 
 def read_slacks(path):
     slacks = {}
@@ -30,6 +32,8 @@ def main():
     parser.add_argument("--source", required=True, help="port slacks with the project's constraints")
     parser.add_argument("--handoff", required=True, help="port slacks with the hand-off SDC")
     parser.add_argument("--tolerance", type=float, default=0.0005, help="ns")
+    parser.add_argument("--grade", required=True, choices=sorted(GRADES) + ["both"],
+                        help="speed grade that the file serves, in MHz, or both")
     args = parser.parse_args()
     failed = False
 
@@ -38,9 +42,32 @@ def main():
         print(f"{'PASS' if ok else 'FAIL'}  {text}")
         failed |= not ok
 
-    # Check that the file stands alone
     with open(args.sdc) as handle:
         lines = handle.read().splitlines()
+
+    # Check the grade that the file names and its clocks' periods
+    # A clock whose period differs between the grades must run at the file's grade, and in a file for both grades
+    # no such clock may appear.
+    wanted = "both" if args.grade == "both" else f"{args.grade} MHz"
+    named = [found.group(1) for found in (re.match(r"# Speed grade: (both|\d+ MHz)\.", line) for line in lines)
+             if found]
+    report(named == [wanted], f"{args.sdc}: serves the speed grade {', '.join(named) or 'none named'}, wanted {wanted}")
+    wrong = []
+    for line in lines:
+        clock = re.match(r"create_clock -name (\S+) -period (\S+)", line)
+        if not clock:
+            continue
+        name, period = clock.group(1), float(clock.group(2))
+        grade_periods = {grade: periods[name] for grade, periods in GRADES.items() if name in periods}
+        if len(set(grade_periods.values())) < 2 or all(abs(period - value) > 1e-3 for value in grade_periods.values()):
+            continue
+        if args.grade == "both" or abs(period - grade_periods[args.grade]) > 1e-3:
+            wrong.append(f"{name} at {period} ns")
+    report(not wrong, f"{args.sdc}: {len(wrong)} clocks at the period of a grade that the file does not serve")
+    for text in wrong:
+        print(f"      {text}")
+
+    # Check that the file stands alone
     outside = [line for line in lines if not line.startswith("#")
                and re.search(r"\bsource\b|::env|\$env|\bglob\b|(^|[\s{\"])/\w", line)]
     lines_read = "line reads" if len(outside) == 1 else "lines read"

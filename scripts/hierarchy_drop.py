@@ -7,13 +7,16 @@ import json
 import re
 import sys
 
+from grade_design import GRADES
+
 SUPPLY = 1.2
 LIMIT_PCT = 2.0
 SCALE = 1.25
+grade = "?"
 
 
 def fail(message):
-    print(f"FAIL  hierarchy drop: {message}")
+    print(f"FAIL  {grade} MHz hierarchy drop: {message}")
     sys.exit(1)
 
 
@@ -38,6 +41,46 @@ def level_drop(report, rail):
                 fail(f"{report.get('name')}: drop/{rail} cannot be parsed: {item.get('text')}")
             return float(found.group(1))
     fail(f"{report.get('name')}: no drop/{rail} item")
+
+
+# Check that a run's power and drop come from a workload at the grade's clk period
+def check_workload(report):
+    name = report.get("name", "?")
+    try:
+        items = report["checks"]["power"]["items"]
+    except (KeyError, TypeError):
+        fail(f"{name}: no power check in the report, so its workload's clock is unknown")
+    for item in items:
+        if item.get("name") == "period/clk":
+            found = re.search(r"runs clk at ([0-9.]+) ns", item.get("text", ""))
+            if not found:
+                fail(f"{name}: period/clk cannot be parsed: {item.get('text')}")
+            period = float(found.group(1))
+            if abs(period - GRADES[grade]["clk"]) > 1e-3:
+                fail(f"{name}: the workload runs clk at {period} ns, not the grade's {GRADES[grade]['clk']:.3f} ns")
+            return period
+    fail(f"{name}: no period/clk item in the power check")
+
+
+# Check that the top's drop carries each partition copy's load from the partition's own run
+# A top run that counts no partition run, such as one beside a partition run that didn't pass whole, leaves the
+# partitions' current out of its grid.
+def check_partition_load(top, partition):
+    notes = (top.get("checks", {}).get("power") or {}).get("notes") or []
+    counted = [float(found.group(1)) for found in
+               (re.search(r"each rxbf_partition counts with the ([0-9.]+) mW of its own run", note) for note in notes)
+               if found]
+    if not counted:
+        fail(f"{top.get('name')}: its power check counts no partition run's power, so its drop leaves out the "
+             "partitions' current")
+    try:
+        own = partition["checks"]["power"]["figures"]["power_mw"]["value"]
+    except (KeyError, TypeError):
+        fail(f"{partition.get('name')}: no power figure in the power check")
+    if abs(counted[0] - own) > 0.006:
+        fail(f"{top.get('name')} counts each partition with {counted[0]} mW, but {partition.get('name')} "
+             f"gives {own:.2f} mW")
+    return counted[0]
 
 
 # Read the top's drop at each partition instance, where the solver joins its load
@@ -66,12 +109,21 @@ def main():
     parser.add_argument("--partition", default="build/signoff/rxbf_partition", help="partition's sign-off run")
     parser.add_argument("--top", default="build/signoff/rxbf_top", help="top's sign-off run")
     parser.add_argument("--instances", default="u_part0,u_part1,u_part2,u_part3")
+    parser.add_argument("--grade", required=True, choices=sorted(GRADES), help="speed grade of both runs, in MHz")
     args = parser.parse_args()
+    global grade
+    grade = args.grade
 
     partition = read_json(f"{args.partition}/report.json")
     top = read_json(f"{args.top}/report.json")
     instances = args.instances.split(",")
-    print(f"hierarchy drop: {args.top} and {args.partition}, {SUPPLY} V, limit {LIMIT_PCT}% a rail at {SCALE} times")
+    print(f"hierarchy drop at {grade} MHz: {args.top} and {args.partition}, {SUPPLY} V, "
+          f"limit {LIMIT_PCT}% a rail at {SCALE} times the grade's workload")
+    for report in (partition, top):
+        period = check_workload(report)
+        print(f"      {report.get('name')}: workload with clk at {period} ns")
+    load = check_partition_load(top, partition)
+    print(f"      {top.get('name')}: each partition copy counted with {load} mW, as {partition.get('name')} gives")
 
     failed = False
     for rail in ("VDD", "VSS"):
@@ -85,8 +137,8 @@ def main():
         pct = 100.0 * bound * SCALE / (SUPPLY * 1e3)
         passed = pct <= LIMIT_PCT
         failed |= not passed
-        print(f"{'PASS' if passed else 'FAIL'}  {rail}: top's worst {top_worst:.3f} mV and partition's own "
-              f"{own:.3f} mV, together {bound:.3f} mV, {bound * SCALE:.3f} mV = {pct:.3f}% at {SCALE} times")
+        print(f"{'PASS' if passed else 'FAIL'}  {grade} MHz {rail}: top's worst {top_worst:.3f} mV and partition's "
+              f"own {own:.3f} mV, together {bound:.3f} mV, {bound * SCALE:.3f} mV = {pct:.3f}% at {SCALE} times")
         print(f"      {rail}: the top drops {at_pins[worst_instance]:.3f} mV at the node where its solver joins "
               f"{worst_instance}, {(at_pins[worst_instance] + own) * SCALE:.3f} mV with the partition's own at "
               f"{SCALE} times")

@@ -8,6 +8,8 @@ import json
 import os
 import sys
 
+from grade_design import GRADES
+
 CORNER_PREFIX = {"slow": "slow_", "fast": "fast_", "typ": "typ_"}
 CHECKS = [("setup", "max"), ("hold", "min")]
 
@@ -68,6 +70,17 @@ def check_layout(run, level, def_path):
         raise Unreadable(f"{def_path} is not the DEF that the sign-off's run read")
 
 
+# Stop where a clock runs at another grade's period, which marks a run of the other grade
+# Scan shift's clocks run at their own periods at both grades, so they pass.
+def check_grade(periods, grade, source):
+    for clock, period in sorted(periods.items()):
+        own = GRADES[grade].get(clock)
+        others = [values[clock] for name, values in GRADES.items() if name != grade and clock in values]
+        if own is not None and abs(period - own) > 1e-3 and any(abs(period - other) <= 1e-3 for other in others):
+            raise Unreadable(f"{source} times {clock} at {period} ns, another grade's period, "
+                             f"not the {grade} MHz grade's {own:.3f} ns")
+
+
 def read_flow(path, corner):
     slacks = {}
     with open(path) as handle:
@@ -102,8 +115,10 @@ def main():
     parser.add_argument("--def", dest="def_path", help="the flow's final DEF, which the sign-off's run must have read")
     parser.add_argument("--count", type=int, default=20)
     parser.add_argument("--share", type=float, default=0.02, help="allowed difference, as a share of the period")
+    parser.add_argument("--grade", required=True, choices=sorted(GRADES),
+                        help="speed grade, in MHz, of the sign-off run and the flow's constraints")
     args = parser.parse_args()
-    name = f"{args.level} {args.mode} {args.corner}"
+    name = f"{args.grade} MHz {args.level} {args.mode} {args.corner}"
 
     try:
         report = signoff_table(args.signoff, args.mode, args.corner)
@@ -111,6 +126,7 @@ def main():
         if args.def_path:
             check_layout(args.signoff, args.level, args.def_path)
         signoff, periods = read_signoff(report)
+        check_grade(periods, args.grade, report)
         flow = read_flow(args.flow, args.corner)
     except (Unreadable, OSError) as error:
         print(f"FAIL  timer correlation {name}: {error}")
