@@ -319,8 +319,9 @@ specification's limits, whose ``period_ns`` is the longest period that each cloc
      - at 6.060 ns, from ``build/grade/LEVEL_165.json``
 
 Both configurations include the level's limits and ``signoff/LEVEL_common.toml``. The 165 MHz one keeps the mode names
-``func`` and ``shift``, so that the limits' clock and port entries bind, and sets ``RXBF_GRADE`` to 165 in ``func``
-only, because ``shift`` is the same at both grades. The 150 MHz configuration sets it to 150 in ``func``, so that a
+``func`` and ``shift``, so that the limits' clock and port entries bind, and sets ``RXBF_GRADE`` to 165. The top sets it in
+``func`` only, because its ``shift`` is the same at both grades, and the partition in both modes, because its port
+budgets in ``shift`` follow the grade's functional period. The 150 MHz configurations set it to 150, so that a
 grade left in your environment cannot move the sign-off of record. The 165 MHz design description is written by ``make
 grade-designs`` (``scripts/grade_design.py``) from the level's own, with the grade's clock periods, so that the
 workload, the resets and the TAP runs of the testbench see the grade's ``clk`` and its ratio to ``tck``. The top's 165

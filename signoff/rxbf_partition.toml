@@ -10,3 +10,4 @@ vars = { RXBF_GRADE = "150" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/rxbf_partition_shift.sdc"]
+vars = { RXBF_GRADE = "150" }
