@@ -291,17 +291,20 @@ closed. The findings below are covered by the 165 MHz sign-off runs 2026-12-25-p
      - The grade's budgets name the measured figure, and the estimate is marked as replaced (*Proustite-RXBF power*,
        section *Drop limits*). Each grade's drop is judged on its own measured workload power, at 1.25 times the
        greater of that and the measured shift power.
-     - ``power`` and ``ir`` of runs 2026-12-25-partition-signoff-165 and 2026-12-25-top-signoff-165, the drop across
-       the hierarchy at 165 MHz, and shift run 2026-12-25-shift-1.5 on the new layouts.
+     - ``power`` and ``ir`` of runs 2026-12-25-partition-signoff-165 and 2026-12-25-top-signoff-165: 36.18 mW a
+       partition and 161.65 mW for the block, drop 0.061% and 0.480% against 0.48% and 1.12%. The drop across the
+       hierarchy at 165 MHz is 0.663% at 1.25 times, against 2%. Shift run 2026-12-25-shift-1.5 on the new layouts:
+       the worst window is 0.497 and 0.468 of the 165 MHz workload, so the workload stays the peak. Passes.
    * - S2
      - A 165 MHz run that reused the 150 MHz testbench at 6.666 ns would read its activity per second, and so its
        power and drop, about 9% low.
      - medium
      - The 165 MHz configuration runs its testbench at 6.060 ns from a design description of its own
        (``make grade-designs``), with the workload among its runs.
-     - The logs of runs 2026-12-25-partition-signoff-165 and 2026-12-25-top-signoff-165 must show the testbench at
-       ``clk`` 6.060 ns, and their workload power about 1.1 times that of runs 2026-12-25-partition-signoff-1.5 and
-       2026-12-25-top-signoff-1.5.
+     - The logs of runs 2026-12-25-partition-signoff-165 and 2026-12-25-top-signoff-165 show the testbench at
+       ``clk 6.060 ns``, and their ``power`` item the workload at 6.06 ns. Their workload power is 1.10 times that
+       of runs 2026-12-25-partition-signoff-1.5 and 2026-12-25-top-signoff-1.5 (36.18 against 32.90 mW, 161.65
+       against 146.99 mW). Passes.
    * - S3
      - A reset's minimum length counted in cycles of one clock shrinks in nanoseconds when only ``clk`` speeds up. The
        specification's ``rst_n`` minimum of 4 ``clk`` cycles clears only ``clk`` logic, and the core answers a TAP
@@ -310,7 +313,7 @@ closed. The findings below are covered by the 165 MHz sign-off runs 2026-12-25-p
      - medium
      - None needed in the specification. The 165 MHz testbench runs the reset and TAP cases at 6.060 ns.
      - Bench runs ``resets``, ``reset_sweep``, ``reset_phase`` and ``tap`` at 6.060 ns in run
-       2026-12-25-top-signoff-165.
+       2026-12-25-top-signoff-165, with the other eight runs. Passes.
    * - S4
      - Every ``clk`` port path loses 0.606 ns. The beam output keeps 3.36 ns of the 6.060 ns period after its 2.7 ns
        output delay, less the 0.2 ns of uncertainty, so a port path with less than about 0.65 ns of slack at 150 MHz
@@ -319,4 +322,7 @@ closed. The findings below are covered by the 165 MHz sign-off runs 2026-12-25-p
      - Port budgets count from the mean clock arrival at the registers. The port paths are read from the 150 MHz
        sign-off first, and those under 0.65 ns are fixed at their cause (register placement near the pin,
        repeaters).
-     - Port budget and setup items of runs 2026-12-25-partition-signoff-165 and 2026-12-25-top-signoff-165.
+     - Release 1.4's 150 MHz sign-off had every top port path at or above 0.714 ns and the partition's outputs at
+       0.751 ns, so none needed work. Runs 2026-12-25-partition-signoff-165 and 2026-12-25-top-signoff-165: port
+       budgets and setup pass, partition output setup +0.554 ns, top output setup +0.319 ns, top setup +0.218 ns on
+       a partition output to the output stage. Passes.

@@ -316,8 +316,31 @@ final layouts of each level is closed at 165 MHz and signed off twice, at 150 MH
 record) and at 165 MHz, both against the specification's limits. The outline, pins, pin order and ports are those of
 release 1.4, which the sign-off's ``frozen`` check holds, so your chip's floorplan does not change with the grade. The
 cycle behaviour at every port is that of release 1.4 at both grades: 5 cycles a beam sample and 34 cycles of latency.
-The figures elsewhere in this guide are those of release 1.4 at 150 MHz, and no figure of the layouts closed at
-165 MHz is given here.
+The figures of release 1.5's layouts at both grades are in the table below. Elsewhere this guide gives release 1.4's
+figures or earlier ones, each with its run.
+
+.. list-table:: Release 1.5 at both grades, runs 2026-12-25-partition-signoff-1.5, 2026-12-25-top-signoff-1.5,
+   2026-12-25-partition-signoff-165 and 2026-12-25-top-signoff-165
+   :header-rows: 1
+
+   * - Figure
+     - 150 MHz
+     - 165 MHz
+   * - Setup slack at slow, partition and top
+     - +0.739 and +0.824 ns
+     - +0.394 and +0.218 ns
+   * - Setup slack of the flat block at slow
+     - +0.681 ns
+     - +0.075 ns
+   * - Hold slack at fast, partition and top (the same check at both grades)
+     - +0.129 and +0.135 ns
+     - +0.129 and +0.135 ns
+   * - Workload power of the block, and of a partition (estimates at typical)
+     - 146.99 mW, 32.90 mW
+     - 161.65 mW, 36.18 mW
+   * - Static drop at the workload, partition and top, and across the hierarchy at 1.25 times
+     - 0.055%, 0.436%, 0.603%
+     - 0.061%, 0.480%, 0.663%
 
 .. list-table:: Clocks of each grade
    :header-rows: 1

@@ -666,6 +666,60 @@ that decided something.
      - 0
      -
      - same
+   * - 2026-12-25-before-165, release 1.4's layouts timed at 165 MHz (``--only timing``)
+     - sign-off timing
+     - -0.120 / 0.108
+     - -0.855 / 0
+     - 0.100 / 0.117
+     -
+     -
+     -
+     - `Speed grade of 165 MHz <2026-12-25-grade-165.rst>`_
+   * - 2026-12-25-grade-run1-cfdb9ce, both levels at 165 MHz
+     - sign-off at both grades (partition), flow reports (top)
+     - 0.405 / 0.329
+     - 0
+     - 0.086 / 0.101
+     - 16 / 24
+     - 0
+     - 557,382 / 198,749
+     - same
+   * - 2026-12-25-top-trials-165, the top on run 1's partition at 4 threads: density 0.55; thinned under the straps; 95% of Metal3 and Metal5
+     - global route (two), final
+     - 0.322 / 0.203
+     - 0
+     - 0.010 / 0.105
+     - 167 / 46 / 3
+     - 0
+     -
+     - same
+   * - 2026-12-25-partition-signoff-1.5 and -165 (layouts of the flow of commit 7633046)
+     - sign-off at 150 and 165 MHz, SIGNOFF PASS (29 checks), recorded
+     - 0.739 / 0.394
+     - 0
+     - 0.129
+     - 16
+     - 0
+     - 558,481
+     - same
+   * - 2026-12-25-top-signoff-1.5 and -165 (same layouts)
+     - sign-off at 150 and 165 MHz, SIGNOFF PASS (30 checks), recorded
+     - 0.824 / 0.218
+     - 0
+     - 0.135
+     - 3
+     - 0
+     - 203,855
+     - same
+   * - 2026-12-25-shift-1.5, scan shift power on copies of the release 1.5 layouts
+     - shift power: worst 18.00 mW partition, 75.58 mW block (0.547 and 0.514 of the 150 MHz workload, 0.497 and 0.468 of the 165 MHz one)
+     -
+     -
+     -
+     -
+     -
+     -
+     - same
 
 The stopped runs ended at the global route's judge, which stops a stage before detailed routing when more than 100
 gcells exceed their capacity or the slack is below -0.2 ns. Their WNS and hold are those of the global routes.
