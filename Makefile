@@ -363,10 +363,10 @@ hierarchy-drop:
 check-hierarchy-drop:
 	CASE_DIR=build/cases tests/cases/hierarchy_drop/expect_fail.sh
 
-# Current of each of the top's taps from its sign-off run, and its bad inputs
+# Current of each of the top's taps from its sign-off run at each grade, and its bad inputs
 .PHONY: tap-currents check-tap-currents
 tap-currents:
-	python3 scripts/tap_currents.py $(SIGNOFF_DIR)/rxbf_top
+	$(foreach grade,$(GRADES),python3 scripts/tap_currents.py $(call signoff_run_dir,rxbf_top,$(grade)) && ) true
 check-tap-currents:
 	CASE_DIR=build/cases tests/cases/tap_currents/expect_fail.sh
 

@@ -131,6 +131,9 @@ set hold_margin 0.1
 # SRAM input 0.017 ns better than extraction and 0.023 ns better than sign-off
 # (0.109 against 0.092 and 0.086 ns at 165 MHz): it aims above the 0.09 ns target
 set eco_hold_margin 0.12
+# Output ports with less setup slack at slow than this have their delay cells
+# judged again on the routed top
+set port_trim_setup 0.3
 # Sign-off holds the partition to 0.3 ns of setup slack, and the flow's timer
 # read up to 0.11 ns worse than sign-off on the same layout.
 # The top holds 0.5 ns, and its scan input ports reach their first registers
