@@ -324,5 +324,5 @@ closed. The findings below are covered by the 165 MHz sign-off runs 2026-12-25-p
        repeaters).
      - Release 1.4's 150 MHz sign-off had every top port path at or above 0.714 ns and the partition's outputs at
        0.751 ns, so none needed work. Runs 2026-12-25-partition-signoff-165 and 2026-12-25-top-signoff-165: port
-       budgets and setup pass, partition output setup +0.554 ns, top output setup +0.319 ns, top setup +0.218 ns on
+       budgets and setup pass, partition output setup +0.554 ns, top output setup +0.646 ns, top setup +0.216 ns on
        a partition output to the output stage. Passes.

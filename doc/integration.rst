@@ -327,11 +327,11 @@ figures or earlier ones, each with its run.
      - 150 MHz
      - 165 MHz
    * - Setup slack at slow, partition and top
-     - +0.739 and +0.824 ns
-     - +0.394 and +0.218 ns
+     - +0.739 and +0.822 ns
+     - +0.394 and +0.216 ns
    * - Setup slack of the flat block at slow
-     - +0.681 ns
-     - +0.075 ns
+     - +0.803 ns
+     - +0.197 ns
    * - Hold slack at fast, partition and top (the same check at both grades)
      - +0.129 and +0.135 ns
      - +0.129 and +0.135 ns

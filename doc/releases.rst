@@ -15,8 +15,8 @@ Release 1.5
 -----------
 
 Release 1.5 adds the speed grade of 165 MHz (``clk`` 6.060 ns, ``axi_aclk`` 12.120 ns) on the RTL of release 1.4.
-One set of layouts per level, built by the flow of commit 7633046 at 8 threads and closed at 165 MHz (final DEFs
-sha256 02e0b9f25cfd56c0 and 515dc28a4c3ef2cd), is signed off at 150 MHz, the sign-off of record, and at 165 MHz. The
+One set of layouts per level, built by the flow of commit 3ce8f80 at 8 threads and closed at 165 MHz (final DEFs
+sha256 02e0b9f25cfd56c0 and 8228192098d571c6), is signed off at 150 MHz, the sign-off of record, and at 165 MHz. The
 runs 2026-12-25-partition-signoff-1.5 and 2026-12-25-top-signoff-1.5 (150 MHz) and 2026-12-25-partition-signoff-165
 and 2026-12-25-top-signoff-165 gave SIGNOFF PASS with the record (29 and 30 checks), and ``signoff run --release``
 SIGNOFF PASS at both levels and both grades (30 and 31 checks). The release record is run record *Speed grade of
@@ -29,9 +29,9 @@ Changes against release 1.4
   partition's port budget is derived from it, 3.49 ns at 150 MHz (3.5 ns before) and 3.18 ns at 165 MHz. Each level
   has a 165 MHz sign-off configuration, whose testbench runs at 6.060 ns.
 - Synthesis and layout run at 165 MHz. The partition has 25,324 synthesized cells (24,681), the top 4,956 (4,960).
-  The top's global routing keeps 95% of its Metal3 and Metal5 tracks (85%), and the routed repair aims at 0.12 ns of
-  hold.
-- At 150 MHz the block's workload power is 146.99 mW (144.73 mW), setup +0.739 and +0.824 ns (+0.486 and +0.714 ns),
+  The top's global routing keeps 95% of its Metal3 and Metal5 tracks (85%), the routed repair aims at 0.12 ns of
+  hold, and the top's ECO stage takes out delay cells that its outputs no longer need.
+- At 150 MHz the block's workload power is 146.99 mW (144.73 mW), setup +0.739 and +0.822 ns (+0.486 and +0.714 ns),
   hold +0.129 and +0.135 ns, the top's drop 0.436% (0.545%).
 - The hand-off has one functional SDC per level and grade, and ``make signoff`` runs the sign-off and the project's
   checks at both grades. Ports, pins, pin order and outline are release 1.4's (``make frozen``).

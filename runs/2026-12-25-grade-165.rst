@@ -3,8 +3,8 @@ Speed grade of 165 MHz, 2026-12-25
 
 The block gains a 165 MHz grade (``clk`` 6.060 ns, ``axi_aclk`` 12.120 ns) on one set of layouts per level, closed at
 165 MHz and signed off at 150 MHz and at 165 MHz (*Proustite-RXBF timing*, section *Speed grades*). The RTL does not
-change. The grade closed on the second layout run, after one change to the top's routing and one to the routed hold
-repair.
+change. The grade closed on the third layout run, after one change to the top's routing, one to the routed hold repair
+and one to the top's ECO stage.
 
 Release 1.4 timed at 165 MHz
 ----------------------------
@@ -128,7 +128,7 @@ All four sign-off runs passed with ``--record``, both modes, the workload as the
      - 161.65 (block)
      - 0.480%
 
-The worst paths at 165 MHz after:
+The worst paths at 165 MHz after run 2 (run 3 below changes only the top's output paths):
 
 .. code-block:: text
 
@@ -151,8 +151,39 @@ The first 150 MHz run of the top read 160.13 mW, because the sign-off took the p
 build/signoff/rxbf_partition-165/report.json says PASS``). Both top configurations now name their partition run, and
 the run again read 146.99 mW with ``build/signoff/rxbf_partition/report.json``; its record replaced the first one's.
 
-Project checks on run 2's layouts
----------------------------------
+Run 3, flow of commit 3ce8f80
+-----------------------------
+
+The hand-off read-back at 165 MHz failed on run 2's top: ``scan_out[11]`` had +0.0305 ns of setup in the layout's
+own timing and -0.0043 ns through the views (the sign-off read +0.319 ns, counting port budgets from the mean arrival
+differently). The path carried two delay cells that the repairs before routing had added for hold:
+
+.. code-block:: text
+
+   3.6739    4.5825 ^ u_part2/scan_out[3] (rxbf_partition)
+   0.6763    5.2588 ^ hold8582/X (sg13g2_dlygate4sd3_1)
+   0.5976    5.8564 ^ hold8412/X (sg13g2_dlygate4sd3_1)
+   hold at fast on the routed top: scan_out[11] 0.707 ns, the two cells 0.254 and 0.239 ns
+
+Every scan output had two, with 0.66 to 0.71 ns of hold. Commit 3ce8f80 lets the top's ECO stage take out a delay
+cell on an output port's path where the port has less than 0.3 ns of setup at slow, the cell's fan-out ends at that
+port alone, and the port keeps 0.12 ns of hold without it: 22 cells went, then the routed repair ran as before. The
+partition's final DEF is run 2's byte for byte; the top's is sha256 8228192098d571c6. Both top runs were signed off
+again with the record (a first 165 MHz top run stopped in ``power``, ``ir``, ``drc``, ``lvs`` and ``levels`` because
+it started while the partition's 165 MHz run, repeated for its shift constraints, had not yet written its report).
+
+.. code-block:: text
+
+   rxbf_top      setup +0.82166 ns   hold +0.1354 ns   146.99 mW   drop 0.436%   output setup +1.252 ns
+   rxbf_top-165  setup +0.21566 ns   hold +0.1354 ns   161.65 mW   drop 0.480%   output setup +0.646 ns
+   setup/func/slow_1p08V_125C 0.21566 ns, u_part3/sum_out_data[3] to u_output_stage.round_data[9]$_DFF_P_/D
+   output_setup/func/slow_1p08V_125C 0.64602 ns, u_part1/scan_out[3] to scan_out[7]
+
+The partition's 165 MHz run was repeated once with ``RXBF_GRADE`` set in its scan shift mode too (commit 5f8f120),
+so that its shift port budgets are the grade's 3.18 ns: SIGNOFF PASS, 29 checks, the same figures.
+
+Project checks on the final layouts
+-----------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -161,8 +192,8 @@ Project checks on run 2's layouts
      - 150 MHz
      - 165 MHz
    * - Flat timing, slow setup / fast hold
-     - +0.681 / +0.077 ns
-     - +0.075 / +0.077 ns
+     - +0.803 / +0.077 ns
+     - +0.197 / +0.077 ns
    * - Register skew across the hierarchy, slow / fast
      - 0.278 / 0.167 ns over 19,697 registers
      - the same (the period does not enter)
@@ -180,4 +211,4 @@ release 1.4, rebuilt from commit 9aee8bd, passes 4 of 4 items at both levels (po
 
 The flat timing's worst hold at fast is an ADC input (``adc_data[75]`` to ``u_aligner.data_pin[75]``), 0.077 ns,
 where the top's sign-off reads 0.135 ns on the same path; release 1.4's flat hold was 0.105 ns. It was not worked on.
-Cells: partition 558,481 um2 (release 1.4: 547,615), top 203,855 um2 (197,577).
+Cells: partition 558,481 um2 (release 1.4: 547,615), top 203,764 um2 (197,577).

@@ -693,7 +693,7 @@ that decided something.
      - 0
      -
      - same
-   * - 2026-12-25-partition-signoff-1.5 and -165 (layouts of the flow of commit 7633046)
+   * - 2026-12-25-partition-signoff-1.5 and -165 (partition: flow of commit 7633046; the same DEF from commit 3ce8f80)
      - sign-off at 150 and 165 MHz, SIGNOFF PASS (29 checks), recorded
      - 0.739 / 0.394
      - 0
@@ -702,14 +702,14 @@ that decided something.
      - 0
      - 558,481
      - same
-   * - 2026-12-25-top-signoff-1.5 and -165 (same layouts)
+   * - 2026-12-25-top-signoff-1.5 and -165 (flow of commit 3ce8f80)
      - sign-off at 150 and 165 MHz, SIGNOFF PASS (30 checks), recorded
-     - 0.824 / 0.218
+     - 0.822 / 0.216
      - 0
      - 0.135
      - 3
      - 0
-     - 203,855
+     - 203,764
      - same
    * - 2026-12-25-shift-1.5, scan shift power on copies of the release 1.5 layouts
      - shift power: worst 18.00 mW partition, 75.58 mW block (0.547 and 0.514 of the 150 MHz workload, 0.497 and 0.468 of the 165 MHz one)
