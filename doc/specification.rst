@@ -83,8 +83,8 @@ line's trigger sample. For every channel c, with its window (w0, w1, w2, w3), ph
 - s\ :sub:`0` = P\ :sub:`0`, and s\ :sub:`k` = sat28(s\ :sub:`k-1` + P\ :sub:`k`) for k = 1 to 3
 - beam = sat24((s\ :sub:`3` + 8) >>> 4)
 
-Here >>> is an arithmetic shift (floor), and satN clamps to the signed N-bit range. With the table below, |v| never exceeds
-10,240 and |P\ :sub:`k`| never exceeds 41,942,400, so only the running sum and the beam can saturate. They do when many channels
+Here >>> is an arithmetic shift (floor), and satN clamps to the signed N-bit range. With the table below, \|v\| never exceeds
+10,240 and \|P\ :sub:`k`\| never exceeds 41,942,400, so only the running sum and the beam can saturate. They do when many channels
 carry full-scale signals that the interpolator overshoots, for example four successive samples of −8192, 8191, 8191, −8192 at
 phase 4.
 

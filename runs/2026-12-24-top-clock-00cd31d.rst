@@ -1,5 +1,5 @@
 Top clock tree built for the floorplan, 2026-12-24, flow of commit 00cd31d
-=========================================================================
+==========================================================================
 
 On three layouts in a row the top's ``clk`` tree had grown (insertion 3.55, 4.31 and 4.83 ns at slow), with the
 register skew across the hierarchy at 0.455, 0.516 and 0.611 ns and global routing 15, 15 and 86 gcells over, each time
