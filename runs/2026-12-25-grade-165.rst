@@ -204,11 +204,46 @@ Project checks on the final layouts
      - partition 18.00 / 32.90 mW (0.547), block 75.58 / 146.99 mW (0.514)
      - partition 18.00 / 36.18 mW (0.497), block 75.58 / 161.65 mW (0.468)
 
-The workload stays the peak at both levels and both grades. The SRAMs lead their level's registers by 0.417 to
+The shift run was made on run 2's layouts and again on run 3's (``tools/shift_power.sh partition top tables``,
+3 threads), with the same worst windows to the 0.001 mW. The workload stays the peak at both levels and both grades. The SRAMs lead their level's registers by 0.417 to
 0.577 ns at slow and 0.170 to 0.235 ns at fast. The floorplan check finds 34 and 37 complete spare clusters, every
 placed cell within 200 um of one (farthest 161.8 um in the partition, 161.1 um at the top). ``make frozen`` against
 release 1.4, rebuilt from commit 9aee8bd, passes 4 of 4 items at both levels (ports, pins, pin order, outline).
 
 The flat timing's worst hold at fast is an ADC input (``adc_data[75]`` to ``u_aligner.data_pin[75]``), 0.077 ns,
 where the top's sign-off reads 0.135 ns on the same path; release 1.4's flat hold was 0.105 ns. It was not worked on.
+Release runs
+------------
+
+``signoff run --release`` on the final layouts, each level and grade in a folder of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Mutants caught, all / control
+     - Survivors
+   * - partition, 150 MHz
+     - SIGNOFF PASS, 30 checks
+     - 93.3% / 95%
+     - 6, 17 (all), 99 (control)
+   * - partition, 165 MHz
+     - SIGNOFF PASS, 30 checks
+     - 93.3% / 95%
+     - 6, 17 (all), 99 (control)
+   * - top, 150 MHz
+     - SIGNOFF PASS, 31 checks
+     - 100% / 100%
+     - none
+   * - top, 165 MHz
+     - SIGNOFF PASS, 31 checks
+     - 100% / 100%
+     - none
+
+The partition's 150 MHz release run was made before commit 5f8f120 named ``RXBF_GRADE`` 150 in its shift mode, on
+the same partition DEF; the grade file's default is 150, so its constraints resolve the same. The 165 MHz partition
+run was made after it. The surviving partition mutants are release 1.4's; the testbench is locked for this release,
+so none gained a test.
+
 Cells: partition 558,481 um2 (release 1.4: 547,615), top 203,764 um2 (197,577).
