@@ -511,7 +511,8 @@ eco-metal-signoff:
 PROJECT_CHECKS := scan-shift xcheck flat-timing clock-skew check-flat-timing check-clock-skew check-floorplan check-cts-gate \
     check-pin-entry check-power timer-correlation check-timer-correlation hierarchy-drop check-hierarchy-drop tap-currents \
     check-tap-currents handoff-readback check-handoff chip-route-trial check-chip-route clock-trial check-clock-trial \
-    release-1.0 release-1.1 release-1.2 release-1.3 release-1.3-eco equiv-release-1.3-eco check-eco-metal frozen gating-bench
+    release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.3-eco equiv-release-1.3-eco check-eco-metal frozen \
+    gating-bench
 signoff: gds views grade-designs
 	$(signoff_run) signoff/rxbf_partition.toml --out $(SIGNOFF_DIR)/rxbf_partition
 	$(signoff_run) signoff/rxbf_top.toml --out $(SIGNOFF_DIR)/rxbf_top
