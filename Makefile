@@ -402,12 +402,13 @@ include handoff.mk
 
 # Earlier releases rebuilt from their commits, and the chip's view of the final layouts held to the previous release by the
 # sign-off's frozen check (ports, pin shapes, pin order and outline), each level in a configuration of its own
-RELEASES := 1.0 1.1 1.2 1.3 1.4
+RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5
 RELEASE_COMMIT_1.0 := c3a1be4
 RELEASE_COMMIT_1.1 := 7b8dc2c
 RELEASE_COMMIT_1.2 := c9c972d
 RELEASE_COMMIT_1.3 := aff85da
 RELEASE_COMMIT_1.4 := 9aee8bd
+RELEASE_COMMIT_1.5 := e422650
 define release_rule
 .PHONY: release-$(1)
 release-$(1):

@@ -6,7 +6,7 @@ flow commit and thread count that build its layouts, and the sign-off runs that 
 From release 1.1 on, a release keeps the ports, pin shapes, pin order and outline of the release before it, and the
 sign-off's frozen check confirms this against that release rebuilt from its commit. ``make release-N`` rebuilds
 release N into ``build/release-N`` (``git archive`` of its commit, then its own ``make gds``). The Makefile holds the
-commits of releases 1.0 to 1.4, and ``make frozen`` holds the layouts to release 1.4.
+commits of releases 1.0 to 1.5, and ``make frozen`` holds the layouts to release 1.4.
 
 Each release has a release record among the run records, which lists every run, verdict and time, and what was left
 out. The releases are given here newest first.
@@ -14,7 +14,8 @@ out. The releases are given here newest first.
 Release 1.5
 -----------
 
-Release 1.5 adds the speed grade of 165 MHz (``clk`` 6.060 ns, ``axi_aclk`` 12.120 ns) on the RTL of release 1.4.
+Release 1.5 is commit e422650, whose message begins with "Release 1.5" (an earlier commit, 60a5dbb, carries the same
+words but left release 1.4 out of ``make signoff``, so it is not the release). It adds the speed grade of 165 MHz (``clk`` 6.060 ns, ``axi_aclk`` 12.120 ns) on the RTL of release 1.4.
 One set of layouts per level, built by the flow of commit 3ce8f80 at 8 threads and closed at 165 MHz (final DEFs
 sha256 02e0b9f25cfd56c0 and 8228192098d571c6), is signed off at 150 MHz, the sign-off of record, and at 165 MHz. The
 runs 2026-12-25-partition-signoff-1.5 and 2026-12-25-top-signoff-1.5 (150 MHz) and 2026-12-25-partition-signoff-165
