@@ -16,6 +16,12 @@ You run the top-level runs with ``tests/run_bench.sh``. The sign-off command run
 runs (``make bench``), the last of which runs ``saturation`` and then ``beam_sat`` (``+test=saturation,beam_sat``). The
 testbench takes a comma-separated list of runs and puts the block through the same start-up resets before each.
 
+The testbench runs at the ``clk`` period given by ``+period_ns`` (``PERIOD_NS`` for ``tests/run_bench.sh``), with
+``axi_aclk`` at twice it and ``tck`` at 50 ns. The sign-off runs it at 6.666 ns for the 150 MHz grade and at 6.060 ns
+for the 165 MHz grade, the same runs at both (``make bench`` runs both levels at both grades). At 6.060 ns the reset and
+TAP runs see the grade's ratio of ``tck`` to ``clk``. The testbench and its cases are the same files at both grades, and
+the cycle counts that they check do not change.
+
 .. list-table::
    :header-rows: 1
 
