@@ -246,4 +246,52 @@ the same partition DEF; the grade file's default is 150, so its constraints reso
 run was made after it. The surviving partition mutants are release 1.4's; the testbench is locked for this release,
 so none gained a test.
 
+Clean checkout
+--------------
+
+Release 1.5 is commit e422650. On clean checkouts of it, with empty build folders and the lock beside them,
+``.ci/run`` passed 18 of 18 steps in 17 min 52 s, and ``make THREADS=8 signoff`` exited 0 in 1 h 42 min 18 s. Both
+final DEFs were the ones above byte for byte (02e0b9f25cfd56c0 and 8228192098d571c6), all four sign-off runs gave
+SIGNOFF PASS with the record check against ``runs/signoff.csv`` (partition 30 checks, top 31), and every project check
+passed, releases 1.0 to 1.4 rebuilt among them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - README
+     - Clean ``make signoff``
+   * - Setup at 150 MHz, partition / top
+     - +0.739 / +0.822 ns
+     - +0.7395 / +0.8217 ns
+   * - Setup at 165 MHz, partition / top
+     - +0.394 / +0.216 ns
+     - +0.394 / +0.2157 ns
+   * - Hold, partition / top
+     - +0.129 / +0.135 ns
+     - +0.1286 / +0.1354 ns
+   * - Workload power, partition / block, 150 and 165 MHz
+     - 32.90 / 146.99 and 36.18 / 161.65 mW
+     - 32.90 / 146.99 and 36.18 / 161.65 mW
+   * - Drop, partition / top, 150 MHz
+     - 0.055% / 0.436%
+     - 0.0551% / 0.4361%
+   * - Flat setup, 150 / 165 MHz
+     - +0.803 / +0.197 ns
+     - +0.803 / +0.197 ns
+   * - Drop across the hierarchy at 1.25 times, VDD, 150 / 165 MHz
+     - 0.603% / 0.663%
+     - 0.602% / 0.662%
+   * - Register skew, slow / fast
+     - 0.278 / 0.167 ns
+     - 0.278 / 0.167 ns
+
+The drop across the hierarchy reads 0.001% lower in the clean run (the top's worst VDD drop 5.120 against 5.130 mV);
+the README keeps the figures of the runs above. ``make release-1.5`` rebuilt both final DEFs byte for byte.
+
+A first candidate, commit 60a5dbb, left ``release-1.4`` out of the project checks of ``make signoff``, whose frozen check
+needs it. Its clean ``make signoff`` was stopped after the partition's 150 MHz sign-off (SIGNOFF PASS), the target was
+mended in commit e422650, and both clean runs were made again on it (``.ci/run`` on 60a5dbb had passed 18 of 18 in
+18 min 56 s).
+
 Cells: partition 558,481 um2 (release 1.4: 547,615), top 203,764 um2 (197,577).

@@ -720,6 +720,15 @@ that decided something.
      -
      -
      - same
+   * - 2026-12-25-clean-1.5, ``.ci/run`` and ``make THREADS=8 signoff`` on clean checkouts of e422650
+     - 18 of 18 in 17 min 52 s; exit 0 in 1 h 42 min 18 s, four sign-off runs SIGNOFF PASS, same final DEFs
+     - 0.739 / 0.822 (150 MHz)
+     - 0
+     - 0.129 / 0.135
+     - 16 / 3
+     - 0
+     -
+     - `Speed grade of 165 MHz <2026-12-25-grade-165.rst>`_
 
 The stopped runs ended at the global route's judge, which stops a stage before detailed routing when more than 100
 gcells exceed their capacity or the slack is below -0.2 ns. Their WNS and hold are those of the global routes.
