@@ -168,6 +168,10 @@ differently). The path carried two delay cells that the repairs before routing h
 Every scan output had two, with 0.66 to 0.71 ns of hold. Commit 3ce8f80 lets the top's ECO stage take out a delay
 cell on an output port's path where the port has less than 0.3 ns of setup at slow, the cell's fan-out ends at that
 port alone, and the port keeps 0.12 ns of hold without it: 22 cells went, then the routed repair ran as before. The
+stage's change report (``eco_changes.rpt``) starts after this step, so the 22 cells are listed only in its log
+(``trimmed 22 delay cells from output ports: ...``). The step cures the cells where they do harm; why the repairs
+before routing put two delay cells on every scan output, whose hold did not need them on the routed top, was not
+found, and the same flow may do so on other output paths that keep more than 0.3 ns of setup. The
 partition's final DEF is run 2's byte for byte; the top's is sha256 8228192098d571c6. Both top runs were signed off
 again with the record (a first 165 MHz top run stopped in ``power``, ``ir``, ``drc``, ``lvs`` and ``levels`` because
 it started while the partition's 165 MHz run, repeated for its shift constraints, had not yet written its report).
