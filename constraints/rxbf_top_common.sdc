@@ -86,9 +86,11 @@ set_max_delay $tck_period -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
 # JTAG register access crossings
-# The TAP and the core exchange requests by a four-phase handshake through two-flop synchronizers, with the request
-# data held still meanwhile. Each crossing is bounded to one clk period, so that the data settles before the
-# synchronized request is seen, and has no hold check.
+# The TAP and the core exchange requests by a four-phase handshake through two-flop synchronizers. The request data
+# change only with a rising request and the result only with a rising acknowledge, and each stays still until the
+# other side has dropped its level (the core reset clears neither the acknowledge nor the result). Each crossing is
+# bounded to one clk period, so that the data settles before the receiver sees the synchronized level at least one
+# period of its own clock later, and has no hold check.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]

@@ -167,7 +167,8 @@ The REGACCESS register is shifted least significant bit first. On Update-DR it s
 
 An Update-DR while an access is still busy is ignored. A TAP write writes all four bytes. A TAP access that meets a core reset
 returns response 2 and is performed at most once: not at all when it was started during that reset, and possibly already when
-the reset cut off its acknowledge (see *Proustite-RXBF specification*, section *Resets*). ``trst_n`` clears the captured result,
+the reset cut it off before its acknowledge. An access that the core had acknowledged before the reset returns its own result
+(see *Proustite-RXBF specification*, section *Resets*). ``trst_n`` clears the captured result,
 so a capture right after it shows 0, OKAY and not busy. Reaching Test-Logic-Reset through ``tms`` does not affect an access in
 progress.
 

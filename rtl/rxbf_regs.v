@@ -293,8 +293,9 @@ module rxbf_regs (
     wire axi_done = access_done && !access_tap;
     wire tap_done = access_done && access_tap;
 
-    // A TAP request already pending when the core leaves reset may have been
-    // performed before the reset, so it is refused instead of repeated.
+    // A TAP request left unanswered by a core reset may have been performed
+    // before it, so it is refused instead of repeated, in the reset or in the
+    // first cycle after it.
     wire tap_refused = tap_request_synced && !tap_acknowledge && !out_of_reset;
 
     // Raise and drop the acknowledge levels
@@ -316,10 +317,11 @@ module rxbf_regs (
         end
     end
 
-    always @(posedge clk or negedge core_rst_n) begin
-        if (!core_rst_n)
-            tap_acknowledge <= 1'b0;
-        else if (tap_done || tap_refused)
+    // The core reset leaves the TAP acknowledge alone, since the TAP may have
+    // taken it and still be taking the result. It falls only once the TAP has
+    // dropped its request, so the result never changes while the TAP reads it.
+    always @(posedge clk) begin
+        if (tap_done || tap_refused)
             tap_acknowledge <= 1'b1;
         else if (!tap_request_synced)
             tap_acknowledge <= 1'b0;

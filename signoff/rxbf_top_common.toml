@@ -59,7 +59,7 @@ reason = "held still while the request is up, and taken by the core only after t
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.tap_response", "u_regs.tap_read_data"]
-reason = "held still while the acknowledge is up, and taken by the TAP only after the synchronized acknowledge"
+reason = "written only on the clk edge that raises the acknowledge, which no core reset clears and which falls only after the TAP has dropped its request, so held still while the TAP takes them after the synchronized acknowledge"
 
 # Port budgets beyond the specification's: its budgets again for shift mode, the other ports, and the drivers and
 # loads of every port
