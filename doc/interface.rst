@@ -107,7 +107,9 @@ The slave handles one transaction at a time. A write is accepted when both ``s_a
 When a write and a read are both waiting while the slave is idle, the write is accepted first. The response stays valid until
 it is taken. The ready and valid outputs drop as soon as ``axi_aresetn`` is asserted. The ready outputs are also low from at
 most two ``axi_aclk`` cycles after ``rst_n`` falls until the core has left reset, and an access accepted in those two cycles is
-answered with SLVERR.
+answered with SLVERR. An access that the core completed before ``rst_n`` fell can still get its own response in those two
+cycles. A write answered with SLVERR may have been performed if it was accepted before ``rst_n`` fell, and is not performed if
+it was accepted after.
 
 Response codes: OKAY (0) for a mapped address, SLVERR (2) for an access that the slave had accepted when the core entered reset,
 DECERR (3) for an address outside the map. A write with DECERR changes nothing and a read with DECERR returns 0.
@@ -124,7 +126,7 @@ JTAG
      - Description
    * - ``tck``, ``tms``, ``tdi``, ``trst_n``
      - in
-     - IEEE 1149.1 test access port.
+     - Test access port. Its controller and instruction register follow IEEE 1149.1. It has no boundary-scan register and no EXTEST or SAMPLE/PRELOAD, and ``tdo`` is driven at all times, so the chip's own TAP selects or chains it.
    * - ``tdo``
      - out
      - Test data out, changes on the falling edge of ``tck``. It is driven at all times, 0 outside Shift-IR and Shift-DR.
@@ -160,15 +162,19 @@ The REGACCESS register is shifted least significant bit first. On Update-DR it s
      - read data of the last read, 0 after a write
    * - 47:32
      - byte address, as on AXI4-Lite
-     - bits 33:32 the last response (0 OKAY, 2 error, 3 unmapped), bit 34 busy, the rest 0
+     - bits 33:32 the last response (0 OKAY, 2 error, 3 unmapped), bit 34 busy, the rest 0. While bit 34 is 1, bits 33:0 are undefined.
    * - 48
      - 1 for a write, 0 for a read
      - 0
 
-An Update-DR while an access is still busy is ignored. A TAP write writes all four bytes. A TAP access that meets a core reset
+An Update-DR while an access is still busy is ignored. Without a core reset, a capture at least 16 ``tck`` cycles after the
+Update-DR that started an access shows its result and busy at 0, for ``tck`` up to 20 MHz at either grade. Wait that long in
+Run-Test/Idle before the next scan. A TAP write writes all four bytes. A TAP access that meets a core reset
 returns response 2 and is performed at most once: not at all when it was started during that reset, and possibly already when
 the reset cut it off before its acknowledge. An access that the core had acknowledged before the reset returns its own result
-(see *Proustite-RXBF specification*, section *Resets*). ``trst_n`` clears the captured result,
+(see *Proustite-RXBF specification*, section *Resets*). An access whose Update-DR ends while ``rst_n`` is low is refused with
+response 2 and not performed. One whose Update-DR ends after the first ``clk`` edge that follows the release of ``rst_n`` is
+performed normally. ``trst_n`` clears the captured result,
 so a capture right after it shows 0, OKAY and not busy. Reaching Test-Logic-Reset through ``tms`` does not affect an access in
 progress.
 
@@ -221,7 +227,7 @@ AXI4-Lite and from the TAP reach the same registers.
      - LINE_CMD
      - WO
      - 0
-     - Bit 0 ARM: arm a line. Bit 1 ABORT: end the current line. Reads 0. A write with byte strobe 0 low does nothing.
+     - Bit 0 ARM: arm a line. Bit 1 ABORT: end the current line. Reads 0. A write with byte strobe 0 low does nothing. ARM or ABORT acts within one ``clk`` cycle of the write's response.
    * - 0x0008
      - STEP_LEN
      - RW
@@ -283,7 +289,23 @@ power-up, so the host must write every word that a line uses before arming it. S
 value written.
 
 A write of 1 to a W1C bit clears it. When an event is raised in the same cycle as a write that clears it, the event wins and the
-bit stays set.
+bit stays set. The events are set in EVENTS, and the channel flags with them, at these times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Set
+   * - FRAMING
+     - 2 ``clk`` cycles after the pin cycle of the beat or idle cycle that breaks the rule
+   * - TRIGGER_EARLY, LINE_DONE
+     - 3 cycles after beat 0 of their sample is on the pins
+   * - SEED_STEP, RANGE
+     - 5 + 2k cycles after beat 0 of the frame is on the pins, for partition k (0 to 3, channels 16k to 16k + 15)
+   * - ARM_IGNORED
+     - within 2 cycles of the response to the LINE_CMD write
+   * - BEAM_SAT
+     - in the cycle in which ``beam_valid`` presents the clamped sample (below)
 
 BEAM_SAT is set when the output stage clamps a beam sample to the signed 24-bit range. The bit is set in the cycle in which
 ``beam_valid`` presents the clamped sample, and ``irq`` follows one cycle later when bit 6 of IRQ_ENABLE is set. Only the
@@ -315,8 +337,8 @@ Requests that meet
 
    * - Requests
      - Outcome
-   * - AXI4-Lite and TAP accesses pending in one ``clk`` cycle
-     - The AXI4-Lite access is performed first. Of two writes to one register or table word, the TAP value remains.
+   * - AXI4-Lite and TAP accesses
+     - The register file performs one access at a time, in the order in which requests reach it. An AXI4-Lite request reaches it in the ``clk`` cycle after its handshake, and a TAP request through its two-flop synchronizer after the ``tck`` edge that ends Update-DR. An access that waits for a busy table bank holds back the other host's request. Of two requests that arrive in one cycle, the AXI4-Lite access is performed first. Of two writes to one word, the value written last remains.
    * - A host table access and a sequencer read of the same bank in one cycle
      - The sequencer reads first; the host access waits for the next free cycle of that bank. Its response comes later, nothing is lost.
    * - A host write to a table word during a line

@@ -180,6 +180,9 @@ cycle at a time:
 - A valid beat that does not start a sample and is not beat 1, 2 or 3 of one is dropped. It sets FRAMING, except while the
   aligner waits for its first idle cycle after a reset.
 
+Its pin registers are not reset. After ``rst_n`` it judges the input from the pin cycle that begins at the first ``clk`` edge
+after the release, and an idle cycle there counts as seen.
+
 So one lost or extra beat damages one sample, every sample launched has all four beats, and the samples keep their count. The
 mark field of the channel bus carries the sample's line code (below) on all four beats.
 
@@ -306,7 +309,8 @@ The sequencer's states are idle, armed, filling and running (STATUS line state 0
 
 1. **Idle.** A write of ARM takes STEP_LEN and moves to armed.
 2. **Armed.** The sequencer waits until FIFO_READY (256 frames launched since the core reset), then sends the zone 0 delays and
-   the step 0 weights on the coefficient bus. The next frame launched after that carries fill, and the state moves to filling.
+   the step 0 weights on the coefficient bus. The load takes 52 cycles from the later of ARM, FIFO_READY and the end of the
+   20-cycle wait below. The next sample whose beat 0 reaches the pins after it carries fill, and the state moves to filling.
 3. **Filling.** The partitions fill every channel's window from the FIFO, one tap a frame, and keep it current. A trigger sample
    (beat 0 with ``adc_line_start`` high) at least two frames after the fill frame makes the next frame carry start: that frame
    is output sample 0, at output position S\ :sub:`t`, and the state moves to running. A trigger sample earlier than that (on
@@ -316,7 +320,9 @@ The sequencer's states are idle, armed, filling and running (STATUS line state 0
    carries end instead of an output, sets LINE_DONE, counts LINE_COUNT and returns to idle.
 
 ABORT in the armed state returns to idle. In the filling or running state it makes the next frame carry end, and returns to
-idle without LINE_DONE when that frame is launched. The state changes when the frame that carries the code is launched: filling
+idle without LINE_DONE when that frame is launched. An ABORT that acts after a trigger sample and before its start frame is
+launched makes that frame carry end, and the line gives no sample. An ABORT that acts before the end frame is launched ends the
+line without LINE_DONE and without counting it, also at m = 32·L. The state changes when the frame that carries the code is launched: filling
 on the fill frame, running on the start frame, idle on the end frame.
 
 After each frame that carries a code other than none, the sequencer waits 20 cycles from launching it, then reads the
