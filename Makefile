@@ -116,12 +116,18 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
 partition-bench:
 	THREADS=$(THREADS) tests/run_partition_bench.sh
 
+# The TAP register access against a core reset at both grades' periods, then a copy of the RTL whose core reset clears
+# the TAP acknowledge again, which it must refuse
+.PHONY: tap-reset-bench
+tap-reset-bench:
+	BUILD_JOBS=$(THREADS) tests/run_tap_reset_bench.sh
+
 # The clock gate testbenches of the partition and the top, then a copy of the RTL with the slope gate held open,
 # which they must refuse
 gating-bench:
 	tests/run_gating_bench.sh
 
-bench: $(foreach level,$(LEVELS),bench-$(level) bench-$(level)-165) partition-bench
+bench: $(foreach level,$(LEVELS),bench-$(level) bench-$(level)-165) partition-bench tap-reset-bench
 early: $(foreach level,$(LEVELS),early-$(level))
 
 # Layout hooks: each stage is one run of a script under flow/, and reruns when the contents of its inputs change
@@ -528,7 +534,7 @@ signoff: gds views grade-designs
 # pinned, so that run times compare between runs.
 CI_THREADS := 8
 CI_STEPS := lint synth validate bench final flow-gate check-cts-gate check-pin-entry equiv scan-shift xcheck early \
-    check-floorplan check-power check-hierarchy-drop check-tap-currents check-clock-trial gating-bench
+    check-floorplan check-power check-hierarchy-drop check-tap-currents check-clock-trial gating-bench tap-reset-bench
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

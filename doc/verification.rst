@@ -182,6 +182,29 @@ of ``rtl/`` with one line changed and passes each only if its testbench fails:
        does this to lane 1 alone)
      - partition, ``restart``
 
+TAP access against a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench in ``tests/tap_reset/`` checks the rule of *Proustite-RXBF specification*, section *Resets*, that a core
+reset never changes the TAP's result while the TAP takes it. It drives ``rxbf_top`` through its JTAG pins, reads the ID word
+by REGACCESS and, during every access, fails on any change of ``u_regs.tap_response`` or ``u_regs.tap_read_data`` while
+``u_jtag_tap.core_request`` and ``u_jtag_tap.acknowledge_synced`` are both 1. An access without a reset first measures,
+inside the design, the acknowledge and the TAP's edges E1 (first synchronizer stage takes the acknowledge) to E3 (the TAP
+copies the result). Then for each ``clk`` cycle of the window from E1 to E3, one access meets a core reset of the minimum
+4 cycles that falls after the acknowledge and whose first cycle after it ends in that cycle. Cycles that the reset cannot
+reach this way are reached by stretching a ``tck`` low phase after the Update-DR by whole ``clk`` periods. After each case
+the next capture must hold one whole result (OKAY with the ID word, or response 2 with data 0) and a following read must
+return OKAY. At 6.666 ns the window has 16 positions, at 6.060 ns 18, and every position is covered.
+
+You run it with ``tests/run_tap_reset_bench.sh`` (``make tap-reset-bench``, part of ``make bench`` and of CI), which
+runs both periods and then a copy of ``rtl/`` whose core reset clears the TAP acknowledge again. The copy must fail, and
+fails at 6.666 ns in the last 3 positions, where the result changes between E2 and E3. The register file before the mend of
+this rule failed the same way at both grades (3 of 16 positions at 6.666 ns, 4 of 18 at 6.060 ns).
+
+A zero-delay simulation cannot show the metastable or mixed capture that such a change causes in silicon, so the check
+judges the change itself, and a whole result at the capture proves nothing alone. The cases are reads with a reset of
+the minimum length and a fixed fine phase of ``tck``. Writes, longer resets and ``trst_n`` are not run in this testbench.
+
 Results
 -------
 
