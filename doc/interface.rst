@@ -169,9 +169,9 @@ The REGACCESS register is shifted least significant bit first. On Update-DR it s
 
 An Update-DR while an access is still busy is ignored. Without a core reset, a capture at least 16 ``tck`` cycles after the
 Update-DR that started an access shows its result and busy at 0, for ``tck`` up to 20 MHz at either grade. Wait that long in
-Run-Test/Idle before the next scan. A TAP write writes all four bytes. A TAP access that meets a core reset
-returns response 2 and is performed at most once: not at all when it was started during that reset, and possibly already when
-the reset cut it off before its acknowledge. An access that the core had acknowledged before the reset returns its own result
+Run-Test/Idle before the next scan. A TAP write writes all four bytes. A TAP access that a core reset meets before its
+acknowledge returns response 2 and is performed at most once: not at all when it was started during that reset, and possibly
+already otherwise. An access that the core had acknowledged before the reset returns its own result
 (see *Proustite-RXBF specification*, section *Resets*). An access whose Update-DR ends while ``rst_n`` is low is refused with
 response 2 and not performed. One whose Update-DR ends after the first ``clk`` edge that follows the release of ``rst_n`` is
 performed normally. ``trst_n`` clears the captured result,
