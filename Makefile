@@ -425,7 +425,8 @@ endef
 $(foreach release,$(RELEASES),$(eval $(call release_rule,$(release))))
 
 # Release 1.3's metal-only change (BEAM_SAT) rebuilt by that commit's own targets on the rebuilt release 1.3, after
-# make release-1.3, and its final netlist proved equal to the RTL of this checkout with scan held off
+# make release-1.3, and its final netlist proved equal with scan held off to the RTL of release 1.4, which took BEAM_SAT
+# into the RTL, after make release-1.4. The register file has changed since, so this checkout's RTL is no reference.
 .PHONY: release-1.3-eco equiv-release-1.3-eco
 release-1.3-eco:
 	@test -f build/release-1.3/build/layout/rxbf_top/final.odb || { echo "release-1.3-eco: run make release-1.3 first"; exit 1; }
@@ -433,7 +434,8 @@ release-1.3-eco:
 	GIT_DIR=$(CURDIR)/.git $(MAKE) --no-print-directory -C build/release-1.3 THREADS=$(THREADS) eco-metal \
 	    ECO_REF=$(RELEASE_COMMIT_1.3)
 equiv-release-1.3-eco:
-	$(call equiv_command,top,build/release-1.3/build/eco/beam_sat/build/layout/rxbf_top/final.odb)
+	@test -f build/release-1.4/designs/rxbf_top.json || { echo "equiv-release-1.3-eco: run make release-1.4 first"; exit 1; }
+	cd build/release-1.4 && $(call equiv_command,top,$(CURDIR)/build/release-1.3/build/eco/beam_sat/build/layout/rxbf_top/final.odb)
 
 # The mapping procedures of this checkout, seen to make release 1.3's change again: the release's mapping script, moved
 # onto them, run on the same base layout must write the same final DEF
@@ -519,7 +521,7 @@ PROJECT_CHECKS := scan-shift xcheck flat-timing clock-skew check-flat-timing che
     check-pin-entry check-power timer-correlation check-timer-correlation hierarchy-drop check-hierarchy-drop tap-currents \
     check-tap-currents handoff-readback check-handoff chip-route-trial check-chip-route clock-trial check-clock-trial \
     release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.3-eco equiv-release-1.3-eco check-eco-metal frozen \
-    gating-bench
+    gating-bench tap-reset-bench
 signoff: gds views grade-designs
 	$(signoff_run) signoff/rxbf_partition.toml --out $(SIGNOFF_DIR)/rxbf_partition
 	$(signoff_run) signoff/rxbf_top.toml --out $(SIGNOFF_DIR)/rxbf_top
