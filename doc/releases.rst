@@ -11,6 +11,15 @@ commits of releases 1.0 to 1.5, and ``make frozen`` holds the layouts to release
 Each release has a release record among the run records, which lists every run, verdict and time, and what was left
 out. The releases are given here newest first.
 
+Since release 1.5
+-----------------
+
+Commit 6fe7795 holds the register file's TAP acknowledge through a core reset, so that a core reset never changes a
+result that the TAP is taking. It is not a release. The partition's layout is release 1.5's, and the top was laid out
+again by the same flow at 8 threads (final DEF sha256 fc85ba33992281dd). Ports, pins, pin order and outline are
+release 1.4's (frozen check, 4 of 4 at both levels). Both levels passed sign-off at both grades with the record (run
+record *TAP result at a core reset*). ``signoff run --release`` was not run on these layouts.
+
 Release 1.5
 -----------
 

@@ -729,6 +729,33 @@ that decided something.
      - 0
      -
      - `Speed grade of 165 MHz <2026-12-25-grade-165.rst>`_
+   * - 2026-12-25-top-route-6fe7795, the top with the TAP acknowledge held through a core reset (partition: same DEF)
+     - final, routed clean
+     - 0.018
+     - 0
+     - 0.138
+     - 3
+     - 0
+     - 199,205
+     - `TAP result at a core reset <2026-12-25-tap-reset.rst>`_
+   * - 2026-12-25-partition-signoff-6fe7795 and -165
+     - sign-off at 150 and 165 MHz, SIGNOFF PASS (29 checks), recorded
+     - 0.739 / 0.394
+     - 0
+     - 0.129
+     - 16
+     - 0
+     - 558,481
+     - same
+   * - 2026-12-25-top-signoff-6fe7795 and -165
+     - sign-off at 150 and 165 MHz, SIGNOFF PASS (30 checks), recorded
+     - 0.664 / 0.058
+     - 0
+     - 0.137
+     - 3
+     - 0
+     - 199,205
+     - same
 
 The stopped runs ended at the global route's judge, which stops a stage before detailed routing when more than 100
 gcells exceed their capacity or the slack is below -0.2 ns. Their WNS and hold are those of the global routes.
