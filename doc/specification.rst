@@ -492,7 +492,7 @@ request without a synchronizer. In ``test_mode`` the synchronizers are bypassed.
        the core is in reset and ends an access that it had accepted, and not yet answered, with SLVERR. The TAP end and the
        acknowledge to it are not reset. A TAP request that the core end has not answered when it enters reset, or sees
        pending during the reset or in its first cycle after it, is answered with the error response and not performed, so a
-       TAP access that meets a core reset is never performed twice. One that the core end had answered keeps its result.
+       TAP access that meets a core reset is never performed twice.
    * - ``axi_aresetn``
      - 4 ``axi_aclk`` cycles
      - The AXI slave returns to idle and drops any transaction in progress without a response. A register or table access that
@@ -510,8 +510,8 @@ drops its request, and the core drops its acknowledge. A side raises a new reque
 request and acknowledge between ``axi_aclk`` and ``clk`` are sampled directly, since the clocks are synchronous, so each is
 taken exactly once in either phase of ``axi_aclk``. Between ``tck`` and ``clk`` each passes a two-flop synchronizer. The
 address, data and result registers are not reset, so a reset of one side never changes a value that the other side is taking.
-For the same reason the core reset leaves the acknowledge to the TAP alone, which falls only once the TAP has dropped its
-request, and the result is written only on the edge that raises the acknowledge.
+The acknowledge to the TAP falls only once the TAP has dropped its request, and the TAP's result is written only on the
+edge that raises the acknowledge.
 The flops that drive a request or acknowledge level across the AXI boundary are reset only through a reset whose assertion is
 synchronous to their own clock.
 
