@@ -112,4 +112,9 @@ first: it compared release 1.3's changed netlist with this checkout's RTL, which
 file's change (NOT-EQUIVALENT, as it must be). It now proves that netlist against the RTL of the rebuilt release 1.4,
 the first with BEAM_SAT in its RTL (commit e9f7dc5), and passes.
 
-Not run: ``signoff run --release`` on these layouts, and ``make THREADS=8 signoff`` on a clean checkout.
+Shift run 2026-12-25-shift-6fe7795 (``tools/shift_power.sh`` at 4 threads on copies of these layouts) read the worst
+shift window at 18.00 mW for the partition and 75.58 mW for the block, 0.547 and 0.515 of the 150 MHz workload and
+0.497 and 0.468 of the 165 MHz one, so the workload stays the peak.
+
+On a clean checkout of commit 9f2b39b, ``.ci/run`` passed 19 of 19 steps in 19 minutes. Not run: ``signoff run
+--release`` on these layouts.

@@ -756,6 +756,15 @@ that decided something.
      - 0
      - 199,205
      - same
+   * - 2026-12-25-shift-6fe7795, scan shift power on copies of the layouts of commit 6fe7795
+     - shift power: worst 18.00 mW partition, 75.58 mW block (0.547 and 0.515 of the 150 MHz workload, 0.497 and 0.468 of the 165 MHz one)
+     -
+     -
+     -
+     -
+     -
+     -
+     - same
 
 The stopped runs ended at the global route's judge, which stops a stage before detailed routing when more than 100
 gcells exceed their capacity or the slack is below -0.2 ns. Their WNS and hold are those of the global routes.
