@@ -18,7 +18,7 @@ Commit 6fe7795 holds the register file's TAP acknowledge through a core reset, s
 result that the TAP is taking. It is not a release. The partition's layout is release 1.5's, and the top was laid out
 again by the same flow at 8 threads (final DEF sha256 fc85ba33992281dd). Ports, pins, pin order and outline are
 release 1.4's (frozen check, 4 of 4 at both levels). Both levels passed sign-off at both grades with the record (run
-record *TAP result at a core reset*). ``signoff run --release`` was not run on these layouts.
+record *TAP result at a core reset*), and ``signoff run --release`` passed at both levels and both grades.
 
 Release 1.5
 -----------

@@ -116,5 +116,11 @@ Shift run 2026-12-25-shift-6fe7795 (``tools/shift_power.sh`` at 4 threads on cop
 shift window at 18.00 mW for the partition and 75.58 mW for the block, 0.547 and 0.515 of the 150 MHz workload and
 0.497 and 0.468 of the 165 MHz one, so the workload stays the peak.
 
-On a clean checkout of commit 9f2b39b, ``.ci/run`` passed 19 of 19 steps in 19 minutes. Not run: ``signoff run
---release`` on these layouts.
+``signoff run --release`` passed on the same layouts at both levels and both grades: partition 30 checks, survivors
+6, 17 and 99 as at release 1.5, and top 31 checks with no survivor.
+
+On clean checkouts of commit 9f2b39b with empty build folders, ``.ci/run`` passed 19 of 19 steps in 19 minutes, and
+``make THREADS=8 signoff`` exited 0 in 1 h 23 min 26 s (5,006 s). It wrote the same final DEFs (02e0b9f25cfd56c0,
+fc85ba33992281dd), its four sign-off runs gave SIGNOFF PASS with the record check against ``runs/signoff.csv``
+(partition 30 checks, top 31), and every project check passed with the figures above (flat setup +0.627 / +0.021 ns,
+skew 0.259 / 0.190 ns).

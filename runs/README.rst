@@ -765,6 +765,15 @@ that decided something.
      -
      -
      - same
+   * - 2026-12-25-clean-9f2b39b, ``.ci/run`` and ``make THREADS=8 signoff`` on clean checkouts of 9f2b39b
+     - 19 of 19 in 19 min; exit 0 in 1 h 23 min 26 s, four sign-off runs SIGNOFF PASS, same final DEFs
+     - 0.739 / 0.664 (150 MHz)
+     - 0
+     - 0.129 / 0.137
+     - 16 / 3
+     - 0
+     -
+     - `TAP result at a core reset <2026-12-25-tap-reset.rst>`_
 
 The stopped runs ended at the global route's judge, which stops a stage before detailed routing when more than 100
 gcells exceed their capacity or the slack is below -0.2 ns. Their WNS and hold are those of the global routes.
