@@ -8,9 +8,20 @@ export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 verilator=${VERILATOR:-verilator}
 jobs=${BUILD_JOBS:-4}
 bench=rxbf_tap_reset_tb
-list=tests/tap_reset/$bench.f
 build=build/tap_reset_bench
+list=$build/$bench.f
 mkdir -p "$build"
+
+# List the top's RTL as its design description gives it, the models and the bench
+{
+    echo "+define+FUNCTIONAL"
+    python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' designs/rxbf_top.json
+    echo "tb/models/sg13g2_slgcp_1.v"
+    for model in core_behavioral_bm_bist 256x32_c2_bm_bist 256x64_c2_bm_bist; do
+        echo "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_$model.v"
+    done
+    echo "tests/tap_reset/$bench.sv"
+} > "$list"
 passed=0
 failed=0
 
