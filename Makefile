@@ -403,6 +403,21 @@ scan-shift:
 xcheck: scan-shift
 	STAGE=final PNR="$(PNR)" SIM="$(SIM)" THREADS=$(THREADS) tools/xcheck.sh rtl gates
 
+# The flops that answer a host and the result registers, held to take nothing that the core reset changes between clk
+# edges: on the synthesized top, with a copy of the RTL that breaks the rule as the bad input, and on the final layout
+RESET_CAPTURE_TARGETS := tap_acknowledge tap_response tap_read_data axi_acknowledge axi_active axi_unmapped axi_read_data
+reset_capture = python3 scripts/check_reset_capture.py --netlist $(1) --label $(2) --top rxbf_top --liberty $(CELL_LIB) \
+    --reset-port rst_n --const test_mode=0 --const scan_en=0 $(foreach target,$(RESET_CAPTURE_TARGETS),--target u_regs.$(target))
+.PHONY: check-reset-capture check-reset-capture-final reset-capture-netlist
+check-reset-capture: synth-top
+	$(call reset_capture,$(SYNTH_DIR)/rxbf_top/rxbf_top.v,synthesized)
+	CASE_DIR=build/cases/reset_capture THREADS=$(THREADS) tests/cases/reset_capture/expect_fail.sh
+check-reset-capture-final: $(STAMPS)/rxbf_top.final.done
+	$(call reset_capture,$(LAYOUT_DIR)/rxbf_top/final.v,final)
+reset-capture-netlist:
+	@test -n "$(NETLIST)" || { echo "reset-capture-netlist: give NETLIST="; exit 1; }
+	$(call reset_capture,$(NETLIST),$(or $(LABEL),$(NETLIST)))
+
 # Hand-off views of both levels, and their read-back
 include handoff.mk
 
@@ -521,7 +536,7 @@ PROJECT_CHECKS := scan-shift xcheck flat-timing clock-skew check-flat-timing che
     check-pin-entry check-power timer-correlation check-timer-correlation hierarchy-drop check-hierarchy-drop tap-currents \
     check-tap-currents handoff-readback check-handoff chip-route-trial check-chip-route clock-trial check-clock-trial \
     release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.3-eco equiv-release-1.3-eco check-eco-metal frozen \
-    gating-bench tap-reset-bench
+    gating-bench tap-reset-bench check-reset-capture check-reset-capture-final
 signoff: gds views grade-designs
 	$(signoff_run) signoff/rxbf_partition.toml --out $(SIGNOFF_DIR)/rxbf_partition
 	$(signoff_run) signoff/rxbf_top.toml --out $(SIGNOFF_DIR)/rxbf_top
@@ -536,7 +551,8 @@ signoff: gds views grade-designs
 # pinned, so that run times compare between runs.
 CI_THREADS := 8
 CI_STEPS := lint synth validate bench final flow-gate check-cts-gate check-pin-entry equiv scan-shift xcheck early \
-    check-floorplan check-power check-hierarchy-drop check-tap-currents check-clock-trial gating-bench tap-reset-bench
+    check-floorplan check-power check-hierarchy-drop check-tap-currents check-clock-trial gating-bench tap-reset-bench \
+    check-reset-capture
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

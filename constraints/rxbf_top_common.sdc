@@ -79,7 +79,8 @@ set_output_delay {*}$tck_edge -min 0.0 [get_ports {scan_out[20]}]
 
 # Resets
 # rst_n and trst_n assert asynchronously and are released through reset synchronizers on their own clocks, so their
-# paths are bounded to one period of that clock and have no hold check.
+# paths are bounded to one period of that clock and have no hold check. rst_n also enters the two-flop synchronizer
+# whose copy resets the aligner, sequencer and register file on clk edges: its paths from there are timed as usual.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay $tck_period -ignore_clock_latency -from [get_ports trst_n]
@@ -88,7 +89,8 @@ set_false_path -hold -from [get_ports trst_n]
 # JTAG register access crossings
 # The TAP and the core exchange requests by a four-phase handshake through two-flop synchronizers. The request data
 # change only with a rising request and the result only with a rising acknowledge, and each stays still until the
-# other side has dropped its level (the core reset clears neither the acknowledge nor the result). Each crossing is
+# other side has dropped its level (the core reset clears neither the acknowledge nor the result, and changes what the
+# result is formed from only on clk edges). Each crossing is
 # bounded to one clk period, so that the data settles before the receiver sees the synchronized level at least one
 # period of its own clock later, and has no hold check.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]

@@ -3,7 +3,6 @@
 module rxbf_regs (
     input  wire        clk,
     input  wire        rst_n,
-    input  wire        core_rst_n,
     input  wire        test_mode,
     input  wire        scan_en,
 
@@ -69,20 +68,11 @@ module rxbf_regs (
 
     localparam [31:0] BLOCK_ID = 32'h52584246;
 
-    // Reset the AXI end
-    // It is a two-flop copy of rst_n, so the acknowledge that the AXI side
-    // samples without a synchronizer only ever changes on a clk edge.
-    wire rst_n_synced;
-
-    rxbf_sync u_handshake_reset (
-        .clk (clk),
-        .d   (rst_n),
-        .q   (rst_n_synced)
-    );
-
-    wire handshake_rst_n = test_mode ? rst_n : rst_n_synced;
-
-    assign core_in_reset = !handshake_rst_n;
+    // The reset asserts and releases on clk edges, as do the sequencer's,
+    // whose state a read returns. So no acknowledge, no result and nothing
+    // that a read returns changes between clk edges, and the acknowledge that
+    // the AXI side samples without a synchronizer changes only on a clk edge.
+    assign core_in_reset = !rst_n;
 
     // Synchronize the TAP request
     wire tap_request_synced;
@@ -96,8 +86,8 @@ module rxbf_regs (
     // Mark the first cycle after the core reset
     reg out_of_reset;
 
-    always @(posedge clk or negedge core_rst_n) begin
-        if (!core_rst_n)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
             out_of_reset <= 1'b0;
         else
             out_of_reset <= 1'b1;
@@ -146,8 +136,8 @@ module rxbf_regs (
     wire access_done    = access_busy && (!is_table || table_done);
     wire register_write = access_busy && in_registers && write;
 
-    always @(posedge clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             access_busy <= 1'b0;
             access_tap  <= 1'b0;
         end
@@ -169,8 +159,8 @@ module rxbf_regs (
     assign table_strobe     = strobe;
 
     // Pulse the line commands
-    always @(posedge clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             arm   <= 1'b0;
             abort <= 1'b0;
         end
@@ -194,8 +184,8 @@ module rxbf_regs (
 
     reg [6:0] irq_enable;
 
-    always @(posedge config_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always @(posedge config_clk or negedge rst_n) begin
+        if (!rst_n) begin
             step_length <= 16'd64;
             irq_enable  <= 7'd0;
         end
@@ -212,8 +202,8 @@ module rxbf_regs (
     wire [6:0] events_clear = (register_write && (word == WORD_EVENTS)) ? write_ones[6:0] : 7'd0;
     wire [6:0] events_set   = {beam_clamp, arm_ignored, line_done, |status_step, |status_range, trigger_early, framing};
 
-    always @(posedge clk or negedge core_rst_n) begin
-        if (!core_rst_n)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
             events <= 7'd0;
         else
             events <= (events & ~events_clear) | events_set;
@@ -236,8 +226,8 @@ module rxbf_regs (
         .gated_clk   (flags_clk)
     );
 
-    always @(posedge flags_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always @(posedge flags_clk or negedge rst_n) begin
+        if (!rst_n) begin
             step_flags  <= 64'd0;
             range_flags <= 64'd0;
         end
@@ -250,16 +240,16 @@ module rxbf_regs (
     // Count completed lines
     reg [15:0] line_count;
 
-    always @(posedge clk or negedge core_rst_n) begin
-        if (!core_rst_n)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
             line_count <= 16'd0;
         else if (line_done)
             line_count <= line_count + 16'd1;
     end
 
     // Drive the interrupt
-    always @(posedge clk or negedge core_rst_n) begin
-        if (!core_rst_n)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
             irq <= 1'b0;
         else
             irq <= |(events & irq_enable);
@@ -299,8 +289,8 @@ module rxbf_regs (
     wire tap_refused = tap_request_synced && !tap_acknowledge && !out_of_reset;
 
     // Raise and drop the acknowledge levels
-    always @(posedge clk or negedge handshake_rst_n) begin
-        if (!handshake_rst_n) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             axi_acknowledge <= 1'b0;
             axi_active      <= 1'b0;
         end

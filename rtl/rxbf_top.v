@@ -48,14 +48,19 @@ module rxbf_top (
 );
 
     // Synchronize the resets
+    // The aligner, the sequencer and the register file take the copy that
+    // asserts on a clk edge, so nothing that a register read returns, and no
+    // flop that answers a host, changes between clk edges.
     wire core_rst_n;
+    wire core_sync_rst_n;
     wire tap_rst_n;
 
-    rxbf_reset_sync u_core_reset (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .test_mode (test_mode),
-        .rst_n_out (core_rst_n)
+    rxbf_core_reset u_core_reset (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .test_mode      (test_mode),
+        .rst_n_out      (core_rst_n),
+        .sync_rst_n_out (core_sync_rst_n)
     );
 
     rxbf_reset_sync u_tap_reset (
@@ -77,7 +82,7 @@ module rxbf_top (
 
     rxbf_aligner u_aligner (
         .clk            (clk),
-        .rst_n          (core_rst_n),
+        .rst_n          (core_sync_rst_n),
         .adc_valid      (adc_valid),
         .adc_data       (adc_data),
         .adc_line_start (adc_line_start),
@@ -183,8 +188,7 @@ module rxbf_top (
 
     rxbf_regs u_regs (
         .clk              (clk),
-        .rst_n            (rst_n),
-        .core_rst_n       (core_rst_n),
+        .rst_n            (core_sync_rst_n),
         .test_mode        (test_mode),
         .scan_en          (scan_en),
         .axi_request      (axi_request),
@@ -235,7 +239,7 @@ module rxbf_top (
 
     rxbf_sequencer u_sequencer (
         .clk              (clk),
-        .rst_n            (core_rst_n),
+        .rst_n            (core_sync_rst_n),
         .test_enable      (scan_en || test_mode),
         .launch_start     (launch_start),
         .launch_trigger   (launch_trigger),

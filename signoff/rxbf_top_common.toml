@@ -32,7 +32,7 @@ reason = "the scan flops and chains are put in during layout, and scan_en is low
 scheme = "reset"
 from = ["rst_n", "trst_n"]
 modes = ["func"]
-reason = "each reset asserts asynchronously and is released through a reset synchronizer on its own clock"
+reason = "each reset asserts asynchronously and is released through a reset synchronizer on its own clock; rst_n also reaches the aligner, sequencer and register file through a two-flop synchronizer on clk, which asserts and releases their reset on clk edges"
 
 [[crossing]]
 scheme = "other"
@@ -59,7 +59,7 @@ reason = "held still while the request is up, and taken by the core only after t
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.tap_response", "u_regs.tap_read_data"]
-reason = "written only on the clk edge that raises the acknowledge, which no core reset clears and which falls only after the TAP has dropped its request, so held still while the TAP takes them after the synchronized acknowledge"
+reason = "written whole, only on the clk edge that raises the acknowledge and only from flops that the core reset changes on clk edges; no core reset clears the acknowledge, which falls only after the TAP has dropped its request, so they are held still while the TAP takes them after the synchronized acknowledge"
 
 # Port budgets beyond the specification's: its budgets again for shift mode, the other ports, and the drivers and
 # loads of every port

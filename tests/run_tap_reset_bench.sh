@@ -75,7 +75,7 @@ mkdir -p "$bad"
 cp -r rtl "$bad/rtl"
 sed -i '/^    always @(posedge clk) begin$/{
 N
-s/^    always @(posedge clk) begin\n        if (tap_done || tap_refused)$/    always @(posedge clk or negedge core_rst_n) begin\n        if (!core_rst_n)\n            tap_acknowledge <= 1'"'"'b0;\n        else if (tap_done || tap_refused)/
+s/^    always @(posedge clk) begin\n        if (tap_done || tap_refused)$/    always @(posedge clk or negedge rst_n) begin\n        if (!rst_n)\n            tap_acknowledge <= 1'"'"'b0;\n        else if (tap_done || tap_refused)/
 }' "$bad/rtl/rxbf_regs.v"
 
 # Accept the copy only when the edit made exactly this change
@@ -83,14 +83,14 @@ expected=$(cat <<'EOF'
 <     always @(posedge clk) begin
 <         if (tap_done || tap_refused)
 ---
->     always @(posedge clk or negedge core_rst_n) begin
->         if (!core_rst_n)
+>     always @(posedge clk or negedge rst_n) begin
+>         if (!rst_n)
 >             tap_acknowledge <= 1'b0;
 >         else if (tap_done || tap_refused)
 EOF
 )
 change=$(diff rtl/rxbf_regs.v "$bad/rtl/rxbf_regs.v")
-echo "bad case: the TAP acknowledge reset by core_rst_n in $bad/rtl/rxbf_regs.v"
+echo "bad case: the TAP acknowledge reset by the register file's core reset in $bad/rtl/rxbf_regs.v"
 [ -n "$change" ] && echo "$change" | sed 's/^/    /'
 if [ "$(echo "$change" | grep -c '^[0-9]')" -ne 1 ] || [ "$(echo "$change" | grep -v '^[0-9]')" != "$expected" ]; then
     echo "bad case: FAIL, the edit did not make the expected change"
