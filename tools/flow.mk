@@ -42,8 +42,9 @@ synth_command = RXBF_GRADE=$(LAYOUT_GRADE) $(SYNTH) tools/synth.tcl top=$(1) out
     dont_use="$(DONT_USE)" threads=$(THREADS)
 
 # Lint of one level: $(call lint_command,TOP,FILES,BLACKBOXES)
-# The simulator's lint passes over rst_n, which resets asynchronously and is also sampled by a synchronizer for the
-# register handshake, and over unused bits and pins, which the RTL leaves open on purpose
+# The simulator's lint passes over rst_n, which resets asynchronously and is also sampled by the two-flop synchronizer
+# whose copy resets the aligner, sequencer and register file on clk edges, and over unused bits and pins, which the RTL
+# leaves open on purpose
 lint_command = $(SYNTH) lint --top $(1) $(foreach box,$(3),--blackbox $(box)) --ours tools/lint_cells.v \
     --empty-blackboxes --rules chip --portable $(2)
 verilator_lint_command = $(VERILATOR) --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
