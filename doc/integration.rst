@@ -297,7 +297,8 @@ the block flat with its netlist and SPEF.
      - Assertion and release
      - Minimum length
    * - ``rst_n``
-     - asserted asynchronously, released through a synchronizer on ``clk``
+     - asserted asynchronously (on the second or third ``clk`` edge in the aligner, sequencer and register file), released
+       through a synchronizer on ``clk``
      - 4 ``clk`` cycles
    * - ``axi_aresetn``
      - clears the slave's outputs at once, acts on the core and is released on ``axi_aclk`` edges

@@ -19,7 +19,8 @@ Clocks and resets
      - Core clock, 150 MHz (6.666 ns). Every port except AXI4-Lite and JTAG is timed on it.
    * - ``rst_n``
      - in
-     - Core reset, active low, asserted asynchronously, released on ``clk``. Minimum length 4 ``clk`` cycles.
+     - Core reset, active low, asserted asynchronously, released on ``clk``. The aligner, sequencer and register file take
+       it on the second or third ``clk`` edge after it falls. Minimum length 4 ``clk`` cycles.
    * - ``axi_aclk``
      - in
      - Register bus clock, 75 MHz, from the same source as ``clk`` with rising edges aligned.
@@ -107,11 +108,11 @@ The slave handles one transaction at a time. A write is accepted when both ``s_a
 When a write and a read are both waiting while the slave is idle, the write is accepted first. The response stays valid until
 it is taken. The ready and valid outputs drop as soon as ``axi_aresetn`` is asserted. The ready outputs are also low from at
 most two ``axi_aclk`` cycles after ``rst_n`` falls until the core has left reset, and an access accepted in those two cycles is
-answered with SLVERR. An access that the core completed before ``rst_n`` fell can still get its own response in those two
-cycles. A write answered with SLVERR may have been performed if it was accepted before ``rst_n`` fell, and is not performed if
-it was accepted after.
+answered with SLVERR. The register file enters reset on the second or third ``clk`` edge after ``rst_n`` falls, and an
+access that the core completed before then can still get its own whole response in those two cycles. A write answered with
+SLVERR may have been performed if it was accepted before ``rst_n`` fell, and has no effect if it was accepted after.
 
-Response codes: OKAY (0) for a mapped address, SLVERR (2) for an access that the slave had accepted when the core entered reset,
+Response codes: OKAY (0) for a mapped address, SLVERR (2) for an access whose answer the slave had not seen when the core entered reset,
 DECERR (3) for an address outside the map. A write with DECERR changes nothing and a read with DECERR returns 0.
 Address bits 1:0 are ignored.
 
@@ -171,7 +172,7 @@ An Update-DR while an access is still busy is ignored. Without a core reset, a c
 Update-DR that started an access shows its result and busy at 0, for ``tck`` up to 20 MHz at either grade. Wait that long in
 Run-Test/Idle before the next scan. A TAP write writes all four bytes. A TAP access that a core reset meets before its
 acknowledge returns response 2 and is performed at most once: not at all when it was started during that reset, and possibly
-already otherwise. An access that the core had acknowledged before the reset returns its own result
+already otherwise. An access that the core had acknowledged before the reset returns its own whole result
 (see *Proustite-RXBF specification*, section *Resets*). An access whose Update-DR ends while ``rst_n`` is low is refused with
 response 2 and not performed. One whose Update-DR ends after the first ``clk`` edge that follows the release of ``rst_n`` is
 performed normally. ``trst_n`` clears the captured result,

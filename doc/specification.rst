@@ -475,8 +475,10 @@ Resets
 ------
 
 Each clock has its own active-low reset. ``rst_n`` and ``trst_n`` are asserted asynchronously and released through a
-synchronizer in their own domain. ``axi_aresetn`` is synchronized in both directions, because the core samples the AXI side's
-request without a synchronizer. In ``test_mode`` the synchronizers are bypassed.
+synchronizer in their own domain. The aligner, sequencer and register file take ``rst_n`` through a two-flop synchronizer
+in both directions: they enter reset on the second or third ``clk`` edge after it falls, and leave it on the same edge as
+the rest of the core. ``axi_aresetn`` is synchronized in both directions, because the core samples the AXI side's request
+without a synchronizer. In ``test_mode`` the synchronizers are bypassed.
 
 .. list-table::
    :header-rows: 1
@@ -489,10 +491,11 @@ request without a synchronizer. In ``test_mode`` the synchronizers are bypassed.
      - The aligner, sequencer, register file, output stage and partitions return to their reset state: no line, STEP_LEN 64,
        every event, flag and count cleared, FIFO_READY clear (256 new frames are needed). Pipeline contents are dropped, and the
        beam gives no pulse until a new line runs. The tables keep their contents. The AXI slave holds its ready outputs low while
-       the core is in reset and ends an access that it had accepted, and not yet answered, with SLVERR. The TAP end and the
-       acknowledge to it are not reset. A TAP request that the core end has not answered when it enters reset, or sees
-       pending during the reset or in its first cycle after it, is answered with the error response and not performed, so a
-       TAP access that meets a core reset is never performed twice.
+       the core is in reset and ends with SLVERR an access that it had accepted and whose answer it had not seen when the
+       register file entered reset. The TAP end and the acknowledge to it are not reset. A TAP request that the core end has not
+       answered when it enters reset is answered with the error response and may have been performed before it. One that it
+       sees pending during the reset or in its first cycle after it is answered with the error response and not performed,
+       so a TAP access that meets a core reset is never performed twice.
    * - ``axi_aresetn``
      - 4 ``axi_aclk`` cycles
      - The AXI slave returns to idle and drops any transaction in progress without a response. A register or table access that
@@ -511,7 +514,8 @@ request and acknowledge between ``axi_aclk`` and ``clk`` are sampled directly, s
 taken exactly once in either phase of ``axi_aclk``. Between ``tck`` and ``clk`` each passes a two-flop synchronizer. The
 address, data and result registers are not reset, so a reset of one side never changes a value that the other side is taking.
 The acknowledge to the TAP falls only once the TAP has dropped its request, and the TAP's result is written only on the
-edge that raises the acknowledge.
+edge that raises the acknowledge. Each acknowledge and result is formed only from flops that the core reset changes on
+``clk`` edges, so a host takes an access's whole result or the whole refusal, never a mix of the two.
 The flops that drive a request or acknowledge level across the AXI boundary are reset only through a reset whose assertion is
 synchronous to their own clock.
 

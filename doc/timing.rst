@@ -62,7 +62,8 @@ Exceptions
    * - ``rst_n`` bounded to one ``clk`` period and ``trst_n`` to one ``tck`` period, no hold check
      - both
      - top
-     - Each reset asserts asynchronously and is released through a synchronizer on its own clock.
+     - Each reset asserts asynchronously and is released through a synchronizer on its own clock. ``rst_n`` also enters
+       the two-flop synchronizer that resets the aligner, sequencer and register file on ``clk`` edges.
    * - ``tck`` to ``clk`` and ``clk`` to ``tck`` bounded to one ``clk`` period, no hold check
      - both
      - top

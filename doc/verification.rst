@@ -198,12 +198,43 @@ return OKAY. At 6.666 ns the window has 16 positions, at 6.060 ns 18, and every 
 
 You run it with ``tests/run_tap_reset_bench.sh`` (``make tap-reset-bench``, part of ``make bench`` and of CI), which
 runs both periods and then a copy of ``rtl/`` whose core reset clears the TAP acknowledge again. The copy must fail, and
-fails at 6.666 ns in the last 3 positions, where the result changes between E2 and E3. The register file before the mend of
-this rule failed the same way at both grades (3 of 16 positions at 6.666 ns, 4 of 18 at 6.060 ns).
+fails at 6.666 ns in the last 5 positions (11 to 15), where the refusal rewrites the result while the TAP takes it.
 
 A zero-delay simulation cannot show the metastable or mixed capture that such a change causes in silicon, so the check
 judges the change itself, and a whole result at the capture proves nothing alone. The cases are reads with a reset of
 the minimum length and a fixed fine phase of ``tck``. Writes, longer resets and ``trst_n`` are not run in this testbench.
+
+Results and acknowledges against a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset that falls between ``clk`` edges must not reach a flop that tells a host that a result is ready, or a result
+register, before the next edge, or that edge can raise the acknowledge with a result taken partly before and partly
+after the change (*Proustite-RXBF specification*, section *Resets*). No simulation without delays shows this, so
+``scripts/check_reset_capture.py`` checks the structure of the gate netlist instead. With ``test_mode`` and ``scan_en``
+held at 0 it traces the combinational cone of every input of ``u_regs.tap_acknowledge``, ``tap_response``,
+``tap_read_data``, ``axi_acknowledge``, ``axi_active``, ``axi_unmapped`` and ``axi_read_data``: data, scan, reset and set
+pins, and the enable and test pins of each clock gate in front of the clock pin. The cone ends at ports, flops, latches
+and blocks. The check fails if it reaches the ``rst_n`` port, a flop or latch whose clear or preset pin has such a source
+in its own cone, or an output of a block (a partition or an SRAM) that has one on an input. A flop that the ``rst_n``
+port reaches only through a synchronizer's data pin changes only on ``clk`` edges and passes. The check also fails on a
+group with no flop, on a cell or function that it cannot read, and on a net without a driver.
+
+``make check-reset-capture`` runs it on the synthesized top and then on a bad input, a copy of ``rtl/`` whose aligner,
+sequencer and register file take the asynchronously asserted core reset again, synthesized by the same target, which must
+fail in all seven groups. ``make check-reset-capture-final`` runs it on the final netlist of the top's layout, which
+serves both grades. Both are part of ``make signoff``, the first also of CI. The register file before the mend failed in
+all seven groups, on its synthesized and on its final netlist: ``u_regs.access_busy``, ``out_of_reset``, the registers
+that a read returns and the sequencer's ``table_done``, ``line_state`` and ``fifo_ready`` were cleared asynchronously
+by ``u_core_reset``.
+
+What it does not judge: it reads structure, not delays, so it does not show how near an edge a change may come. The
+registers ``EVENTS`` and the channel flags sample the partitions' and the output stage's outputs, which the core reset
+clears at once. A flop among them can take a changing input
+at the edge before its own reset and go metastable, with the cycle after it to settle, as any flop that samples an
+asynchronous input. Each event and flag bit is set on its own, so a read returns each as it stood at an edge. The
+sign-off's slack check reports recovery and removal at the reset pins that the synchronizer drives. Whether it also
+times the paths onward from those pins through each flop's output was not looked into. The acknowledge to the AXI slave
+had this form before the change too.
 
 Results
 -------
