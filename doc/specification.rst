@@ -477,7 +477,8 @@ Resets
 Each clock has its own active-low reset. ``rst_n`` and ``trst_n`` are asserted asynchronously and released through a
 synchronizer in their own domain. The aligner, sequencer and register file take ``rst_n`` through a two-flop synchronizer
 in both directions: they enter reset on the second or third ``clk`` edge after it falls, and leave it on the same edge as
-the rest of the core. ``axi_aresetn`` is synchronized in both directions, because the core samples the AXI side's request
+the rest of the core, or one edge apart when ``rst_n`` rises at a ``clk`` edge and the two synchronizers resolve it
+differently. ``axi_aresetn`` is synchronized in both directions, because the core samples the AXI side's request
 without a synchronizer. In ``test_mode`` the synchronizers are bypassed.
 
 .. list-table::

@@ -48,20 +48,28 @@ module rxbf_top (
 );
 
     // Synchronize the resets
-    // The aligner, the sequencer and the register file take the copy that
-    // asserts on a clk edge, so nothing that a register read returns, and no
-    // flop that answers a host, changes between clk edges.
     wire core_rst_n;
-    wire core_sync_rst_n;
     wire tap_rst_n;
 
-    rxbf_core_reset u_core_reset (
-        .clk            (clk),
-        .rst_n          (rst_n),
-        .test_mode      (test_mode),
-        .rst_n_out      (core_rst_n),
-        .sync_rst_n_out (core_sync_rst_n)
+    rxbf_reset_sync u_core_reset (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (core_rst_n)
     );
+
+    // The aligner, the sequencer and the register file take a two-flop copy
+    // of rst_n, which asserts on a clk edge too, so nothing that a register
+    // read returns, and no flop that answers a host, changes between edges.
+    wire rst_n_synced;
+
+    rxbf_sync u_core_sync_reset (
+        .clk (clk),
+        .d   (rst_n),
+        .q   (rst_n_synced)
+    );
+
+    wire core_sync_rst_n = test_mode ? rst_n : rst_n_synced;
 
     rxbf_reset_sync u_tap_reset (
         .clk       (tck),
