@@ -31,36 +31,36 @@ rxbf_partition-165,timed_endpoints,24349
 rxbf_partition-165,wire_length_um,1.78098e+06
 rxbf_top,bench_latency_cycles,34
 rxbf_top,bench_sample_cycles,5
-rxbf_top,cell_area_um2,199205
+rxbf_top,cell_area_um2,200221
 rxbf_top,core_area_um2,6.90415e+06
 rxbf_top,die_area_um2,6.99665e+06
 rxbf_top,die_aspect,3.00016
 rxbf_top,excepted_endpoints,4626
 rxbf_top,exceptions,15
-rxbf_top,hold_slack_ns,0.137349
+rxbf_top,hold_slack_ns,0.125091
 rxbf_top,max_delays_ns,96.666
 rxbf_top,period_ns,6.666
-rxbf_top,power_mw,146.794
-rxbf_top,setup_slack_ns,0.664367
-rxbf_top,synth_cells,4841
+rxbf_top,power_mw,146.51
+rxbf_top,setup_slack_ns,0.825501
+rxbf_top,synth_cells,4864
 rxbf_top,timed_endpoints,12726
-rxbf_top,wire_length_um,1.42196e+06
+rxbf_top,wire_length_um,1.44708e+06
 rxbf_top-165,bench_latency_cycles,34
 rxbf_top-165,bench_sample_cycles,5
-rxbf_top-165,cell_area_um2,199205
+rxbf_top-165,cell_area_um2,200221
 rxbf_top-165,core_area_um2,6.90415e+06
 rxbf_top-165,die_area_um2,6.99665e+06
 rxbf_top-165,die_aspect,3.00016
 rxbf_top-165,excepted_endpoints,4626
 rxbf_top-165,exceptions,15
-rxbf_top-165,hold_slack_ns,0.137349
+rxbf_top-165,hold_slack_ns,0.125091
 rxbf_top-165,max_delays_ns,96.06
 rxbf_top-165,period_ns,6.06
-rxbf_top-165,power_mw,161.429
-rxbf_top-165,setup_slack_ns,0.058367
-rxbf_top-165,synth_cells,4841
+rxbf_top-165,power_mw,161.116
+rxbf_top-165,setup_slack_ns,0.219501
+rxbf_top-165,synth_cells,4864
 rxbf_top-165,timed_endpoints,12726
-rxbf_top-165,wire_length_um,1.42196e+06
+rxbf_top-165,wire_length_um,1.44708e+06
 rxbf_top-eco,bench_latency_cycles,34
 rxbf_top-eco,bench_sample_cycles,5
 rxbf_top-eco,cell_area_um2,199869
