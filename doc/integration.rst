@@ -317,32 +317,32 @@ final layouts of each level is closed at 165 MHz and signed off twice, at 150 MH
 record) and at 165 MHz, both against the specification's limits. The outline, pins, pin order and ports are those of
 release 1.4, which the sign-off's ``frozen`` check holds, so your chip's floorplan does not change with the grade. The
 cycle behaviour at every port is that of release 1.4 at both grades: 5 cycles a beam sample and 34 cycles of latency.
-The figures of the current layouts at both grades (release 1.5's partition, the top laid out again for the TAP
-acknowledge of commit 6fe7795) are in the table below. Elsewhere this guide gives release 1.4's figures or earlier
+The figures of the current layouts at both grades (release 1.5's partition, the top laid out again for the core
+reset of commit a14f0ba) are in the table below. Elsewhere this guide gives release 1.4's figures or earlier
 ones, each with its run.
 
-.. list-table:: Layouts of commit 6fe7795 at both grades, runs 2026-12-25-partition-signoff-6fe7795,
-   2026-12-25-top-signoff-6fe7795, 2026-12-25-partition-signoff-6fe7795-165 and 2026-12-25-top-signoff-6fe7795-165
+.. list-table:: Layouts of commit a14f0ba at both grades, runs 2026-12-26-partition-signoff-a14f0ba,
+   2026-12-26-top-signoff-a14f0ba, 2026-12-26-partition-signoff-a14f0ba-165 and 2026-12-26-top-signoff-a14f0ba-165
    :header-rows: 1
 
    * - Figure
      - 150 MHz
      - 165 MHz
    * - Setup slack at slow, partition and top
-     - +0.739 and +0.664 ns
-     - +0.394 and +0.058 ns
+     - +0.739 and +0.826 ns
+     - +0.394 and +0.220 ns
    * - Setup slack of the flat block at slow
-     - +0.627 ns
-     - +0.021 ns
+     - +0.799 ns
+     - +0.193 ns
    * - Hold slack at fast, partition and top (the same check at both grades)
-     - +0.129 and +0.137 ns
-     - +0.129 and +0.137 ns
+     - +0.129 and +0.125 ns
+     - +0.129 and +0.125 ns
    * - Workload power of the block, and of a partition (estimates at typical)
-     - 146.79 mW, 32.90 mW
-     - 161.43 mW, 36.18 mW
+     - 146.51 mW, 32.90 mW
+     - 161.12 mW, 36.18 mW
    * - Static drop at the workload, partition and top, and across the hierarchy at 1.25 times
-     - 0.055%, 0.548%, 0.753%
-     - 0.061%, 0.602%, 0.829%
+     - 0.055%, 0.454%, 0.623%
+     - 0.061%, 0.499%, 0.685%
 
 .. list-table:: Clocks of each grade
    :header-rows: 1

@@ -15,10 +15,12 @@ Since release 1.5
 -----------------
 
 Commit 6fe7795 holds the register file's TAP acknowledge through a core reset, so that a core reset never changes a
-result that the TAP is taking. It is not a release. The partition's layout is release 1.5's, and the top was laid out
-again by the same flow at 8 threads (final DEF sha256 fc85ba33992281dd). Ports, pins, pin order and outline are
-release 1.4's (frozen check, 4 of 4 at both levels). Both levels passed sign-off at both grades with the record (run
-record *TAP result at a core reset*), and ``signoff run --release`` passed at both levels and both grades.
+result that the TAP is taking (run record *TAP result at a core reset*). Commit a14f0ba (after 201008b) gives the
+aligner, sequencer and register file a core reset that asserts on ``clk`` edges, so that no acknowledge or result takes a
+value that the reset changes between edges (run record *Results against a core reset*). Neither is a release. The
+partition's layout is release 1.5's, and the top was laid out again by the same flow at 8 threads (final DEF sha256
+073278e58e971382). Ports, pins, pin order and outline are release 1.4's (frozen check, 4 of 4 at both levels). Both
+levels passed sign-off at both grades with the record on the layouts of a14f0ba.
 
 Release 1.5
 -----------

@@ -774,6 +774,42 @@ that decided something.
      - 0
      -
      - `TAP result at a core reset <2026-12-25-tap-reset.rst>`_
+   * - 2026-12-26-top-route-201008b, the aligner, sequencer and register file on a core reset that asserts on clk edges
+     - final, routed clean; sign-off FAIL at both grades (crossings: one first stage fed two flops; electrical: clock slew at two delay SRAMs)
+     - 0.141
+     - 0
+     - 0.137
+     - 6
+     - 0
+     - 202,230 (sign-off)
+     - `Results against a core reset <2026-12-26-reset-capture.rst>`_
+   * - 2026-12-26-top-route-a14f0ba, the same with two reset synchronizers (partition: same DEF)
+     - final, routed clean
+     - 0.193
+     - 0
+     - 0.137
+     - 2
+     - 0
+     - 200,221
+     - same
+   * - 2026-12-26-partition-signoff-a14f0ba and -165
+     - sign-off at 150 and 165 MHz, SIGNOFF PASS (29 checks), recorded
+     - 0.739 / 0.394
+     - 0
+     - 0.129
+     - 16
+     - 0
+     - 558,481
+     - same
+   * - 2026-12-26-top-signoff-a14f0ba and -165
+     - sign-off at 150 and 165 MHz, SIGNOFF PASS (30 checks), recorded
+     - 0.826 / 0.220
+     - 0
+     - 0.125
+     - 2
+     - 0
+     - 200,221
+     - same
 
 The stopped runs ended at the global route's judge, which stops a stage before detailed routing when more than 100
 gcells exceed their capacity or the slack is below -0.2 ns. Their WNS and hold are those of the global routes.
