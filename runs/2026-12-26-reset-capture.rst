@@ -148,3 +148,10 @@ stage's stop on a covered pin, power scripts, timer correlation, drop across the
 read-back at both grades, chip route and clock trials, frozen against release 1.4 (4 of 4 at both levels), gating bench
 (8 of 8), TAP reset bench, and both reset capture checks. Releases 1.0 to 1.4 and release 1.3's metal-only change did not
 run here, since nothing that they read changed. They ran in the clean checkout's ``make signoff`` below.
+
+Shift run 2026-12-26-shift-a14f0ba (``tools/shift_power.sh`` at 4 threads on copies of these layouts, 51 min) read the
+worst shift window at 18.00 mW for the partition and 75.51 mW for the block (window 5, random vector), 0.547 and 0.515 of
+the 150 MHz workload and 0.497 and 0.469 of the 165 MHz one, so the workload stays the peak.
+
+``signoff run --release`` passed on the same layouts at both levels and both grades: partition 30 checks, survivors 6, 17
+and 99 as at release 1.5, and top 31 checks with no survivor.

@@ -810,6 +810,15 @@ that decided something.
      - 0
      - 200,221
      - same
+   * - 2026-12-26-shift-a14f0ba, scan shift power on copies of the layouts of commit a14f0ba
+     - shift power: worst 18.00 mW partition, 75.51 mW block (0.547 and 0.515 of the 150 MHz workload, 0.497 and 0.469 of the 165 MHz one)
+     -
+     -
+     -
+     -
+     -
+     -
+     - same
 
 The stopped runs ended at the global route's judge, which stops a stage before detailed routing when more than 100
 gcells exceed their capacity or the slack is below -0.2 ns. Their WNS and hold are those of the global routes.
