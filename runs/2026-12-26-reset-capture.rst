@@ -155,3 +155,10 @@ the 150 MHz workload and 0.497 and 0.469 of the 165 MHz one, so the workload sta
 
 ``signoff run --release`` passed on the same layouts at both levels and both grades: partition 30 checks, survivors 6, 17
 and 99 as at release 1.5, and top 31 checks with no survivor.
+
+On clean checkouts of commit 7b98c58 with empty build folders, ``.ci/run`` passed 20 of 20 steps in 19 min 11 s, and
+``make THREADS=8 signoff`` exited 0 in 1 h 41 min 35 s (6,095 s). It wrote the same final DEFs (02e0b9f25cfd56c0,
+073278e58e971382), its four sign-off runs gave SIGNOFF PASS with the record check against ``runs/signoff.csv``
+(partition 30 checks, top 31), and every project check passed with the figures above (flat setup +0.799 / +0.193 ns,
+flat hold +0.094 ns, skew 0.260 / 0.163 ns), including the rebuilds of releases 1.0 to 1.4, release 1.3's metal-only
+change and its proof against release 1.4's RTL, and both reset capture checks.

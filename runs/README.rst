@@ -819,6 +819,15 @@ that decided something.
      -
      -
      - same
+   * - 2026-12-26-clean-7b98c58, ``.ci/run`` and ``make THREADS=8 signoff`` on clean checkouts of 7b98c58
+     - 20 of 20 in 19 min; exit 0 in 1 h 41 min 35 s, four sign-off runs SIGNOFF PASS, same final DEFs
+     - 0.739 / 0.826 (150 MHz)
+     - 0
+     - 0.129 / 0.125
+     - 16 / 2
+     - 0
+     -
+     - `Results against a core reset <2026-12-26-reset-capture.rst>`_
 
 The stopped runs ended at the global route's judge, which stops a stage before detailed routing when more than 100
 gcells exceed their capacity or the slack is below -0.2 ns. Their WNS and hold are those of the global routes.
