@@ -542,25 +542,17 @@ class Checker:
         info = self.cells[cell]
         group = info['ff'] or info['latch']
         known = self.pin_values(index)
-        data = set()
-        for key in ('next_state', 'data_in'):
-            if group.get(key):
-                tree = self.function(cell, group[key])
+
+        def inputs_of(keys):
+            found = set()
+            for key in keys:
+                tree = self.function(cell, group[key]) if group.get(key) else None
                 if tree is not None:
-                    data |= relevant_inputs(tree, known)
-        asynchronous = set()
-        for key in ('clear', 'preset'):
-            if group.get(key):
-                tree = self.function(cell, group[key])
-                if tree is not None:
-                    asynchronous |= relevant_inputs(tree, known)
-        clocks = set()
-        for key in ('clocked_on', 'enable'):
-            if group.get(key):
-                tree = self.function(cell, group[key])
-                if tree is not None:
-                    clocks |= relevant_inputs(tree, known)
-        return data, asynchronous, clocks
+                    found |= relevant_inputs(tree, known)
+            return found
+
+        return (inputs_of(('next_state', 'data_in')), inputs_of(('clear', 'preset')),
+                inputs_of(('clocked_on', 'enable')))
 
     def changed_between_edges(self, source, depth=0):
         """Why the source can change between clock edges by the core reset, or None."""
