@@ -236,28 +236,8 @@ class Netlist:
 
     @staticmethod
     def split(body):
-        # Statements end at ';' outside escaped names
-        statements = []
-        current = []
-        i = 0
-        while i < len(body):
-            ch = body[i]
-            if ch == '\\':
-                j = i
-                while j < len(body) and not body[j].isspace():
-                    j += 1
-                current.append(body[i:j])
-                i = j
-                continue
-            if ch == ';':
-                statements.append(''.join(current).strip())
-                current = []
-            else:
-                current.append(ch)
-            i += 1
-        if ''.join(current).strip():
-            statements.append(''.join(current).strip())
-        return statements
+        # Statements end at ';'
+        return [part.strip() for part in Netlist.split_top(body, ';')]
 
     def bits(self, expr):
         expr = expr.strip()
@@ -299,7 +279,8 @@ class Netlist:
         raise ValueError('cannot read "%s"' % expr[:80])
 
     @staticmethod
-    def split_top(text):
+    def split_top(text, separator=','):
+        """Split at the separator outside escaped names, braces and parentheses."""
         parts = []
         depth = 0
         current = []
@@ -317,7 +298,7 @@ class Netlist:
                 depth += 1
             elif ch in '})':
                 depth -= 1
-            if ch == ',' and depth == 0:
+            if ch == separator and depth == 0:
                 parts.append(''.join(current))
                 current = []
             else:
