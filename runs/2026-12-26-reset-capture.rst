@@ -162,3 +162,6 @@ On clean checkouts of commit 7b98c58 with empty build folders, ``.ci/run`` passe
 (partition 30 checks, top 31), and every project check passed with the figures above (flat setup +0.799 / +0.193 ns,
 flat hold +0.094 ns, skew 0.260 / 0.163 ns), including the rebuilds of releases 1.0 to 1.4, release 1.3's metal-only
 change and its proof against release 1.4's RTL, and both reset capture checks.
+
+Commits aacf222 and e2701f6 then tidied the reset capture check's code, with the same results on the synthesized, final
+and bad netlists, and ``.ci/run`` on a clean checkout of e2701f6 passed 20 of 20 steps in 22 min 32 s.
