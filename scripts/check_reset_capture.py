@@ -21,73 +21,27 @@ import re
 import sys
 from collections import defaultdict
 
+from handoff_readback import liberty_groups
 
-# Liberty
 
-def liberty_tokens(text):
-    text = re.sub(r'/\*.*?\*/', ' ', text, flags=re.S)
-    text = text.replace('\\\n', ' ')
-    return re.findall(r'"(?:[^"\\]|\\.)*"|[{}();:,]|[^\s{}();:,"]+', text)
-
+# Liberty, read by the project's group reader
 
 def parse_liberty(path):
     """Return {cell: {'pins': {name: {'direction', 'function'}}, 'ff': {...}, 'latch': {...}, 'icg': bool}}."""
-    tokens = liberty_tokens(open(path).read())
+    with open(path) as handle:
+        root = liberty_groups(handle.read())
     cells = {}
-    stack = []            # (group name, group argument)
-    current_cell = None
-    current_pin = None
-    i = 0
-    n = len(tokens)
-    while i < n:
-        tok = tokens[i]
-        if tok == '}':
-            name, _ = stack.pop()
-            if name == 'cell':
-                current_cell = None
-            elif name in ('pin', 'bus') and current_pin is not None and not any(g[0] in ('pin', 'bus') for g in stack):
-                current_pin = None
-            i += 1
-            continue
-        if i + 1 < n and tokens[i + 1] == '(':
-            j = tokens.index(')', i)
-            args = [t.strip('"') for t in tokens[i + 2:j] if t != ',']
-            if j + 1 < n and tokens[j + 1] == '{':
-                stack.append((tok, args))
-                if tok == 'cell':
-                    current_cell = {'pins': {}, 'ff': None, 'latch': None, 'icg': False, 'statetable': False}
-                    cells[args[0]] = current_cell
-                elif tok in ('pin', 'bus') and current_cell is not None and stack[-2][0] == 'cell':
-                    current_pin = {'direction': None, 'function': None, 'state_function': None}
-                    for arg in args:
-                        current_cell['pins'][arg] = current_pin
-                elif tok in ('ff', 'latch') and current_cell is not None:
-                    current_cell[tok] = {}
-                elif tok == 'statetable' and current_cell is not None:
-                    current_cell['statetable'] = True
-                i = j + 2
-            else:
-                i = j + 1
-                if i < n and tokens[i] == ';':
-                    i += 1
-            continue
-        if i + 1 < n and tokens[i + 1] == ':':
-            value = tokens[i + 2].strip('"')
-            group = stack[-1][0] if stack else None
-            if current_cell is not None:
-                if group in ('pin', 'bus') and current_pin is not None and tok in ('direction', 'function',
-                                                                                    'state_function'):
-                    current_pin[tok] = value
-                elif group in ('ff', 'latch') and tok in ('next_state', 'clocked_on', 'clear', 'preset', 'data_in',
-                                                         'enable'):
-                    current_cell[group][tok] = value
-                elif group == 'cell' and tok == 'clock_gating_integrated_cell':
-                    current_cell['icg'] = True
-            i += 3
-            if i < n and tokens[i] == ';':
-                i += 1
-            continue
-        i += 1
+    for library in (group for group in root[3] if group[0] == 'library'):
+        for cell in (group for group in library[3] if group[0] == 'cell'):
+            info = {'pins': {}, 'ff': None, 'latch': None, 'icg': 'clock_gating_integrated_cell' in cell[2]}
+            for group in cell[3]:
+                if group[0] in ('pin', 'bus'):
+                    for name in group[1].split(','):
+                        info['pins'][name.strip().strip('"')] = {'direction': group[2].get('direction'),
+                                                                 'function': group[2].get('function')}
+                elif group[0] in ('ff', 'latch'):
+                    info[group[0]] = dict(group[2])
+            cells[cell[1]] = info
     return cells
 
 
