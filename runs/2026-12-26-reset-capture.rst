@@ -163,5 +163,8 @@ On clean checkouts of commit 7b98c58 with empty build folders, ``.ci/run`` passe
 flat hold +0.094 ns, skew 0.260 / 0.163 ns), including the rebuilds of releases 1.0 to 1.4, release 1.3's metal-only
 change and its proof against release 1.4's RTL, and both reset capture checks.
 
-Commits aacf222 and e2701f6 then tidied the reset capture check's code, with the same results on the synthesized, final
-and bad netlists, and ``.ci/run`` on a clean checkout of e2701f6 passed 20 of 20 steps in 22 min 32 s.
+Commits aacf222, e2701f6 and 28904ff then tidied the reset capture check's code, with the same results on the
+synthesized, final and bad netlists and on f4b3a68's synthesized top. The last one reads the Liberty with the group
+reader of the hand-off read-back instead of a parser of its own, which had taken ``sg13g2_sdfbbp_1``'s next state as D
+(the cell is not in the top). ``.ci/run`` passed 20 of 20 steps on clean checkouts of e2701f6 (22 min 32 s) and 28904ff
+(20 min 4 s).
