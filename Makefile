@@ -127,6 +127,12 @@ tap-reset-bench:
 gating-bench:
 	tests/run_gating_bench.sh
 
+# The abort_reset run on a copy of the RTL whose core reset leaves the sequencer's aborting flop alone, which it must
+# refuse
+.PHONY: bench-abort-reset-fault
+bench-abort-reset-fault:
+	CASE_DIR=build/cases/abort_reset THREADS=$(THREADS) tests/cases/abort_reset/expect_fail.sh
+
 bench: $(foreach level,$(LEVELS),bench-$(level) bench-$(level)-165) partition-bench tap-reset-bench
 early: $(foreach level,$(LEVELS),early-$(level))
 
@@ -536,7 +542,7 @@ PROJECT_CHECKS := scan-shift xcheck flat-timing clock-skew check-flat-timing che
     check-pin-entry check-power timer-correlation check-timer-correlation hierarchy-drop check-hierarchy-drop tap-currents \
     check-tap-currents handoff-readback check-handoff chip-route-trial check-chip-route clock-trial check-clock-trial \
     release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.3-eco equiv-release-1.3-eco check-eco-metal frozen \
-    gating-bench tap-reset-bench check-reset-capture check-reset-capture-final
+    gating-bench tap-reset-bench check-reset-capture check-reset-capture-final bench-abort-reset-fault
 signoff: gds views grade-designs
 	$(signoff_run) signoff/rxbf_partition.toml --out $(SIGNOFF_DIR)/rxbf_partition
 	$(signoff_run) signoff/rxbf_top.toml --out $(SIGNOFF_DIR)/rxbf_top
@@ -552,7 +558,7 @@ signoff: gds views grade-designs
 CI_THREADS := 8
 CI_STEPS := lint synth validate bench final flow-gate check-cts-gate check-pin-entry equiv scan-shift xcheck early \
     check-floorplan check-power check-hierarchy-drop check-tap-currents check-clock-trial gating-bench tap-reset-bench \
-    check-reset-capture
+    check-reset-capture bench-abort-reset-fault
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -38,7 +38,7 @@
     "files": ["tb/rxbf_tb.sv"],
     "inc": ["tb"],
     "data": ["tests/cases"],
-    "plusargs": ["+test=workload", "+test=lines", "+test=switches", "+test=framing", "+test=reset_phase", "+test=registers", "+test=tap", "+test=resets", "+test=reset_sweep", "+test=arm_first", "+test=trigger", "+test=saturation,beam_sat"]
+    "plusargs": ["+test=workload", "+test=lines", "+test=switches", "+test=framing", "+test=reset_phase", "+test=registers", "+test=tap", "+test=resets", "+test=reset_sweep", "+test=arm_first", "+test=trigger,abort_reset", "+test=saturation,beam_sat"]
   },
   "spec": "doc/interface.rst",
   "model": null,

@@ -12,9 +12,11 @@ accesses.
 Runs
 ----
 
-You run the top-level runs with ``tests/run_bench.sh``. The sign-off command runs the same thirteen in its limit of twelve
-runs (``make bench``), the last of which runs ``saturation`` and then ``beam_sat`` (``+test=saturation,beam_sat``). The
-testbench takes a comma-separated list of runs and puts the block through the same start-up resets before each.
+You run the top-level runs with ``tests/run_bench.sh``. The sign-off command runs the same fourteen in its limit of twelve
+runs (``make bench``), two of which run two each: ``trigger`` and then ``abort_reset`` (``+test=trigger,abort_reset``),
+and ``saturation`` and then ``beam_sat`` (``+test=saturation,beam_sat``). The testbench takes a comma-separated list of
+runs and puts the block through the same start-up resets before each. The partition's configuration runs the same
+twelve without ``abort_reset``, which aims at the top's sequencer, outside the partition.
 
 The testbench runs at the ``clk`` period given by ``+period_ns`` (``PERIOD_NS`` for ``tests/run_bench.sh``), with
 ``axi_aclk`` at twice it and ``tck`` at 50 ns. The sign-off runs it at 6.666 ns for the 150 MHz grade and at 6.060 ns
@@ -59,6 +61,10 @@ the cycle counts that they check do not change.
      - The BEAM_SAT event: beams at the smallest running sum that clamps and at the one below it, the lowest beam
        (which never clamps), W1C in the same cycle as a clamp, ``irq`` with bit 6 of IRQ_ENABLE set and clear, and
        EVENTS and IRQ_ENABLE over AXI4-Lite and the TAP.
+   * - ``abort_reset``
+     - A core reset while an aborted line waits for its end frame, once after an ABORT in the running state and once in
+       the filling state, each followed by a whole line, which must set LINE_DONE, count in LINE_COUNT and raise
+       ``irq``.
 
 A register program cannot place a write in a given ``clk`` cycle, so ``beam_sat`` leaves the W1C against a clamp to the
 testbench. While the beam clamps every 21 cycles and only BEAM_SAT is enabled, the testbench writes 1 to the bit 44 times,
@@ -84,6 +90,14 @@ The check fails when the two earliest fills differ by anything but 20 cycles, an
 not fall on five different phases of the frame. The aborted first line leaves optional pulses that the second line's
 optional pulses follow, so the case marks the first pulse of the second line, and the beam checker lets that line begin
 late instead of taking its pulses for the cut-short line.
+
+The ``abort_reset`` run stops the stream before each ABORT and starts it again only after the core reset, so that the
+end frame that the ABORT asks for is never launched and the reset finds it pending. The model confirms this at every
+corner when it writes the case. The next line must then end as any other (*Proustite-RXBF specification*, section
+*Resets*). It reads LINE_COUNT and EVENTS before it enables LINE_DONE onto ``irq``, so that a line that ends without
+LINE_DONE fails first on those reads. ``make bench-abort-reset-fault`` runs it on a copy of ``rtl/`` whose core reset
+no longer clears the sequencer's ``aborting`` flag, which must fail on one of those reads. That target is a CI step and
+part of ``make signoff``.
 
 Partition runs
 ~~~~~~~~~~~~~~

@@ -1669,8 +1669,115 @@ def verify_beam_sat(sc, sims):
           "clamps 21 cycles apart" % (missed, clamped, len(race)), flush=True)
 
 
+class AbortProbe(m.Sim):
+    """The model's sequencer as each ABORT and each core reset finds it."""
+
+    def __init__(self, *args, **kwargs):
+        super().__init__(*args, **kwargs)
+        self.seen = []
+
+    def line_command(self, arm, abort, now):
+        if abort:
+            self.seen.append(("abort", now, self.state, self.end_next))
+        super().line_command(arm, abort, now)
+
+    def core_reset(self, now):
+        self.seen.append(("reset", now, self.state, self.end_next))
+        super().core_reset(now)
+
+
+def abort_and_reset(sc):
+    """ABORT, then a core reset, with the end frame still pending."""
+    # drain the line's beams
+    sc.idle(40)
+
+    # No beat reaches the pins from here until the reset has ended, so the end frame that the ABORT asks for is
+    # still pending when rst_n falls.
+    sc.sync()
+    sc.read(m.REG_STATUS)
+    sc.write(m.REG_LINE_CMD, 2)
+    sc.wait(8)
+    sc.read(m.REG_STATUS)
+    sc.core_reset(4)
+    sc.read(m.REG_STATUS)
+
+    # wait out the slowest release
+    sc.idle(120)
+
+
+def line_after_reset(sc):
+    """FIFO_READY again, then a whole line, which must set LINE_DONE and count."""
+    sc.samples(260)
+    run_line(sc, 24, 24, tail=20)
+
+    # read the line's count and event
+    sc.sync()
+    sc.read(m.REG_LINE_COUNT)
+    sc.read(m.REG_EVENTS)
+    sc.read(m.REG_STATUS)
+
+    # Enable the interrupt only after the reads, so that a line without LINE_DONE fails first on them and not on
+    # the interrupt, whose check then fails in every cycle.
+    sc.write(m.REG_IRQ_ENABLE, 1 << m.EV_LINE_DONE)
+    sc.irq_check(4)
+    sc.samples(40)
+
+
+def case_abort_reset():
+    sc = Scenario("abort_reset", 0xE00E, "core reset while an aborted line waits for its end frame")
+    rng = sc.rng
+    tables = random_profile(rng, 24, slope_max=0x3000)
+    start_with_tables(sc, tables)
+    sc.samples(290)
+
+    # abort while running, past two steps
+    sc.sync()
+    sc.write(m.REG_STEP_LEN, 24)
+    sc.write(m.REG_LINE_CMD, 1)
+    sc.samples(40)
+    sc.samples(1, trigger=True)
+    sc.samples(2 * 24 + 10)
+    abort_and_reset(sc)
+    line_after_reset(sc)
+
+    # abort while filling, untriggered
+    sc.sync()
+    sc.write(m.REG_LINE_CMD, 1)
+    sc.samples(40)
+    abort_and_reset(sc)
+    line_after_reset(sc)
+
+    sc.verify = verify_abort_reset
+    sc.finish()
+    return sc, None
+
+
+def verify_abort_reset(sc, sims):
+    """Checks at every corner that each ABORT met a running or filling line, that each reset found its end frame
+    pending with no frame launched since the ABORT, and that each line after a reset counts."""
+    names = {m.SEQ_RUNNING: "running", m.SEQ_FILLING: "filling"}
+    for sim, _ in sims:
+        probe = AbortProbe(sim.corner, sc.seed).run(sc.stream, sc.actions)
+        aborts = [entry for entry in probe.seen if entry[0] == "abort"]
+        resets = [entry for entry in probe.seen if entry[0] == "reset"]
+        assert len(aborts) == len(resets) == 2, probe.seen
+        parts = []
+        for state, abort, reset in zip((m.SEQ_RUNNING, m.SEQ_FILLING), aborts, resets):
+            _, abort_at, abort_state, _ = abort
+            _, reset_at, reset_state, pending = reset
+            assert abort_state == reset_state == state and pending, (sim.corner.name, abort, reset)
+            assert not any(abort_at <= t <= reset_at for t, _, _ in probe.frames), (sim.corner.name, abort_at)
+            parts.append("ABORT while %s at %d, rst_n at %d" % (names[state], abort_at, reset_at))
+        reads = [(act.args["addr"], act.result) for act in sc.actions if act.kind == "read"]
+        counts = [result for addr, result in reads if addr == m.REG_LINE_COUNT]
+        events = [result for addr, result in reads if addr == m.REG_EVENTS]
+        assert counts == [(1, m.RESP_OKAY)] * 2, counts
+        assert events == [(1 << m.EV_LINE_DONE, m.RESP_OKAY)] * 2, events
+        print("abort_reset  %-8s %s" % (sim.corner.name, "; ".join(parts)), flush=True)
+
 CASES = [case_workload, case_lines, case_switches, case_framing, case_reset_phase, case_registers,
-         case_tap, case_resets, case_reset_sweep, case_arm_first, case_trigger, case_saturation, case_beam_sat]
+         case_tap, case_resets, case_reset_sweep, case_arm_first, case_trigger, case_saturation, case_beam_sat,
+         case_abort_reset]
 
 
 def main():

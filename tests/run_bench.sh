@@ -7,17 +7,21 @@ cd "$(dirname "$0")/.."
 # take the tests named, else all of them
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-    tests=(workload lines switches framing reset_phase registers tap resets reset_sweep arm_first trigger saturation beam_sat)
+    tests=(workload lines switches framing reset_phase registers tap resets reset_sweep arm_first trigger saturation beam_sat
+           abort_reset)
 fi
 period=${PERIOD_NS:-6.666}
 threads=${THREADS:-4}
-build=build/bench
+
+# A bad input of a case builds the bench from its own file list into its own folder
+files=${BENCH_FILES:-tb/rxbf_tb.f}
+build=${BENCH_BUILD:-build/bench}
 mkdir -p "$build"
 
 # build once
-echo "building the testbench, log in $build/build.log"
+echo "building the testbench from $files, log in $build/build.log"
 if ! verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
-        --top-module rxbf_tb -f tb/rxbf_tb.f -Mdir "$build/obj" -o rxbf_tb > "$build/build.log" 2>&1; then
+        --top-module rxbf_tb -f "$files" -Mdir "$build/obj" -o rxbf_tb > "$build/build.log" 2>&1; then
     grep -m 20 '%Error' "$build/build.log"
     echo "0 passed, ${#tests[@]} failed"
     exit 1
