@@ -323,7 +323,9 @@ What is not verified
 --------------------
 
 The bench does not cover ARM landing between an ABORT and its end frame, LINE_COUNT wrapping past 65,535, or capture
-cycles in scan mode. Scan shift and the four-state check are in *Proustite-RXBF test*. The clock gate testbenches do not
+cycles in scan mode. The sign-off's mutant check draws 50 mutants of the top, so a fault outside its draw can pass every run. The lost
+reset of ``aborting`` did until the ``abort_reset`` run was added. The other resets of the top's units were not each
+removed and run. Scan shift and the four-state check are in *Proustite-RXBF test*. The clock gate testbenches do not
 check the two gates of the register file (STEP_LEN and IRQ_ENABLE, and the channel flags), so the gate in front of bit 6
 of IRQ_ENABLE is checked only through the register reads of the top-level runs.
 

@@ -828,6 +828,15 @@ that decided something.
      - 0
      -
      - `Results against a core reset <2026-12-26-reset-capture.rst>`_
+   * - 2026-12-26-signoff-cea437e, ``make THREADS=8 signoff`` and ``.ci/run`` on commit cea437e (the ``abort_reset`` run)
+     - exit 0 in 1 h 57 min 27 s, four sign-off runs SIGNOFF PASS, same final DEFs; 21 of 21 in 24 min
+     - 0.739 / 0.826 (150 MHz)
+     - 0
+     - 0.129 / 0.125
+     - 16 / 2
+     - 0
+     -
+     - `A core reset during an aborted line <2026-12-26-abort-reset.rst>`_
 
 The stopped runs ended at the global route's judge, which stops a stage before detailed routing when more than 100
 gcells exceed their capacity or the slack is below -0.2 ns. Their WNS and hold are those of the global routes.
