@@ -20,7 +20,8 @@ aligner, sequencer and register file a core reset that asserts on ``clk`` edges,
 value that the reset changes between edges (run record *Results against a core reset*). Neither is a release. The
 partition's layout is release 1.5's, and the top was laid out again by the same flow at 8 threads (final DEF sha256
 073278e58e971382). Ports, pins, pin order and outline are release 1.4's (frozen check, 4 of 4 at both levels). Both
-levels passed sign-off at both grades with the record on the layouts of a14f0ba.
+levels passed sign-off at both grades with the record on the layouts of a14f0ba. Commit cea437e adds the top-level
+run ``abort_reset``, with no change to the RTL or the layouts (run record *A core reset during an aborted line*).
 
 Release 1.5
 -----------
