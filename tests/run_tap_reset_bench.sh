@@ -3,6 +3,7 @@
 
 set -u
 cd "$(dirname "$0")/.."
+. tests/one_edit.sh
 
 export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 verilator=${VERILATOR:-verilator}
@@ -89,10 +90,8 @@ expected=$(cat <<'EOF'
 >         else if (tap_done || tap_refused)
 EOF
 )
-change=$(diff rtl/rxbf_regs.v "$bad/rtl/rxbf_regs.v")
 echo "bad case: the TAP acknowledge reset by the register file's core reset in $bad/rtl/rxbf_regs.v"
-[ -n "$change" ] && echo "$change" | sed 's/^/    /'
-if [ "$(echo "$change" | grep -c '^[0-9]')" -ne 1 ] || [ "$(echo "$change" | grep -v '^[0-9]')" != "$expected" ]; then
+if ! one_edit rtl/rxbf_regs.v "$bad/rtl/rxbf_regs.v" "$expected"; then
     echo "bad case: FAIL, the edit did not make the expected change"
     failed=$((failed + 1))
 else

@@ -4,6 +4,7 @@ set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${CASE_DIR:-$root/build/cases/abort_reset}
 cd "$root"
+. tests/one_edit.sh
 
 # Copy the RTL without the core reset of the sequencer's aborting flop
 rm -rf "$out"
@@ -18,10 +19,8 @@ expected=$(cat <<'EOF'
 >             ;
 EOF
 )
-change=$(diff rtl/rxbf_sequencer.v "$out/rtl/rxbf_sequencer.v")
 echo "abort reset case: the reset of aborting deleted in $out/rtl/rxbf_sequencer.v"
-[ -n "$change" ] && echo "$change" | sed 's/^/    /'
-if [ "$(echo "$change" | grep -c '^[0-9]')" -ne 1 ] || [ "$(echo "$change" | grep -v '^[0-9]')" != "$expected" ]; then
+if ! one_edit rtl/rxbf_sequencer.v "$out/rtl/rxbf_sequencer.v" "$expected"; then
     echo "abort reset case: FAIL, the edit did not make the expected change"
     exit 1
 fi
