@@ -68,7 +68,8 @@ of ``make signoff`` passed with the figures of the record *Results against a cor
 flat hold +0.094 ns, skew 0.260 / 0.163 ns, drop across the hierarchy 0.623% / 0.685% (VSS). Each bad input failed as it
 must, the new fault target included, and the rebuilds of releases 1.0 to 1.4 passed.
 
-``.ci/run`` on a clean checkout of cea437e passed 21 of 21 steps in 23 min 40 s.
+``.ci/run`` on clean checkouts passed 21 of 21 steps on cea437e in 23 min 40 s, and on 328bbe1, which shares the bad
+copies' edit check between the TAP reset bench and the new fault target, in 19 min 10 s.
 
 ``signoff run --release`` of the top on the same layouts gave SIGNOFF PASS at both grades, 31 checks, mutants 100% and
 100% with no survivor. The partition's configuration did not change, so its release run was not repeated (30 checks,
