@@ -1532,11 +1532,11 @@ def beam_sat_tables(steps):
     return make_tables(delays, steps)
 
 
-def arm_line(sc, step_len, mode):
+def arm_line(sc, step_len, mode=m.DATA_RANDOM, lead=74):
     sc.sync()
     sc.write(m.REG_STEP_LEN, step_len)
     sc.write(m.REG_LINE_CMD, 1)
-    sc.samples(74, mode=mode)
+    sc.samples(lead, mode=mode)
     sc.samples(1, mode=mode, trigger=True)
 
 
@@ -1731,11 +1731,7 @@ def case_abort_reset():
     sc.samples(290)
 
     # abort while running, past two steps
-    sc.sync()
-    sc.write(m.REG_STEP_LEN, 24)
-    sc.write(m.REG_LINE_CMD, 1)
-    sc.samples(40)
-    sc.samples(1, trigger=True)
+    arm_line(sc, 24, lead=40)
     sc.samples(2 * 24 + 10)
     abort_and_reset(sc)
     line_after_reset(sc)
